@@ -1,0 +1,46 @@
+# GJE engine, top level: limits from the engine specification
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+
+[[goal]]
+figure = "bench_tuples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_tuples_per_cycle_one_bank"
+min = 1.0
