@@ -1,0 +1,462 @@
+// Combining slice: a direct-mapped cache of 64 partials for one lane.
+// A tuple leaves its FIFO only when the queue of the bank that its entry may
+// evict to has room, reads its entry in S0, merges or replaces it in S1 and
+// writes it back in S2, with the entry taken from S2 or from the cycle after
+// the write when an earlier tuple of the same index has not reached the SRAM.
+// Evicted partials wait in one two-entry queue per bank until the top grants
+// them, and a flush walks all 64 entries into the queues.
+module gje_slice
+  import gje_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic                         scan_en,
+  input  logic                         lane_valid,
+  input  logic [KEY_WIDTH-1:0]         lane_key,
+  input  logic [MEASURE_WIDTH-1:0]     lane_measure,
+  input  logic                         lane_null,
+  output logic                         lane_credit,
+  input  logic [COLUMNS*OP_WIDTH-1:0]  cfg_ops,
+  input  logic                         cfg_flush,
+  input  logic                         cfg_clear,
+  output logic                         sts_active,
+  output logic                         sts_queued,
+  output logic [BANKS-1:0]             vic_request,
+  input  logic [BANKS-1:0]             vic_grant,
+  output logic                         vic_valid,
+  output logic [VICTIM_WIDTH-1:0]      vic_data
+);
+
+  localparam int INDEX_WIDTH = SLICE_INDEX_WIDTH;
+  localparam int BANK_WIDTH = $clog2(BANKS);
+  localparam int ROW_WIDTH = VICTIM_WIDTH;
+  localparam int SRAM_WIDTH = 64;
+  localparam int SRAM_COUNT = 4;
+  localparam int TUPLE_WIDTH = 1 + MEASURE_WIDTH + KEY_WIDTH + BANK_WIDTH + INDEX_WIDTH;
+
+  // boundary input registers
+  logic input_clk;
+  logic input_valid;
+  logic [KEY_WIDTH-1:0] input_key;
+  logic [MEASURE_WIDTH-1:0] input_measure;
+  logic input_null;
+  logic [COLUMNS*OP_WIDTH-1:0] ops;
+  logic flush_request;
+  logic clear_request;
+
+  gje_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(lane_valid),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_key <= lane_key;
+    input_measure <= lane_measure;
+    input_null <= lane_null;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      input_valid <= 1'b0;
+      ops <= '0;
+      flush_request <= 1'b0;
+      clear_request <= 1'b0;
+    end else begin
+      input_valid <= lane_valid;
+      ops <= cfg_ops;
+      flush_request <= cfg_flush;
+      clear_request <= cfg_clear;
+    end
+  end
+
+  // tuple FIFO
+  logic fifo_not_empty;
+  logic [TUPLE_WIDTH-1:0] head_tuple;
+  logic head_null;
+  logic [MEASURE_WIDTH-1:0] head_measure;
+  logic [KEY_WIDTH-1:0] head_key;
+  logic [BANK_WIDTH-1:0] head_bank;
+  logic [INDEX_WIDTH-1:0] head_index;
+  logic issue_tuple;
+
+  gje_slice_fifo #(
+    .WIDTH(TUPLE_WIDTH),
+    .DEPTH(LANE_CREDITS)
+  ) u_fifo (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .push(input_valid),
+    .push_data({input_null, input_measure, input_key, bank_of(input_key), slice_index(input_key)}),
+    .pop(issue_tuple),
+    .head_data(head_tuple),
+    .not_empty(fifo_not_empty)
+  );
+
+  assign {head_null, head_measure, head_key, head_bank, head_index} = head_tuple;
+
+  // entry state
+  logic [SLICE_ENTRIES-1:0] entry_valid;
+  logic [BANK_WIDTH-1:0] entry_bank [SLICE_ENTRIES];
+
+  // flush walk
+  logic flush_pending;
+  logic walking;
+  logic [INDEX_WIDTH-1:0] walk_index;
+  logic walk_start;
+  logic walk_step;
+
+  // pipeline registers
+  logic s1_valid;
+  logic s1_walk;
+  logic [BANKS-1:0] s1_reserve;
+  logic [INDEX_WIDTH-1:0] s1_index;
+  logic s1_entry_valid;
+  logic forward_merge;
+  logic forward_write;
+  logic forward_none;
+  logic match_merge;
+  logic match_write;
+  logic [KEY_WIDTH-1:0] s1_key;
+  logic [MEASURE_WIDTH-1:0] s1_measure;
+  logic s1_null;
+  logic s2_valid;
+  logic [INDEX_WIDTH-1:0] s2_index;
+  logic [ROW_WIDTH-1:0] merge_row;
+  logic [ROW_WIDTH-1:0] write_row;
+
+  // victim queues
+  logic [BANKS-1:0] queue_occupied;
+  logic [BANKS-1:0] queue_full;
+  logic [ROW_WIDTH-1:0] queue_head [BANKS];
+
+  // issue rule
+  logic [INDEX_WIDTH-1:0] lookup_index;
+  logic lookup_valid;
+  logic [BANK_WIDTH-1:0] lookup_bank;
+  logic [BANKS-1:0] bank_blocked;
+  logic room;
+  logic issue_walk;
+  logic issue;
+  logic read_enable;
+
+  assign lookup_index = walking ? walk_index : head_index;
+  assign lookup_valid = entry_valid[lookup_index];
+  assign lookup_bank = entry_bank[lookup_index];
+
+  // A queue counts as full when both slots hold victims, or when one does and
+  // the operation in S1 holds a reservation on the other.
+  assign bank_blocked = queue_full | (queue_occupied & s1_reserve);
+  assign room = !lookup_valid || !bank_blocked[lookup_bank];
+
+  assign issue_tuple = !walking && fifo_not_empty && room;
+  assign issue_walk = walking && lookup_valid && room;
+  assign walk_step = walking && room;
+  assign issue = issue_tuple || issue_walk;
+  assign read_enable = issue && lookup_valid;
+
+  // entry valid and bank flops, updated as the operation enters S1
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear_request) begin
+      entry_valid <= '0;
+    end else if (issue_tuple) begin
+      entry_valid[lookup_index] <= 1'b1;
+    end else if (issue_walk) begin
+      entry_valid[lookup_index] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_tuple) begin
+      entry_bank[lookup_index] <= head_bank;
+    end
+  end
+
+  // flush walk control
+  assign walk_start = flush_pending && !walking && !input_valid && !fifo_not_empty && !s1_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flush_pending <= 1'b0;
+      walking <= 1'b0;
+      walk_index <= '0;
+    end else begin
+      if (flush_request) begin
+        flush_pending <= 1'b1;
+      end else if (walk_start) begin
+        flush_pending <= 1'b0;
+      end
+      if (walk_start) begin
+        walking <= 1'b1;
+        walk_index <= '0;
+      end else if (walk_step) begin
+        walk_index <= walk_index + 1'b1;
+        if (walk_index == {INDEX_WIDTH{1'b1}}) begin
+          walking <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // S0 to S1
+  logic s1_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s1_valid <= 1'b0;
+      s1_walk <= 1'b0;
+      s1_reserve <= '0;
+    end else begin
+      s1_valid <= issue;
+      s1_walk <= issue_walk;
+      s1_reserve <= (issue && lookup_valid) ? BANKS'(1) << lookup_bank : '0;
+    end
+  end
+
+  // The forwarding source is chosen here, one cycle ahead: S2 holds next
+  // cycle what S1 holds now, and a row written at this edge is read old.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      s1_index <= lookup_index;
+      s1_entry_valid <= lookup_valid;
+      forward_merge <= s1_valid && !s1_walk && (s1_index == lookup_index);
+      forward_write <= s2_valid && (s2_index == lookup_index) && !(s1_valid && !s1_walk && (s1_index == lookup_index));
+      forward_none <= !(s1_valid && !s1_walk && (s1_index == lookup_index)) && !(s2_valid && (s2_index == lookup_index));
+      match_merge <= (head_key == s1_key);
+      match_write <= (head_key == merge_row[KEY_WIDTH-1:0]);
+    end
+  end
+
+  gje_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(issue_tuple),
+    .test_enable(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_key <= head_key;
+    s1_measure <= head_measure;
+    s1_null <= head_null;
+  end
+
+  // partial SRAMs
+  // The top 32 bits of each row are spare.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SRAM_COUNT*SRAM_WIDTH-1:0] read_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SRAM_COUNT*SRAM_WIDTH-1:0] write_data;
+
+  assign write_data = {{(SRAM_COUNT*SRAM_WIDTH-ROW_WIDTH){1'b0}}, merge_row};
+
+  gje_sram_rf64x64 u_sram0 (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(lookup_index),
+    .read_data(read_row[0*SRAM_WIDTH +: SRAM_WIDTH]),
+    .write_enable(s2_valid),
+    .write_address(s2_index),
+    .write_data(write_data[0*SRAM_WIDTH +: SRAM_WIDTH])
+  );
+
+  gje_sram_rf64x64 u_sram1 (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(lookup_index),
+    .read_data(read_row[1*SRAM_WIDTH +: SRAM_WIDTH]),
+    .write_enable(s2_valid),
+    .write_address(s2_index),
+    .write_data(write_data[1*SRAM_WIDTH +: SRAM_WIDTH])
+  );
+
+  gje_sram_rf64x64 u_sram2 (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(lookup_index),
+    .read_data(read_row[2*SRAM_WIDTH +: SRAM_WIDTH]),
+    .write_enable(s2_valid),
+    .write_address(s2_index),
+    .write_data(write_data[2*SRAM_WIDTH +: SRAM_WIDTH])
+  );
+
+  gje_sram_rf64x64 u_sram3 (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(lookup_index),
+    .read_data(read_row[3*SRAM_WIDTH +: SRAM_WIDTH]),
+    .write_enable(s2_valid),
+    .write_address(s2_index),
+    .write_data(write_data[3*SRAM_WIDTH +: SRAM_WIDTH])
+  );
+
+  // S1: forwarding mux
+  logic [ROW_WIDTH-1:0] sram_row;
+  logic [ROW_WIDTH-1:0] stored_row;
+  logic key_match;
+
+  assign sram_row = read_row[ROW_WIDTH-1:0];
+  assign stored_row = ({ROW_WIDTH{forward_merge}} & merge_row)
+                    | ({ROW_WIDTH{forward_write}} & write_row)
+                    | ({ROW_WIDTH{forward_none}} & sram_row);
+
+  // Only the SRAM key is compared here. The forwarded keys were compared in S0.
+  assign key_match = (forward_none && (sram_row[KEY_WIDTH-1:0] == s1_key))
+                  || (forward_merge && match_merge)
+                  || (forward_write && match_write);
+
+  // S1: operands and merge
+  logic [COLUMNS*MEASURE_WIDTH-1:0] operand;
+  logic [COLUMNS-1:0] add_kind;
+  logic [COLUMNS-1:0] near_overflow;
+  logic take_merged;
+  logic [COLUMNS*PARTIAL_WIDTH-1:0] next_partials;
+
+  gje_slice_operand u_operand (
+    .measure(s1_measure),
+    .null_flag(s1_null),
+    .ops(ops),
+    .operand(operand),
+    .add_kind(add_kind)
+  );
+
+  // A merge that would bring a sum or count within one tuple of overflow
+  // evicts the stored partial instead and starts the entry afresh.
+  assign take_merged = s1_entry_valid && key_match && !(|near_overflow);
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    gje_slice_merge u_merge (
+      .stored(stored_row[KEY_WIDTH + c*PARTIAL_WIDTH +: PARTIAL_WIDTH]),
+      .operand(operand[c*MEASURE_WIDTH +: MEASURE_WIDTH]),
+      .add_kind(add_kind[c]),
+      .take_merged(take_merged),
+      .near_overflow(near_overflow[c]),
+      .next_partial(next_partials[c*PARTIAL_WIDTH +: PARTIAL_WIDTH])
+    );
+  end
+
+  // S2: merge register
+  logic merge_clk;
+  logic merge_load;
+
+  assign merge_load = s1_valid && !s1_walk;
+
+  gje_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_load),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_row <= {next_partials, s1_key};
+    s2_index <= s1_index;
+  end
+
+  // row of the write cycle after S2
+  logic write_clk;
+
+  gje_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(s2_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_row <= merge_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= merge_load;
+    end
+  end
+
+  // victim queues
+  logic evict;
+
+  assign evict = s1_walk || !take_merged;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    gje_slice_queue u_queue (
+      .clk(clk),
+      .reset_n(reset_n),
+      .scan_en(scan_en),
+      .load(s1_reserve[b]),
+      .push(s1_reserve[b] && evict),
+      .load_data(stored_row),
+      .pop(vic_grant[b]),
+      .head_data(queue_head[b]),
+      .occupied(queue_occupied[b]),
+      .full(queue_full[b])
+    );
+  end
+
+  assign vic_request = queue_occupied;
+
+  // boundary victim register
+  logic victim_clk;
+  logic [ROW_WIDTH-1:0] granted_head;
+
+  always_comb begin
+    granted_head = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      granted_head = granted_head | ({ROW_WIDTH{vic_grant[b]}} & queue_head[b]);
+    end
+  end
+
+  gje_clock_gate u_victim_gate (
+    .clk(clk),
+    .enable(|vic_grant),
+    .test_enable(scan_en),
+    .gated_clk(victim_clk)
+  );
+
+  always_ff @(posedge victim_clk) begin
+    vic_data <= granted_head;
+  end
+
+  // status and credit
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      vic_valid <= 1'b0;
+      lane_credit <= 1'b0;
+      sts_active <= 1'b0;
+      sts_queued <= 1'b0;
+    end else begin
+      vic_valid <= |vic_grant;
+      lane_credit <= issue_tuple;
+      sts_active <= input_valid || fifo_not_empty || s1_valid || s2_valid
+                 || flush_request || flush_pending || walking;
+      sts_queued <= (|queue_occupied) || vic_valid || (|s1_reserve);
+    end
+  end
+
+  // handshake checks
+  a_grant_answered: assert property (@(posedge clk) disable iff (!reset_n)
+    (|vic_grant) |=> vic_valid);
+  a_one_grant: assert property (@(posedge clk) disable iff (!reset_n)
+    $onehot0(vic_grant));
+
+  // Status is raised within the lag and held past it: a lone tuple keeps the
+  // slice active until it leaves S2, a flush until its walk ends, and a
+  // victim keeps it queued until it has left the boundary register.
+  a_active_lag: assert property (@(posedge clk) disable iff (!reset_n)
+    $past(lane_valid, STATUS_LAG) |-> sts_active);
+  a_flush_lag: assert property (@(posedge clk) disable iff (!reset_n)
+    $past(cfg_flush, STATUS_LAG) |-> sts_active);
+  a_queued_lag: assert property (@(posedge clk) disable iff (!reset_n)
+    $past(|s1_reserve && evict, STATUS_LAG) |-> sts_queued);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_grant_check
+    a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n)
+      vic_grant[b] |-> vic_request[b]);
+    a_grant_spaced: assert property (@(posedge clk) disable iff (!reset_n)
+      vic_grant[b] |=> !vic_grant[b]);
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// Two-entry victim queue of one slice for one bank
+module gje_slice_queue
+  import gje_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
+  input  logic                    load,
+  input  logic                    push,
+  input  logic [VICTIM_WIDTH-1:0] load_data,
+  input  logic                    pop,
+  output logic [VICTIM_WIDTH-1:0] head_data,
+  output logic                    occupied,
+  output logic                    full
+);
+
+  logic head;
+  logic tail;
+  logic [VICTIM_WIDTH-1:0] slot [2];
+
+  // Slots load whenever a victim may come, and only push advances the tail.
+  // The free slot at the tail is reserved before the tuple issues, so an
+  // unused load overwrites nothing.
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic slot_clk;
+    logic [VICTIM_WIDTH-1:0] value;
+
+    gje_clock_gate u_gate (
+      .clk(clk),
+      .enable(load && (tail == 1'(k))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= load_data;
+    end
+
+    assign slot[k] = value;
+  end
+
+  assign head_data = head ? slot[1] : slot[0];
+
+  // occupancy as a thermometer, so that the request port is a flop
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head <= 1'b0;
+      tail <= 1'b0;
+      occupied <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      head <= head ^ pop;
+      tail <= tail ^ push;
+      occupied <= push || full || (occupied && !pop);
+      full <= (occupied && push && !pop) || (full && (push || !pop));
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+    !(push && full && !pop));
+  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n)
+    !(pop && !occupied));
+  a_push_loaded: assert property (@(posedge clk) disable iff (!reset_n)
+    push |-> load);
+  // The request bit is high exactly while a slot holds a victim.
+  a_request_nonempty: assert property (@(posedge clk) disable iff (!reset_n)
+    occupied == (full || (head != tail)));
+
+endmodule
