@@ -1,0 +1,790 @@
+=========================
+GJE engine specification
+=========================
+
+The GJE engine computes a hash groupjoin with eager pre-aggregation. An
+upstream table-scan unit sends tuples of a 32-bit key and a 32-bit measure,
+four per beat. For every dimension key that was built into its hash table, the
+engine keeps the SUM, COUNT, MIN or MAX of the measures of the tuples with that
+key, one operation per column. A drain then streams every built key with its
+aggregates to the result writer. Tuples whose key was never built are dropped
+and counted.
+
+The chip carries eight engines, one per DDR5-4800 channel. One 256-bit beat per
+cycle at 1.2 GHz is 32 bytes x 1.2 GHz = 38.4 GB/s, which is the channel's
+4,800 MT/s x 8 bytes, so the engine must take a beat in every cycle. The process
+is ASAP7 and the layout has two levels, two hardened partitions and a top.
+
+In this document "table-scan unit" is the upstream block, and "scan" alone means
+the test scan chains. Ports, packet formats and record formats are given in the
+GJE engine interface. This specification refers to it by section.
+
+What the engine computes
+========================
+
+A query has four parts. Column operations choose the aggregate of each column.
+Build packets load dimension keys into the hash table. Tuple beats (the probe)
+add their measures into the aggregates of their keys. A drain reads out every
+built key with its aggregates and empties the table for the next query. A flush
+can be sent before the drain so that partials still held in the slices are
+counted (see Data semantics).
+
+Example. Columns 0 to 3 are set to SUM, COUNT, MIN and MAX. Keys 7 and 9 are
+built. The probe sends (key, measure) pairs (7, 5), (7, 3), (9, 10), (12, 4)
+and (7, 0xFFFFFFFF), then a flush and a drain. The drain gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - SUM
+     - COUNT
+     - MIN
+     - MAX
+   * - 9
+     - 10
+     - 1
+     - 10
+     - 10
+   * - 7
+     - 0x1_0000_0007
+     - 3
+     - 3
+     - 0xFFFFFFFF
+
+Key 12 was not built, so its tuple is dropped and counted in its bank's summary.
+Keys 7 and 9 both hash to bank 0, key 9 to set 32 (slot 128) and key 7 to set
+224 (slot 896), so key 9 leaves first, because a bank reads out in slot order.
+The SUM of key 7 shows that measures are unsigned and that sums carry into 64
+bits.
+
+Units and levels
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed as
+     - contents
+   * - gje_top
+     - the block
+     - input stream stage, configuration decode and phase control, crossbar
+       matcher, victim pipelines along the north band, result pipelines along
+       the south band, output arbiter and stream stage, drain timer, reset
+       registers
+   * - gje_combine
+     - u_combine
+     - four slices (u_slice0 to u_slice3), 16 register files
+   * - gje_bank
+     - u_bank0 to u_bank3
+     - key lookup and build, four accumulator columns, drain reader, 33 SRAMs
+
+Lane i of the input stream always feeds slice i. Partitions are instantiated
+with no parameter override, so a bank does not know its own number. Every SRAM
+sits behind a wrapper (``gje_sram_*``) and every clock gate behind
+``gje_clock_gate``.
+
+Pipeline
+========
+
+All cycle numbers below are at 833 ps. SRAM figures rest on the kit's
+typical-only views and are estimates (see Memories).
+
+Slice
+-----
+
+Each slice is a direct-mapped cache of 64 partials. A partial holds a key and
+one 48-bit aggregate per column (32 + 4 x 48 = 224 bits) and lives in four
+64x64 register files. The slice keeps the valid bit and the 2-bit bank of each
+entry's stored key in flip-flops, so validity never depends on SRAM contents.
+
+.. list-table:: Slice stages
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - tuple FIFO
+     - The tuple waits in a FIFO of LANE_CREDITS (8) places. It enters S0 only
+       when the victim queue of its potential victim bank has a free place,
+       counting the places reserved by tuples ahead of it in S0 and S1.
+   * - S0
+     - The tuple is registered, the key is hashed and the set index goes to the
+       four read ports.
+   * - S1
+     - SRAM data arrives (240 ps, estimate). The stored key is compared. The
+       merge units compute both outcomes in parallel, the tuple merged into the
+       stored partial and a fresh partial from the tuple alone, and the hit
+       selects one into the merge register. A displaced partial goes to its
+       victim queue.
+   * - S2
+     - The merge register is written back.
+
+A tuple whose index matches a partial in S2, or in the cycle after its write,
+takes that value by forwarding, so a run of one key merges one tuple per cycle.
+Two forward sources are needed because a read that meets a write to the same
+row on one edge returns the old contents. The loop from the merge register
+through the forward mux and a 48-bit add or compare back to the merge register
+is the first timing risk.
+
+A miss on a valid entry displaces the stored partial as a victim, and the tuple
+takes the entry with its fresh partial. A miss on an invalid entry makes no
+victim. A hit that would bring a SUM or COUNT partial near overflow also makes a
+victim (see Data semantics). Each slice has one victim queue per bank, two
+entries each, so a victim for an idle bank never waits behind one for a busy
+bank.
+
+The potential victim bank of a tuple is known before the SRAM read, from the
+entry's bank flops, with the tuple in S1 forwarded for the same index. Only a
+valid entry can make a victim. This lets the stall happen at the FIFO's exit,
+inside the slice, instead of at the input stage.
+
+The FIFO absorbs the credit round trip. The input stage holds LANE_CREDITS
+credits per lane and spends one for each present lane of a beat it accepts. The
+slice returns a credit (``lane_credit``) when a tuple leaves the FIFO. The round
+trip crosses registered ports in both directions, so a lane could not run at
+one tuple per cycle if the input stage had to reserve victim places itself. With
+the FIFO, the input stage only counts places, and a slice that stalls on a full
+victim queue loses nothing.
+
+Crossbar
+--------
+
+Each slice posts one request bit per bank, high while that queue holds a victim.
+Every cycle the top's matcher pairs slices with banks in one round-robin pass:
+each bank grants one requesting slice, each slice accepts one grant, and the
+accepted grants are registered. A slice sees its grant in cycle t, pops that
+queue in cycle t and drives the victim from a boundary register in cycle t + 1.
+That is the cycle in which the victim leaves its slice.
+
+The request that the top sees in cycle t + 1 was registered before the pop, so
+the top never grants the same (slice, bank) pair in two consecutive cycles. Each
+queue can therefore be granted at most every other cycle. A bank can still take
+one victim in every cycle, from different slices.
+
+The top remembers which bank it granted and steers the victim into that bank's
+crossbar register. Two register stages then carry each bank's 224-bit victim bus
+along the north band, the same number for every bank.
+
+Bank
+----
+
+A bank is a four-way hash table of 256 sets (1,024 slots). The keys of a set
+share one row of the 256x128 key SRAM. Each column keeps 64-bit accumulators in
+eight 128x64 register files, one per way and half of the sets. The bank keeps
+1,024 valid flops.
+
+Victims arrive one per cycle at most and are never stalled.
+
+.. list-table:: Victim latency, counted from the cycle the victim leaves its slice
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - slice boundary register
+   * - 1
+     - crossbar register
+   * - 2, 3
+     - two north-band stages
+   * - 4
+     - bank input register
+   * - 5
+     - B0, key SRAM read of the set
+   * - 6
+     - B1, way compare, hit way registered, read enabled in one register file
+       of eight per column
+   * - 7
+     - B2, 48-bit partials merge into the 64-bit accumulators
+   * - 8
+     - B3, write
+
+B2 forwards from B3 and from the cycle after it, as in the slice, so victims of
+one key merge one per cycle. A victim whose key is absent is dropped and
+counted. The bank's merge (SRAM read, forward mux, 64-bit add or compare) is the
+second timing risk.
+
+Build
+-----
+
+Build keys reach the banks on the victim bus, marked as builds, under
+BUILD_CREDITS (4) credits per bank. The key SRAM has one port and no write
+mask, so a build reads the set, compares the key with the four stored keys,
+takes the lowest-numbered free way from the valid flops and writes the whole row
+back. A build takes two cycles and a bank stores at most one key every two
+cycles. A key for a set whose write is still pending waits for that write. A
+build also writes zero into the new slot of every column.
+
+Every build key ends as stored, duplicate (already present, nothing changes) or
+rejected (set full), and the bank counts each outcome. It reports the outcome no
+earlier than its key SRAM write.
+
+The load at which rejections start follows from the set size. A set rejects its
+fifth key. With a uniform hash, the number of keys per set is close to Poisson
+with mean n / 256 for n keys in a bank, and the expected share of keys
+rejected is E[max(X - 4, 0)] / (n / 256).
+
+.. list-table:: Expected share of build keys rejected, uniform hash
+   :header-rows: 1
+
+   * - keys per bank
+     - 256
+     - 512
+     - 768
+     - 1,024
+   * - rejected
+     - 0.4%
+     - 3.8%
+     - 10.7%
+     - 19.5%
+
+Rejections therefore start to matter above about 256 keys per bank (1,024 per
+engine). Any bank rejects at the fifth key of one set, whatever the load.
+
+Timed drain
+-----------
+
+A victim is written eight cycles after it leaves its slice, and nothing on that
+path stalls. The drain timer therefore waits DRAIN_WAIT (14) cycles after the
+last cycle in which any victim left a slice, which leaves six cycles of margin,
+and no counter of victims in flight exists.
+
+Output
+------
+
+Each bank's drain reader walks its 1,024 slots in order and emits every built
+key with its aggregates (32 + 4 x 64 = 288 bits), then one bank summary. It
+issues a slot read only while it holds a result credit. Two register stages
+carry each bank's result bus along the south band into a result buffer of
+RESULT_CREDITS (4) places per bank at the top. A round-robin arbiter takes
+records from the four buffers and from the reply queue, and an output register
+drives ``m_axis_*``. The order of results between banks is free, and within a
+bank it is slot order.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - master
+     - size (um)
+     - per instance
+     - total at 4 columns
+     - ports
+     - power for IR
+   * - slice partials (224 of 256 bits)
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 4 per slice
+     - 16
+     - 1 read, 1 write
+     - 1.0 mW
+   * - bank keys (256 sets x 4 ways x 32 bits)
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 1 per bank
+     - 4
+     - 1 read/write
+     - 3.5 mW
+   * - bank accumulators (4 ways x 2 set halves of 128 x 64 bits)
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 8 per column per bank
+     - 128
+     - 1 read, 1 write
+     - 1.5 mW
+
+The engine holds 16 + 4 x (1 + 8 x 4) = 148 SRAMs at four columns. Sizes are
+from the kit's LEF views. The power figures are the specification's values for
+the IR-drop analysis, not measurements.
+
+The kit's Liberty for these masters is typical only, with 218 ps access and
+50 ps setup and hold. Sign-off derates a typical-only view by 10%, so we plan
+with 240 ps access. Every figure that rests on these views (SRAM access, the S1
+and B1 paths, the clock offsets of SRAMs and all slack on SRAM paths) is an
+estimate.
+
+The kit ships no usable behavioural model of the register files, so the project
+writes its own with the kit's module and pin names. A read of a row that is
+written on the same edge returns the old contents. A read with the read enable
+low leaves the output unchanged. Write masks are tied to all ones. The
+fakeram_256x128 model stores the written word (it replaces, never ORs) and
+returns the old contents on a write cycle. Valid bits are never kept in SRAM,
+because reset must clear them.
+
+Data semantics
+==============
+
+Keys and measures are 32-bit unsigned. Every key value is legal, 0 and
+0xFFFFFFFF included. Column operation codes are three bits. Codes 0 to 3 are
+SUM, COUNT, MIN and MAX. In the base revision code bit 2 is ignored, so codes 4
+to 7 act as 0 to 3.
+
+Zero is the neutral value of every operation in the slices, in the banks and in
+the starting value that a build writes. To make that true for MIN, MIN is kept
+everywhere as the MAX of the complemented measures.
+
+.. list-table:: Operand and merge per operation
+   :header-rows: 1
+
+   * - code
+     - operand (zero-extended to 48 bits)
+     - merge
+     - readout at drain
+   * - SUM
+     - measure
+     - add
+     - accumulator
+   * - COUNT
+     - 1
+     - add
+     - accumulator
+   * - MIN
+     - ~measure (32-bit complement)
+     - unsigned maximum
+     - {32'b0, ~accumulator[31:0]}
+   * - MAX
+     - measure
+     - unsigned maximum
+     - accumulator
+
+A slice's fresh partial is merge(0, operand), which is the operand itself. A hit
+gives merge(stored, operand). A bank merges a zero-extended 48-bit partial into
+its 64-bit accumulator, and SUM and COUNT wrap modulo 2^64. A built key that no
+tuple reached reads SUM 0, COUNT 0, MIN 0xFFFFFFFF and MAX 0. The slice selects
+its operand as an AND-OR of three per-column selects decoded from the registered
+code (measure, complemented measure, one).
+
+Near overflow. After computing merge(stored, operand) on a hit, if any SUM or
+COUNT column's result has bits [47:32] all ones, the hit is treated as an
+eviction. The stored, unmerged partial becomes a victim and the entry takes the
+tuple's fresh partial. A stored partial therefore never has bits [47:32] all
+ones, and no 48-bit partial overflows.
+
+Hash and index bits. The hash is h = key XOR rotl(key, 13) XOR rotl(key, 23),
+which is a bijection on 32 bits. The slice index is h[5:0], the victim's bank is
+h[7:6] and the bank's set is h[15:8].
+
+Slots. A slot's number in its bank is set x 4 + way. A build takes the
+lowest-numbered free way, and the drain reads slots 0 to 1,023 in order.
+
+Partials not flushed. A drain discards partials that are still held in slices.
+Only partials that were evicted or flushed before the drain count. To count
+every tuple, send a flush before the drain.
+
+Drops. A victim whose key is not built in its bank is dropped and counted in
+that bank's summary. Nulls are values in the base revision, so a null flag
+changes nothing there.
+
+Query phases and ordering
+=========================
+
+A query runs in a fixed order, and the input stage enforces it, so every order of
+packets has exactly one outcome. Packet and reply formats are in the GJE engine
+interface, sections Packets and Records.
+
+Setup. The engine is in setup after reset and after every drain, with an empty
+table and empty slices. Column-operation packets are accepted while no build
+key has been accepted since the last drain or reset, and get an out-of-phase
+reply otherwise, with no change. A build beat sends its keys one per cycle, in
+lane order, to their banks. Its reply is sent once every key of the beat has an
+outcome, and the input stage takes no further beat until then.
+
+Probe. The first tuple beat ends setup. The input stage holds it until every
+bank has reported the outcome of every build key sent to it, and then the phase
+is probe. A column-operation or build packet in probe gets an out-of-phase reply
+and changes nothing.
+
+Flush. A flush is accepted in any phase and is a barrier. No later beat is
+accepted until every slice has emptied its FIFO and pipeline, visited all 64
+entries and put every valid partial into its victim queues. The flush reply then
+follows, and the phase does not change. Victims may still wait in the queues when
+the next beat is taken. They count, because the drain waits for them.
+
+Drain. A drain is accepted in any phase and is a barrier. The input stage stops
+taking beats and waits until every bank has the outcome of every build key,
+until every slice is idle with empty queues, and then DRAIN_WAIT cycles after the
+last victim left a slice. The banks then read out their results and summaries.
+When every bank's summary has left ``m_axis``, the drain reply follows, the
+slices and banks are cleared (valid flops, counters, slice entries) and the
+phase is setup again. No beat is taken between the drain beat and the end of the
+clear.
+
+Unknown packet types get an error reply in any phase and have no effect.
+
+The barriers make the results independent of ``m_axis_tready`` and of the timing
+of the input. A drain waits for builds as well as victims, because a build key
+written after the readout had passed its slot, or after the clear, would be
+missed by this query and found valid in the next one.
+
+Example of phases. After reset, the packets column ops, build (keys 7, 23),
+column ops, tuples, build, flush, drain give these replies in order: ok; ok with
+two stored (both in bank 0, set 224, ways 0 and 1); out of phase (a key is
+built); no reply for the tuple beat, which waits until both keys are stored;
+out of phase (probe); ok; then bank 0's results for slots 896 and 897 and four
+bank summaries, and the drain reply last.
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. The top registers it once
+and drives every partition's ``rst_n`` from that register, and each partition
+registers it again before its own buffered tree. Flip-flops have no
+asynchronous reset, because ASAP7's scan flops have none.
+
+Reset clears the phase (to setup), the column codes (to 0, SUM), the credits (to
+full), every valid flop (64 in each slice, 1,024 in each bank), the victim
+queues and tuple FIFOs, the counters, the pipeline valids and the output valid.
+SRAM contents are not cleared, because validity lives in flops.
+
+The minimum reset is 16 cycles of ``rst_n`` low. The reset needs far fewer. At
+the first edge with ``rst_n`` low the top's register takes it. At the second the
+top's flip-flops are cleared and each partition's register takes it. At the third
+every partition flip-flop, the valid bits included, is cleared in one edge. By
+the fourth, any credit or request pulse launched before reset has landed in a
+register that is itself held in reset. Sixteen cycles is four times that, so the
+reset tree can gain a pipeline stage at layout without a change here.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are low in every cycle after an edge
+at which ``rst_n`` was sampled low, until the reset ends. ``s_axis_tready``
+stays low for at least four cycles after the top's reset register releases,
+which covers the partitions' later release and their port registers. A beat
+taken at the edge at which reset is first sampled is discarded with everything
+else. The first
+beat taken after reset sees setup, all column codes SUM, an empty table and full
+credits. A tuple beat as the first beat ends setup at once, and its victims are
+all dropped, since no key is built. A reset in mid-traffic discards everything
+in flight, including a record offered on ``m_axis`` and not yet taken.
+
+Clocking and modes
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock ``clk``
+     - ``scan_en``
+     - purpose
+   * - func
+     - 833 ps (1.2 GHz)
+     - 0
+     - function and at-speed capture
+   * - shift
+     - 10 ns (100 MHz)
+     - 1
+     - scan shift
+
+There is one clock and no asynchronous clock. Uncertainty is 25 ps for setup and
+8 ps for hold. Timing is signed off at SS (0.63 V, 100 C) with maximum RC, and
+at FF with minimum RC for hold, with 5% derates on cells and nets and 10% on the
+typical-only SRAM views. SLVT cells are at most 25% of the cells of each level,
+because eight engines share the chip's leakage.
+
+Port budgets. The engine's ports are timed against the neighbouring blocks with
+330 ps of input delay and 420 ps of output delay. Both are counted from the mean
+clock arrival at the engine's port registers, as the sign-off measures them, and
+not from the ``clk`` pin. Inside the engine, an input then has
+833 - 330 - 25 = 478 ps to reach its first register, and an output has
+833 - 420 - 25 = 388 ps from its register's clock to the pin.
+
+Counted from the ``clk`` pin, the engine's insertion delay would come out of
+these budgets. A tree over a block of this size is expected to take a few
+hundred picoseconds, which would leave an output with less than the 150 ps that
+a port register and port buffer take at SS. Counting from the mean arrival
+removes the engine's insertion delay from the budget, so the chip's clock tree
+must supply it. The chip must deliver ``clk`` to the engine's pin early by the
+engine's insertion delay to its port registers (given by the engine's timing
+view), so that those registers, the table-scan unit's and the result writer's
+see the same edge. Port registers are held close to their mean arrival by the
+sign-off's clock check.
+
+Partition ports get 80% of the period outside for inputs (0.66 ns) and 60% for
+outputs (0.50 ns). An output gets more inside because a port register and port
+buffer take about 150 ps at SS. Every partition port is driven by a flip-flop or
+feeds one with at most a gate or two between, and every handshake that crosses
+a level is grant-based or credit-based. No ready signal crosses a level
+combinationally.
+
+Throughput
+==========
+
+The engine takes four tuples per cycle, one full beat, at any column count,
+while misses spread over the banks. It never falls below one tuple per cycle,
+even with every victim aimed at one bank. The bench figures tuples_per_cycle,
+tuples_per_cycle_one_bank and tuples_per_cycle_all_miss and the sustained
+workload are defined in the GJE engine interface, section Throughput figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specified
+   * - tuples_per_cycle (sustained workload)
+     - 4.0
+   * - tuples_per_cycle_one_bank
+     - at least 1.0
+   * - tuples_per_cycle_all_miss (victims uniform over the banks)
+     - at least 3.0 tuples per cycle, to be confirmed by the bench run
+
+With every tuple a miss, every tuple makes a victim, so the rate is the number
+of victims the crossbar moves per cycle. Each bank takes at most one victim per
+cycle, so four is the ceiling. Two rules of the matcher keep it below that. A
+queue can be granted at most every other cycle, so a slice whose waiting victims
+all sit in the queue that was just granted sends nothing in the next cycle.
+The match is a single round-robin pass, so a bank whose grant is declined by a
+slice that accepted another bank stays idle for that cycle. If the pass chose at
+random, four slices requesting every bank would fill 1 - (3/4)^4 = 68% of the
+banks, 2.7 victims per cycle. Round-robin pointers that move only on an accepted
+grant fall out of step with each other under steady load, so the pass does
+better than random, and the every-other-cycle rule only binds when a slice has
+victims for a single bank. We therefore state at least 3.0 tuples per cycle,
+75% of the ceiling, and the all_miss bench run confirms or refutes it.
+
+The sustained workload makes a victim for about one tuple in six, about 0.7
+victims per cycle at full rate, well under that capacity, so it must run at
+4.0. A run of one key must merge one tuple per cycle, so the slice's stall rule
+may not slow such a run.
+With every victim for one bank, that bank takes one per cycle from the slices in
+turn, which gives the floor of one tuple per cycle.
+
+Sizing
+======
+
+The sizing parameter is ``COLUMNS``, the number of columns per group, in the
+package. It is planned at 4 and accepted from 2 to 4, and it is set once after
+the first synthesis. Each column less removes eight accumulator register files
+from each bank.
+
+.. list-table:: Cells per level (clearly marked: the measured column is to be filled in from the first synthesis)
+   :header-rows: 1
+
+   * - level
+     - estimate, synthesized
+     - planned size (limit)
+     - measured, first synthesis
+   * - gje_top
+     - 25,000
+     - 50,000
+     - not yet measured
+   * - gje_combine
+     - 50,000
+     - 100,000
+     - not yet measured
+   * - gje_bank (each of four)
+     - 18,000
+     - 36,000
+     - not yet measured
+   * - engine
+     - 147,000
+     - 294,000
+     - not yet measured
+
+The estimates sum to 147,000 synthesized cells. Scan, the clock tree, timing
+repair and hold cells should bring that to about 220,000 placed cells. The
+planned sizes are the limits that sign-off holds synthesis to (synthesized cells
+at most 1.5 times the planned size). The first synthesis measures the real
+count. If four columns still leave it far from the estimate, the planned size is
+corrected here, and the design is neither padded nor cut.
+
+Floorplan
+=========
+
+The outline is a 5:1 strip with the table-scan unit on the north long edge and
+the result writer on the south. Data flows north to south. A north band of top
+logic takes the input stream and holds the crossbar matcher and muxes at its
+centre, above u_combine, with the victim pipelines running west and east along
+it. The partitions form one row, u_bank0, u_bank1, u_combine, u_bank2, u_bank3
+from west to east, all at R0, with channels of at most 12 um. Each bank takes
+victims on its north edge and gives results on its south edge. A south band
+carries the result buses to the output arbiter at the centre.
+
+Partition areas. Utilization counts standard cells, taps and macros over the
+core, as the sign-off command's figure does, at the start of placement after
+scan insertion. It is 62% in each partition. With 0.09 um2 for a logic cell and
+0.36 um2 for a scan flop, the estimates give about 7,200 um2 of cells in
+u_combine and 2,700 um2 in a bank. Macros add 16 x 234.1 = 3,745 um2 and
+1,404.5 + 32 x 280.9 = 10,393 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cells + macros
+     - at 62%
+     - first outline
+   * - u_combine
+     - 7,200 + 3,745 = 10,945 um2
+     - 17,650 um2
+     - 153 x 116 um
+   * - u_bank0 to u_bank3
+     - 2,700 + 10,393 = 13,093 um2
+     - 21,120 um2
+     - 183 x 116 um
+
+Bands. The top routes horizontally only in the bands, because over the
+partitions it has M7 alone, which runs north to south. At the north band's
+centre the victims of the two east slices to the two west banks and of the west
+slices to the east banks cross at once, 4 x 224 = 896 wires plus requests,
+grants and control. At about 30 usable horizontal tracks per micron on M2, M4
+and M6 that is about 33 um, and the crossbar's and band stages' flip-flops and
+muxes bring it to 40 um. The south band's centre cut is 2 x 288 = 576 result
+wires, about 19 um, and its result buffers, arbiter and output register bring it
+to 30 um.
+
+Strip. The width is 4 x 183 + 153 + 4 x 12 = 933 um and the height
+40 + 116 + 30 = 186 um, near 930 x 186 um and 5:1.
+
+Lattice. Every partition's origin lies at an x that is a multiple of 20 um in
+the engine's coordinates, so that the top's M7 straps land on the same local
+positions in every partition (see Power plan). Widths are therefore 20n - c,
+with c the channel east of the partition. All partitions share one height. On
+the lattice the first outlines become 188 um for a bank (200 - 12) and 152 um
+for u_combine (160 - 8), with origins at 0, 200, 400, 560 and 760 um above the
+south band and a strip of about 948 x 186 um. At 116 um, u_combine is then at
+10,945 / (152 x 116) = 62.1%. A bank's outline is larger than its 62% area, and
+the difference, about 1.1 um around the core, goes into the margin between
+outline and core, so that the core starts at 62%.
+
+These are first figures. They are recomputed from the first synthesis and the
+drawn macro placement, and the die area becomes a sign-off goal at RTL freeze.
+
+Macros. SRAM pins all lie on the macro's west edge on M4, and obstructions cover
+M1 to M4, so macros stay upright (R0 or MY) and are placed before anything else.
+In a bank the 32 register files stand in stacks of three, in back-to-back pairs
+whose pin edges face channels of about 12 um that hold each column's merge
+logic. The key SRAM stands near the north edge, where victims enter. In
+u_combine each slice takes one quarter of the width, lane 0 at the west, with
+its four register files in two facing pairs beside its merge unit.
+
+Pins. Partition pins toward the north band are on the north edge, a bank's
+result pins on its south edge, and ``clk`` at the centre of the north edge.
+``scan_in``, ``scan_out``, ``rst_n`` and ``scan_en`` are on the north edge.
+Partition pins are on M5 or M3. At the top, the input stream and ``scan_*``
+inputs are on the north edge over u_combine, and ``m_axis_*`` and
+``scan_out`` on the south edge at the centre.
+
+Power plan
+==========
+
+Signals route up to M6 in the partitions and up to M7 at the top. A partition's
+grid has M1 and M2 rails, M5 straps north to south, M6 straps west to east, and
+M5 straps over every SRAM's M4 supply pins. The top adds M7 straps over
+everything at a 20 um pitch, VDD centred at x = 20k + 5 um and VSS at
+x = 20k + 15 um in the engine's coordinates, 0.544 um wide, and an M8 and M9
+mesh above.
+
+A partition's supply pins are only the M6 spots where the top's M7 straps cross
+its M6 straps, at local x = 20k + 5 (VDD) and 20k + 15 (VSS). Its own IR run is
+then fed at exactly the points where the top feeds it, and counts the drop along
+its M6 straps between them. With whole M6 straps as pins, that drop would fall
+in neither level's share.
+
+The engine is fed from the chip's bumps on a 40 um lattice aligned to the
+engine's origin, with VDD and VSS alternating, so the bump at (40i, 40j) is VDD
+when i + j is even and VSS otherwise. Each bump is modelled as the points on the
+M9 straps under a 16 um pad. A column of pads at x = 40i covers
+40i - 8 to 40i + 8 um and carries both rails, so each such column needs a VDD
+and a VSS M9 strap under it. M9 straps over the M7 straps at 40i + 5 (VDD) and
+40i - 5 (VSS) meet that. The strip holds 24 x 5 = 120 bump sites, 60 a rail.
+
+The IR budget is 2.5% per rail, split as 1.5% for the top and 1.0% for each
+partition, because the drops of the levels add. SRAM power for IR is 3.5 mW per
+fakeram_256x128, 1.5 mW per fakeregfile_128x64 and 1.0 mW per
+fakeregfile_64x64, so 16 mW in u_combine and 3.5 + 32 x 1.5 = 51.5 mW in each
+bank.
+
+Clock tree
+==========
+
+``clk`` enters at the centre of the north edge. The top's tree runs a trunk
+along each band and drives each partition's ``clk`` pin at the centre of its
+north edge. Each partition builds its own tree.
+
+Paths between levels run from a flip-flop in one level to a flip-flop in
+another, so the top's own flip-flops, its port registers included, are clocked
+at the partitions' insertion delay, which the partitions' timing views give.
+
+SRAM clock pins hang on the register tree about 40 ps ahead of the flip-flops
+that feed them. Their 50 ps hold is then met by the tree rather than by delay
+cells, and their read data gains the same 40 ps. The address and write paths into
+an SRAM lose those 40 ps, so they start at a register next to the macro with
+little logic between (the slice's S0 register and hash, the bank's B0 and B1
+registers). The 40 ps and the 50 ps hold rest on the typical-only views and are
+estimates.
+
+Clock gates (``gje_clock_gate`` on ICGx1, test enable on ``scan_en``) gate the
+wide data registers of 32 flip-flops or more (victim, merge and result stages).
+Skew and insertion delay are measured by the project's own script, and the
+sign-off holds the port registers near their mean arrival.
+
+Scan
+====
+
+Scan uses muxed flip-flops (SDFH), swapped in after the floorplan and stitched
+by location after a first global placement. Every level has eight chains. In the
+RTL the partitions' ``scan_in`` is unread and ``scan_out`` is tied to zero. At
+the top, chain i runs from ``scan_in[i]`` through the top's own flip-flops, then
+u_combine, then u_bank0, u_bank1, u_bank2 and u_bank3, to ``scan_out[i]``. A
+lock-up latch (DLLx1) stands wherever a chain leaves a level, because the
+levels' trees are balanced only to their mean.
+
+ASAP7's scan flop has only an inverted output, so every flop on a chain inverts,
+and a chain of n flops delivers its input inverted when n is odd. The shift
+simulation allows for that parity in every chain. ``scan_en`` is the clock
+gates' test enable, so gated registers shift, and it gets its own buffer tree.
+
+Null-skipping revision
+======================
+
+Null skipping waits for the customer's approval, so the base revision
+treats nulls as values and both revisions ship. The null-skipping revision maps
+codes 4 to 7 to null-skipping SUM, COUNT, MIN and MAX. A null-skipping column
+ignores every tuple whose lane null flag is set, and treats other tuples as
+codes 0 to 3 do.
+
+.. list-table:: A null tuple in a null-skipping column
+   :header-rows: 1
+
+   * - code
+     - operation
+     - effect of a null tuple
+   * - 4
+     - SUM
+     - adds nothing
+   * - 5
+     - COUNT
+     - is not counted
+   * - 6
+     - MIN
+     - leaves the minimum unchanged
+   * - 7
+     - MAX
+     - leaves the maximum unchanged
+
+A null tuple still allocates its entry and may displace a victim as any tuple
+does. Its partial is then zero in every null-skipping column, which is neutral,
+so the results do not change.
+
+Because zero is the neutral value of every operation and MIN is kept as the MAX
+of complements, a null in a null-skipping column needs only a zero operand. The
+change is to gate the three per-column selects (measure, complemented measure,
+one) with the registered null flag and code bit 2, and the same gated operand
+serves both the merge on a hit and the fresh partial on allocation. That is
+about 30 gates and one flip-flop per slice (the null flag registered into S1).
+With a MIN starting at all ones, a null would need a per-code constant, and the
+fresh partial and build values would depend on the code.
+
+The base revision already carries every lane's null flag and all three code
+bits to each slice's merge unit, and the combining partition's sign-off lists
+those unread inputs with that reason. Banks decode only two code bits, because
+the partials that reach them are the same in both revisions.
+
+The revision is an ECO on the frozen combining partition. Floorplan, macros,
+power grid and clock tree stay as they are, at most 400 cells are added or
+moved, the banks and the top are untouched, and new flip-flops join existing
+clock leaf nets and scan chains. The combining partition's tree therefore keeps
+its leaf nets below their fanout limit, and each slice region keeps free area
+near its merge unit.
