@@ -1,0 +1,25 @@
+// Load-enabled data register behind a clock gate
+module gje_data_register #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  gje_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    q <= d;
+  end
+
+endmodule
