@@ -1,0 +1,54 @@
+# Join bank partition (u_bank0 to u_bank3)
+include = "signoff/gje_bank.limits.toml"
+design = "designs/gje_bank.json"
+
+[vars]
+build = "build/gje_bank"
+
+[files]
+synth = "$build/synth/gje_bank.v"
+def = "$build/final/gje_bank.def"
+gds = "$build/final/gje_bank.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gje_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gje_bank.sdc"]
+
+# Inputs come from a top flop through its band stage, and outputs get 60% outside
+# because the port register and port buffer need about 150 ps at SS.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.666]
+output_ns = [0.0, 0.499]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"

@@ -1,0 +1,57 @@
+# Combining partition (u_combine)
+include = "signoff/gje_combine.limits.toml"
+design = "designs/gje_combine.json"
+patience = 3
+
+[vars]
+build = "build/gje_combine"
+
+[files]
+synth = "$build/synth/gje_combine.v"
+def = "$build/final/gje_combine.def"
+gds = "$build/final/gje_combine.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gje_combine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gje_combine.sdc"]
+
+# Inputs come from a top flop through its band stage, and outputs get 60% outside
+# because the port register and port buffer need about 150 ps at SS.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.666]
+output_ns = [0.0, 0.499]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# memories
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
+
+# null-skipping revision
+[[allow]]
+what = "unread_input"
+names = ["lane_null", "cfg_ops[2]", "cfg_ops[5]", "cfg_ops[8]", "cfg_ops[11]"]
+reason = "every lane's null flag and bit 2 of each column code reach each slice's merge unit unread in the base revision, and are kept for the null-skipping revision"
