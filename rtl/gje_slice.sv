@@ -33,6 +33,7 @@ module gje_slice
   localparam int SRAM_WIDTH = 64;
   localparam int SRAM_COUNT = 4;
   localparam int TUPLE_WIDTH = 1 + MEASURE_WIDTH + KEY_WIDTH + BANK_WIDTH + INDEX_WIDTH;
+  localparam int FIELDS = 1 + COLUMNS;
 
   // boundary input registers
   logic input_clk;
@@ -73,13 +74,9 @@ module gje_slice
 
   // tuple FIFO
   logic fifo_not_empty;
-  logic [TUPLE_WIDTH-1:0] head_tuple;
-  logic head_null;
-  logic [MEASURE_WIDTH-1:0] head_measure;
-  logic [KEY_WIDTH-1:0] head_key;
-  logic [BANK_WIDTH-1:0] head_bank;
-  logic [INDEX_WIDTH-1:0] head_index;
-  logic issue_tuple;
+  logic [TUPLE_WIDTH-1:0] fifo_tuple;
+  logic [INDEX_WIDTH-1:0] fifo_index;
+  logic load_s0;
 
   gje_slice_fifo #(
     .WIDTH(TUPLE_WIDTH),
@@ -90,12 +87,12 @@ module gje_slice
     .scan_en(scan_en),
     .push(input_valid),
     .push_data({input_null, input_measure, input_key, bank_of(input_key), slice_index(input_key)}),
-    .pop(issue_tuple),
-    .head_data(head_tuple),
+    .pop(load_s0),
+    .head_data(fifo_tuple),
     .not_empty(fifo_not_empty)
   );
 
-  assign {head_null, head_measure, head_key, head_bank, head_index} = head_tuple;
+  assign fifo_index = fifo_tuple[INDEX_WIDTH-1:0];
 
   // entry state
   logic [SLICE_ENTRIES-1:0] entry_valid;
@@ -109,16 +106,22 @@ module gje_slice
   logic walk_step;
 
   // pipeline registers
+  logic s0_valid;
+  logic s0_null;
+  logic [MEASURE_WIDTH-1:0] s0_measure;
+  logic [KEY_WIDTH-1:0] s0_key;
+  logic [BANK_WIDTH-1:0] s0_bank;
+  logic [INDEX_WIDTH-1:0] s0_index;
+  logic s0_entry_valid;
+  logic [BANK_WIDTH-1:0] s0_entry_bank;
   logic s1_valid;
   logic s1_walk;
   logic [BANKS-1:0] s1_reserve;
   logic [INDEX_WIDTH-1:0] s1_index;
   logic s1_entry_valid;
-  logic forward_merge;
-  logic forward_write;
-  logic forward_none;
-  logic match_merge;
-  logic match_write;
+  logic [FIELDS-1:0] forward_merge;
+  logic [FIELDS:0] forward_none;
+  logic forward_match;
   logic [KEY_WIDTH-1:0] s1_key;
   logic [MEASURE_WIDTH-1:0] s1_measure;
   logic s1_null;
@@ -133,49 +136,93 @@ module gje_slice
   logic [ROW_WIDTH-1:0] queue_head [BANKS];
 
   // issue rule
-  logic [INDEX_WIDTH-1:0] lookup_index;
-  logic lookup_valid;
-  logic [BANK_WIDTH-1:0] lookup_bank;
   logic [BANKS-1:0] bank_blocked;
-  logic room;
+  logic walk_valid;
+  logic [BANK_WIDTH-1:0] walk_bank;
+  logic issue_tuple;
   logic issue_walk;
   logic issue;
+  logic [INDEX_WIDTH-1:0] read_index;
   logic read_enable;
-
-  assign lookup_index = walking ? walk_index : head_index;
-  assign lookup_valid = entry_valid[lookup_index];
-  assign lookup_bank = entry_bank[lookup_index];
 
   // A queue counts as full when both slots hold victims, or when one does and
   // the operation in S1 holds a reservation on the other.
   assign bank_blocked = queue_full | (queue_occupied & s1_reserve);
-  assign room = !lookup_valid || !bank_blocked[lookup_bank];
 
-  assign issue_tuple = !walking && fifo_not_empty && room;
-  assign issue_walk = walking && lookup_valid && room;
-  assign walk_step = walking && room;
+  assign walk_valid = entry_valid[walk_index];
+  assign walk_bank = entry_bank[walk_index];
+
+  assign issue_tuple = s0_valid && (!s0_entry_valid || !bank_blocked[s0_entry_bank]);
+  assign issue_walk = walking && walk_valid && !bank_blocked[walk_bank];
+  assign walk_step = walking && (!walk_valid || !bank_blocked[walk_bank]);
   assign issue = issue_tuple || issue_walk;
-  assign read_enable = issue && lookup_valid;
+  assign read_index = walking ? walk_index : s0_index;
+  assign read_enable = (issue_tuple && s0_entry_valid) || issue_walk;
 
   // entry valid and bank flops, updated as the operation enters S1
   always_ff @(posedge clk) begin
     if (!reset_n || clear_request) begin
       entry_valid <= '0;
     end else if (issue_tuple) begin
-      entry_valid[lookup_index] <= 1'b1;
+      entry_valid[s0_index] <= 1'b1;
     end else if (issue_walk) begin
-      entry_valid[lookup_index] <= 1'b0;
+      entry_valid[walk_index] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_tuple) begin
-      entry_bank[lookup_index] <= head_bank;
+      entry_bank[s0_index] <= s0_bank;
+    end
+  end
+
+  // S0 register
+  // The tuple takes a copy of its entry's valid and bank flops as it loads,
+  // with the tuple entering S1 in the same cycle forwarded. Only the tuple in
+  // S0 issues and no walk runs while it waits, so the copy stays current.
+  logic s0_clk;
+  logic fifo_hit_s0;
+
+  assign load_s0 = fifo_not_empty && !walking && (!s0_valid || issue_tuple);
+  assign fifo_hit_s0 = issue_tuple && (s0_index == fifo_index);
+
+  gje_clock_gate u_s0_gate (
+    .clk(clk),
+    .enable(load_s0),
+    .test_enable(scan_en),
+    .gated_clk(s0_clk)
+  );
+
+  always_ff @(posedge s0_clk) begin
+    {s0_null, s0_measure, s0_key, s0_bank, s0_index} <= fifo_tuple;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s0_valid <= 1'b0;
+      s0_entry_valid <= 1'b0;
+    end else begin
+      if (load_s0) begin
+        s0_valid <= 1'b1;
+      end else if (issue_tuple) begin
+        s0_valid <= 1'b0;
+      end
+      if (clear_request) begin
+        s0_entry_valid <= 1'b0;
+      end else if (load_s0) begin
+        s0_entry_valid <= fifo_hit_s0 || entry_valid[fifo_index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_s0) begin
+      s0_entry_bank <= fifo_hit_s0 ? s0_bank : entry_bank[fifo_index];
     end
   end
 
   // flush walk control
-  assign walk_start = flush_pending && !walking && !input_valid && !fifo_not_empty && !s1_valid;
+  assign walk_start = flush_pending && !walking && !input_valid && !fifo_not_empty && !s0_valid && !s1_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -211,21 +258,34 @@ module gje_slice
     end else begin
       s1_valid <= issue;
       s1_walk <= issue_walk;
-      s1_reserve <= (issue && lookup_valid) ? BANKS'(1) << lookup_bank : '0;
+      if (issue_walk) begin
+        s1_reserve <= BANKS'(1) << walk_bank;
+      end else if (issue_tuple && s0_entry_valid) begin
+        s1_reserve <= BANKS'(1) << s0_entry_bank;
+      end else begin
+        s1_reserve <= '0;
+      end
     end
   end
 
   // The forwarding source is chosen here, one cycle ahead: S2 holds next
   // cycle what S1 holds now, and a row written at this edge is read old.
+  // The keys of both sources are compared here too, off the S1 path.
+  logic hit_s1;
+  logic hit_s2;
+
+  assign hit_s1 = s1_valid && !s1_walk && (s1_index == read_index);
+  assign hit_s2 = s2_valid && (s2_index == read_index);
+
+  // Each field of the row gets its own copy of the selects to keep their
+  // fan-out low, because they gate the start of the S1 path.
   always_ff @(posedge clk) begin
     if (issue) begin
-      s1_index <= lookup_index;
-      s1_entry_valid <= lookup_valid;
-      forward_merge <= s1_valid && !s1_walk && (s1_index == lookup_index);
-      forward_write <= s2_valid && (s2_index == lookup_index) && !(s1_valid && !s1_walk && (s1_index == lookup_index));
-      forward_none <= !(s1_valid && !s1_walk && (s1_index == lookup_index)) && !(s2_valid && (s2_index == lookup_index));
-      match_merge <= (head_key == s1_key);
-      match_write <= (head_key == merge_row[KEY_WIDTH-1:0]);
+      s1_index <= read_index;
+      s1_entry_valid <= issue_walk || s0_entry_valid;
+      forward_merge <= {FIELDS{hit_s1}};
+      forward_none <= {(FIELDS+1){!hit_s1 && !hit_s2}};
+      forward_match <= hit_s1 ? (s0_key == s1_key) : (s0_key == merge_row[KEY_WIDTH-1:0]);
     end
   end
 
@@ -237,9 +297,9 @@ module gje_slice
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_key <= head_key;
-    s1_measure <= head_measure;
-    s1_null <= head_null;
+    s1_key <= s0_key;
+    s1_measure <= s0_measure;
+    s1_null <= s0_null;
   end
 
   // partial SRAMs
@@ -254,7 +314,7 @@ module gje_slice
   gje_sram_rf64x64 u_sram0 (
     .clk(clk),
     .read_enable(read_enable),
-    .read_address(lookup_index),
+    .read_address(read_index),
     .read_data(read_row[0*SRAM_WIDTH +: SRAM_WIDTH]),
     .write_enable(s2_valid),
     .write_address(s2_index),
@@ -264,7 +324,7 @@ module gje_slice
   gje_sram_rf64x64 u_sram1 (
     .clk(clk),
     .read_enable(read_enable),
-    .read_address(lookup_index),
+    .read_address(read_index),
     .read_data(read_row[1*SRAM_WIDTH +: SRAM_WIDTH]),
     .write_enable(s2_valid),
     .write_address(s2_index),
@@ -274,7 +334,7 @@ module gje_slice
   gje_sram_rf64x64 u_sram2 (
     .clk(clk),
     .read_enable(read_enable),
-    .read_address(lookup_index),
+    .read_address(read_index),
     .read_data(read_row[2*SRAM_WIDTH +: SRAM_WIDTH]),
     .write_enable(s2_valid),
     .write_address(s2_index),
@@ -284,7 +344,7 @@ module gje_slice
   gje_sram_rf64x64 u_sram3 (
     .clk(clk),
     .read_enable(read_enable),
-    .read_address(lookup_index),
+    .read_address(read_index),
     .read_data(read_row[3*SRAM_WIDTH +: SRAM_WIDTH]),
     .write_enable(s2_valid),
     .write_address(s2_index),
@@ -293,18 +353,22 @@ module gje_slice
 
   // S1: forwarding mux
   logic [ROW_WIDTH-1:0] sram_row;
+  logic [ROW_WIDTH-1:0] forwarded_row;
   logic [ROW_WIDTH-1:0] stored_row;
   logic key_match;
 
   assign sram_row = read_row[ROW_WIDTH-1:0];
-  assign stored_row = ({ROW_WIDTH{forward_merge}} & merge_row)
-                    | ({ROW_WIDTH{forward_write}} & write_row)
-                    | ({ROW_WIDTH{forward_none}} & sram_row);
+
+  for (genvar f = 0; f < FIELDS; f++) begin : g_field
+    localparam int LOW = (f == 0) ? 0 : KEY_WIDTH + (f - 1) * PARTIAL_WIDTH;
+    localparam int WIDTH = (f == 0) ? KEY_WIDTH : PARTIAL_WIDTH;
+
+    assign forwarded_row[LOW +: WIDTH] = forward_merge[f] ? merge_row[LOW +: WIDTH] : write_row[LOW +: WIDTH];
+    assign stored_row[LOW +: WIDTH] = forward_none[f] ? sram_row[LOW +: WIDTH] : forwarded_row[LOW +: WIDTH];
+  end
 
   // Only the SRAM key is compared here. The forwarded keys were compared in S0.
-  assign key_match = (forward_none && (sram_row[KEY_WIDTH-1:0] == s1_key))
-                  || (forward_merge && match_merge)
-                  || (forward_write && match_write);
+  assign key_match = forward_none[FIELDS] ? (sram_row[KEY_WIDTH-1:0] == s1_key) : forward_match;
 
   // S1: operands and merge
   logic [COLUMNS*MEASURE_WIDTH-1:0] operand;
@@ -430,13 +494,15 @@ module gje_slice
     end else begin
       vic_valid <= |vic_grant;
       lane_credit <= issue_tuple;
-      sts_active <= input_valid || fifo_not_empty || s1_valid || s2_valid
+      sts_active <= input_valid || fifo_not_empty || s0_valid || s1_valid || s2_valid
                  || flush_request || flush_pending || walking;
       sts_queued <= (|queue_occupied) || vic_valid || (|s1_reserve);
     end
   end
 
   // handshake checks
+  a_walk_alone: assert property (@(posedge clk) disable iff (!reset_n)
+    !(walking && s0_valid));
   a_grant_answered: assert property (@(posedge clk) disable iff (!reset_n)
     (|vic_grant) |=> vic_valid);
   a_one_grant: assert property (@(posedge clk) disable iff (!reset_n)

@@ -22,6 +22,7 @@ module gje_slice_merge
   logic select_sum;
   logic select_stored;
   logic select_operand;
+  logic [PARTIAL_WIDTH-1:0] merged;
 
   assign stored_low = stored[MEASURE_WIDTH-1:0];
   assign stored_high = stored[PARTIAL_WIDTH-1:MEASURE_WIDTH];
@@ -41,13 +42,16 @@ module gje_slice_merge
   // unsigned maximum
   assign stored_below = (stored_high == '0) && (stored_low < operand);
 
-  // late select
-  assign select_sum = take_merged && add_kind;
-  assign select_stored = take_merged && !add_kind && !stored_below;
-  assign select_operand = !take_merged || (!add_kind && stored_below);
+  // merged value by one-hot selects
+  assign select_sum = add_kind;
+  assign select_stored = !add_kind && !stored_below;
+  assign select_operand = !add_kind && stored_below;
 
-  assign next_partial = ({PARTIAL_WIDTH{select_sum}} & sum)
-                      | ({PARTIAL_WIDTH{select_stored}} & stored)
-                      | ({PARTIAL_WIDTH{select_operand}} & {{HIGH{1'b0}}, operand});
+  assign merged = ({PARTIAL_WIDTH{select_sum}} & sum)
+                | ({PARTIAL_WIDTH{select_stored}} & stored)
+                | ({PARTIAL_WIDTH{select_operand}} & {{HIGH{1'b0}}, operand});
+
+  // The hit decision comes last, so it selects between two finished values.
+  assign next_partial = take_merged ? merged : {{HIGH{1'b0}}, operand};
 
 endmodule
