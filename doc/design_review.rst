@@ -1,0 +1,203 @@
+=========================
+GJE engine design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each finding came with a case that fails. A
+second pass over the fixed plan found six more cases (SR-1 to SR-6). The rules
+that fix them now stand in the GJE engine specification and the GJE engine
+interface. The table keeps the failing case, its severity, the fix and the test
+or run that covers it.
+
+Bench runs are named by their ``+test=`` case and, where it is not the default
+``always``, their ``+ready=`` mode. A run marked planned is not yet in the
+design's list of runs, or its level has not reached that stage. The latency
+assertions named below are in the RTL and are checked in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - Each slice offered only its oldest victim. With keys uniform over 4,096
+       built keys nearly every tuple misses, and four heads aimed at random
+       banks block each other. A 4 x 4 switch with head-of-line blocking moves
+       0.655 victims per input, so the engine ran at about 2.6 tuples per
+       cycle, and any victim rate above 65% missed four per cycle.
+     - high
+     - One victim queue per bank in each slice, one request bit per queue, a
+       round-robin matcher at the top with registered grants, and no queue
+       granted twice for one victim.
+     - test=workload (tuples_per_cycle), test=all_miss
+       (tuples_per_cycle_all_miss, against at least 3.0), test=one_bank
+       (tuples_per_cycle_one_bank)
+   * - DR-2
+     - A drain with no flush began six cycles later while up to 32 victims still
+       waited in slice queues. Slots read before their victim landed changed
+       with ``m_axis_tready``, so one input stream gave two results. Tuples or
+       a flush during a readout changed slots not yet read.
+     - high
+     - Every drain is a barrier. No beat is taken until the slices' pipelines
+       and queues are empty, the timer runs 14 cycles after the last victim
+       left, and no beat is taken until the last result has left. Partials that
+       no flush sent are discarded, as the specification says.
+     - test=phases (drain with victims queued); test=phases, ready=stretch
+       (planned)
+   * - DR-3
+     - A column-operation packet changed SUM to MAX while a slice held a sum,
+       and the drain gave neither. A build released during a drain wrote keys
+       among the previous query's results, and tuples after a build were looked
+       up before their key was written.
+     - high
+     - Fixed query phases, enforced by the input stage. Column operations only
+       while no key is built, builds only in setup, the first tuple held until
+       every bank has written its last key, error replies out of phase, and
+       the table cleared by each drain.
+     - test=phases
+   * - DR-4
+     - The key SRAM has no write mask, so writing one way rewrites the whole
+       set. Two build keys for one set in consecutive cycles lost the first. A
+       bank stores at most one key every two cycles, and no port allowed for
+       that.
+     - medium
+     - A build reads the set, takes the lowest free way and writes the row, and
+       a later key for the same set waits for that write. Builds travel on the
+       victim bus under credits per bank.
+     - test=build
+   * - DR-5
+     - A fifth key for a full set, or a key built twice, had no outcome. With a
+       uniform hash about a fifth of 1,024 keys per bank find their set full,
+       and a duplicate would fill two ways and be drained twice.
+     - medium
+     - Each build key ends as stored, duplicate or rejected. The outcomes are
+       counted, reported in the build reply and in the bank summary, and the
+       specification gives the load at which rejections start.
+     - test=build
+   * - DR-6
+     - ``m_axis_tready`` fell during a drain. With registered ports on both
+       sides the bank saw the stall two cycles late, and reads already issued
+       overran a two-entry skid buffer, so three results were lost.
+     - medium
+     - Every handshake across a level is grant-based or credit-based, with
+       buffers at least as deep as the round trip. A bank reads a slot only
+       while it holds a result credit, and no ready crosses a level
+       combinationally.
+     - test=random_a, ready=random (planned); test=random_b, ready=stretch
+       (planned)
+   * - DR-7
+     - At 152 x 122 um the bank's 33 macros filled 124 um of its width and
+       left channels of 4.6 um for 864 SRAM signals. The bank could not be
+       placed and routed at that size.
+     - high
+     - Utilization counts cells, taps and macros over the core, as the
+       sign-off does, which gives a bank near 21,100 um2. Its macros are placed
+       first in stacks of three, pin edges facing channels of about 12 um.
+     - gje_bank placed run with the floorplan check at 62%, global route with
+       no overflow, and the layout picture (planned)
+   * - DR-8
+     - A 20 um north band gave 600 horizontal tracks where the crossbar's centre
+       cut carries 896 victim wires plus control, and the south band's 576
+       result wires left no room for its buffers.
+     - high
+     - Bands sized from their worst cut plus their cells, about 40 um north
+       and 30 um south, which makes the strip near 930 x 186 um.
+     - gje_top placed and globally routed run with no overflow in either band,
+       congestion map in its run record (planned)
+   * - DR-9
+     - The plan's own counts gave 220,500 placed cells against the stated
+       270,000, and named hold buffers that its clock plan avoids.
+     - medium
+     - The specification states its own estimate and that the first synthesis
+       measures the count. The planned size is corrected, never padded, and
+       hold cells are budgeted inside the partition area.
+     - first synthesis of each level, cell counts in the run table (planned)
+   * - DR-10
+     - Partitions were fed over whole M6 straps, so the drop along M6 between
+       the top's M7 straps (18 mV at an 80 um pitch) fell in neither level's
+       share of the IR budget.
+     - medium
+     - M7 straps at a 20 um pitch, and partition supply pins only at the M7
+       landing spots.
+     - sign-off ir at gje_combine, gje_bank and gje_top on the same pin
+       positions, each within its share (planned)
+   * - DR-11
+     - With 80% of the period outside, a partition output had 148 ps inside for
+       a port register and port buffer that take 152 to 167 ps at SS in RVT.
+     - medium
+     - Partition outputs get 60% outside (0.50 ns) and inputs 80% (0.66 ns).
+     - sign-off slack at gje_combine and gje_bank, and the flat timing across
+       the hierarchy (planned)
+   * - DR-12
+     - "A victim waits at most three cycles for a grant" held only at the head
+       of a queue, which invited counting the 14 cycles from eviction.
+     - low
+     - A victim leaves its slice when it is driven out of the partition after
+       its grant, and the 14 cycles count from there.
+     - latency assertions in the north band (two stages) and in the bank
+       (input register to B3), in every run; exercised by test=one_bank and
+       test=phases
+   * - SR-1
+     - A tuple sent right after a flush could meet its entry before or after
+       the flush walk reached it. Merged before, it was flushed and counted.
+       Merged after, it stayed in the slice and the drain discarded it. The
+       result depended on how fast the input arrived.
+     - high
+     - A flush is a barrier. No later beat is taken until every slice has
+       emptied its FIFO and pipeline, walked all 64 entries and queued every
+       valid partial.
+     - test=phases (the tuple after a flush)
+   * - SR-2
+     - A drain right after builds waited only for slices and victims. A build
+       key still in a bank's build FIFO was written after the readout passed
+       its slot, or after the clear, and stood valid in the next query.
+     - high
+     - The drain also waits until every bank has the outcome of every build
+       key, and a bank reports an outcome no earlier than its key SRAM write.
+     - test=phases (a drain right after builds); test=build
+   * - SR-3
+     - MIN started at all ones and every other code at zero, so a build's
+       starting values and a slice's fresh partial depended on the code. A
+       null-skipping MIN then needed an all-ones operand where the other codes
+       need zero, and gating the operand to zero made a null MIN tuple set the
+       minimum to 0.
+     - medium
+     - Zero is the neutral value of every operation. MIN is kept as the MAX of
+       the complemented measures and complemented at readout, so the
+       null-skipping change gates only the per-column selects.
+     - test=overflow (MIN of 0xFFFFFFFF and 0); test=phases (neutral values
+       of a key no tuple reached); test=nulls (codes 4 to 7 in the base
+       revision); the null-skipping revision's bench (planned)
+   * - SR-4
+     - With the stall decided at the input stage, a lane could keep only as many
+       tuples in flight as its two victim-queue places allowed, against a credit
+       round trip of several cycles through registered ports. A lane then
+       could not take one tuple per cycle.
+     - high
+     - A tuple FIFO of LANE_CREDITS (8) places in each slice absorbs the round
+       trip. A tuple leaves the FIFO only when its potential victim queue has a
+       free place, and the input stage only counts FIFO places.
+     - test=workload (tuples_per_cycle 4.0); test=forwarding (runs of one key);
+       test=one_bank
+   * - SR-5
+     - The plan did not say whether measures are signed. A measure of
+       0xFFFFFFFF is 4,294,967,295 unsigned or -1 signed, so SUM, MIN and MAX
+       differed between the model and the RTL on every measure with bit 31 set.
+     - medium
+     - Keys and measures are 32-bit unsigned and are zero-extended.
+     - test=overflow (measures around the sign bit)
+   * - SR-6
+     - The 420 ps output delay, counted from the ``clk`` pin, left the engine's
+       insertion delay and its port register and buffer (about 150 ps at SS)
+       inside 833 - 420 - 25 = 388 ps, which a tree of a few hundred
+       picoseconds leaves too short.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers, as
+       the sign-off measures them. The chip's clock tree delivers ``clk`` to
+       the engine early by the engine's insertion delay, which its timing view
+       gives.
+     - sign-off port budgets and port skew at gje_top (planned)
