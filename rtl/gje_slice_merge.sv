@@ -39,8 +39,8 @@ module gje_slice_merge
   assign near_overflow = add_kind && (carry ? (stored_high == {{(HIGH-1){1'b1}}, 1'b0})
                                             : (stored_high == {HIGH{1'b1}}));
 
-  // unsigned maximum
-  assign stored_below = (stored_high == '0) && (stored_low < operand);
+  // Partials of a maximum never exceed 32 bits, so the low halves decide.
+  assign stored_below = (stored_low < operand);
 
   // merged value by one-hot selects
   assign select_sum = add_kind;
