@@ -9,9 +9,9 @@ that fix them now stand in the GJE engine specification and the GJE engine
 interface. The table keeps the failing case, its severity, the fix and the test
 or run that covers it.
 
-Bench runs are named by their ``+test=`` case and, where it is not the default
-``always``, their ``+ready=`` mode. A run marked planned is not yet in the
-design's list of runs, or its level has not reached that stage. The latency
+Bench runs are named by their plus-arguments, exactly as the design's list of
+runs gives them. A run marked planned does not exist yet, or its level has not
+reached that stage. The latency
 assertions named below are in the RTL and are checked in every bench run.
 
 .. list-table::
@@ -33,8 +33,8 @@ assertions named below are in the RTL and are checked in every bench run.
      - One victim queue per bank in each slice, one request bit per queue, a
        round-robin matcher at the top with registered grants, and no queue
        granted twice for one victim.
-     - test=workload (tuples_per_cycle), test=all_miss
-       (tuples_per_cycle_all_miss, against at least 3.0), test=one_bank
+     - ``+test=workload`` (tuples_per_cycle), ``+test=all_miss``
+       (tuples_per_cycle_all_miss, against at least 3.0), ``+test=one_bank``
        (tuples_per_cycle_one_bank)
    * - DR-2
      - A drain with no flush began six cycles later while up to 32 victims still
@@ -46,8 +46,9 @@ assertions named below are in the RTL and are checked in every bench run.
        and queues are empty, the timer runs 14 cycles after the last victim
        left, and no beat is taken until the last result has left. Partials that
        no flush sent are discarded, as the specification says.
-     - test=phases (drain with victims queued); test=phases, ready=stretch
-       (planned)
+     - ``+test=phases +ready=stretch +seed=7`` (a drain with victims queued,
+       ``m_axis_tready`` held low for long stretches); the same drain with
+       ``m_axis_tready`` always high (planned)
    * - DR-3
      - A column-operation packet changed SUM to MAX while a slice held a sum,
        and the drain gave neither. A build released during a drain wrote keys
@@ -58,7 +59,7 @@ assertions named below are in the RTL and are checked in every bench run.
        while no key is built, builds only in setup, the first tuple held until
        every bank has written its last key, error replies out of phase, and
        the table cleared by each drain.
-     - test=phases
+     - ``+test=phases +ready=stretch +seed=7``
    * - DR-4
      - The key SRAM has no write mask, so writing one way rewrites the whole
        set. Two build keys for one set in consecutive cycles lost the first. A
@@ -68,7 +69,7 @@ assertions named below are in the RTL and are checked in every bench run.
      - A build reads the set, takes the lowest free way and writes the row, and
        a later key for the same set waits for that write. Builds travel on the
        victim bus under credits per bank.
-     - test=build
+     - ``+test=build +ready=random +seed=6``
    * - DR-5
      - A fifth key for a full set, or a key built twice, had no outcome. With a
        uniform hash about a fifth of 1,024 keys per bank find their set full,
@@ -77,7 +78,7 @@ assertions named below are in the RTL and are checked in every bench run.
      - Each build key ends as stored, duplicate or rejected. The outcomes are
        counted, reported in the build reply and in the bank summary, and the
        specification gives the load at which rejections start.
-     - test=build
+     - ``+test=build +ready=random +seed=6``
    * - DR-6
      - ``m_axis_tready`` fell during a drain. With registered ports on both
        sides the bank saw the stall two cycles late, and reads already issued
@@ -87,8 +88,8 @@ assertions named below are in the RTL and are checked in every bench run.
        buffers at least as deep as the round trip. A bank reads a slot only
        while it holds a result credit, and no ready crosses a level
        combinationally.
-     - test=random_a, ready=random (planned); test=random_b, ready=stretch
-       (planned)
+     - ``+test=random_a +ready=random +seed=8``, ``+test=random_b +ready=mixed
+       +seed=9``, ``+test=phases +ready=stretch +seed=7``
    * - DR-7
      - At 152 x 122 um the bank's 33 macros filled 124 um of its width and
        left channels of 4.6 um for 864 SRAM signals. The bank could not be
@@ -139,8 +140,8 @@ assertions named below are in the RTL and are checked in every bench run.
      - A victim leaves its slice when it is driven out of the partition after
        its grant, and the 14 cycles count from there.
      - latency assertions in the north band (two stages) and in the bank
-       (input register to B3), in every run; exercised by test=one_bank and
-       test=phases
+       (input register to B3), in every run; exercised by ``+test=one_bank``
+       and ``+test=phases +ready=stretch +seed=7``
    * - SR-1
      - A tuple sent right after a flush could meet its entry before or after
        the flush walk reached it. Merged before, it was flushed and counted.
@@ -150,7 +151,7 @@ assertions named below are in the RTL and are checked in every bench run.
      - A flush is a barrier. No later beat is taken until every slice has
        emptied its FIFO and pipeline, walked all 64 entries and queued every
        valid partial.
-     - test=phases (the tuple after a flush)
+     - ``+test=phases +ready=stretch +seed=7`` (the tuple after a flush)
    * - SR-2
      - A drain right after builds waited only for slices and victims. A build
        key still in a bank's build FIFO was written after the readout passed
@@ -158,7 +159,8 @@ assertions named below are in the RTL and are checked in every bench run.
      - high
      - The drain also waits until every bank has the outcome of every build
        key, and a bank reports an outcome no earlier than its key SRAM write.
-     - test=phases (a drain right after builds); test=build
+     - ``+test=phases +ready=stretch +seed=7`` (a drain right after builds),
+       ``+test=build +ready=random +seed=6``
    * - SR-3
      - MIN started at all ones and every other code at zero, so a build's
        starting values and a slice's fresh partial depended on the code. A
@@ -169,9 +171,10 @@ assertions named below are in the RTL and are checked in every bench run.
      - Zero is the neutral value of every operation. MIN is kept as the MAX of
        the complemented measures and complemented at readout, so the
        null-skipping change gates only the per-column selects.
-     - test=overflow (MIN of 0xFFFFFFFF and 0); test=phases (neutral values
-       of a key no tuple reached); test=nulls (codes 4 to 7 in the base
-       revision); the null-skipping revision's bench (planned)
+     - ``+test=overflow`` (MIN of 0xFFFFFFFF and 0), ``+test=phases
+       +ready=stretch +seed=7`` (neutral values of keys no tuple reached),
+       ``+test=nulls +ready=random +seed=10`` (codes 4 to 7 in the base
+       revision); the null-skipping revision's runs (planned)
    * - SR-4
      - With the stall decided at the input stage, a lane could keep only as many
        tuples in flight as its two victim-queue places allowed, against a credit
@@ -181,15 +184,15 @@ assertions named below are in the RTL and are checked in every bench run.
      - A tuple FIFO of LANE_CREDITS (8) places in each slice absorbs the round
        trip. A tuple leaves the FIFO only when its potential victim queue has a
        free place, and the input stage only counts FIFO places.
-     - test=workload (tuples_per_cycle 4.0); test=forwarding (runs of one key);
-       test=one_bank
+     - ``+test=workload`` (tuples_per_cycle 4.0), ``+test=forwarding
+       +ready=random +seed=4`` (runs of one key), ``+test=one_bank``
    * - SR-5
      - The plan did not say whether measures are signed. A measure of
        0xFFFFFFFF is 4,294,967,295 unsigned or -1 signed, so SUM, MIN and MAX
        differed between the model and the RTL on every measure with bit 31 set.
      - medium
      - Keys and measures are 32-bit unsigned and are zero-extended.
-     - test=overflow (measures around the sign bit)
+     - ``+test=overflow`` (measures around the sign bit)
    * - SR-6
      - The 420 ps output delay, counted from the ``clk`` pin, left the engine's
        insertion delay and its port register and buffer (about 150 ps at SS)
