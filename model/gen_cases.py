@@ -178,62 +178,74 @@ def any_set(rng):
 
 
 # cases
-def workload(case, rng, beats):
-    """Keys mostly hit in the slices, and misses spread over the banks."""
+def examples(case):
+    """The worked examples of the specification, checked here against the model."""
     case.column_ops([SUM, COUNT, MIN, MAX])
-    hot = []
-    cold = []
-    for lane in range(4):
-        hot.append([make_key(index, rng.randrange(4), rng.randrange(256), rng.getrandbits(16))
-                    for index in range(32)])
-        cold.append([make_key(32 + rng.randrange(32), rng.randrange(4), rng.randrange(256),
-                              rng.getrandbits(16)) for _ in range(64)])
-    built = [key for lane in range(4) for key in hot[lane]]
-    built += [key for lane in range(4) for key in cold[lane][:32]]
-    rng.shuffle(built)
-    case.build_all(built)
+    case.build([7, 9, None, None])
+    case.tuples([(7, 5), (7, 3), (9, 10), (12, 4)])
+    case.tuples([(7, 0xFFFFFFFF), None, None, None])
+    case.flush()
+    start = len(case.expect)
+    case.drain()
+    results = [word & ((1 << 288) - 1) for word in case.expect[start:start + 2]]
+    wanted = [(9, 10, 1, 10, 10), (7, 0x100000007, 3, 3, 0xFFFFFFFF)]
+    for data, (key, *columns) in zip(results, wanted):
+        found = [data & MASK32] + [(data >> (32 + 64 * c)) & ((1 << 64) - 1) for c in range(4)]
+        if found != [key] + columns:
+            raise SystemExit("gen_cases: the model disagrees with the first worked example")
 
+    case.column_ops([SUM, COUNT, MIN, MAX])
+    case.build([7, 23, None, None])
+    case.column_ops([MAX, MAX, MAX, MAX])
+    case.tuples([(7, 1), (23, 2), None, None])
+    case.build([9, None, None, None])
+    case.flush()
+    case.drain()
+
+
+def workload(case, rng, beats):
+    """Runs of one built key per lane, so about one tuple in six makes a victim."""
+    case.column_ops([SUM, COUNT, MIN, MAX])
+    sets = rng.sample(range(256), 256)
+    built = []
+    for bank in range(4):
+        for index in range(64):
+            built.append(make_key(index, bank, sets[bank * 64 + index], rng.getrandbits(16)))
+    case.build_all(rng.sample(built, len(built)))
+
+    run_key = [None] * 4
+    run_left = [0] * 4
     for _ in range(beats):
         lanes = []
         for lane in range(4):
-            if rng.randrange(8) == 0:
-                key = rng.choice(cold[lane])
-            else:
-                key = rng.choice(hot[lane])
-            lanes.append((key, rng.getrandbits(32)))
+            if run_left[lane] == 0:
+                run_key[lane] = rng.choice(built)
+                run_left[lane] = rng.randint(1, 8)
+            run_left[lane] -= 1
+            lanes.append((run_key[lane], rng.getrandbits(32)))
         case.tuples(lanes, timed=True)
     case.flush()
     case.drain()
 
 
 def all_miss(case, rng, beats, one_bank):
-    """Every tuple misses a valid entry, so every tuple makes a victim."""
+    """Every key distinct, so nearly every tuple displaces a valid partial."""
     case.column_ops([SUM, COUNT, MAX, MIN])
-    pools = []
-    for lane in range(4):
-        index = rng.randrange(64)
-        if one_bank:
-            pools.append(unique_keys(rng, 16, slice_idx=index, bank=0, set_idx=any_set(rng)))
-        else:
-            pools.append(unique_keys(rng, 16, slice_idx=index, bank=any_bank(rng),
-                                     set_idx=any_set(rng)))
-    built = [key for pool in pools for key in pool[:12]]
-    case.build_all(built)
+    seen = set()
 
-    previous = [None] * 4
+    def fresh_key():
+        while True:
+            bank = 0 if one_bank else rng.randrange(4)
+            key = make_key(rng.randrange(64), bank, rng.randrange(256), rng.getrandbits(16))
+            if key not in seen:
+                seen.add(key)
+                return key
+
+    probe = [[fresh_key() for _ in range(4)] for _ in range(beats)]
+    built = [probe[step][lane] for step in range(0, beats, 16) for lane in range(4)]
+    case.build_all(built[:256])
     for step in range(beats):
-        lanes = []
-        for lane in range(4):
-            pool = pools[lane]
-            if one_bank:
-                key = pool[(step + lane) % len(pool)]
-            else:
-                key = pool[rng.randrange(len(pool))]
-                while key == previous[lane]:
-                    key = pool[rng.randrange(len(pool))]
-            previous[lane] = key
-            lanes.append((key, rng.getrandbits(32)))
-        case.tuples(lanes, timed=True)
+        case.tuples([(key, rng.getrandbits(32)) for key in probe[step]], timed=True)
     case.flush()
     case.drain()
 
@@ -374,6 +386,7 @@ def phases(case, rng):
                        set_idx=any_set(rng))
     late = keys[20]
 
+    examples(case)
     case.column_ops([MAX, MIN, SUM, COUNT])
     case.packet(5)
     case.build(keys[0:4])
@@ -535,8 +548,8 @@ def main():
     root = os.path.dirname(here)
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     parser.add_argument("--seed", type=int, default=2026)
-    parser.add_argument("--workload-beats", type=int, default=1000)
-    parser.add_argument("--miss-beats", type=int, default=600)
+    parser.add_argument("--workload-beats", type=int, default=2048)
+    parser.add_argument("--miss-beats", type=int, default=2048)
     parser.add_argument("--overflow-repeats", type=int, default=65540)
     args = parser.parse_args()
     columns = package_columns(root)

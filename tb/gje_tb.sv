@@ -18,7 +18,8 @@ module gje_tb;
 
   localparam int REPLY_STREAM = 4;
   localparam int INITIAL_RESET = 16;
-  localparam int RESET_SETTLE = 3;
+  localparam int RESET_SETTLE = 2;
+  localparam int RELEASE_HOLD = 5;
   localparam int IDLE_AFTER_END = 400;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int MAX_ERRORS = 8;
@@ -274,12 +275,13 @@ module gje_tb;
   endfunction
 
   function automatic void finish_run();
-    real rate;
+    longint milli;
     if (timed_last >= 0) begin
-      rate = real'(timed_tuples) / real'(timed_last - timed_first + 1);
+      // Figures are truncated to three decimals, never rounded up.
+      milli = (timed_tuples * 1000) / (timed_last - timed_first + 1);
       $display("gje_tb: %0d timed tuples from cycle %0d to %0d", timed_tuples, timed_first, timed_last);
       if (figure_name != "") begin
-        $display("FIGURE %s %.3f", figure_name, rate);
+        $display("FIGURE %s %0d.%03d", figure_name, milli / 1000, milli % 1000);
       end
       $display("FIGURE timed_start_ns %.1f", real'(timed_first) * period_ns);
       $display("FIGURE timed_end_ns %.1f", real'(timed_last + 1) * period_ns);
@@ -450,16 +452,16 @@ module gje_tb;
         released_age = 0;
         if (reset_age >= RESET_SETTLE) begin
           if (s_axis_tready !== 1'b0) begin
-            fail("s_axis_tready is not low in reset");
+            fail($sformatf("s_axis_tready is not low %0d cycles into reset", reset_age - 1));
           end
           if (m_axis_tvalid !== 1'b0) begin
-            fail("m_axis_tvalid is not low in reset");
+            fail($sformatf("m_axis_tvalid is not low %0d cycles into reset", reset_age - 1));
           end
         end
       end else begin
         released_age++;
-        if (released_age == 1 && s_axis_tready !== 1'b0) begin
-          fail("s_axis_tready is not low in the first cycle after reset");
+        if (released_age <= RELEASE_HOLD && s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready is high %0d cycles after the reset register released", released_age - 1));
         end
       end
 
