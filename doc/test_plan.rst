@@ -1,0 +1,177 @@
+=====================
+GJE engine test plan
+=====================
+
+The engine is verified at its ports by one self-checking top-level testbench.
+Each run replays one case, a stream of beats and resets written by a case
+generator from the reference model, and compares every record on ``m_axis``
+with the records that the model expects. The model and the generator are
+written from the GJE engine specification and the GJE engine interface, not
+from the RTL. The generator also checks the specification's worked examples
+against the model before it writes anything.
+
+A record is accepted in any interleaving of the four banks that keeps each
+bank's own order, as the interface allows. Replies must arrive in packet order,
+and each reply and each bank record is checked against the number of records of
+the other streams that must come before it, so a drain reply that overtakes its
+bank summaries fails. A case cut short by a reset in mid-traffic is checked as
+far as its records arrived before the reset, and then from the reset on.
+
+Checks in every run
+===================
+
+These hold in every run, whatever the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - every record, in order per stream
+     - GJE engine interface, sections Records and Order on m_axis
+   * - ``m_axis_tvalid`` stays high and the record unchanged until taken
+     - GJE engine interface, section AXI rules
+   * - no unknown value on ``m_axis_tvalid``, ``s_axis_tready`` or a valid
+       record after the first reset
+     - GJE engine specification, section Reset
+   * - ``s_axis_tready`` and ``m_axis_tvalid`` low from the second cycle of a
+       reset, and ``s_axis_tready`` low for five cycles after ``rst_n`` rises
+     - GJE engine specification, section Reset
+   * - a record of an unknown kind, or a record that no case expects
+     - GJE engine interface, section Records
+   * - the fixed latencies of the north band (two stages) and of the bank
+       (input register to B3), by assertions in the RTL
+     - GJE engine specification, section Pipeline
+   * - no FIFO overflow or underflow, credits within their bounds, no victim
+       steered during a build, by assertions in the RTL
+     - GJE engine interface, section Handshakes between levels
+   * - a watchdog stops a run with no transfer for 40,000 cycles
+     - a hang is a failure, never a pass
+
+Bench runs
+==========
+
+Runs are named by their plus-arguments. ``+ready`` sets how ``m_axis_tready``
+behaves: ``always`` high (the default), ``random`` (high in half the cycles),
+``stretch`` (long low stretches of up to 700 cycles) or ``mixed`` (bursts of
+both with random gaps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - specification section
+   * - ``+test=workload``
+     - The sustained workload of 2,048 timed beats, then a flush and a drain.
+       Prints tuples_per_cycle, which must reach 4.0. Its activity gives the
+       power figures.
+     - Throughput
+   * - ``+test=one_bank``
+     - 2,048 timed beats of distinct keys, every victim for bank 0. Prints
+       tuples_per_cycle_one_bank, at least 1.0.
+     - Throughput
+   * - ``+test=all_miss``
+     - 2,048 timed beats of distinct keys over all banks. Prints
+       tuples_per_cycle_all_miss, stated as at least 3.0.
+     - Throughput
+   * - ``+test=forwarding +ready=random +seed=4``
+     - One key per lane at slice distances 1, 2 and 3 with 0 to 2 idle
+       cycles, two keys on one slice index, victims of one key from all four
+       slices back to back into one bank, and four keys of one bank set.
+     - Pipeline (Slice, Bank)
+   * - ``+test=overflow``
+     - SUM partials driven to the near-overflow rule by 65,540 beats of
+       maximum measures, and measures around the sign bit in SUM, MIN and
+       MAX.
+     - Data semantics
+   * - ``+test=build +ready=random +seed=6``
+     - Build keys back to back into one set and one bank, a full set, duplicates
+       in one beat and across beats, keys 0 and 0xFFFFFFFF, a build beat with no
+       key and a drain with nothing built.
+     - Pipeline (Build), Query phases and ordering
+   * - ``+test=phases +ready=stretch +seed=7``
+     - The worked examples, each out-of-phase packet, unknown types, the tuple
+       after a flush, a drain with victims queued, a build right after a drain,
+       a drain right after builds, and tuples with nothing built.
+     - Query phases and ordering
+   * - ``+test=random_a +ready=random +seed=8``
+     - Four random queries with random codes 0 to 7, partial beats, idle gaps,
+       flushes and stray configuration packets.
+     - Data semantics, Query phases and ordering
+   * - ``+test=random_b +ready=mixed +seed=9``
+     - Three random queries as above under bursty back-pressure.
+     - Output, Query phases and ordering
+   * - ``+test=nulls +ready=random +seed=10``
+     - Null flags with codes 4 to 7 and mixed codes. The base revision must
+       treat nulls as values.
+     - Data semantics, Null-skipping revision
+   * - ``+test=reset +ready=random +seed=11``
+     - Resets of the minimum length in mid-traffic (during builds, during
+       tuples with victims queued, during a drain), a longer one, one with the
+       engine idle, and a beat offered in the first cycle after a reset.
+     - Reset
+   * - ``+test=reset +ready=stretch +seed=12``, random start state
+     - The same case from a random start state of every register and memory
+       model.
+     - Reset
+
+Other checks
+============
+
+The sign-off repeats every run on the synthesized and final netlists, from three
+random start states and from all ones, measures line and branch coverage over
+all runs, and draws mutants that the runs must catch. Besides the bench, the
+project needs its own scripts for a shift simulation through each of the eight
+chains at every level, allowing for the inverting scan flops (GJE engine
+specification, section Scan), a short four-state simulation in which no control
+output is unknown after reset, and flat timing across the hierarchy. These
+scripts are planned and have not run yet.
+
+The null-skipping revision gets its own runs on the patched RTL, with the
+nulls case extended so that a null in a null-skipping column changes nothing.
+Those runs are planned.
+
+What a short run cannot reach
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - reason
+     - what stands in
+   * - 64-bit SUM or COUNT wrapping in a bank accumulator
+     - It needs about 2^32 maximum measures into one key, over 10^9 beats, far
+       beyond a run of under 40 seconds.
+     - The 64-bit adder's carry into bit 32 and above is reached by
+       ``+test=overflow``, and wrapping is plain modulo arithmetic.
+   * - near overflow of a COUNT partial
+     - Bits [47:32] of a count reach all ones only after 2^48 - 2^32 tuples.
+     - The same rule on SUM, which ``+test=overflow`` reaches.
+   * - wrap of the 32-bit victim counters in a bank summary
+     - It needs 2^32 victims in one query.
+     - None. The counters are plain incrementers.
+   * - wrap of the 16-bit duplicate and rejected counters
+     - It needs 65,536 such keys in one setup, over 16,000 build beats, each
+       waiting for its reply. All runs together must finish in about 40
+       seconds, and ``+test=overflow`` already takes 65,540 beats of that.
+     - None. The counters are plain incrementers.
+   * - other settings of COLUMNS
+     - The bench runs at the package's setting, which is fixed once after the
+       first synthesis.
+     - None. Cases are regenerated if the setting changes.
+   * - SRAM timing
+     - The project's register-file and SRAM models have no delays, and the
+       kit's views are typical only.
+     - Static timing with the derated views (estimates).
+   * - two resets at once, or a reset during a transfer between clocks
+     - The engine has one clock and one reset, so neither exists.
+     - Not applicable.
+
+A full table (1,024 keys in every bank, four in every set) can be reached in
+a short run, but no case builds one yet, so the drain of a full table with the
+output stalled is not tested. It is listed here as a gap to close.
+
+No figure stands in this document. The throughput figures, coverage and mutant
+results come from the runs above and are recorded with the run that made them.
