@@ -40,8 +40,10 @@ module gje_slice
   logic input_valid;
   logic [KEY_WIDTH-1:0] input_key;
   logic [MEASURE_WIDTH-1:0] input_measure;
-  logic input_null;
-  logic [COLUMNS*OP_WIDTH-1:0] ops;
+  // The null flags and code bit 2 are unread in this revision. Their flops
+  // are kept so that the null-skipping revision finds them in the netlist.
+  (* keep *) logic input_null;
+  (* keep *) logic [COLUMNS*OP_WIDTH-1:0] ops;
   logic flush_request;
   logic clear_request;
 
@@ -107,7 +109,7 @@ module gje_slice
 
   // pipeline registers
   logic s0_valid;
-  logic s0_null;
+  (* keep *) logic s0_null;
   logic [MEASURE_WIDTH-1:0] s0_measure;
   logic [KEY_WIDTH-1:0] s0_key;
   logic [BANK_WIDTH-1:0] s0_bank;
@@ -124,7 +126,7 @@ module gje_slice
   logic forward_match;
   logic [KEY_WIDTH-1:0] s1_key;
   logic [MEASURE_WIDTH-1:0] s1_measure;
-  logic s1_null;
+  (* keep *) logic s1_null;
   logic s2_valid;
   logic [INDEX_WIDTH-1:0] s2_index;
   logic [ROW_WIDTH-1:0] merge_row;
