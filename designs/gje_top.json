@@ -68,6 +68,8 @@
   "spec": "doc/spec.rst",
   "model": "model/gje_model.py",
   "macros": [
+    "gje_combine",
+    "gje_bank",
     "fakeregfile_64x64",
     "fakeregfile_128x64",
     "fakeram_256x128"

@@ -26,6 +26,8 @@ EXPECT_END = 15
 ALL_LANES = 0xFFFFFFFF
 SUM, COUNT, MIN, MAX = 0, 1, 2, 3
 MINIMUM_RESET = 16
+BEAT_DEPTH = 8192
+EXPECT_DEPTH = 8192
 
 
 def package_columns(root):
@@ -141,6 +143,8 @@ class Case:
 
     # output
     def write(self, folder):
+        if len(self.beats) >= BEAT_DEPTH or len(self.expect) >= EXPECT_DEPTH:
+            raise SystemExit("gen_cases: %s does not fit the testbench's memories" % self.name)
         self._word(0, 0, 0, 0, COMMAND_END)
         self.expect.append(EXPECT_END << 296)
         with open(os.path.join(folder, self.name + ".beats.hex"), "w") as stream:
@@ -377,6 +381,17 @@ def build_cases(case, rng):
 
     # a build packet with no key, then a drain with nothing built
     case.build([None, None, None, None])
+    case.drain()
+
+    # a full table: four keys in every set of every bank, then one more per bank
+    full = [make_key(rng.randrange(64), bank, set_idx, 0xB00 + way)
+            for set_idx in range(256) for way in range(4) for bank in range(4)]
+    case.column_ops([MAX, SUM, COUNT, MIN])
+    case.build_all(full)
+    case.build([make_key(3, bank, rng.randrange(256), 0xC00) for bank in range(4)])
+    for step in range(64):
+        case.tuples([(rng.choice(full), rng.getrandbits(32)) for _ in range(4)])
+    case.flush()
     case.drain()
 
 

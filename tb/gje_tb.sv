@@ -4,7 +4,7 @@
 module gje_tb;
 
   localparam int BEAT_DEPTH = 8192;
-  localparam int EXPECT_DEPTH = 4096;
+  localparam int EXPECT_DEPTH = 8192;
   localparam int BEAT_BITS = 320;
   localparam int EXPECT_BITS = 304;
 
