@@ -85,13 +85,14 @@ class Case:
         if (tuser >> 4) == model.PACKET_TUPLES:
             self.tuple_count += times * len(model.Engine.lanes(tdata, tkeep))
 
-    def reset(self, length=MINIMUM_RESET, quiet=False, gap=0):
+    def reset(self, length=MINIMUM_RESET, quiet=False, gap=0, offer=False):
         """Reset length cycles, gap cycles after the previous beat was taken.
 
         A quiet reset waits until every expected record has arrived, so the
         segment before it is checked whole; otherwise only what arrived before
-        the reset is checked."""
-        self._word(length | int(quiet) << 16, 0, 0, gap, COMMAND_RESET)
+        the reset is checked. With offer, the next beat is also offered at the
+        first edge of reset, where it must be discarded if taken."""
+        self._word(length | int(quiet) << 16 | int(offer) << 17, 0, 0, gap, COMMAND_RESET)
         self.expect.append(EXPECT_SEGMENT_END << 296)
         self.engine.reset()
         self.last_beat = None
@@ -533,6 +534,8 @@ def resets(case, rng):
     case.flush()
     traffic(10)
     case.reset(gap=3)
+    case.tuples([(keys[lane], 1) for lane in range(4)])
+    case.reset(gap=0, offer=True)
 
     case.column_ops([MAX, MAX, MIN, COUNT])
     case.build_all(keys[8:40])

@@ -205,6 +205,7 @@ module gje_tb;
   int repeat_gap = 0;
   int reset_left = INITIAL_RESET;
   bit reset_quiet = 1'b0;
+  bit reset_offer = 1'b0;
   int reset_age = 0;
   int released_age = 0;
   int idle_left = IDLE_AFTER_END;
@@ -384,6 +385,7 @@ module gje_tb;
       COMMAND_RESET: begin
         reset_left = int'(word[15:0]);
         reset_quiet = word[16];
+        reset_offer = word[17];
         gap_left = int'(word[311:304]);
         beat_index++;
         drive_state = DRIVE_RESET_WAIT;
@@ -549,6 +551,13 @@ module gje_tb;
               end
               rst_n <= 1'b0;
               reset_age = 0;
+
+              // Offer the next beat at the first edge of reset. If it is taken
+              // there it must be discarded, and it is offered again afterwards.
+              if (reset_offer && beats[beat_index][315:312] == COMMAND_BEAT) begin
+                current_beat = beats[beat_index];
+                drive_offer();
+              end
               drive_state = DRIVE_RESET;
               last_progress = cycle;
               open_segment(segment_end + 1);
@@ -558,6 +567,10 @@ module gje_tb;
         end
 
         DRIVE_RESET: begin
+          if (reset_age == 1 && s_axis_tvalid && s_axis_tready === 1'b1) begin
+            $display("gje_tb: a beat was taken at the first edge of reset, cycle %0d", cycle);
+          end
+          drive_idle();
           reset_left--;
           if (reset_left <= 0) begin
             rst_n <= 1'b1;
