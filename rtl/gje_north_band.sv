@@ -11,7 +11,7 @@ module gje_north_band
   input  logic                          scan_en,
 
   // from u_combine and the matcher
-  input  logic [LANES-1:0]              steer,
+  input  logic [LANES-1:0]              grant,
   input  logic [LANES-1:0]              slice_vic_valid,
   input  logic [LANES*VICTIM_WIDTH-1:0] slice_vic_data,
 
@@ -39,6 +39,7 @@ module gje_north_band
   input  logic [1:0]                    bank_sts_build_outcome
 );
 
+  logic [LANES-1:0]        steer;
   logic                    xbar_valid_next;
   logic [VICTIM_WIDTH-1:0] xbar_data_next;
   logic                    xbar_valid;
@@ -47,6 +48,16 @@ module gje_north_band
   logic                    band_valid;
   logic                    band_build;
   logic [VICTIM_WIDTH-1:0] band_data;
+
+  // The slice granted this bank drives its victim one cycle after the grant. This
+  // copy of the grant sits beside the crossbar register and drives its wide select.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      steer <= '0;
+    end else begin
+      steer <= grant;
+    end
+  end
 
   // crossbar select
   always_comb begin

@@ -2,7 +2,7 @@
 module gje_output_arbiter
   import gje_pkg::*;
 #(
-  parameter int REPLY_WIDTH = 64,
+  parameter int REPLY_WIDTH = 17 + $clog2(BANKS * BANK_SLOTS + 1),
   parameter int RECORD_WIDTH = RESULT_WIDTH + 5
 ) (
   input  logic                          clk,
@@ -28,6 +28,7 @@ module gje_output_arbiter
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] chosen;
   logic [2:0]         last;
+  logic [RESULT_WIDTH-1:0] reply_tdata;
 
   assign request = {reply_valid, bank_valid};
 
@@ -67,6 +68,15 @@ module gje_output_arbiter
     end
   end
 
+  // reply fields at their stream positions
+  always_comb begin
+    reply_tdata = '0;
+    reply_tdata[10:0] = reply_data[10:0];
+    reply_tdata[14:12] = reply_data[13:11];
+    reply_tdata[18:16] = reply_data[16:14];
+    reply_tdata[32 +: REPLY_WIDTH-17] = reply_data[REPLY_WIDTH-1:17];
+  end
+
   // record: tlast, tuser (kind, bank), tdata
   always_comb begin
     record = '0;
@@ -77,7 +87,7 @@ module gje_output_arbiter
       end
     end
     if (chosen[REPLY_SOURCE]) begin
-      record = record | {1'b1, RECORD_REPLY, 2'd0, (RESULT_WIDTH)'(reply_data)};
+      record = record | {1'b1, RECORD_REPLY, 2'd0, reply_tdata};
     end
   end
 

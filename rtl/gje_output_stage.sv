@@ -63,15 +63,17 @@ module gje_output_stage
   assign out_load = out_free && ((hold_count != 2'd0) || pre_valid);
   assign out_d = (hold_count != 2'd0) ? hold0 : pre_record;
 
+  // Data selects depend on the queue state alone, so that m_axis_tready, which arrives
+  // late, only drives clock gate enables.
+  assign hold0_d = (hold_count == 2'd2) ? hold1 : pre_record;
+
   always_comb begin
     hold0_load = 1'b0;
     hold1_load = 1'b0;
-    hold0_d = pre_record;
     hold_count_next = hold_count;
     if (out_free) begin
       if (hold_count == 2'd2) begin
         hold0_load = 1'b1;
-        hold0_d = hold1;
         hold1_load = pre_valid;
         hold_count_next = pre_valid ? 2'd2 : 2'd1;
       end else if (hold_count == 2'd1) begin

@@ -9,7 +9,7 @@ module gje_phase_control
   import gje_pkg::*;
 #(
   parameter int REPLY_DEPTH = 4,
-  parameter int REPLY_WIDTH = 64
+  parameter int REPLY_WIDTH = 17 + $clog2(BANKS * BANK_SLOTS + 1)
 ) (
   input  logic                       clk,
   input  logic                       reset,
@@ -83,7 +83,15 @@ module gje_phase_control
 
   // credits and counts
   logic [LANE_CREDIT_WIDTH-1:0]  lane_credits [LANES];
+  logic [LANE_CREDIT_WIDTH-1:0]  lane_credits_next [LANES];
+  logic [LANES-1:0]              lane_open;
+  logic [LANES-1:0]              lane_left;
+  logic [LANES-1:0]              lane_spare;
   logic [BUILD_CREDIT_WIDTH-1:0] build_credits [BANKS];
+  logic [BUILD_CREDIT_WIDTH-1:0] build_credits_next [BANKS];
+  logic [BANKS-1:0]              bank_open;
+  logic [BANKS-1:0]              bank_left;
+  logic [BANKS-1:0]              bank_spare;
   logic [OUTSTANDING_WIDTH-1:0]  outstanding;
   logic [REPLY_CREDIT_WIDTH-1:0] reply_credits;
   logic [SETTLE_WIDTH-1:0]       settle;
@@ -119,6 +127,8 @@ module gje_phase_control
   logic                          clear_next;
   logic [REPLY_WIDTH-1:0]        reply_data_next;
   logic [1:0]                    lane_bank [LANES];
+  logic [1:0]                    pending_bank [LANES];
+  logic [2:0]                    answered;
   logic                          build_done;
   logic [LANES*(KEY_WIDTH+MEASURE_WIDTH)-1:0] tuple_d;
   logic [LANES*(KEY_WIDTH+MEASURE_WIDTH)-1:0] tuple_q;
@@ -154,7 +164,7 @@ module gje_phase_control
   always_comb begin
     lanes_ready = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (head_present[lane] && (lane_credits[lane] == '0)) begin
+      if (head_present[lane] && !lane_open[lane]) begin
         lanes_ready = 1'b0;
       end
     end
@@ -183,7 +193,7 @@ module gje_phase_control
     end
   end
 
-  assign build_done = ((stored + duplicate + rejected) == beat_keys);
+  assign build_done = (answered == beat_keys);
 
   // phase and packet decisions
   always_comb begin
@@ -270,11 +280,9 @@ module gje_phase_control
           if (pending[lane]) begin
             send_key = head_data[64*lane +: KEY_WIDTH];
             send_build = '0;
-            if (build_credits[lane_bank[lane]] != '0) begin
-              send_build[lane_bank[lane]] = 1'b1;
-            end
             pending_next = pending;
-            if (build_credits[lane_bank[lane]] != '0) begin
+            if (bank_open[pending_bank[lane]]) begin
+              send_build[pending_bank[lane]] = 1'b1;
               pending_next[lane] = 1'b0;
             end
           end
@@ -335,18 +343,18 @@ module gje_phase_control
     endcase
   end
 
-  // reply record
+  // reply record, packed without the stream format's gaps
   always_comb begin
     reply_data_next = '0;
     reply_data_next[3:0] = head_type;
     reply_data_next[7:4] = reply_status;
     if (reply_build) begin
       reply_data_next[10:8] = stored;
-      reply_data_next[14:12] = duplicate;
-      reply_data_next[18:16] = rejected;
+      reply_data_next[13:11] = duplicate;
+      reply_data_next[16:14] = rejected;
     end
     if (reply_drain) begin
-      reply_data_next[32 +: RESULT_COUNT_WIDTH] = results;
+      reply_data_next[REPLY_WIDTH-1:17] = results;
     end
   end
 
@@ -431,35 +439,53 @@ module gje_phase_control
     .q(reply_data)
   );
 
-  // lane credits
+  // Credits, with a registered flag for a credit left. The flag is chosen by the send
+  // at the last gate, which keeps the counters' adders out of the send decision.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_left[lane] = (lane_credits[lane] != '0) || lane_credit_q[lane];
+      lane_spare[lane] = (lane_credits[lane] > LANE_CREDIT_WIDTH'(1)) ||
+                         ((lane_credits[lane] == LANE_CREDIT_WIDTH'(1)) && lane_credit_q[lane]);
+      lane_credits_next[lane] = lane_credits[lane] - LANE_CREDIT_WIDTH'(send_lanes[lane])
+                                + LANE_CREDIT_WIDTH'(lane_credit_q[lane]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_left[b] = (build_credits[b] != '0) || build_credit[b];
+      bank_spare[b] = (build_credits[b] > BUILD_CREDIT_WIDTH'(1)) ||
+                      ((build_credits[b] == BUILD_CREDIT_WIDTH'(1)) && build_credit[b]);
+      build_credits_next[b] = build_credits[b] - BUILD_CREDIT_WIDTH'(send_build[b])
+                              + BUILD_CREDIT_WIDTH'(build_credit[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (reset) begin
         lane_credits[lane] <= LANE_CREDIT_WIDTH'(LANE_CREDITS);
+        lane_open[lane] <= 1'b1;
       end else begin
-        lane_credits[lane] <= lane_credits[lane] - LANE_CREDIT_WIDTH'(send_lanes[lane])
-                              + LANE_CREDIT_WIDTH'(lane_credit_q[lane]);
+        lane_credits[lane] <= lane_credits_next[lane];
+        lane_open[lane] <= send_lanes[lane] ? lane_spare[lane] : lane_left[lane];
       end
     end
-  end
-
-  // build credits and keys without an outcome
-  always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (reset) begin
         build_credits[b] <= BUILD_CREDIT_WIDTH'(BUILD_CREDITS);
+        bank_open[b] <= 1'b1;
       end else begin
-        build_credits[b] <= build_credits[b] - BUILD_CREDIT_WIDTH'(send_build[b])
-                            + BUILD_CREDIT_WIDTH'(build_credit[b]);
+        build_credits[b] <= build_credits_next[b];
+        bank_open[b] <= send_build[b] ? bank_spare[b] : bank_left[b];
       end
     end
   end
 
+  // Keys without an outcome count from the registered send, which still leads any
+  // outcome by several cycles, so the credit check stays off this adder.
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + OUTSTANDING_WIDTH'(|send_build)
+      outstanding <= outstanding + OUTSTANDING_WIDTH'(|build_valid)
                      - OUTSTANDING_WIDTH'($countones(outcome_valid));
     end
   end
@@ -470,10 +496,22 @@ module gje_phase_control
       stored <= '0;
       duplicate <= '0;
       rejected <= '0;
+      answered <= '0;
     end else begin
       stored <= stored + stored_in;
       duplicate <= duplicate + duplicate_in;
       rejected <= rejected + rejected_in;
+      answered <= answered + 3'($countones(outcome_valid));
+    end
+  end
+
+  // The bank of each build key is hashed once, when the beat is taken, to keep the
+  // hash out of the credit check.
+  always_ff @(posedge clk) begin
+    if (beat_clear) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pending_bank[lane] <= lane_bank[lane];
+      end
     end
   end
 
@@ -507,6 +545,8 @@ module gje_phase_control
       lane_credits[lane] <= LANE_CREDIT_WIDTH'(LANE_CREDITS));
     assert property (@(posedge clk) disable iff (reset)
       send_lanes[lane] |-> lane_credits[lane] != '0);
+    assert property (@(posedge clk) disable iff (reset)
+      lane_open[lane] == (lane_credits[lane] != '0));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
@@ -514,6 +554,8 @@ module gje_phase_control
       build_credits[b] <= BUILD_CREDIT_WIDTH'(BUILD_CREDITS));
     assert property (@(posedge clk) disable iff (reset)
       send_build[b] |-> build_credits[b] != '0);
+    assert property (@(posedge clk) disable iff (reset)
+      bank_open[b] == (build_credits[b] != '0));
   end
 
   assert property (@(posedge clk) disable iff (reset)

@@ -27,7 +27,7 @@ module gje_top
 );
 
   localparam int REPLY_DEPTH = 4;
-  localparam int REPLY_WIDTH = 64;
+  localparam int REPLY_WIDTH = 17 + $clog2(BANKS * BANK_SLOTS + 1);
   localparam int RECORD_WIDTH = RESULT_WIDTH + 5;
 
   // reset
@@ -132,7 +132,6 @@ module gje_top
   // combining partition
   logic [LANES*BANKS-1:0]        vic_request;
   logic [LANES*BANKS-1:0]        vic_grant;
-  logic [LANES*BANKS-1:0]        steer;
   logic [LANES-1:0]              vic_valid;
   logic [LANES*VICTIM_WIDTH-1:0] vic_data;
   logic [SCAN_CHAINS-1:0]        combine_scan_out;
@@ -164,8 +163,7 @@ module gje_top
     .clk(clk),
     .reset(reset),
     .vic_request(vic_request),
-    .vic_grant(vic_grant),
-    .steer(steer)
+    .vic_grant(vic_grant)
   );
 
   gje_drain_timer u_drain_timer (
@@ -177,7 +175,7 @@ module gje_top
 
   // a slice drives a victim exactly in the cycle after its grant
   for (genvar s = 0; s < LANES; s++) begin : g_slice_check
-    assert property (@(posedge clk) disable iff (reset) vic_valid[s] == (|steer[BANKS*s +: BANKS]));
+    assert property (@(posedge clk) disable iff (reset) vic_valid[s] == $past(|vic_grant[BANKS*s +: BANKS]));
   end
 
   // banks start reading out no earlier than DRAIN_WAIT cycles after the last victim
@@ -223,17 +221,17 @@ module gje_top
   logic [BANKS-1:0]              buffer_pop;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_band
-    logic [LANES-1:0] bank_steer;
+    logic [LANES-1:0] bank_grant;
 
-    for (genvar s = 0; s < LANES; s++) begin : g_steer
-      assign bank_steer[s] = steer[BANKS*s+b];
+    for (genvar s = 0; s < LANES; s++) begin : g_grant
+      assign bank_grant[s] = vic_grant[BANKS*s+b];
     end
 
     gje_north_band u_north_band (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
-      .steer(bank_steer),
+      .grant(bank_grant),
       .slice_vic_valid(vic_valid),
       .slice_vic_data(vic_data),
       .build_valid(build_valid[b]),

@@ -3,45 +3,37 @@
 // accepts one offer, both in round-robin order, and the accepted pairs are
 // registered as vic_grant. A slice's request register shows a pop two cycles after
 // its grant has reached us, so a pair is kept out of the match for the two cycles
-// that follow its grant. The grant of the previous cycle steers each bank's
-// crossbar register, because the slice drives the victim one cycle after its grant.
+// that follow its grant.
 module gje_xbar_matcher
   import gje_pkg::*;
 (
   input  logic                   clk,
   input  logic                   reset,
   input  logic [LANES*BANKS-1:0] vic_request,
-  output logic [LANES*BANKS-1:0] vic_grant,
-  output logic [LANES*BANKS-1:0] steer
+  output logic [LANES*BANKS-1:0] vic_grant
 );
 
   logic [LANES*BANKS-1:0] request_q;
+  logic [LANES*BANKS-1:0] grant_last;
   logic [LANES*BANKS-1:0] eligible;
   logic [LANES*BANKS-1:0] offer;
   logic [LANES*BANKS-1:0] accept;
-  logic [1:0] bank_last [BANKS];
-  logic [1:0] slice_last [LANES];
+  logic [3:0] bank_above [BANKS];
+  logic [3:0] slice_above [LANES];
 
-  // round-robin pick, starting after the last winner
-  function automatic logic [3:0] pick_after(input logic [3:0] request, input logic [1:0] last);
-    logic [1:0] index;
-    pick_after = '0;
-    for (int step = 4; step >= 1; step--) begin
-      index = last + 2'(step);
-      if (request[index]) begin
-        pick_after = '0;
-        pick_after[index] = 1'b1;
-      end
-    end
+  // round-robin pick: the lowest request above the last winner, else the lowest
+  function automatic logic [3:0] pick_after(input logic [3:0] request, input logic [3:0] above);
+    logic [3:0] candidates;
+    candidates = (|(request & above)) ? (request & above) : request;
+    pick_after = candidates & ~(candidates - 4'd1);
   endfunction
 
-  function automatic logic [1:0] onehot_index(input logic [3:0] onehot);
-    onehot_index = '0;
-    for (int position = 0; position < 4; position++) begin
-      if (onehot[position]) begin
-        onehot_index = 2'(position);
-      end
-    end
+  // positions above a one-hot winner
+  function automatic logic [3:0] above_of(input logic [2:0] winner);
+    above_of[0] = 1'b0;
+    above_of[1] = winner[0];
+    above_of[2] = |winner[1:0];
+    above_of[3] = |winner[2:0];
   endfunction
 
   // request capture
@@ -53,7 +45,7 @@ module gje_xbar_matcher
     end
   end
 
-  assign eligible = request_q & ~vic_grant & ~steer;
+  assign eligible = request_q & ~vic_grant & ~grant_last;
 
   // bank offers
   always_comb begin
@@ -64,7 +56,7 @@ module gje_xbar_matcher
       for (int s = 0; s < LANES; s++) begin
         column[s] = eligible[BANKS*s+b];
       end
-      chosen = pick_after(column, bank_last[b]);
+      chosen = pick_after(column, bank_above[b]);
       for (int s = 0; s < LANES; s++) begin
         offer[BANKS*s+b] = chosen[s];
       end
@@ -74,7 +66,7 @@ module gje_xbar_matcher
   // slice accepts
   always_comb begin
     for (int s = 0; s < LANES; s++) begin
-      accept[BANKS*s +: BANKS] = pick_after(offer[BANKS*s +: BANKS], slice_last[s]);
+      accept[BANKS*s +: BANKS] = pick_after(offer[BANKS*s +: BANKS], slice_above[s]);
     end
   end
 
@@ -82,35 +74,36 @@ module gje_xbar_matcher
   always_ff @(posedge clk) begin
     if (reset) begin
       vic_grant <= '0;
-      steer <= '0;
+      grant_last <= '0;
     end else begin
       vic_grant <= accept;
-      steer <= vic_grant;
+      grant_last <= vic_grant;
     end
   end
 
-  // pointers move on accepted pairs only
+  // Pointers move on registered grants, one cycle late, to keep them off the match
+  // path. A granted pair is masked for two cycles anyway, so the lag repeats no grant.
   always_ff @(posedge clk) begin
     logic [3:0] column;
     if (reset) begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_last[b] <= 2'd3;
+        bank_above[b] <= '0;
       end
       for (int s = 0; s < LANES; s++) begin
-        slice_last[s] <= 2'd3;
+        slice_above[s] <= '0;
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < LANES; s++) begin
-          column[s] = accept[BANKS*s+b];
+          column[s] = vic_grant[BANKS*s+b];
         end
         if (|column) begin
-          bank_last[b] <= onehot_index(column);
+          bank_above[b] <= above_of(column[2:0]);
         end
       end
       for (int s = 0; s < LANES; s++) begin
-        if (|accept[BANKS*s +: BANKS]) begin
-          slice_last[s] <= onehot_index(accept[BANKS*s +: BANKS]);
+        if (|vic_grant[BANKS*s +: BANKS]) begin
+          slice_above[s] <= above_of(vic_grant[BANKS*s +: 3]);
         end
       end
     end
@@ -129,6 +122,6 @@ module gje_xbar_matcher
   assert property (@(posedge clk) disable iff (reset) (vic_grant & ~$past(request_q)) == '0);
 
   // never the same pair in two consecutive cycles
-  assert property (@(posedge clk) disable iff (reset) (vic_grant & steer) == '0);
+  assert property (@(posedge clk) disable iff (reset) (vic_grant & grant_last) == '0);
 
 endmodule
