@@ -1,0 +1,57 @@
+# Engine top level, modes func and shift (times in ps, loads in fF)
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 833 shift 10000} $mode]
+
+# clk
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Scan enable is held by mode: low for function and at-speed capture, high for shift.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# derates
+# The SRAMs sit inside the partitions, whose views already carry their 10%, so only
+# the flat 5% is set here.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3.0 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers. In shift mode the
+# ports get 2 ns outside, which the 10 ns period leaves ample room for.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_outside [dict get {func 330 shift 2000} $mode]
+set output_outside [dict get {func 420 shift 2000} $mode]
+
+# reset and scan
+set_input_delay {*}$outside -max $input_outside [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max $output_outside [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# input stream from the table-scan unit
+set stream_in [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$outside -max $input_outside $stream_in
+set_input_delay {*}$outside -min 0 $stream_in
+set_output_delay {*}$outside -max $output_outside [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# result stream to the result writer
+set_input_delay {*}$outside -max $input_outside [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set stream_out [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$outside -max $output_outside $stream_out
+set_output_delay {*}$outside -min 0 $stream_out

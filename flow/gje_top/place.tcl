@@ -1,0 +1,46 @@
+# Top level placement with the partitions as fixed blocks, then repair and a global route
+
+source $::env(FLOW_DIR)/gje_top/libraries.tcl
+read_db $::env(LEVEL_DIR)/floorplan.odb
+
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The top routes signals up to M7. Over the partitions, whose views block M1 to M6,
+# only M7 is left, and it runs north to south.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# global placement
+# The bands hold little logic for their area, so a moderate density keeps each
+# group of cells near the partition pins that it serves.
+global_placement -timing_driven -density 0.6 -random_seed 1
+
+# electrical repair and legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# setup repair with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# figures
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end > $::env(LEVEL_DIR)/reports/place_setup_ends.rpt
+report_checks -path_delay max > $::env(LEVEL_DIR)/reports/place_setup_worst.rpt
+report_design_area
+
+write_db $::env(LEVEL_DIR)/place.odb
+write_def $::env(LEVEL_DIR)/place.def
+
+# global route for congestion only; the database above is the stage's result
+global_route -verbose -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/reports/place_congestion.rpt

@@ -1,0 +1,38 @@
+# Top level power grid: rails in the bands, M7 straps onto the partitions' M6 pins,
+# and an M8 and M9 mesh under the bumps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 straps centred at 20k + 5 (VDD) and 20k + 15 (VSS), 0.544 um wide as the
+# partitions' M6 pins expect. M9 takes the same places, so that every 16 um pad of
+# the 40 um bump lattice has a strap of its own net under it. Note that the stripe
+# offset counts to the strap's centre.
+set strap_width 0.544
+set mesh_width 1.6
+set pitch 20.0
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $pitch \
+  -offset 5.0 -spacing [expr {10.0 - $strap_width}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $pitch \
+  -offset 5.0 -spacing [expr {10.0 - $mesh_width}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $pitch \
+  -offset 5.0 -spacing [expr {10.0 - $mesh_width}] -starts_with POWER -extend_to_boundary
+
+# Via arrays get explicit cut pitches above M6, because the default arrays break
+# the kit's via spacing rules there.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions, whose only supply pins are M6 spots under the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {gje_bank gje_combine}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
