@@ -4,17 +4,56 @@ THREADS ?= 4
 CI_START ?= $(shell date +%s)
 CI_OUT := $(BUILD)/ci
 
-# flow stages of the partitions, from tools/flow.mk
-PARTITION_STAGES ?= synth floorplan place views
-PARTITION_PLACED = $(BUILD)/$(1)/place/$(1).def
+# top level
+# The partitions enter as hardened blocks, by the views that their own flow writes
+# (make views LEVEL=gje_bank, LEVEL=gje_combine).
+TOP_DIR := $(BUILD)/gje_top
+TOP_RTL := rtl/gje_pkg.sv $(filter-out rtl/gje_pkg.sv rtl/gje_combine.sv rtl/gje_slice% rtl/gje_bank% rtl/gje_sram_%,\
+  $(sort $(wildcard rtl/gje_*.sv)))
+TOP_SDC := constraints/gje_top.sdc
+PARTITIONS := gje_bank gje_combine
+PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+PARTITION_SLOW_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
+TOP_NETLIST := $(TOP_DIR)/synth/gje_top.v
+TOP_LAYOUT := $(wildcard flow/gje_top/*.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl
+
+top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) \
+  PARTITION_LEFS="$(PARTITION_LEFS)" TOP_SLOW_LIBS="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)"
+top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
+  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log flow/gje_top/$(1).tcl > /dev/null
+
+.PHONY: top-synth top-floorplan top-place
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
+	mkdir -p $(TOP_DIR)/synth/stages
+	LEVEL=gje_top SYNTH_DIR=$(TOP_DIR)/synth THREADS=$(THREADS) RTL_FILES="$(TOP_RTL)" \
+	  SDC_FILE=$(TOP_SDC) CELL_LIBS="$(call cell_libs,SS)" MACRO_LIBS="$(PARTITION_SLOW_LIBS)" \
+	  DONT_USE="$(DONT_USE)" \
+	  $(GATESYN) --run-record $(TOP_DIR)/synth/record.json tools/synth.tcl > $(TOP_DIR)/synth/synth.log 2>&1
+	grep -E "FLOW-04[0-6]|PROOF-001" $(TOP_DIR)/synth/synth.log || true
+
+$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEFS) $(TOP_LAYOUT)
+	$(call top_stage,floorplan)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
+	$(call top_stage,place)
+	grep -E "^(worst slack|tns)|overflow" $(TOP_DIR)/logs/place.log || true
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-place: $(TOP_DIR)/place.odb
 
 # CI steps, in order
-# Benches first, because they are quick and every later step rests on the RTL.
+# Benches first, because they are quick and every later step rests on the RTL. The
+# partitions' views come from their placed databases until they route.
 CI_STEPS := \
 	bench-gje_bank bench-gje_combine bench-gje_top \
 	flow-gje_bank flow-gje_combine flow-gje_top \
 	early-gje_bank early-gje_combine early-gje_top \
 	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top
+CI_VIEWS_SOURCE ?= place
 
 .PHONY: ci
 ci:
@@ -38,10 +77,11 @@ ci:
 ci-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
 
-# partition flows, as far as they go
+# flows, as far as they go
 .PHONY: ci-flow-gje_bank ci-flow-gje_combine ci-flow-gje_top
 ci-flow-gje_bank ci-flow-gje_combine:
-	$(MAKE) --no-print-directory $(PARTITION_STAGES) LEVEL=$(patsubst ci-flow-%,%,$@) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory synth floorplan place views LEVEL=$(patsubst ci-flow-%,%,$@) \
+	  THREADS=$(THREADS) VIEWS_SOURCE=$(CI_VIEWS_SOURCE)
 
 ci-flow-gje_top:
 	$(MAKE) --no-print-directory top-place THREADS=$(THREADS)
@@ -49,10 +89,10 @@ ci-flow-gje_top:
 # constraints and taps on each placed design
 .PHONY: ci-early-%
 ci-early-%:
-	test -f $(call PARTITION_PLACED,$*)
-	signoff run signoff/$*.toml --early $(call PARTITION_PLACED,$*) -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
+	test -f $(BUILD)/$*/place.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
 
 # floorplan and scan targets on each placed design
 .PHONY: ci-floorplan-%
 ci-floorplan-%:
-	scripts/check_floorplan $*
+	$(MAKE) --no-print-directory check-floorplan LEVEL=$*
