@@ -43,6 +43,7 @@
       "rtl/gje_output_arbiter.sv",
       "rtl/gje_output_stage.sv",
       "rtl/gje_top.sv",
+      "macros/fakeregfile_64x64.sv",
       "tb/gje_tb.sv"
     ],
     "inc": [],

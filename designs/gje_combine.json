@@ -43,6 +43,8 @@
       "rtl/gje_output_arbiter.sv",
       "rtl/gje_output_stage.sv",
       "rtl/gje_top.sv",
+      "macros/fakeregfile_128x64.sv",
+      "macros/fakeram_256x128.sv",
       "tb/gje_tb.sv"
     ],
     "inc": [],
