@@ -105,12 +105,12 @@ entry's stored key in flip-flops, so validity never depends on SRAM contents.
    * - stage
      - work
    * - tuple FIFO
-     - The tuple waits in a FIFO of LANE_CREDITS (8) places. It enters S0 only
-       when the victim queue of its potential victim bank has a free place,
-       counting the places reserved by tuples ahead of it in S0 and S1.
+     - The tuple waits in a FIFO of LANE_CREDITS (8) places.
    * - S0
-     - The tuple is registered, the key is hashed and the set index goes to the
-       four read ports.
+     - The tuple is registered and its key hashed. Its set index goes to the
+       four read ports once the victim queue of its potential victim bank has a
+       free place, counting the place reserved by the tuple ahead of it in S1.
+       Until then the tuple waits in S0.
    * - S1
      - SRAM data arrives (240 ps, estimate). The stored key is compared. The
        merge units compute both outcomes in parallel, the tuple merged into the
@@ -136,8 +136,11 @@ bank.
 
 The potential victim bank of a tuple is known before the SRAM read, from the
 entry's bank flops, with the tuple in S1 forwarded for the same index. Only a
-valid entry can make a victim. This lets the stall happen at the FIFO's exit,
-inside the slice, instead of at the input stage.
+valid entry can make a victim. This lets the stall happen in S0, inside the
+slice, instead of at the input stage. A queue counts as full when both its
+places hold victims, or when one does and the tuple in S1 holds a reservation
+on the other. A run of one key therefore merges one tuple per cycle while its
+bank's queue is empty.
 
 The FIFO absorbs the credit round trip. The input stage holds LANE_CREDITS
 credits per lane and spends one for each present lane of a beat it accepts. The
@@ -545,8 +548,8 @@ victims for a single bank. We therefore state at least 3.0 tuples per cycle,
 
 The sustained workload makes a victim for about one tuple in six, about 0.7
 victims per cycle at full rate, well under that capacity, so it must run at
-4.0. A run of one key must merge one tuple per cycle, so the slice's stall rule
-may not slow such a run.
+4.0. A run of one key merges one tuple per cycle while its bank's queue is
+empty, and a victim waiting for its grant slows a run only until it leaves.
 With every victim for one bank, that bank takes one per cycle from the slices in
 turn, which gives the floor of one tuple per cycle.
 
