@@ -503,27 +503,39 @@ module gje_slice
   end
 
   // handshake checks
-  a_walk_alone: assert property (@(posedge clk) disable iff (!reset_n)
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_walk_alone: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(walking && s0_valid));
-  a_grant_answered: assert property (@(posedge clk) disable iff (!reset_n)
+  a_grant_answered: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     (|vic_grant) |=> vic_valid);
-  a_one_grant: assert property (@(posedge clk) disable iff (!reset_n)
+  a_one_grant: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $onehot0(vic_grant));
 
   // Status is raised within the lag and held past it: a lone tuple keeps the
   // slice active until it leaves S2, a flush until its walk ends, and a
   // victim keeps it queued until it has left the boundary register.
-  a_active_lag: assert property (@(posedge clk) disable iff (!reset_n)
+  a_active_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $past(lane_valid, STATUS_LAG) |-> sts_active);
-  a_flush_lag: assert property (@(posedge clk) disable iff (!reset_n)
+  a_flush_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $past(cfg_flush, STATUS_LAG) |-> sts_active);
-  a_queued_lag: assert property (@(posedge clk) disable iff (!reset_n)
+  a_queued_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $past(|s1_reserve && evict, STATUS_LAG) |-> sts_queued);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_grant_check
-    a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n)
+    a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       vic_grant[b] |-> vic_request[b]);
-    a_grant_spaced: assert property (@(posedge clk) disable iff (!reset_n)
+    a_grant_spaced: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       vic_grant[b] |=> !vic_grant[b]);
   end
 

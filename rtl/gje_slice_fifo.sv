@@ -59,10 +59,22 @@ module gje_slice_fifo #(
     end
   end
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The credit loop must keep the FIFO from overflowing.
-  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(push && !pop && (count == (POINTER_WIDTH+1)'(DEPTH))));
-  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n)
+  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(pop && !not_empty));
 
 endmodule

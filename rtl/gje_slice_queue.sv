@@ -56,14 +56,26 @@ module gje_slice_queue
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(push && full && !pop));
-  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n)
+  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(pop && !occupied));
-  a_push_loaded: assert property (@(posedge clk) disable iff (!reset_n)
+  a_push_loaded: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     push |-> load);
   // The request bit is high exactly while a slot holds a victim.
-  a_request_nonempty: assert property (@(posedge clk) disable iff (!reset_n)
+  a_request_nonempty: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     occupied == (full || (head != tail)));
 
 endmodule
