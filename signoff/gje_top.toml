@@ -54,3 +54,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lock-up latch stands where each scan chain enters a partition, whose clock tree is not the top's"

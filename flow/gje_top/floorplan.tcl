@@ -87,6 +87,9 @@ set_io_pin_constraint -region bottom:$combine_west-$combine_east \
   -pin_names [concat [port_names m_axis_*] [port_names scan_out*]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
+# scan flops
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
 # power grid
 source $::env(FLOW_DIR)/gje_top/power_grid.tcl
 

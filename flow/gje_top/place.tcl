@@ -14,8 +14,11 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # global placement
 # The bands hold little logic for their area, so a moderate density keeps each
-# group of cells near the partition pins that it serves.
-global_placement -timing_driven -density 0.6 -random_seed 1
+# group of cells near the partition pins that it serves. The chains are stitched
+# by the places of a first pass, and the timed pass goes on from there.
+global_placement -density 0.6 -random_seed 1
+source $::env(FLOW_DIR)/gje_top/scan_stitch.tcl
+global_placement -timing_driven -density 0.6 -random_seed 1 -incremental
 
 # electrical repair and legal places
 estimate_parasitics -placement
