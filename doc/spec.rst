@@ -422,12 +422,37 @@ of the input. A drain waits for builds as well as victims, because a build key
 written after the readout had passed its slot, or after the clear, would be
 missed by this query and found valid in the next one.
 
-Example of phases. After reset, the packets column ops, build (keys 7, 23),
-column ops, tuples, build, flush, drain give these replies in order: ok; ok with
-two stored (both in bank 0, set 224, ways 0 and 1); out of phase (a key is
-built); no reply for the tuple beat, which waits until both keys are stored;
-out of phase (probe); ok; then bank 0's results for slots 896 and 897 and four
-bank summaries, and the drain reply last.
+Example of phases. After reset, this sequence of packets gives the records
+below in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - phase
+     - outcome
+   * - column operations
+     - setup
+     - reply ok
+   * - build, keys 7 and 23
+     - setup
+     - reply ok, two stored (both bank 0, set 224, ways 0 and 1)
+   * - column operations
+     - setup
+     - reply out of phase, because a key is built
+   * - tuples for keys 7 and 23
+     - setup, then probe
+     - no reply, held until both keys are stored
+   * - build, key 9
+     - probe
+     - reply out of phase
+   * - flush
+     - probe
+     - reply ok
+   * - drain
+     - probe, then setup
+     - bank 0's results for slots 896 and 897, four bank summaries, and the
+       drain reply last
 
 Reset
 =====
