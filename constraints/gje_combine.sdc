@@ -1,0 +1,69 @@
+# Combining partition, modes func and shift (times in ps, loads in fF)
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 833 shift 10000} $mode]
+
+# clk
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Scan enable is held by mode: low for function and at-speed capture, high for shift.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register files have a typical view only, so they take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# port electrical
+set inputs [get_ports {rst_n scan_en scan_in* lane_valid* lane_key* lane_measure* lane_null* cfg_* vic_grant*}]
+set outputs [all_outputs]
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+}
+set_load 3.0 $outputs
+
+# Port budgets count from the mean clock arrival at the registers: 80% of the period
+# outside for inputs and 60% for outputs.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_outside [expr {0.8 * $period}]
+set output_outside [expr {0.6 * $period}]
+
+# reset and scan
+set_input_delay {*}$outside -max $input_outside [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max $output_outside [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# lanes from the input stage
+set lane_inputs [get_ports {lane_valid* lane_key* lane_measure* lane_null*}]
+set_input_delay {*}$outside -max $input_outside $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max $output_outside [get_ports lane_credit*]
+set_output_delay {*}$outside -min 0 [get_ports lane_credit*]
+
+# configuration and status
+set_input_delay {*}$outside -max $input_outside [get_ports cfg_*]
+set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_output_delay {*}$outside -max $output_outside [get_ports sts_*]
+set_output_delay {*}$outside -min 0 [get_ports sts_*]
+
+# victims to the crossbar
+set_input_delay {*}$outside -max $input_outside [get_ports vic_grant*]
+set_input_delay {*}$outside -min 0 [get_ports vic_grant*]
+set victim_outputs [get_ports {vic_request* vic_valid* vic_data*}]
+set_output_delay {*}$outside -max $output_outside $victim_outputs
+set_output_delay {*}$outside -min 0 $victim_outputs

@@ -1,0 +1,52 @@
+# Clock tree, SRAM clocks, and timing repair behind the tree
+
+source $::env(FLOW_DIR)/common/settings.tcl
+
+read_libraries
+read_db $level_dir/place.odb
+read_constraints
+set_layout_defaults
+estimate_parasitics -placement
+
+# SRAM clock pins leave the clock net while the tree is built, so that the tree
+# builder does not balance them with the registers on a macro tree of its own.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# tree
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 25
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks
+# Each SRAM clock pin joins the tree net whose driver's arrival lies about 40 ps before
+# the registers' mean, weighed by distance. The SRAMs' 50 ps hold is then met by the tree
+# instead of by delay cells, and their reads start 40 ps earlier.
+source $flow_dir/common/sram_clocks.tcl
+
+# timing repair behind the tree
+set ::clock_tree_built 1
+read_constraints
+repair_timing -setup -setup_margin 0
+read_constraints shift
+repair_timing -hold -hold_margin 5
+read_constraints
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew > $level_dir/reports/cts_skew.rpt
+write_db $level_dir/cts.odb
+write_def $level_dir/cts.def

@@ -1,0 +1,34 @@
+# Placement: first placement, scan stitching, timing-driven placement and repair
+
+source $::env(FLOW_DIR)/common/settings.tcl
+
+read_libraries
+read_db $level_dir/floorplan.odb
+read_constraints
+set_layout_defaults
+
+# first placement, for the chain order and the pins
+global_placement -skip_io -density $place_density
+source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/macros.tcl
+source $flow_dir/$level/pins.tcl
+
+# placement
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_stage place_global
+
+# repair
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+write_db $level_dir/place.odb
+write_def $level_dir/place.def

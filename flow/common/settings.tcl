@@ -1,0 +1,67 @@
+# Shared settings of the layout stages
+
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+source $flow_dir/$level/config.tcl
+
+# libraries by corner
+proc read_libraries {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_technology {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS_LIST) $::env(MACRO_LEFS_LIST)] {
+    read_lef $lef
+  }
+}
+
+# The SDC names its mode, and the flow times the functional one.
+proc read_constraints {{mode func}} {
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(SDC_FILE)
+}
+
+# wires and cells
+proc set_layout_defaults {} {
+  source $::platform_dir/setRC.tcl
+  # Clock nets route on M5 and above, whose 19 ohm/um is far below the platform's
+  # estimate of 51, so the tree is sized for M5.
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal M2-$::max_routing_layer -clock M4-$::max_routing_layer
+}
+
+proc report_stage {stage} {
+  set reports $::level_dir/reports
+  file mkdir $reports
+  report_worst_slack -max -digits 1 > $reports/${stage}_wns.rpt
+  report_tns -digits 1 >> $reports/${stage}_wns.rpt
+  report_worst_slack -min -digits 1 >> $reports/${stage}_wns.rpt
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
+  report_design_area > $reports/${stage}_area.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+
+  # failing endpoints by start point, buses folded
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max 0] {
+    set start [get_full_name [get_property $path startpoint]]
+    regsub -all {\[[0-9]+\]} $start {[*]} start
+    dict incr starts $start
+  }
+  set summary [open $reports/${stage}_starts.rpt w]
+  foreach {start count} [lsort -stride 2 -index 1 -integer -decreasing $starts] {
+    puts $summary "$count $start"
+  }
+  close $summary
+}

@@ -1,0 +1,29 @@
+# Join bank outline, macros, pins and routing
+
+# outline
+# 172 um is 180 - 8, so that the next partition starts 8 um further on a multiple of
+# 20 um. All partitions share the height, which the bank's stacks and 62% utilization set.
+set die_width 172.0
+set die_height 120.96
+set core_margin_x 0.864
+set core_margin_y 1.08
+
+# macros
+set macro_halo 1.08
+set macro_masters {fakeregfile_128x64 fakeram_256x128}
+set accumulator_pattern {column\[*\].u_column.way\[*\].half\[*\].u_accumulator.u_macro}
+set key_pattern {u_key_sram.u_macro}
+
+# pins
+set pin_edges {
+  top {clk rst_n scan_en scan_in scan_out vic_valid vic_build vic_data vic_credit cfg_ sts_}
+  bottom {res_valid res_summary res_data res_credit}
+}
+
+# placement
+set place_density 0.72
+
+# routing and scan
+set max_routing_layer M6
+set scan_chains 8
+set utilization_target 62.0

@@ -1,0 +1,28 @@
+# Combining partition outline, macros, pins and routing
+
+# outline
+# 149 um is 160 - 11, so that the next partition starts 11 um further on a multiple of
+# 20 um. All partitions share the height, which the bank's stacks and 62% utilization set.
+set die_width 149.0
+set die_height 120.96
+set core_margin_x 0.864
+set core_margin_y 1.08
+
+# macros
+set macro_halo 1.08
+set macro_masters {fakeregfile_64x64}
+set partial_pattern {u_slice*.u_sram*.u_macro}
+
+# pins
+set pin_edges {
+  top {clk rst_n scan_en scan_in scan_out lane_ cfg_ sts_ vic_}
+  bottom {}
+}
+
+# placement
+set place_density 0.72
+
+# routing and scan
+set max_routing_layer M6
+set scan_chains 8
+set utilization_target 62.0
