@@ -11,6 +11,7 @@ module gje_tb;
   localparam logic [3:0] COMMAND_BEAT = 4'd0;
   localparam logic [3:0] COMMAND_RESET = 4'd1;
   localparam logic [3:0] COMMAND_REPEAT = 4'd2;
+  localparam logic [3:0] COMMAND_HOLD_READY = 4'd3;
   localparam logic [3:0] COMMAND_END = 4'd15;
   localparam logic [3:0] EXPECT_RECORD = 4'd0;
   localparam logic [3:0] EXPECT_SEGMENT_END = 4'd1;
@@ -211,6 +212,7 @@ module gje_tb;
   int idle_left = IDLE_AFTER_END;
   longint last_progress = 0;
   int ready_left = 0;
+  int ready_hold = 0;
   bit ready_level = 1'b1;
 
   int segment_start = 0;
@@ -391,6 +393,12 @@ module gje_tb;
         drive_state = DRIVE_RESET_WAIT;
         drive_idle();
       end
+      COMMAND_HOLD_READY: begin
+        ready_hold = int'(word[31:0]);
+        beat_index++;
+        drive_state = DRIVE_FETCH;
+        drive_idle();
+      end
       COMMAND_END: begin
         drive_state = DRIVE_DONE;
         drive_idle();
@@ -421,6 +429,10 @@ module gje_tb;
   endfunction
 
   function automatic logic next_ready();
+    if (ready_hold > 0) begin
+      ready_hold--;
+      return 1'b0;
+    end
     case (ready_mode)
       "always": return 1'b1;
       "random": return next_random() % 2 == 0;
