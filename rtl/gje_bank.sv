@@ -196,6 +196,7 @@ module gje_bank
   logic key_write;
   logic [BANK_SET_WIDTH-1:0] key_address;
   logic [SLOT_WIDTH-1:0] drain_slot;
+  logic drain_port;
   logic drain_read;
 
   always_comb begin
@@ -208,7 +209,7 @@ module gje_bank
     end
   end
 
-  assign key_enable = input_victim | build_read | key_write | drain_read;
+  assign key_enable = input_victim | build_read | key_write | drain_port;
 
   gje_sram_ram256x128 u_key_sram (
     .clk(clk),
@@ -336,9 +337,9 @@ module gje_bank
   logic far_match;
   logic [MACROS-1:0] read_enable;
   logic [ROW_WIDTH-1:0] read_row;
-  logic [MACROS-1:0] read_select;
-  logic forward_near;
-  logic forward_far;
+  logic [MACROS-1:0] read_select_next;
+  logic forward_near_next;
+  logic forward_far_next;
 
   assign near_match = b2_valid && b2_slot == b1_slot;
   assign far_match = b3_valid && b3_slot == b1_slot;
@@ -362,7 +363,7 @@ module gje_bank
     if (victim_read) begin
       read_enable = macro_select(b1_slot);
       read_row = b1_slot[SLOT_WIDTH-2:WAY_WIDTH];
-    end else if (drain_read) begin
+    end else if (drain_port) begin
       read_enable = macro_select(drain_slot);
       read_row = drain_slot[SLOT_WIDTH-2:WAY_WIDTH];
     end else begin
@@ -371,17 +372,9 @@ module gje_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_select <= '0;
-      forward_near <= 1'b0;
-      forward_far <= 1'b0;
-    end else begin
-      read_select <= (victim_read && (near_match || far_match)) ? '0 : read_enable;
-      forward_near <= victim_read & near_match;
-      forward_far <= victim_read & far_match & ~near_match;
-    end
-  end
+  assign read_select_next = (victim_read && (near_match || far_match)) ? '0 : read_enable;
+  assign forward_near_next = victim_read & near_match;
+  assign forward_far_next = victim_read & far_match & ~near_match;
 
   // victim valids
   always_ff @(posedge clk) begin
@@ -432,9 +425,9 @@ module gje_bank
       .load_b4(b3_valid),
       .read_enable(read_enable),
       .read_row(read_row),
-      .read_select(read_select),
-      .forward_near(forward_near),
-      .forward_far(forward_far),
+      .read_select_next(read_select_next),
+      .forward_near_next(forward_near_next),
+      .forward_far_next(forward_far_next),
       .write_enable(write_enable),
       .write_row(write_row),
       .write_zero(~b3_valid),
@@ -453,7 +446,10 @@ module gje_bank
 
   assign slot_valid = valid[drain_slot];
   assign port_free = ~input_victim & ~build_held & ~victim_read;
-  assign drain_read = drain_active & ~drain_walked & slot_valid & (credits != '0) & port_free;
+  // The reader takes the ports whether or not the slot is valid, which keeps the slot's
+  // valid bit off the RAM enables. Only a valid slot sends a record and takes a credit.
+  assign drain_port = drain_active & ~drain_walked & (credits != '0) & port_free;
+  assign drain_read = drain_port & slot_valid;
   assign drain_skip = drain_active & ~drain_walked & ~slot_valid;
   assign summary_issue = drain_active & drain_walked & (credits != '0);
 

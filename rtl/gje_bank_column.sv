@@ -17,9 +17,9 @@ module gje_bank_column
 
   input  logic [2*BANK_WAYS-1:0]       read_enable,
   input  logic [6:0]                   read_row,
-  input  logic [2*BANK_WAYS-1:0]       read_select,
-  input  logic                         forward_near,
-  input  logic                         forward_far,
+  input  logic [2*BANK_WAYS-1:0]       read_select_next,
+  input  logic                         forward_near_next,
+  input  logic                         forward_far_next,
 
   input  logic [2*BANK_WAYS-1:0]       write_enable,
   input  logic [6:0]                   write_row,
@@ -95,21 +95,39 @@ module gje_bank_column
   end
 
   // stored value and forwarding
-  // The selects are one-hot and registered, so the read mux is a flat AND-OR and the
-  // forward terms cost no more than two extra inputs.
+  // The one-hot selects are registered in every column and again for each quarter of the
+  // word, so that they reach the AND-OR ahead of the read data. The forward terms are two
+  // more inputs of that AND-OR.
+  localparam int GROUPS = 4;
+  localparam int GROUP_WIDTH = ACCUMULATOR_WIDTH / GROUPS;
+
+  logic [GROUPS-1:0][MACROS-1:0] read_select;
+  logic [GROUPS-1:0] forward_near;
+  logic [GROUPS-1:0] forward_far;
   logic [ACCUMULATOR_WIDTH-1:0] stored;
   logic [ACCUMULATOR_WIDTH-1:0] base;
 
-  always_comb begin
-    stored = '0;
-    for (int m = 0; m < MACROS; m++) begin
-      stored = stored | (read_data[m] & {ACCUMULATOR_WIDTH{read_select[m]}});
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      read_select[g] <= read_select_next;
+      forward_near[g] <= forward_near_next;
+      forward_far[g] <= forward_far_next;
     end
   end
 
-  assign base = stored
-              | (b3_accumulator & {ACCUMULATOR_WIDTH{forward_near}})
-              | (b4_accumulator & {ACCUMULATOR_WIDTH{forward_far}});
+  always_comb begin
+    stored = '0;
+    base = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int m = 0; m < MACROS; m++) begin
+        stored[g*GROUP_WIDTH +: GROUP_WIDTH] = stored[g*GROUP_WIDTH +: GROUP_WIDTH]
+            | (read_data[m][g*GROUP_WIDTH +: GROUP_WIDTH] & {GROUP_WIDTH{read_select[g][m]}});
+      end
+      base[g*GROUP_WIDTH +: GROUP_WIDTH] = stored[g*GROUP_WIDTH +: GROUP_WIDTH]
+          | (b3_accumulator[g*GROUP_WIDTH +: GROUP_WIDTH] & {GROUP_WIDTH{forward_near[g]}})
+          | (b4_accumulator[g*GROUP_WIDTH +: GROUP_WIDTH] & {GROUP_WIDTH{forward_far[g]}});
+    end
+  end
 
   // merge: add and maximum side by side, late select
   logic [PARTIAL_WIDTH:0] low_sum;
