@@ -8,6 +8,7 @@ module gje_input_stage
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         port_reset,
   input  logic                         released,
   input  logic                         scan_en,
 
@@ -111,7 +112,7 @@ module gje_input_stage
 
   // registered ready
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= released && !(head_valid_next && tail_valid_next) && !barrier_next;

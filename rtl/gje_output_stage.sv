@@ -11,6 +11,7 @@ module gje_output_stage
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    port_reset,
   input  logic                    scan_en,
 
   input  logic                    issue,
@@ -116,7 +117,7 @@ module gje_output_stage
 
   // output register
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       m_axis_tvalid <= 1'b0;
     end else if (out_free) begin
       m_axis_tvalid <= (hold_count != 2'd0) || pre_valid;

@@ -43,6 +43,12 @@ module gje_top
     .released(released)
   );
 
+  // The stream handshakes close at the first edge that samples rst_n low, one cycle
+  // ahead of the reset register.
+  logic port_reset;
+
+  assign port_reset = reset || !rst_n;
+
   // input stream and phase control
   logic                   head_valid;
   logic [3:0]             head_type;
@@ -54,6 +60,7 @@ module gje_top
   gje_input_stage u_input_stage (
     .clk(clk),
     .reset(reset),
+    .port_reset(port_reset),
     .released(released),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
@@ -424,6 +431,7 @@ module gje_top
   ) u_output_stage (
     .clk(clk),
     .reset(reset),
+    .port_reset(port_reset),
     .scan_en(scan_en),
     .issue(issue),
     .record(record),
