@@ -1,5 +1,5 @@
 # Bump feed points for the top level's IR drop, written by scripts/bump_sources
-# from a die of 970.000 x 186.300 um. Rerun it whenever the die changes.
+# from a die of 872.000 x 190.890 um. Rerun it whenever the die changes.
 [power.sources]
 VDD = [
   ["M9", 5.000, 2.000],
@@ -24,10 +24,6 @@ VDD = [
   ["M9", 725.000, 6.000],
   ["M9", 805.000, 2.000],
   ["M9", 805.000, 6.000],
-  ["M9", 885.000, 2.000],
-  ["M9", 885.000, 6.000],
-  ["M9", 965.000, 2.000],
-  ["M9", 965.000, 6.000],
   ["M9", 45.000, 34.000],
   ["M9", 45.000, 38.000],
   ["M9", 45.000, 42.000],
@@ -72,10 +68,6 @@ VDD = [
   ["M9", 845.000, 38.000],
   ["M9", 845.000, 42.000],
   ["M9", 845.000, 46.000],
-  ["M9", 925.000, 34.000],
-  ["M9", 925.000, 38.000],
-  ["M9", 925.000, 42.000],
-  ["M9", 925.000, 46.000],
   ["M9", 5.000, 74.000],
   ["M9", 5.000, 78.000],
   ["M9", 5.000, 82.000],
@@ -120,14 +112,6 @@ VDD = [
   ["M9", 805.000, 78.000],
   ["M9", 805.000, 82.000],
   ["M9", 805.000, 86.000],
-  ["M9", 885.000, 74.000],
-  ["M9", 885.000, 78.000],
-  ["M9", 885.000, 82.000],
-  ["M9", 885.000, 86.000],
-  ["M9", 965.000, 74.000],
-  ["M9", 965.000, 78.000],
-  ["M9", 965.000, 82.000],
-  ["M9", 965.000, 86.000],
   ["M9", 45.000, 114.000],
   ["M9", 45.000, 118.000],
   ["M9", 45.000, 122.000],
@@ -172,10 +156,6 @@ VDD = [
   ["M9", 845.000, 118.000],
   ["M9", 845.000, 122.000],
   ["M9", 845.000, 126.000],
-  ["M9", 925.000, 114.000],
-  ["M9", 925.000, 118.000],
-  ["M9", 925.000, 122.000],
-  ["M9", 925.000, 126.000],
   ["M9", 5.000, 154.000],
   ["M9", 5.000, 158.000],
   ["M9", 5.000, 162.000],
@@ -220,14 +200,6 @@ VDD = [
   ["M9", 805.000, 158.000],
   ["M9", 805.000, 162.000],
   ["M9", 805.000, 166.000],
-  ["M9", 885.000, 154.000],
-  ["M9", 885.000, 158.000],
-  ["M9", 885.000, 162.000],
-  ["M9", 885.000, 166.000],
-  ["M9", 965.000, 154.000],
-  ["M9", 965.000, 158.000],
-  ["M9", 965.000, 162.000],
-  ["M9", 965.000, 166.000],
 ]
 VSS = [
   ["M9", 35.000, 2.000],
@@ -252,8 +224,6 @@ VSS = [
   ["M9", 755.000, 6.000],
   ["M9", 835.000, 2.000],
   ["M9", 835.000, 6.000],
-  ["M9", 915.000, 2.000],
-  ["M9", 915.000, 6.000],
   ["M9", 75.000, 34.000],
   ["M9", 75.000, 38.000],
   ["M9", 75.000, 42.000],
@@ -294,14 +264,6 @@ VSS = [
   ["M9", 795.000, 38.000],
   ["M9", 795.000, 42.000],
   ["M9", 795.000, 46.000],
-  ["M9", 875.000, 34.000],
-  ["M9", 875.000, 38.000],
-  ["M9", 875.000, 42.000],
-  ["M9", 875.000, 46.000],
-  ["M9", 955.000, 34.000],
-  ["M9", 955.000, 38.000],
-  ["M9", 955.000, 42.000],
-  ["M9", 955.000, 46.000],
   ["M9", 35.000, 74.000],
   ["M9", 35.000, 78.000],
   ["M9", 35.000, 82.000],
@@ -346,10 +308,6 @@ VSS = [
   ["M9", 835.000, 78.000],
   ["M9", 835.000, 82.000],
   ["M9", 835.000, 86.000],
-  ["M9", 915.000, 74.000],
-  ["M9", 915.000, 78.000],
-  ["M9", 915.000, 82.000],
-  ["M9", 915.000, 86.000],
   ["M9", 75.000, 114.000],
   ["M9", 75.000, 118.000],
   ["M9", 75.000, 122.000],
@@ -390,14 +348,6 @@ VSS = [
   ["M9", 795.000, 118.000],
   ["M9", 795.000, 122.000],
   ["M9", 795.000, 126.000],
-  ["M9", 875.000, 114.000],
-  ["M9", 875.000, 118.000],
-  ["M9", 875.000, 122.000],
-  ["M9", 875.000, 126.000],
-  ["M9", 955.000, 114.000],
-  ["M9", 955.000, 118.000],
-  ["M9", 955.000, 122.000],
-  ["M9", 955.000, 126.000],
   ["M9", 35.000, 154.000],
   ["M9", 35.000, 158.000],
   ["M9", 35.000, 162.000],
@@ -442,8 +392,4 @@ VSS = [
   ["M9", 835.000, 158.000],
   ["M9", 835.000, 162.000],
   ["M9", 835.000, 166.000],
-  ["M9", 915.000, 154.000],
-  ["M9", 915.000, 158.000],
-  ["M9", 915.000, 162.000],
-  ["M9", 915.000, 166.000],
 ]

@@ -5,6 +5,11 @@
 # x, and each chain snakes through its strip in columns. A low-transparent lock-up
 # latch sits before each partition's scan_in, because the chain crosses between
 # clock trees there. SDFH has only QN, so the chains invert at every flop.
+#
+# u_bank3 gives its scan_out on its north edge about 230 ps after the clock, and the
+# port lies on the south edge some 400 um away, which the 420 ps output budget can't
+# cover. So each chain ends in a lock-up latch and one more flop of the top, placed
+# at the port. That flop inverts too, and adds one bit to every chain.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,12 +18,13 @@ set scan_chains 8
 set column_width [expr {8.0 * $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set stage_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
 
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Puts a lock-up latch in front of a partition's scan input, just north of the pin.
+# Puts a lock-up latch in front of a scan input, just north of the pin.
 proc lockup_before {iterm name} {
   set driver_net [$iterm getNet]
   $iterm disconnect
@@ -92,6 +98,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lockup_before $iterm "scan_lockup_${partition}_$chain"
     incr latches
   }
+  # output stage at the port
+  set bank_out [[$block findInst u_bank3] findITerm "scan_out\[$chain\]"]
+  set port_net [$bank_out getNet]
+  $bank_out disconnect
+  set bank_net [new_net "scan_bank_out_$chain"]
+  $bank_out connect $bank_net
+  set stage [odb::dbInst_create $block $stage_master "scan_out_stage_$chain"]
+  [$stage findITerm QN] connect $port_net
+  [$stage findITerm CLK] connect $clock_net
+  [$stage findITerm D] connect $bank_net
+  set latch [lockup_before [$stage findITerm D] "scan_lockup_out_$chain"]
+  set box [$bank_out getBBox]
+  $latch setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  $stage setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+  $stage setPlacementStatus PLACED
+  incr latches
+
   puts "scan chain $chain: [llength $order] top flops in $columns columns"
 }
 puts "scan stitch: $latches lock-up latches"
