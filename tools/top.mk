@@ -19,25 +19,28 @@ TOP_LAYOUT := $(wildcard flow/gje_top/*.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl
 
 top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) \
   PARTITION_LEFS="$(PARTITION_LEFS)" TOP_SLOW_LIBS="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)"
-top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
+top_stage = echo "gje_top: $(1), log $(TOP_DIR)/logs/$(1).log" && mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log flow/gje_top/$(1).tcl > /dev/null
 
 .PHONY: top-synth top-floorplan top-place
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
-	mkdir -p $(TOP_DIR)/synth/stages
-	LEVEL=gje_top SYNTH_DIR=$(TOP_DIR)/synth THREADS=$(THREADS) RTL_FILES="$(TOP_RTL)" \
+	@echo "gje_top: synthesis, log $(TOP_DIR)/synth/synth.log"
+	@mkdir -p $(TOP_DIR)/synth/stages
+	@LEVEL=gje_top SYNTH_DIR=$(TOP_DIR)/synth THREADS=$(THREADS) RTL_FILES="$(TOP_RTL)" \
 	  SDC_FILE=$(TOP_SDC) CELL_LIBS="$(call cell_libs,SS)" MACRO_LIBS="$(PARTITION_SLOW_LIBS)" \
 	  DONT_USE="$(DONT_USE)" \
 	  $(GATESYN) --run-record $(TOP_DIR)/synth/record.json tools/synth.tcl > $(TOP_DIR)/synth/synth.log 2>&1
-	grep -E "FLOW-04[0-6]|PROOF-001" $(TOP_DIR)/synth/synth.log || true
+	@grep -E "FLOW-04[0-6]|PROOF-001" $(TOP_DIR)/synth/synth.log || true
 
-$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEFS) $(TOP_LAYOUT)
-	$(call top_stage,floorplan)
+# The views' Liberty stands for the LEF too, because flow.mk already has a rule for
+# one partition's LEF.
+$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_SLOW_LIBS) $(TOP_LAYOUT)
+	@$(call top_stage,floorplan)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
-	$(call top_stage,place)
-	grep -E "^(worst slack|tns)|overflow" $(TOP_DIR)/logs/place.log || true
+	@$(call top_stage,place)
+	@grep -E "^(worst slack|tns)|GRT-9038|GRT-0096" $(TOP_DIR)/logs/place.log | tail -n 5
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
 
