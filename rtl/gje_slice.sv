@@ -1,10 +1,10 @@
 // Combining slice: a direct-mapped cache of 64 partials for one lane.
-// A tuple leaves its FIFO only when the queue of the bank that its entry may
-// evict to has room, reads its entry in S0, merges or replaces it in S1 and
-// writes it back in S2, with the entry taken from S2 or from the cycle after
-// the write when an earlier tuple of the same index has not reached the SRAM.
-// Evicted partials wait in one two-entry queue per bank until the top grants
-// them, and a flush walks all 64 entries into the queues.
+// A tuple waits in S0 until the queue of the bank that its entry may evict to
+// has room, then reads the entry. S1 merges the tuple into the entry or
+// replaces it, and S2 writes the row back, with a row that has not yet reached
+// the SRAM taken from S2 or from the cycle after the write. Evicted partials
+// wait in a two-entry queue per bank until the top grants them, and a flush
+// walks all 64 entries into the queues.
 module gje_slice
   import gje_pkg::*;
 (
