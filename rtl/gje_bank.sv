@@ -155,7 +155,6 @@ module gje_bank
   logic build_clk;
   logic b3_valid;
 
-  assign build_set = bank_set(build_key);
   assign build_read = build_held & ~build_read_done & ~input_victim;
   assign build_try = build_held & build_read_done;
   assign build_commit = build_try & ~input_victim & ~b3_valid;
@@ -185,6 +184,7 @@ module gje_bank
 
   always_ff @(posedge build_clk) begin
     build_key <= fifo_keys[fifo_head];
+    build_set <= bank_set(fifo_keys[fifo_head]);
   end
 
   // key RAM and valid flops
@@ -220,10 +220,24 @@ module gje_bank
     .read_data(key_row)
   );
 
-  // Valid bits of the set on the key RAM address, for B0 and for the build compare
+  // valid bits of the set on the key RAM address, for B0 and for the build compare
+  // The lookup is split over two cycles: the high address bits pick a group of sixteen
+  // sets with the RAM read, and the low bits pick the set while the RAM data arrives.
+  // Only a build commit sets a valid bit, and never in a cycle with a victim in the input
+  // register, so the group cannot go stale between the two steps.
+  localparam int GROUP_SETS = 16;
+  localparam int GROUP_BITS = GROUP_SETS * BANK_WAYS;
+  localparam int GROUP_INDEX_WIDTH = $clog2(GROUP_SETS);
+
+  logic [GROUP_BITS-1:0] valid_group;
+  logic [GROUP_INDEX_WIDTH-1:0] valid_group_index;
+
   always_ff @(posedge clk) begin
-    valid_row <= valid[key_address*BANK_WAYS +: BANK_WAYS];
+    valid_group <= valid[key_address[BANK_SET_WIDTH-1:GROUP_INDEX_WIDTH]*GROUP_BITS +: GROUP_BITS];
+    valid_group_index <= key_address[GROUP_INDEX_WIDTH-1:0];
   end
+
+  assign valid_row = valid_group[valid_group_index*BANK_WAYS +: BANK_WAYS];
 
   // build compare and write
   logic [BANK_WAYS-1:0] build_match;
