@@ -509,7 +509,7 @@ module gje_slice
 
   initial reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset_n) begin
       reset_seen <= 1'b1;
     end

@@ -65,7 +65,7 @@ module gje_slice_fifo #(
 
   initial reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset_n) begin
       reset_seen <= 1'b1;
     end
