@@ -52,12 +52,13 @@ class Case:
         self.tuple_count = 0
 
     # stimulus words
-    def _word(self, tdata, tkeep, tuser, gap, command, timed=False):
+    def _word(self, tdata, tkeep, tuser, gap, command, timed=False, tlast=0):
         if not 0 <= gap <= 255:
             raise ValueError("gap out of range")
         word = tdata
         word |= tkeep << 256
         word |= tuser << 288
+        word |= tlast << 296
         word |= int(timed) << 297
         word |= gap << 304
         word |= command << 312
@@ -70,7 +71,8 @@ class Case:
 
     def beat(self, tdata, tkeep, packet, nulls=0, gap=0, timed=False):
         tuser = (packet << 4) | (nulls & 0xF)
-        self._word(tdata, tkeep, tuser, gap, COMMAND_BEAT, timed)
+        tlast = 1 if packet != model.PACKET_TUPLES else 0
+        self._word(tdata, tkeep, tuser, gap, COMMAND_BEAT, timed, tlast)
         self._records(self.engine.beat(tdata, tkeep, tuser))
         self.last_beat = (tdata, tkeep, tuser)
         if packet == model.PACKET_TUPLES:
@@ -120,7 +122,9 @@ class Case:
         tdata = 0
         for column, code in enumerate(codes[:self.columns]):
             tdata |= (code & 7) << (3 * column)
-        self.beat(tdata, 0, model.PACKET_COLUMN_OPS, gap=gap)
+        # fields the engine must ignore
+        tdata |= 0xC0FFEE << 64
+        self.beat(tdata, 0xFFFFFFFF, model.PACKET_COLUMN_OPS, nulls=0xF, gap=gap)
 
     def build(self, keys, gap=0):
         """keys: up to four keys, None for an empty lane."""
@@ -139,10 +143,10 @@ class Case:
             self.build(keys[start:start + 4], gap=gap)
 
     def flush(self, gap=0):
-        self.beat(0, 0, model.PACKET_FLUSH, gap=gap)
+        self.beat(0x5A << 128, 0x0F0F0F0F, model.PACKET_FLUSH, nulls=0xA, gap=gap)
 
     def drain(self, gap=0):
-        self.beat(0, 0, model.PACKET_DRAIN, gap=gap)
+        self.beat(0xA5 << 192, 0xF0F0F0F0, model.PACKET_DRAIN, nulls=0x5, gap=gap)
 
     def packet(self, packet, gap=0, tdata=0, tkeep=0):
         self.beat(tdata, tkeep, packet, gap=gap)
