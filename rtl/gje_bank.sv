@@ -593,16 +593,35 @@ module gje_bank
   end
 
   // assertions
+  // Checks start once reset has been seen and the pipeline has refilled from it,
+  // because the state before that is arbitrary. Only checks read these flags.
+  logic reset_seen;
+  logic [4:0] reset_history;
+
+  initial reset_seen = 1'b0;
+  initial reset_history = '1;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[3:0], reset};
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  logic checks_off;
+
+  assign checks_off = !reset_seen || (|reset_history) || reset;
+
   // A victim that hits is written exactly four cycles after the input register.
-  assert property (@(posedge clk) disable iff (reset) b3_valid == ($past(input_victim, 4) && $past(victim_hit, 3)));
+  assert property (@(posedge clk) disable iff (checks_off) b3_valid == ($past(input_victim, 4) && $past(victim_hit, 3)));
 
   // build keys arrive under credit, and every key that enters leaves with one outcome
-  assert property (@(posedge clk) disable iff (reset) input_build_key |-> fifo_count < FIFO_COUNT_WIDTH'(BUILD_CREDITS) || fifo_pop);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (checks_off) input_build_key |-> fifo_count < FIFO_COUNT_WIDTH'(BUILD_CREDITS) || fifo_pop);
+  assert property (@(posedge clk) disable iff (checks_off)
     32'(fifo_count) + 32'(build_held) == $past(32'(fifo_count) + 32'(build_held) + 32'(input_build_key) - 32'(build_commit)));
 
   // no record without a result credit, and never more credits than places
-  assert property (@(posedge clk) disable iff (reset) (drain_read || summary_issue) |-> credits != '0);
-  assert property (@(posedge clk) disable iff (reset) credits <= CREDIT_WIDTH'(RESULT_CREDITS));
+  assert property (@(posedge clk) disable iff (checks_off) (drain_read || summary_issue) |-> credits != '0);
+  assert property (@(posedge clk) disable iff (checks_off) credits <= CREDIT_WIDTH'(RESULT_CREDITS));
 
 endmodule
