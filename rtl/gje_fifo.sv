@@ -45,7 +45,11 @@ module gje_fifo #(
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+      if (pop) begin
+        count <= count - COUNT_WIDTH'(!push);
+      end else begin
+        count <= count + COUNT_WIDTH'(push);
+      end
     end
   end
 

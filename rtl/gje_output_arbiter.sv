@@ -27,6 +27,7 @@ module gje_output_arbiter
 
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] chosen;
+  logic [SOURCES-1:0] taken;
   logic [2:0]         last;
   logic [RESULT_WIDTH-1:0] reply_tdata;
 
@@ -47,21 +48,21 @@ module gje_output_arbiter
         chosen[source] = 1'b1;
       end
     end
-    if (!space) begin
-      chosen = '0;
-    end
   end
 
-  assign issue = |chosen;
-  assign bank_pop = chosen[BANKS-1:0];
-  assign reply_pop = chosen[REPLY_SOURCE];
+  // Only the pops wait for space. The record mux follows the pick alone, so that
+  // space, which depends on the output stage, drives no wide select.
+  assign taken = space ? chosen : '0;
+  assign issue = |taken;
+  assign bank_pop = taken[BANKS-1:0];
+  assign reply_pop = taken[REPLY_SOURCE];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       last <= 3'(SOURCES - 1);
     end else begin
       for (int source = 0; source < SOURCES; source++) begin
-        if (chosen[source]) begin
+        if (taken[source]) begin
           last <= 3'(source);
         end
       end

@@ -446,15 +446,19 @@ module gje_phase_control
       lane_left[lane] = (lane_credits[lane] != '0) || lane_credit_q[lane];
       lane_spare[lane] = (lane_credits[lane] > LANE_CREDIT_WIDTH'(1)) ||
                          ((lane_credits[lane] == LANE_CREDIT_WIDTH'(1)) && lane_credit_q[lane]);
-      lane_credits_next[lane] = lane_credits[lane] - LANE_CREDIT_WIDTH'(send_lanes[lane])
-                                + LANE_CREDIT_WIDTH'(lane_credit_q[lane]);
+      lane_credits_next[lane] = lane_credits[lane] + LANE_CREDIT_WIDTH'(lane_credit_q[lane]);
+      if (send_lanes[lane]) begin
+        lane_credits_next[lane] = lane_credits[lane] - LANE_CREDIT_WIDTH'(!lane_credit_q[lane]);
+      end
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_left[b] = (build_credits[b] != '0) || build_credit[b];
       bank_spare[b] = (build_credits[b] > BUILD_CREDIT_WIDTH'(1)) ||
                       ((build_credits[b] == BUILD_CREDIT_WIDTH'(1)) && build_credit[b]);
-      build_credits_next[b] = build_credits[b] - BUILD_CREDIT_WIDTH'(send_build[b])
-                              + BUILD_CREDIT_WIDTH'(build_credit[b]);
+      build_credits_next[b] = build_credits[b] + BUILD_CREDIT_WIDTH'(build_credit[b]);
+      if (send_build[b]) begin
+        build_credits_next[b] = build_credits[b] - BUILD_CREDIT_WIDTH'(!build_credit[b]);
+      end
     end
   end
 

@@ -185,14 +185,6 @@ module gje_top
     assert property (@(posedge clk) disable iff (reset) vic_valid[s] == $past(|vic_grant[BANKS*s +: BANKS]));
   end
 
-  // banks start reading out no earlier than DRAIN_WAIT cycles after the last victim
-  // The check looks up to DRAIN_WAIT cycles back, past the lint limit for $past.
-  /* verilator lint_off TICKCOUNT */
-  for (genvar age = 0; age < DRAIN_WAIT; age++) begin : g_drain_check
-    assert property (@(posedge clk) disable iff (reset) (|bank_cfg_drain) |-> !$past(|vic_valid, age + 1));
-  end
-  /* verilator lint_on TICKCOUNT */
-
   // bank-side wires, index b for u_bank<b>
   logic [BANKS-1:0]              bank_vic_valid;
   logic [BANKS-1:0]              bank_vic_build;
@@ -375,6 +367,14 @@ module gje_top
   );
 
   assign scan_out = bank_scan_out[BANKS-1];
+
+  // banks start reading out no earlier than DRAIN_WAIT cycles after the last victim
+  // The check looks up to DRAIN_WAIT cycles back, past the lint limit for $past.
+  /* verilator lint_off TICKCOUNT */
+  for (genvar age = 0; age < DRAIN_WAIT; age++) begin : g_drain_check
+    assert property (@(posedge clk) disable iff (reset) (|bank_cfg_drain) |-> !$past(|vic_valid, age + 1));
+  end
+  /* verilator lint_on TICKCOUNT */
 
   // reply queue
   logic                   reply_valid;
