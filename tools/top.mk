@@ -22,7 +22,7 @@ top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$
 top_stage = echo "gje_top: $(1), log $(TOP_DIR)/logs/$(1).log" && mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log flow/gje_top/$(1).tcl > /dev/null
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-check-floorplan
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
 	@echo "gje_top: synthesis, log $(TOP_DIR)/synth/synth.log"
@@ -43,6 +43,11 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
 	@grep -E "^(worst slack|tns)|GRT-9038|GRT-0096" $(TOP_DIR)/logs/place.log | tail -n 5
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+
+# floorplan and scan targets of the top
+top-check-floorplan: $(TOP_DIR)/place.odb
+	TOP_DEF=$(TOP_DIR)/place.def PARTITION_LEFS="$(PARTITION_LEFS)" \
+	  $(OPENROAD) -no_splash -exit -threads 1 scripts/check_top_floorplan
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -96,6 +101,9 @@ ci-early-%:
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
 
 # floorplan and scan targets on each placed design
-.PHONY: ci-floorplan-%
+.PHONY: ci-floorplan-% ci-floorplan-gje_top
 ci-floorplan-%:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=$*
+
+ci-floorplan-gje_top:
+	$(MAKE) --no-print-directory top-check-floorplan
