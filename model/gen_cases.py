@@ -337,22 +337,35 @@ def forwarding(case, rng):
 
 
 def overflow(case, rng, repeats):
-    """Near-overflow of 48-bit SUM partials, and the largest accumulators."""
-    case.column_ops([SUM, SUM, MAX, MIN])
-    keys = [make_key(5 + lane, lane, 33, 0x700 + lane) for lane in range(4)]
-    small = make_key(50, 2, 34, 0x777)
-    case.build_all(keys + [small])
-    measures = [0xFFFFFFFF, 0xFFFFFFFE, 0xFFFFFFFF, 0x80000000]
-    lanes = [(keys[lane], measures[lane]) for lane in range(4)]
-    lanes[3] = (keys[3], 0xFFFFFFFF)
-    case.tuples(lanes)
-    case.repeat(repeats)
+    """Near-overflow of 48-bit SUM partials in each column, and the largest accumulators.
 
-    # unsigned measures around the sign bit
-    for measure in (0x7FFFFFFF, 0x80000000, 0x80000001, 0xFFFFFFFF, 0, 1):
-        case.tuples([(small, measure), None, (small, measure ^ 0x80000000), None])
-    case.flush()
-    case.drain()
+    Each query makes one column SUM and the others COUNT, MIN and MAX, so that
+    column alone can reach the near-overflow rule. Lanes 0 to 2 stop exactly at
+    the tuple that must evict, so an eviction one tuple late shows as one
+    victim fewer in their bank's summary."""
+    for column in range(4):
+        codes = [0] * 4
+        codes[column] = SUM
+        codes[(column + 1) % 4] = COUNT
+        codes[(column + 2) % 4] = MAX
+        codes[(column + 3) % 4] = MIN
+        case.column_ops(codes)
+        keys = [make_key(5 + lane, lane, 33 + column, 0x700 + 16 * column + lane) for lane in range(4)]
+        small = make_key(50, 2, 34, 0x777)
+        case.build_all(keys + [small])
+        measures = [0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFE]
+        lanes = [(keys[lane], measures[lane]) for lane in range(4)]
+        case.tuples(lanes)
+        case.repeat(repeats - 2)
+        case.tuples([lanes[0], lanes[1], None, None])
+        case.tuples([None, None, lanes[2], lanes[3]])
+        case.tuples([None, None, None, lanes[3]])
+
+        # unsigned measures around the sign bit
+        for measure in (0x7FFFFFFF, 0x80000000, 0x80000001, 0xFFFFFFFF, 0, 1):
+            case.tuples([(small, measure), None, (small, measure ^ 0x80000000), None])
+        case.flush()
+        case.drain()
 
 
 def build_cases(case, rng):
@@ -555,6 +568,13 @@ def resets(case, rng):
     traffic(40)
     case.reset(gap=0)
 
+    # Nothing from before the reset may reach this query: its keys read neutral.
+    case.build_all(keys[:24])
+    case.flush()
+    case.drain()
+    traffic(20)
+    case.reset(gap=2)
+
     # in the middle of builds
     case.build_all(keys[:12])
     case.reset(gap=1)
@@ -600,7 +620,7 @@ def main():
     parser.add_argument("--seed", type=int, default=2026)
     parser.add_argument("--workload-beats", type=int, default=2048)
     parser.add_argument("--miss-beats", type=int, default=2048)
-    parser.add_argument("--overflow-repeats", type=int, default=65540)
+    parser.add_argument("--overflow-repeats", type=int, default=65536)
     args = parser.parse_args()
     columns = package_columns(root)
     os.makedirs(args.out, exist_ok=True)
