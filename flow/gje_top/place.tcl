@@ -41,6 +41,7 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end > $::env(LEVEL_DIR)/reports/place_setup_ends.rpt
 report_checks -path_delay max > $::env(LEVEL_DIR)/reports/place_setup_worst.rpt
 report_design_area
+report_cell_usage
 
 write_db $::env(LEVEL_DIR)/place.odb
 write_def $::env(LEVEL_DIR)/place.def
