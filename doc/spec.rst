@@ -108,9 +108,9 @@ entry's stored key in flip-flops, so validity never depends on SRAM contents.
      - The tuple waits in a FIFO of LANE_CREDITS (8) places.
    * - S0
      - The tuple is registered and its key hashed. Its set index goes to the
-       four read ports once the victim queue of its potential victim bank has a
-       free place, counting the place reserved by the tuple ahead of it in S1.
-       Until then the tuple waits in S0.
+       four read ports at once if the tuple cannot make a victim. Otherwise it
+       waits until the victim queue of its potential victim bank has a free
+       place, counting the place reserved by the tuple ahead of it in S1.
    * - S1
      - SRAM data arrives (240 ps, estimate). The stored key is compared. The
        merge units compute both outcomes in parallel, the tuple merged into the
@@ -130,25 +130,46 @@ is the first timing risk.
 A miss on a valid entry displaces the stored partial as a victim, and the tuple
 takes the entry with its fresh partial. A miss on an invalid entry makes no
 victim. A hit that would bring a SUM or COUNT partial near overflow also makes a
-victim (see Data semantics). Each slice has one victim queue per bank, two
-entries each, so a victim for an idle bank never waits behind one for a busy
-bank.
+victim (see Data semantics). Each slice has one victim queue per bank, of
+VICTIM_QUEUE_DEPTH (2) entries, so a victim for an idle bank never waits behind
+one for a busy bank.
 
 The potential victim bank of a tuple is known before the SRAM read, from the
-entry's bank flops, with the tuple in S1 forwarded for the same index. Only a
-valid entry can make a victim. This lets the stall happen in S0, inside the
-slice, instead of at the input stage. A queue counts as full when both its
-places hold victims, or when one does and the tuple in S1 holds a reservation
-on the other. A run of one key therefore merges one tuple per cycle while its
-bank's queue is empty.
+entry's bank flops, with the tuple in S1 forwarded for the same index. This lets
+the stall happen in S0, inside the slice, instead of at the input stage. A tuple
+in S0 reserves a place in that queue as it issues, and only if it can make a
+victim:
+
+* A tuple whose entry is invalid makes no victim and reserves nothing.
+* A tuple with the same key as the last tuple issued is sure to hit, because
+  that tuple left its key in the entry whether it hit, missed or evicted near
+  overflow. It reserves nothing unless the slice's near-overflow watch is set.
+* Every other tuple on a valid entry reserves.
+
+The near-overflow watch is a flag per slice. It is set when a partial leaving
+S1 has bits [47:32] of a column at 0xFFFC or above, and cleared with the
+entries at the end of a drain. A merge adds less than 2^32, so those bits grow
+by at most one per tuple, and a partial at 0xFFFC reaches 0xFFFF at the third
+hit after it at the earliest. The watch is registered and can lag the partial that a
+repeated key meets by two merges, so it is always set before a repeated key can
+evict. An RTL assertion checks that every victim has a reserved place.
+
+A queue counts as full when every place holds a victim, or when one place is
+left and the tuple in S1 holds a reservation on it. A run of one key therefore
+merges one tuple per cycle whatever its bank's queue holds, and only the first
+tuple of the run may wait. For example, a run of key 7 behind a miss that sent
+a victim to bank 0 waits at most at its first tuple, even while bank 0's queue
+of that slice is full.
 
 The FIFO absorbs the credit round trip. The input stage holds LANE_CREDITS
 credits per lane and spends one for each present lane of a beat it accepts. The
-slice returns a credit (``lane_credit``) when a tuple leaves the FIFO. The round
-trip crosses registered ports in both directions, so a lane could not run at
-one tuple per cycle if the input stage had to reserve victim places itself. With
-the FIFO, the input stage only counts places, and a slice that stalls on a full
-victim queue loses nothing.
+slice returns a credit (``lane_credit``) when a tuple leaves the FIFO for S0, so
+S0 holds a tuple beyond the credits. The round trip crosses registered ports in
+both directions, so a lane could not run at one tuple per cycle if the input
+stage had to reserve victim places itself. Note that the FIFO only delays the
+cost of a stall. A lane that receives a tuple in every cycle can never catch up,
+so every cycle that S0 waits is a cycle that the stream loses once the FIFO is
+full.
 
 Crossbar
 --------
@@ -160,10 +181,12 @@ accepted grants are registered. A slice sees its grant in cycle t, pops that
 queue in cycle t and drives the victim from a boundary register in cycle t + 1.
 That is the cycle in which the victim leaves its slice.
 
-The request that the top sees in cycle t + 1 was registered before the pop, so
-the top never grants the same (slice, bank) pair in two consecutive cycles. Each
-queue can therefore be granted at most every other cycle. A bank can still take
-one victim in every cycle, from different slices.
+The request port is a register and the top registers it again before the
+match, so the request that the top sees in cycles t + 1 and t + 2 was taken
+before the pop. The matcher therefore leaves a (slice, bank) pair out of the
+match for the two cycles after its grant, and each queue is granted at most once
+every three cycles. A bank can still take one victim in every cycle, from
+different slices.
 
 The top remembers which bank it granted and steers the victim into that bank's
 crossbar register. Two register stages then carry each bank's 224-bit victim bus
@@ -560,23 +583,39 @@ workload are defined in the GJE engine interface, section Throughput figures.
 With every tuple a miss, every tuple makes a victim, so the rate is the number
 of victims the crossbar moves per cycle. Each bank takes at most one victim per
 cycle, so four is the ceiling. Two rules of the matcher keep it below that. A
-queue can be granted at most every other cycle, so a slice whose waiting victims
-all sit in the queue that was just granted sends nothing in the next cycle.
-The match is a single round-robin pass, so a bank whose grant is declined by a
-slice that accepted another bank stays idle for that cycle. If the pass chose at
-random, four slices requesting every bank would fill 1 - (3/4)^4 = 68% of the
-banks, 2.7 victims per cycle. Round-robin pointers that move only on an accepted
-grant fall out of step with each other under steady load, so the pass does
-better than random, and the every-other-cycle rule only binds when a slice has
-victims for a single bank. We therefore state at least 3.0 tuples per cycle,
-75% of the ceiling, and the all_miss bench run confirms or refutes it.
+queue can be granted at most once every three cycles, so a slice whose waiting
+victims all sit in the queue that was just granted sends nothing in the next two
+cycles. The match is a single round-robin pass, so a bank whose grant is
+declined by a slice that accepted another bank stays idle for that cycle. If
+the pass chose at random, four slices requesting every bank would fill
+1 - (3/4)^4 = 68% of the banks, 2.7 victims per cycle. Round-robin pointers that
+move only on an accepted grant fall out of step with each other under steady
+load, so the pass does better than random. We therefore state at least 3.0
+tuples per cycle, 75% of the ceiling, and the all_miss bench run confirms or
+refutes it.
+
+The all_miss run refutes it at present. It gives 2.29 tuples per cycle in the
+Verilator runs of the testbench, because the queues rather than the banks
+limit it. A victim stays in its queue for at least three cycles (the request
+register, the top's request register and the grant register), and every tuple
+of the run reserves a place, so S0 often finds the queue of its victim bank
+full and waits. Deeper queues help but do not reach 3.0. With
+VICTIM_QUEUE_DEPTH set to 3 and 4 the same run gives 2.57 and 2.73 tuples per
+cycle. Each added place costs 16 x 224 flip-flops in the combining partition,
+and at 3 its synthesis grows from 37,452 to 43,835 cells.
 
 The sustained workload makes a victim for about one tuple in six, about 0.7
 victims per cycle at full rate, well under that capacity, so it must run at
-4.0. A run of one key merges one tuple per cycle while its bank's queue is
-empty, and a victim waiting for its grant slows a run only until it leaves.
-With every victim for one bank, that bank takes one per cycle from the slices in
-turn, which gives the floor of one tuple per cycle.
+4.0. A run of one key merges one tuple per cycle whatever its bank's queue
+holds, and only a tuple that can make a victim waits for a place. With every
+victim for one bank, that bank takes one per cycle from the slices in turn,
+which gives the floor of one tuple per cycle.
+
+In the Verilator runs of the testbench the workload gives 3.998 and the one_bank
+run 1.035. The slices lose no cycle in the workload's probe. The one cycle lost
+is at the probe's first beat, which the input stage holds for one cycle after
+the last build outcome while it enters the probe phase, so the beat after next
+finds the input queue full.
 
 Sizing
 ======

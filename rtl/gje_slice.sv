@@ -1,9 +1,9 @@
 // Combining slice: a direct-mapped cache of 64 partials for one lane.
-// A tuple waits in S0 until the queue of the bank that its entry may evict to
-// has room, then reads the entry. S1 merges the tuple into the entry or
-// replaces it, and S2 writes the row back, with a row that has not yet reached
-// the SRAM taken from S2 or from the cycle after the write. Evicted partials
-// wait in a two-entry queue per bank until the top grants them, and a flush
+// A tuple that may evict waits in S0 until the queue of the bank that its entry
+// would evict to has room, then reads the entry. S1 merges the tuple into the
+// entry or replaces it, and S2 writes the row back, with a row that has not yet
+// reached the SRAM taken from S2 or from the cycle after the write. Evicted
+// partials wait in a queue per bank until the top grants them, and a flush
 // walks all 64 entries into the queues.
 module gje_slice
   import gje_pkg::*;
@@ -78,6 +78,7 @@ module gje_slice
   logic fifo_not_empty;
   logic [TUPLE_WIDTH-1:0] fifo_tuple;
   logic [INDEX_WIDTH-1:0] fifo_index;
+  logic [KEY_WIDTH-1:0] fifo_key;
   logic load_s0;
 
   gje_slice_fifo #(
@@ -95,6 +96,7 @@ module gje_slice
   );
 
   assign fifo_index = fifo_tuple[INDEX_WIDTH-1:0];
+  assign fifo_key = fifo_tuple[INDEX_WIDTH+BANK_WIDTH +: KEY_WIDTH];
 
   // entry state
   logic [SLICE_ENTRIES-1:0] entry_valid;
@@ -115,6 +117,8 @@ module gje_slice
   logic [BANK_WIDTH-1:0] s0_bank;
   logic [INDEX_WIDTH-1:0] s0_index;
   logic s0_entry_valid;
+  logic s0_repeat;
+  logic s0_may_evict;
   logic [BANK_WIDTH-1:0] s0_entry_bank;
   logic s1_valid;
   logic s1_walk;
@@ -134,11 +138,13 @@ module gje_slice
 
   // victim queues
   logic [BANKS-1:0] queue_occupied;
+  logic [BANKS-1:0] queue_last_free;
   logic [BANKS-1:0] queue_full;
   logic [ROW_WIDTH-1:0] queue_head [BANKS];
 
   // issue rule
   logic [BANKS-1:0] bank_blocked;
+  logic overflow_watch;
   logic walk_valid;
   logic [BANK_WIDTH-1:0] walk_bank;
   logic issue_tuple;
@@ -147,14 +153,17 @@ module gje_slice
   logic [INDEX_WIDTH-1:0] read_index;
   logic read_enable;
 
-  // A queue counts as full when both slots hold victims, or when one does and
-  // the operation in S1 holds a reservation on the other.
-  assign bank_blocked = queue_full | (queue_occupied & s1_reserve);
+  // A queue counts as full when every slot holds a victim, or when one slot is
+  // left and the operation in S1 holds a reservation on it.
+  assign bank_blocked = queue_full | (queue_last_free & s1_reserve);
 
   assign walk_valid = entry_valid[walk_index];
   assign walk_bank = entry_bank[walk_index];
 
-  assign issue_tuple = s0_valid && (!s0_entry_valid || !bank_blocked[s0_entry_bank]);
+  // A tuple with the key of the tuple issued before it is sure to hit, so it
+  // needs no queue place unless a partial may be near overflow.
+  assign s0_may_evict = s0_entry_valid && (!s0_repeat || overflow_watch);
+  assign issue_tuple = s0_valid && (!s0_may_evict || !bank_blocked[s0_entry_bank]);
   assign issue_walk = walking && walk_valid && !bank_blocked[walk_bank];
   assign walk_step = walking && (!walk_valid || !bank_blocked[walk_bank]);
   assign issue = issue_tuple || issue_walk;
@@ -217,6 +226,14 @@ module gje_slice
     end
   end
 
+  // s1_key holds the key of the last tuple issued. A walk in between clears
+  // the entry, so a stale match only meets an invalid entry.
+  always_ff @(posedge clk) begin
+    if (load_s0) begin
+      s0_repeat <= issue_tuple ? (fifo_key == s0_key) : (fifo_key == s1_key);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_s0) begin
       s0_entry_bank <= fifo_hit_s0 ? s0_bank : entry_bank[fifo_index];
@@ -262,7 +279,7 @@ module gje_slice
       s1_walk <= issue_walk;
       if (issue_walk) begin
         s1_reserve <= BANKS'(1) << walk_bank;
-      end else if (issue_tuple && s0_entry_valid) begin
+      end else if (issue_tuple && s0_may_evict) begin
         s1_reserve <= BANKS'(1) << s0_entry_bank;
       end else begin
         s1_reserve <= '0;
@@ -420,6 +437,23 @@ module gje_slice
     s2_index <= s1_index;
   end
 
+  // near-overflow watch
+  // The top 16 bits of a partial grow by at most one a merge, and the flag can
+  // trail the partial that a repeated key meets by two merges. Raising it at
+  // 0xFFFC (bits [47:34] all ones) therefore comes before any hit can reach
+  // 0xFFFF. It stays set until the entries are cleared.
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear_request) begin
+      overflow_watch <= 1'b0;
+    end else if (s2_valid) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (&merge_row[KEY_WIDTH + c*PARTIAL_WIDTH + 34 +: PARTIAL_WIDTH - 34]) begin
+          overflow_watch <= 1'b1;
+        end
+      end
+    end
+  end
+
   // row of the write cycle after S2
   logic write_clk;
 
@@ -458,6 +492,7 @@ module gje_slice
       .pop(vic_grant[b]),
       .head_data(queue_head[b]),
       .occupied(queue_occupied[b]),
+      .last_free(queue_last_free[b]),
       .full(queue_full[b])
     );
   end
@@ -495,7 +530,7 @@ module gje_slice
       sts_queued <= 1'b0;
     end else begin
       vic_valid <= |vic_grant;
-      lane_credit <= issue_tuple;
+      lane_credit <= load_s0;
       sts_active <= input_valid || fifo_not_empty || s0_valid || s1_valid || s2_valid
                  || flush_request || flush_pending || walking;
       sts_queued <= (|queue_occupied) || vic_valid || (|s1_reserve);
@@ -531,6 +566,10 @@ module gje_slice
     $past(cfg_flush, STATUS_LAG) |-> sts_active);
   a_queued_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $past(|s1_reserve && evict, STATUS_LAG) |-> sts_queued);
+
+  // every victim has a reserved place
+  a_victim_reserved: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    (s1_valid && (s1_walk || (s1_entry_valid && !take_merged))) |-> (|s1_reserve));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_grant_check
     a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)

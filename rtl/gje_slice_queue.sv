@@ -1,4 +1,4 @@
-// Two-entry victim queue of one slice for one bank
+// Victim queue of one slice for one bank
 module gje_slice_queue
   import gje_pkg::*;
 (
@@ -11,23 +11,28 @@ module gje_slice_queue
   input  logic                    pop,
   output logic [VICTIM_WIDTH-1:0] head_data,
   output logic                    occupied,
+  output logic                    last_free,
   output logic                    full
 );
 
-  logic head;
-  logic tail;
-  logic [VICTIM_WIDTH-1:0] slot [2];
+  localparam int DEPTH = VICTIM_QUEUE_DEPTH;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+  logic [POINTER_WIDTH-1:0] head;
+  logic [POINTER_WIDTH-1:0] tail;
+  logic [DEPTH-1:0] level;
+  logic [VICTIM_WIDTH-1:0] slot [DEPTH];
 
   // Slots load whenever a victim may come, and only push advances the tail.
   // The free slot at the tail is reserved before the tuple issues, so an
   // unused load overwrites nothing.
-  for (genvar k = 0; k < 2; k++) begin : g_slot
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
     logic slot_clk;
     logic [VICTIM_WIDTH-1:0] value;
 
     gje_clock_gate u_gate (
       .clk(clk),
-      .enable(load && (tail == 1'(k))),
+      .enable(load && (tail == POINTER_WIDTH'(k))),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );
@@ -39,22 +44,32 @@ module gje_slice_queue
     assign slot[k] = value;
   end
 
-  assign head_data = head ? slot[1] : slot[0];
+  assign head_data = slot[head];
 
   // occupancy as a thermometer, so that the request port is a flop
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head <= 1'b0;
-      tail <= 1'b0;
-      occupied <= 1'b0;
-      full <= 1'b0;
+      head <= '0;
+      tail <= '0;
+      level <= '0;
     end else begin
-      head <= head ^ pop;
-      tail <= tail ^ push;
-      occupied <= push || full || (occupied && !pop);
-      full <= (occupied && push && !pop) || (full && (push || !pop));
+      if (pop) begin
+        head <= (head == POINTER_WIDTH'(DEPTH - 1)) ? '0 : head + 1'b1;
+      end
+      if (push) begin
+        tail <= (tail == POINTER_WIDTH'(DEPTH - 1)) ? '0 : tail + 1'b1;
+      end
+      if (push && !pop) begin
+        level <= {level[DEPTH-2:0], 1'b1};
+      end else if (pop && !push) begin
+        level <= {1'b0, level[DEPTH-1:1]};
+      end
     end
   end
+
+  assign occupied = level[0];
+  assign full = level[DEPTH-1];
+  assign last_free = level[DEPTH-2] && !level[DEPTH-1];
 
   // Checks start once reset has been seen, because the state before it is
   // arbitrary. The start value is for simulation, and only checks read the flag.
@@ -77,5 +92,7 @@ module gje_slice_queue
   // The request bit is high exactly while a slot holds a victim.
   a_request_nonempty: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     occupied == (full || (head != tail)));
+  a_level_thermometer: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    (level & (level + 1'b1)) == '0);
 
 endmodule
