@@ -611,11 +611,14 @@ holds, and only a tuple that can make a victim waits for a place. With every
 victim for one bank, that bank takes one per cycle from the slices in turn,
 which gives the floor of one tuple per cycle.
 
-In the Verilator runs of the testbench the workload gives 3.998 and the one_bank
-run 1.035. The slices lose no cycle in the workload's probe. The one cycle lost
-is at the probe's first beat, which the input stage holds for one cycle after
-the last build outcome while it enters the probe phase, so the beat after next
-finds the input queue full.
+In the Verilator runs of the testbench (commit of this paragraph) the workload
+gives 4.000, all_miss 2.292 and one_bank 1.035. The input stage passes the first
+tuple beat on in the same cycle in which it enters the probe phase, so no cycle
+is lost there. The all_miss figure is below the 3.0 stated above: a victim stays
+at least three cycles in its queue (push, the request's capture at the top, the
+registered grant), which with two places per queue caps each pair well under one
+victim per cycle. Deeper queues raise it (2.58 at three places, 2.73 at four, in
+trial runs) without reaching 3.0, so the figure stands as an open item.
 
 Sizing
 ======

@@ -226,6 +226,10 @@ module gje_phase_control
                 // the first tuple beat waits for every build outcome
                 if (outstanding == '0) begin
                   probe_next = 1'b1;
+                  if (lanes_ready) begin
+                    send_lanes = head_present;
+                    head_pop = 1'b1;
+                  end
                 end
               end else if (lanes_ready) begin
                 send_lanes = head_present;
