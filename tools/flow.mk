@@ -55,13 +55,20 @@ export DONT_USE_CELLS := $(DONT_USE)
 hash_stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
-LAYOUT_COMMON := $(wildcard flow/common/*.tcl) $(SDC_FILE) /opt/signoff/sdc.tcl
-LAYOUT_LEVEL := $(wildcard flow/$(LEVEL)/*.tcl)
+LAYOUT_COMMON := flow/common/settings.tcl flow/$(LEVEL)/config.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
+
+# scripts that each stage sources
+STAGE_floorplan := flow/common/floorplan.tcl flow/common/macros.tcl flow/common/power_grid.tcl \
+  flow/common/scan_swap.tcl flow/$(LEVEL)/macros.tcl
+STAGE_place := flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/macros.tcl flow/$(LEVEL)/pins.tcl
+STAGE_cts := flow/common/cts.tcl flow/common/sram_clocks.tcl
+STAGE_groute := flow/common/groute.tcl
+STAGE_route := flow/common/route.tcl
 run_stage = mkdir -p $(LEVEL_DIR)/logs && \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LEVEL_DIR)/logs/$(1).log flow/common/$(1).tcl \
   > /dev/null
 
-.PHONY: synth floorplan place cts route views check-floorplan clean-level FORCE
+.PHONY: synth floorplan place cts groute route views check-floorplan clean-level FORCE
 FORCE:
 
 # synthesis
@@ -84,7 +91,7 @@ synth: $(SYNTH_NETLIST)
 # layout stages
 define layout_stage
 $(LEVEL_DIR)/$(1).hash: FORCE
-	@$$(call hash_stamp,$$@,$(2) $(LAYOUT_COMMON) $(LAYOUT_LEVEL),$(LEVEL) $(THREADS) $(DONT_USE))
+	@$$(call hash_stamp,$$@,$(2) $(STAGE_$(1)) $(LAYOUT_COMMON),$(LEVEL) $(THREADS) $(DONT_USE))
 
 $(LEVEL_DIR)/$(1).odb: $(LEVEL_DIR)/$(1).hash
 	$$(call run_stage,$(1))
@@ -95,16 +102,18 @@ endef
 $(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,place,$(LEVEL_DIR)/floorplan.odb))
 $(eval $(call layout_stage,cts,$(LEVEL_DIR)/place.odb))
-$(eval $(call layout_stage,route,$(LEVEL_DIR)/cts.odb))
+$(eval $(call layout_stage,groute,$(LEVEL_DIR)/cts.odb))
+$(eval $(call layout_stage,route,$(LEVEL_DIR)/groute.odb))
 
 # The previous stage is made first, so that its database exists when it is hashed.
 $(LEVEL_DIR)/floorplan.hash: $(SYNTH_NETLIST)
 $(LEVEL_DIR)/place.hash: $(LEVEL_DIR)/floorplan.odb
 $(LEVEL_DIR)/cts.hash: $(LEVEL_DIR)/place.odb
-$(LEVEL_DIR)/route.hash: $(LEVEL_DIR)/cts.odb
+$(LEVEL_DIR)/groute.hash: $(LEVEL_DIR)/cts.odb
+$(LEVEL_DIR)/route.hash: $(LEVEL_DIR)/groute.odb
 
 # views for the top, from the latest saved database, one corner a session
-VIEWS_SOURCE ?= route
+VIEWS_SOURCE ?= groute
 $(LEVEL_DIR)/views.hash: FORCE $(LEVEL_DIR)/$(VIEWS_SOURCE).odb
 	@$(call hash_stamp,$@,$(LEVEL_DIR)/$(VIEWS_SOURCE).odb flow/common/views.tcl $(SDC_FILE),$(LEVEL) $(VIEWS_SOURCE))
 
@@ -119,10 +128,9 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views.hash
 views: $(LEVEL_DIR)/views/$(LEVEL).lef
 
 # floorplan and scan targets, on the placed design
-check-floorplan: $(LEVEL_DIR)/place.def
-	CHECK_DEF=$(LEVEL_DIR)/place.def $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/check_floorplan
-
-$(LEVEL_DIR)/place.def: $(LEVEL_DIR)/place.odb
+check-floorplan: $(LEVEL_DIR)/place.odb
+	CHECK_LEVEL=$(LEVEL) CHECK_FLOORPLAN_DEF=$(LEVEL_DIR)/floorplan.def CHECK_PLACED_DEF=$(LEVEL_DIR)/place.def \
+	  $(OPENROAD) -no_splash -exit -threads 1 -python scripts/check_floorplan
 
 clean-level:
 	rm -rf $(LEVEL_DIR)
