@@ -28,7 +28,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # port electrical
-set inputs [get_ports {rst_n scan_en scan_in* lane_valid* lane_key* lane_measure* lane_null* cfg_* vic_grant*}]
+set inputs [get_ports {clk rst_n scan_en scan_in* lane_valid* lane_key* lane_measure* lane_null* cfg_* vic_grant*}]
 set outputs [all_outputs]
 if {![info exists ::views_without_driver] || !$::views_without_driver} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs

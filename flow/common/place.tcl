@@ -19,7 +19,9 @@ estimate_parasitics -placement
 report_stage place_global
 
 # repair
-buffer_ports
+# Port buffers are a strong LVT cell, because repair keeps the port buffers as they
+# are, and the default smallest buffer is a weak delay cell here.
+buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -37,6 +37,9 @@ proc set_layout_defaults {} {
   # estimate of 51, so the tree is sized for M5.
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
+  # Repair goes on for the ends within reach when a few cannot meet. Without this it
+  # sizes the cells of the ends it sets apart for area, port buffers included.
+  set_opt_config -close_reachable 1 -keep_port_buffers 1
   set_routing_layers -signal M2-$::max_routing_layer -clock M4-$::max_routing_layer
 }
 

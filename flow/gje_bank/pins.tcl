@@ -5,7 +5,7 @@
 # column's register files, and the key bits over the key RAM.
 
 set clock_x [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.048 0.5}
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_height - 0.25}]] -pin_size {0.048 0.5}
 
 set key_extent [x_extent [find_macros $key_pattern]]
 pins_over top [bus_bits vic_data 0 32] $key_extent

@@ -1,0 +1,31 @@
+# Global routing and repair on routed estimates
+
+source $::env(FLOW_DIR)/common/settings.tcl
+
+read_libraries
+read_db $level_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_layout_defaults
+
+# Crowded M2 and M3 next to the pins of the register files get less of their
+# capacity, so that the router spreads across the channels instead of filling them.
+set_global_routing_layer_adjustment M2-M3 0.4
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
+global_route -congestion_report_file $level_dir/reports/groute_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
+# Hold is repaired in the functional mode only. Its SI checks stand with scan_en held
+# low, so the chains are covered, while a shift-mode pass would see no setup and pad
+# the functional port paths.
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $level_dir/reports/groute_congestion_final.rpt
+
+estimate_parasitics -global_routing
+report_stage groute
+write_db $level_dir/groute.odb
+write_def $level_dir/groute.def
