@@ -64,6 +64,22 @@ dict for {name x} $origins {
   $inst setPlacementStatus FIRM
 }
 
+# tracks for the partitions' pins
+# u_bank2 and u_bank3 start at 520 and 700 um, which puts their pins 0.016 um off
+# the top's M3 and M5 tracks. Every other phase that an origin gives gets a track
+# set of its own, or the router can't reach the pins there.
+foreach {layer offset pitch} {M3 0.009 0.036 M5 0.012 0.048} {
+  set phases {}
+  dict for {name x} $origins {
+    set phase [expr {round(fmod($x, $pitch) * 1000) / 1000.0}]
+    if {$phase > 0 && $phase < $pitch && $phase ni $phases} {
+      lappend phases $phase
+      make_tracks $layer -x_offset [expr {$offset + $phase}] -x_pitch $pitch \
+        -y_offset $offset -y_pitch $pitch
+    }
+  }
+}
+
 # taps
 # Rows are cut 0.27 um clear of every partition. The channels' short rows get
 # their taps from the same command, which check_floorplan counts.
@@ -79,13 +95,24 @@ set combine_west [dict get $origins u_combine]
 set combine_east [expr {$combine_west + [microns [$combine getWidth]]}]
 set centre [expr {$die_width / 2}]
 
-# clk and the stream inputs above u_combine, results below the centre
-place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.3}
+# clk on the M5 track nearest the centre, the stream inputs above u_combine and the
+# results below it
+set clock_x [expr {0.012 + 0.048 * round(($centre - 0.012) / 0.048)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.3}
 set_io_pin_constraint -region top:$combine_west-$combine_east \
   -pin_names [concat [port_names s_axis_*] [port_names {rst_n scan_en scan_in*}]]
 set_io_pin_constraint -region bottom:$combine_west-$combine_east \
   -pin_names [concat [port_names m_axis_*] [port_names scan_out*]]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+
+# Pins keep 1 um clear of the supply straps, whose via stacks at the edge rows would
+# shut an M5 pin in.
+set clear {}
+for {set x 5.0} {$x < $die_width} {set x [expr {$x + 10.0}]} {
+  foreach edge {top bottom} {
+    lappend clear -exclude $edge:[expr {$x - 1.0}]-[expr {$x + 1.0}]
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 {*}$clear
 
 # scan flops
 source $::env(FLOW_DIR)/common/scan_swap.tcl
