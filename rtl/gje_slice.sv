@@ -500,7 +500,9 @@ module gje_slice
   assign vic_request = queue_occupied;
 
   // boundary victim register
-  logic victim_clk;
+  // The grant arrives late from the top (80% of the period outside), so the
+  // register takes the AND-OR of the queue heads in every cycle, with no load
+  // enable and no clock gate on the grant. It holds zero while no grant comes.
   logic [ROW_WIDTH-1:0] granted_head;
 
   always_comb begin
@@ -510,14 +512,7 @@ module gje_slice
     end
   end
 
-  gje_clock_gate u_victim_gate (
-    .clk(clk),
-    .enable(|vic_grant),
-    .test_enable(scan_en),
-    .gated_clk(victim_clk)
-  );
-
-  always_ff @(posedge victim_clk) begin
+  always_ff @(posedge clk) begin
     vic_data <= granted_head;
   end
 
