@@ -282,9 +282,10 @@ module gje_bank
   assign key_write = build_commit & build_free;
   assign build_zero_write = key_write;
 
-  always_comb begin
-    key_write_row = key_row;
-    key_write_row[free_way*KEY_WIDTH +: KEY_WIDTH] = build_key;
+  // row with the new key in the free way, built way by way with constant indices
+  for (genvar w = 0; w < BANK_WAYS; w++) begin : g_key_write
+    assign key_write_row[w*KEY_WIDTH +: KEY_WIDTH] =
+      (free_way == WAY_WIDTH'(w)) ? build_key : key_row[w*KEY_WIDTH +: KEY_WIDTH];
   end
 
   always_ff @(posedge clk) begin
