@@ -31,6 +31,11 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
+# supply connections
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 # figures
 estimate_parasitics -placement
 report_worst_slack -max

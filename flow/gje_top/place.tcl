@@ -33,6 +33,11 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# supply connections
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 # figures
 estimate_parasitics -placement
 report_worst_slack -max
