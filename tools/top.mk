@@ -40,7 +40,8 @@ $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_SLOW_LIBS) $(TOP_LAYOUT)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
 	@$(call top_stage,place)
-	@grep -E "^(worst slack|tns)|GRT-9038|GRT-0096" $(TOP_DIR)/logs/place.log | tail -n 5
+	@grep -E "^(worst slack|tns)" $(TOP_DIR)/logs/place.log
+	@sed -n '/GRT-0096/,/^Total/p' $(TOP_DIR)/logs/place.log | tail -n 1
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
 
