@@ -62,7 +62,7 @@ STAGE_floorplan := flow/common/floorplan.tcl flow/common/macros.tcl flow/common/
   flow/common/scan_swap.tcl flow/$(LEVEL)/macros.tcl
 STAGE_place := flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/macros.tcl flow/$(LEVEL)/pins.tcl
 STAGE_cts := flow/common/cts.tcl flow/common/sram_clocks.tcl
-STAGE_groute := flow/common/groute.tcl
+STAGE_groute := flow/common/groute.tcl flow/common/vt_recovery.tcl
 STAGE_route := flow/common/route.tcl
 run_stage = mkdir -p $(LEVEL_DIR)/logs && \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LEVEL_DIR)/logs/$(1).log flow/common/$(1).tcl \
@@ -128,7 +128,9 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views.hash
 views: $(LEVEL_DIR)/views/$(LEVEL).lef
 
 # floorplan and scan targets, on the placed design
-check-floorplan: $(LEVEL_DIR)/place.odb
+# It reads what the flow left and builds nothing, so that it never redoes a stage;
+# a missing design fails the check.
+check-floorplan:
 	CHECK_LEVEL=$(LEVEL) CHECK_FLOORPLAN_DEF=$(LEVEL_DIR)/floorplan.def CHECK_PLACED_DEF=$(LEVEL_DIR)/place.def \
 	  $(OPENROAD) -no_splash -exit -threads 1 -python scripts/check_floorplan
 
