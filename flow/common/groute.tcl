@@ -16,6 +16,9 @@ global_route -congestion_report_file $level_dir/reports/groute_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
+source $flow_dir/common/vt_recovery.tcl
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0
 # Hold is repaired in the functional mode only. Its SI checks stand with scan_en held
 # low, so the chains are covered, while a shift-mode pass would see no setup and pad
 # the functional port paths.

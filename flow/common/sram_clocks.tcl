@@ -1,7 +1,7 @@
 # SRAM clock pins onto the register tree
 
 set sram_lead 40.0
-set buffer_delay 25.0
+set buffer_delay 60.0
 set distance_weight 0.3
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -76,28 +76,34 @@ if {![llength $candidates]} {
 
 # Each SRAM gets a clock buffer of its own beside its clock pins, because its two clock
 # pins load a tree net with 50 fF.
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set macro_pins {}
 foreach iterm $macro_clock_pins {
   dict lappend macro_pins [$iterm getInst] $iterm
 }
-set index 0
-dict for {inst pins} $macro_pins {
-  set box [$inst getBBox]
-  set pin_box [[lindex $pins 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc closest_tree_net {x y target} {
   set best {}
   set best_cost Inf
-  foreach candidate $candidates {
+  foreach candidate $::candidates {
     lassign $candidate net arrival driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-    set cost [expr {abs($arrival - $target) + $distance_weight * $distance}]
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+    set cost [expr {abs($arrival - $target) + $::distance_weight * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $net
     }
   }
+  return $best
+}
+
+set index 0
+set buffers {}
+dict for {inst pins} $macro_pins {
+  set box [$inst getBBox]
+  set pin_box [[lindex $pins 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best [closest_tree_net $x $y $target]
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
   set clock_net [odb::dbNet_create $block "sram_clock_$index"]
   $clock_net setSigType CLOCK
@@ -112,7 +118,22 @@ dict for {inst pins} $macro_pins {
   set buffer_x [expr {$edge + $side * round(1.5 * $dbu) - ($side < 0 ? [[$buffer getMaster] getWidth] : 0)}]
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
+  lappend buffers [list $buffer $x $y]
   incr index
 }
 global_connect
+
+# A second choice goes by each buffer's own delay, now that it drives its SRAM.
+estimate_parasitics -placement
+foreach entry $buffers {
+  lassign $entry buffer x y
+  set name [$buffer getName]
+  set delay [expr {[rise_arrival [get_pins $name/Y]] - [rise_arrival [get_pins $name/A]]}]
+  set best [closest_tree_net $x $y [expr {$register_latency - $sram_lead - $delay}]]
+  [$buffer findITerm A] connect $best
+}
+estimate_parasitics -placement
+set arrivals [lmap entry $buffers {rise_arrival [get_pins [[lindex $entry 0] getName]/Y]}]
+puts [format "SRAM clocks: %.1f to %.1f ps at the SRAMs, registers at %.1f ps" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $register_latency]
 puts "SRAM clocks: $index buffers for [llength $macro_clock_pins] pins"

@@ -4,8 +4,9 @@
 # leave to the south band. Each column's partial bits and result bits sit over that
 # column's register files, and the key bits over the key RAM.
 
-set clock_x [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_height - 0.25}]] -pin_size {0.048 0.5}
+# clk sits on the M5 track nearest the centre, at the layer's least width
+set clock_x [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_height - 0.25}]] -pin_size {0.024 0.5}
 
 set key_extent [x_extent [find_macros $key_pattern]]
 pins_over top [bus_bits vic_data 0 32] $key_extent

@@ -5,8 +5,9 @@
 
 lassign [core_box] core_left core_bottom core_right core_top
 set quarter [expr {($core_right - $core_left) / 4}]
-set clock_x [expr {$die_width / 2}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_height - 0.25}]] -pin_size {0.048 0.5}
+# clk sits on the M5 track nearest the centre, at the layer's least width
+set clock_x [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$die_height - 0.25}]] -pin_size {0.024 0.5}
 
 for {set slice 0} {$slice < 4} {incr slice} {
   set extent [list [expr {$core_left + $slice * $quarter}] [expr {$core_left + ($slice + 1) * $quarter}]]
