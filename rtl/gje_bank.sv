@@ -59,7 +59,6 @@ module gje_bank
   logic drain_start;
   logic clear;
   logic credit_return;
-  logic input_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -79,14 +78,9 @@ module gje_bank
     end
   end
 
-  gje_clock_gate u_input_gate (
-    .clk(clk),
-    .enable(vic_valid),
-    .test_enable(scan_en),
-    .gated_clk(input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // The input register loads in every cycle: an enable from vic_valid would
+  // leave no room inside the partition's input budget for a clock gate's setup.
+  always_ff @(posedge clk) begin
     input_data <= vic_data;
   end
 

@@ -36,7 +36,6 @@ module gje_slice
   localparam int FIELDS = 1 + COLUMNS;
 
   // boundary input registers
-  logic input_clk;
   logic input_valid;
   logic [KEY_WIDTH-1:0] input_key;
   logic [MEASURE_WIDTH-1:0] input_measure;
@@ -47,14 +46,9 @@ module gje_slice
   logic flush_request;
   logic clear_request;
 
-  gje_clock_gate u_input_gate (
-    .clk(clk),
-    .enable(lane_valid),
-    .test_enable(scan_en),
-    .gated_clk(input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // The lane registers load in every cycle: an enable from lane_valid would
+  // leave no room inside the partition's input budget for a clock gate's setup.
+  always_ff @(posedge clk) begin
     input_key <= lane_key;
     input_measure <= lane_measure;
     input_null <= lane_null;
