@@ -46,7 +46,7 @@ foreach name {u_bank0 u_bank1 u_combine u_bank2 u_bank3} {
 }
 set die_width $east
 set die_height [expr {$south_band + $partition_height + $north_band}]
-puts "floorplan: die $die_width x $die_height um, partitions $partition_height um high"
+puts [format "floorplan: die %.3f x %.3f um, partitions %.3f um high" $die_width $die_height $partition_height]
 
 # die and rows
 # The core is the die, so that the bumps' M9 straps span the full height.
