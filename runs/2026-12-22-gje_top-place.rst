@@ -65,11 +65,31 @@ slew of 3.3 ns at one leaf, and repair then missed setup by 244 ps at
 tree loads every flop of the partition, so this stage waits for views from the
 partitions' tree databases.
 
+With the partitions' own views
+------------------------------
+
+The partition flow then wrote views from its routed databases (21:20 UTC), and
+``make top-place`` and ``make top-cts`` ran on them in the project's build. The
+LEFs no longer reach past the partitions' edges, and the router found an access
+point for every pin. The tree has 825 buffers in 10 levels and clocks the top's
+flops 287 to 569 ps after the port, to match the partitions' own insertion delay::
+
+  [INFO CTS-0901]  Latency 287.5 - 568.6 ps, skew 281.2 ps, largest slew at a register 38.2 ps
+  u_input_stage.u_head.q[108]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1328.82 1298.54   30.28 (MET)
+
+The worst flop endpoint after the tree has 30 ps of setup slack, behind the input
+stage's wide head register. The lock-up latches report zero slack because they
+borrow time. Hold repair added 1,889 buffers and left 11.5 ps of slack. A trial
+detailed route of the database after the tree ended with no violations and
+817 mm of wire in 53 s.
+
 Figures
 -------
 
-All at the slow corner with ideal clocks, from the placement report and the global
-route at its end.
+All at the slow corner, from the stage reports and the global route at the end of
+placement. Placement times with ideal clocks, and the tree stage with the built
+tree and estimated wires. Setup WNS leaves out the lock-up latches, whose slack is
+zero by borrowing.
 
 .. list-table::
    :header-rows: 1
@@ -106,18 +126,36 @@ route at its end.
      - 0
      - 107,762
      - 45,026
+   * - the partition flow's views, placement
+     - 0.00
+     - 0.00
+     - -8.86
+     - 0
+     - not run
+     - 107,978
+     - 45,103
+   * - the partition flow's views, after the tree
+     - 30.28
+     - 0.00
+     - 11.51
+     - not run
+     - 0 (trial route)
+     - 107,972
+     - 46,203
 
 Area counts the five partitions (101,244 um2) and the top's cells over a core of
-166,455 um2. The 45,026 instances hold 12,215 flops and latches, 9,617 repair
-buffers and 8,397 taps. Synthesis gave 26,493 cells, 12,159 of them registers.
+166,455 um2. In the last placement the 45,103 instances hold 12,215 flops and
+latches, 9,714 repair buffers and 8,397 taps. Synthesis gave 26,935 cells, 12,159
+of them registers.
 The tightest global-route spot is in the north band above u_bank1 and u_combine,
 at 112% of what detailed routing can fill, with 0.6% of the die above 100%.
 
 Not checked
 -----------
 
-Hold is not repaired before the tree, and nothing here was extracted. The trial
-detailed route ran without a clock tree or timing repair after routing, so its
-result only shows that the pins and bands can be routed. An early sign-off run on
-the placed top passed its constraint and tap checks with these views. DRC with the
-kit's deck, IR drop and the partitions' own view step were not run.
+Nothing here was extracted, and only the slow corner was timed in the flow. The
+skew between the top's port registers, which sign-off holds to 30 ps of their mean,
+was not measured. The trial detailed routes had no timing repair after routing,
+and the flow has no routing stage yet. An early sign-off run on the placed top
+passed its constraint and tap checks with the partition flow's views. DRC with the
+kit's deck, LVS, IR drop and the fast corner were not run.
