@@ -51,7 +51,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
 
 # null-skipping revision
-[[allow]]
-what = "unread_input"
-names = ["lane_null", "cfg_ops[2]", "cfg_ops[5]", "cfg_ops[8]", "cfg_ops[11]"]
-reason = "every lane's null flag and bit 2 of each column code reach each slice's merge unit unread in the base revision, and are kept for the null-skipping revision"
+# Every lane's null flag and bit 2 of each column code reach each slice's merge unit
+# unread, for the null-skipping revision. They pass through kept flops on the way,
+# so the netlist reads every one of these ports and no unread input is listed.
