@@ -508,7 +508,7 @@ gje_combine (u_combine)
    * - ``vic_valid``
      - out
      - 4
-     - slice s drives a victim in this cycle (the cycle after its grant)
+     - slice s drives a victim in this cycle (two cycles after its grant)
    * - ``vic_data``
      - out
      - 896
@@ -594,11 +594,11 @@ Tuples. The top holds LANE_CREDITS credits per lane and spends one for each
 present lane of a beat it takes. A ``lane_credit`` pulse returns one.
 
 Victims. A request bit is raised only for a queue that holds a victim. When the
-slice sees grant bit (s, b) in cycle t, it pops queue b in cycle t and drives
-``vic_valid[s]`` and ``vic_data`` in cycle t + 1 from a boundary register. The
-top never grants (s, b) in two consecutive cycles, because its view of the
-request in cycle t + 1 does not yet show the pop. The top steers the victim in
-cycle t + 1 to the bank it granted.
+slice sees grant bit (s, b) at its pin in cycle t, it registers it, pops queue b
+in cycle t + 1 and drives ``vic_valid[s]`` and ``vic_data`` in cycle t + 2 from a
+boundary register. The top never grants (s, b) again within the three cycles
+after a grant, because its view of the request does not show the pop before
+then. The top steers the victim in cycle t + 2 to the bank it granted.
 
 Builds. The top sends build keys to a bank only while it holds that bank's
 build credits, at most one key per cycle per bank. Builds and victims never

@@ -131,7 +131,7 @@ A miss on a valid entry displaces the stored partial as a victim, and the tuple
 takes the entry with its fresh partial. A miss on an invalid entry makes no
 victim. A hit that would bring a SUM or COUNT partial near overflow also makes a
 victim (see Data semantics). Each slice has one victim queue per bank, of
-VICTIM_QUEUE_DEPTH (2) entries, so a victim for an idle bank never waits behind
+VICTIM_QUEUE_DEPTH (3) entries, so a victim for an idle bank never waits behind
 one for a busy bank.
 
 The potential victim bank of a tuple is known before the SRAM read, from the
@@ -177,15 +177,18 @@ Crossbar
 Each slice posts one request bit per bank, high while that queue holds a victim.
 Every cycle the top's matcher pairs slices with banks in one round-robin pass:
 each bank grants one requesting slice, each slice accepts one grant, and the
-accepted grants are registered. A slice sees its grant in cycle t, pops that
-queue in cycle t and drives the victim from a boundary register in cycle t + 1.
-That is the cycle in which the victim leaves its slice.
+accepted grants are registered. A slice registers its grant at the pin in cycle
+t, pops that queue in cycle t + 1 and drives the victim from a boundary register
+in cycle t + 2. That is the cycle in which the victim leaves its slice. The grant
+is registered before it selects a queue head because the 224-bit select does not
+fit in the fifth of the period that a partition input has inside the partition
+(see Clocking).
 
 The request port is a register and the top registers it again before the
-match, so the request that the top sees in cycles t + 1 and t + 2 was taken
+match, so the request that the top sees in cycles t + 1 to t + 3 was taken
 before the pop. The matcher therefore leaves a (slice, bank) pair out of the
-match for the two cycles after its grant, and each queue is granted at most once
-every three cycles. A bank can still take one victim in every cycle, from
+match for the three cycles after its grant, and each queue is granted at most
+once every four cycles. A bank can still take one victim in every cycle, from
 different slices.
 
 The top remembers which bank it granted and steers the victim into that bank's
@@ -594,15 +597,12 @@ load, so the pass does better than random. We therefore state at least 3.0
 tuples per cycle, 75% of the ceiling, and the all_miss bench run confirms or
 refutes it.
 
-The all_miss run refutes it at present. It gives 2.29 tuples per cycle in the
-Verilator runs of the testbench, because the queues rather than the banks
-limit it. A victim stays in its queue for at least three cycles (the request
-register, the top's request register and the grant register), and every tuple
-of the run reserves a place, so S0 often finds the queue of its victim bank
-full and waits. Deeper queues help but do not reach 3.0. With
-VICTIM_QUEUE_DEPTH set to 3 and 4 the same run gives 2.57 and 2.73 tuples per
-cycle. Each added place costs 16 x 224 flip-flops in the combining partition,
-and at 3 its synthesis grows from 37,452 to 43,835 cells.
+The all_miss run refutes it at present, because the queues rather than the
+banks limit it. A victim stays in its queue for at least four cycles (the
+request register, the top's request register, the grant register and the
+slice's grant register), and every tuple of the run reserves a place, so S0
+often finds the queue of its victim bank full and waits. Each place costs
+16 x 224 flip-flops in the combining partition.
 
 The sustained workload makes a victim for about one tuple in six, about 0.7
 victims per cycle at full rate, well under that capacity, so it must run at
@@ -611,14 +611,31 @@ holds, and only a tuple that can make a victim waits for a place. With every
 victim for one bank, that bank takes one per cycle from the slices in turn,
 which gives the floor of one tuple per cycle.
 
-In the Verilator runs of the testbench (commit of this paragraph) the workload
-gives 4.000, all_miss 2.292 and one_bank 1.035. The input stage passes the first
-tuple beat on in the same cycle in which it enters the probe phase, so no cycle
-is lost there. The all_miss figure is below the 3.0 stated above: a victim stays
-at least three cycles in its queue (push, the request's capture at the top, the
-registered grant), which with two places per queue caps each pair well under one
-victim per cycle. Deeper queues raise it (2.58 at three places, 2.73 at four, in
-trial runs) without reaching 3.0, so the figure stands as an open item.
+Measured in the Verilator runs of the testbench (``make verilate-all``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - workload
+     - all_miss
+     - one_bank
+   * - grant used at the pin, two places per queue
+     - 4.000
+     - 2.292
+     - 1.035
+   * - grant registered at the pin, two places
+     - 3.996
+     - 2.041
+     - 1.035
+   * - grant registered at the pin, three places (this revision)
+     - 4.000
+     - 2.331
+     - 1.036
+
+The third place per queue brings the workload back to 4.0 after the grant
+register added a cycle to the loop. The all_miss figure stays below the 3.0
+stated above and is an open item.
 
 Sizing
 ======

@@ -49,13 +49,17 @@ module gje_north_band
   logic                    band_build;
   logic [VICTIM_WIDTH-1:0] band_data;
 
-  // The slice granted this bank drives its victim one cycle after the grant. This
+  // The slice granted this bank drives its victim two cycles after the grant. This
   // copy of the grant sits beside the crossbar register and drives its wide select.
+  logic [LANES-1:0] steer_early;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      steer_early <= '0;
       steer <= '0;
     end else begin
-      steer <= grant;
+      steer_early <= grant;
+      steer <= steer_early;
     end
   end
 

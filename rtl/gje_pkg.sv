@@ -17,7 +17,7 @@ package gje_pkg;
   localparam int SLICE_INDEX_WIDTH = 6;
   localparam int PARTIAL_WIDTH = 48;
   localparam int VICTIM_WIDTH = KEY_WIDTH + COLUMNS * PARTIAL_WIDTH;
-  localparam int VICTIM_QUEUE_DEPTH = 2;
+  localparam int VICTIM_QUEUE_DEPTH = 3;
 
   // join bank
   localparam int BANK_SETS = 256;

@@ -45,6 +45,7 @@ module gje_slice
   (* keep *) logic [COLUMNS*OP_WIDTH-1:0] ops;
   logic flush_request;
   logic clear_request;
+  logic [BANKS-1:0] grant;
 
   // The lane registers load in every cycle: an enable from lane_valid would
   // leave no room inside the partition's input budget for a clock gate's setup.
@@ -57,11 +58,13 @@ module gje_slice
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       input_valid <= 1'b0;
+      grant <= '0;
       ops <= '0;
       flush_request <= 1'b0;
       clear_request <= 1'b0;
     end else begin
       input_valid <= lane_valid;
+      grant <= vic_grant;
       ops <= cfg_ops;
       flush_request <= cfg_flush;
       clear_request <= cfg_clear;
@@ -483,7 +486,7 @@ module gje_slice
       .load(s1_reserve[b]),
       .push(s1_reserve[b] && evict),
       .load_data(stored_row),
-      .pop(vic_grant[b]),
+      .pop(grant[b]),
       .head_data(queue_head[b]),
       .occupied(queue_occupied[b]),
       .last_free(queue_last_free[b]),
@@ -494,15 +497,17 @@ module gje_slice
   assign vic_request = queue_occupied;
 
   // boundary victim register
-  // The grant arrives late from the top (80% of the period outside), so the
-  // register takes the AND-OR of the queue heads in every cycle, with no load
-  // enable and no clock gate on the grant. It holds zero while no grant comes.
+  // The grant port is registered before it selects a queue head, because the
+  // 224-bit select does not fit in the part of the period that an input has
+  // inside the partition. The victim therefore leaves two cycles after the
+  // grant reaches the pin. The register takes the AND-OR of the heads in every
+  // cycle and holds zero while no grant comes.
   logic [ROW_WIDTH-1:0] granted_head;
 
   always_comb begin
     granted_head = '0;
     for (int b = 0; b < BANKS; b++) begin
-      granted_head = granted_head | ({ROW_WIDTH{vic_grant[b]}} & queue_head[b]);
+      granted_head = granted_head | ({ROW_WIDTH{grant[b]}} & queue_head[b]);
     end
   end
 
@@ -518,7 +523,7 @@ module gje_slice
       sts_active <= 1'b0;
       sts_queued <= 1'b0;
     end else begin
-      vic_valid <= |vic_grant;
+      vic_valid <= |grant;
       lane_credit <= load_s0;
       sts_active <= input_valid || fifo_not_empty || s0_valid || s1_valid || s2_valid
                  || flush_request || flush_pending || walking;
@@ -542,7 +547,7 @@ module gje_slice
   a_walk_alone: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     !(walking && s0_valid));
   a_grant_answered: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
-    (|vic_grant) |=> vic_valid);
+    $past(|vic_grant, 2) |-> vic_valid);
   a_one_grant: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     $onehot0(vic_grant));
 
@@ -564,7 +569,7 @@ module gje_slice
     a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       vic_grant[b] |-> vic_request[b]);
     a_grant_spaced: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
-      vic_grant[b] |=> !vic_grant[b]);
+      vic_grant[b] |-> !$past(vic_grant[b], 1) && !$past(vic_grant[b], 2) && !$past(vic_grant[b], 3));
   end
 
 endmodule

@@ -180,9 +180,9 @@ module gje_top
     .quiet(drain_quiet)
   );
 
-  // a slice drives a victim exactly in the cycle after its grant
+  // a slice drives a victim exactly two cycles after its grant
   for (genvar s = 0; s < LANES; s++) begin : g_slice_check
-    assert property (@(posedge clk) disable iff (reset) vic_valid[s] == $past(|vic_grant[BANKS*s +: BANKS]));
+    assert property (@(posedge clk) disable iff (reset) vic_valid[s] == $past(|vic_grant[BANKS*s +: BANKS], 2));
   end
 
   // bank-side wires, index b for u_bank<b>

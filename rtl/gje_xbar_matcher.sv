@@ -1,9 +1,9 @@
 // Victim crossbar matcher.
 // Each cycle every bank offers its grant to one requesting slice and every slice
 // accepts one offer, both in round-robin order, and the accepted pairs are
-// registered as vic_grant. A slice's request register shows a pop two cycles after
-// its grant has reached us, so a pair is kept out of the match for the two cycles
-// that follow its grant.
+// registered as vic_grant. A slice registers the grant, pops the next cycle, and
+// its request register shows the pop a cycle later, which we capture once more,
+// so a pair is kept out of the match for the three cycles that follow its grant.
 module gje_xbar_matcher
   import gje_pkg::*;
 (
@@ -15,6 +15,7 @@ module gje_xbar_matcher
 
   logic [LANES*BANKS-1:0] request_q;
   logic [LANES*BANKS-1:0] grant_last;
+  logic [LANES*BANKS-1:0] grant_before_last;
   logic [LANES*BANKS-1:0] eligible;
   logic [LANES*BANKS-1:0] offer;
   logic [LANES*BANKS-1:0] accept;
@@ -45,7 +46,7 @@ module gje_xbar_matcher
     end
   end
 
-  assign eligible = request_q & ~vic_grant & ~grant_last;
+  assign eligible = request_q & ~vic_grant & ~grant_last & ~grant_before_last;
 
   // bank offers
   always_comb begin
@@ -75,14 +76,16 @@ module gje_xbar_matcher
     if (reset) begin
       vic_grant <= '0;
       grant_last <= '0;
+      grant_before_last <= '0;
     end else begin
       vic_grant <= accept;
       grant_last <= vic_grant;
+      grant_before_last <= grant_last;
     end
   end
 
   // Pointers move on registered grants, one cycle late, to keep them off the match
-  // path. A granted pair is masked for two cycles anyway, so the lag repeats no grant.
+  // path. A granted pair is masked for three cycles anyway, so the lag repeats no grant.
   always_ff @(posedge clk) begin
     logic [3:0] column;
     if (reset) begin
@@ -121,7 +124,7 @@ module gje_xbar_matcher
 
   assert property (@(posedge clk) disable iff (reset) (vic_grant & ~$past(request_q)) == '0);
 
-  // never the same pair in two consecutive cycles
-  assert property (@(posedge clk) disable iff (reset) (vic_grant & grant_last) == '0);
+  // never the same pair within four cycles
+  assert property (@(posedge clk) disable iff (reset) (vic_grant & (grant_last | grant_before_last)) == '0);
 
 endmodule
