@@ -22,7 +22,7 @@ top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$
 top_stage = echo "gje_top: $(1), log $(TOP_DIR)/logs/$(1).log" && mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log flow/gje_top/$(1).tcl > /dev/null
 
-.PHONY: top-synth top-floorplan top-place top-cts top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-check-floorplan
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
 	@echo "gje_top: synthesis, log $(TOP_DIR)/synth/synth.log"
@@ -51,6 +51,12 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb
 	@$(call top_stage,cts)
 	@grep -E "^(worst slack|tns)|CTS-0901" $(TOP_DIR)/logs/cts.log | tail -n 6
 
+$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb
+	@$(call top_stage,route)
+	@grep -E "^(worst slack|tns)|^router violations" $(TOP_DIR)/logs/route.log
+
+$(TOP_DIR)/final/gje_top.def: $(TOP_DIR)/route.odb
+
 # floorplan and scan targets of the top
 top-check-floorplan: $(TOP_DIR)/place.odb
 	TOP_DEF=$(TOP_DIR)/place.def PARTITION_LEFS="$(PARTITION_LEFS)" \
@@ -60,6 +66,7 @@ top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
 
 # CI steps, in order
 # Benches first, because they are quick and every later step rests on the RTL. The
