@@ -8,7 +8,12 @@ foreach lef $::env(PARTITION_LEFS) {
   read_lef $lef
 }
 
-# The partitions' slow views come last, because the first file sets the units.
+# Liberty by corner, slow for setup and fast for hold. The partitions' views come
+# last in each, because the first file sets the units.
+define_corners slow fast
 foreach lib $::env(TOP_SLOW_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(TOP_FAST_LIBS) {
+  read_liberty -corner fast $lib
 }
