@@ -14,11 +14,13 @@ TOP_SDC := constraints/gje_top.sdc
 PARTITIONS := gje_bank gje_combine
 PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 PARTITION_SLOW_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
+PARTITION_FAST_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_fast.lib)
 TOP_NETLIST := $(TOP_DIR)/synth/gje_top.v
 TOP_LAYOUT := $(wildcard flow/gje_top/*.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl
 
 top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) \
-  PARTITION_LEFS="$(PARTITION_LEFS)" TOP_SLOW_LIBS="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)"
+  PARTITION_LEFS="$(PARTITION_LEFS)" TOP_SLOW_LIBS="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)" \
+  TOP_FAST_LIBS="$(call cell_libs,FF) $(PARTITION_FAST_LIBS)"
 top_stage = echo "gje_top: $(1), log $(TOP_DIR)/logs/$(1).log" && mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log flow/gje_top/$(1).tcl > /dev/null
 
@@ -35,7 +37,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
 
 # The views' Liberty stands for the LEF too, because flow.mk already has a rule for
 # one partition's LEF.
-$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_SLOW_LIBS) $(TOP_LAYOUT)
+$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(TOP_LAYOUT)
 	@$(call top_stage,floorplan)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
@@ -69,14 +71,17 @@ top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 
 # CI steps, in order
-# Benches first, because they are quick and every later step rests on the RTL. The
-# partitions' views come from their placed databases until they route.
+# Benches and mutants first, because they are quick and every later step rests on
+# the RTL. Each level is then laid out through detailed routing, the partitions
+# first, so that the top reads views of their routed databases. Slack is judged
+# by sign-off on each routed level, where signoff/pending may list a known miss.
 CI_STEPS := \
 	bench-gje_bank bench-gje_combine bench-gje_top \
 	flow-gje_bank flow-gje_combine flow-gje_top \
 	early-gje_bank early-gje_combine early-gje_top \
-	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top
-CI_VIEWS_SOURCE ?= place
+	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top \
+	slack-gje_bank slack-gje_combine slack-gje_top
+CI_VIEWS_SOURCE ?= route
 
 .PHONY: ci
 ci:
@@ -95,25 +100,30 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# bench on the RTL
+# bench and mutants on the RTL
 .PHONY: ci-bench-%
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
 
 # flows, as far as they go
 .PHONY: ci-flow-gje_bank ci-flow-gje_combine ci-flow-gje_top
 ci-flow-gje_bank ci-flow-gje_combine:
-	$(MAKE) --no-print-directory synth floorplan place views LEVEL=$(patsubst ci-flow-%,%,$@) \
-	  THREADS=$(THREADS) VIEWS_SOURCE=$(CI_VIEWS_SOURCE)
+	$(MAKE) --no-print-directory synth floorplan place cts groute route views \
+	  LEVEL=$(patsubst ci-flow-%,%,$@) THREADS=$(THREADS) VIEWS_SOURCE=$(CI_VIEWS_SOURCE)
 
 ci-flow-gje_top:
-	$(MAKE) --no-print-directory top-place THREADS=$(THREADS)
+	$(MAKE) --no-print-directory top-route THREADS=$(THREADS)
 
 # constraints and taps on each placed design
 .PHONY: ci-early-%
 ci-early-%:
 	test -f $(BUILD)/$*/place.def
 	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
+
+# slack on each routed level
+.PHONY: ci-slack-%
+ci-slack-%:
+	signoff run signoff/$*.toml --only slack -j $(THREADS) --out $(CI_OUT)/signoff/$*-slack
 
 # floorplan and scan targets on each placed design
 .PHONY: ci-floorplan-% ci-floorplan-gje_top
