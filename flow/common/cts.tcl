@@ -41,7 +41,9 @@ repair_timing -setup -setup_margin 0
 # Hold is repaired in the functional mode only. Its SI checks stand with scan_en held
 # low, so the chains are covered, while a shift-mode pass would see no setup and pad
 # the functional port paths.
+set_port_buffers_held 1
 repair_timing -hold -hold_margin 0
+set_port_buffers_held 0
 detailed_placement
 check_placement -verbose
 

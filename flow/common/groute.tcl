@@ -15,14 +15,20 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 global_route -congestion_report_file $level_dir/reports/groute_congestion.rpt
 
 estimate_parasitics -global_routing
+# scan_en is held by case analysis in both modes, which hides its slew from the timer,
+# yet it switches in test. Its tree is repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports
+read_constraints
 repair_timing -setup -setup_margin 0
 source $flow_dir/common/vt_recovery.tcl
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
 # Hold is repaired in the functional mode only. Its SI checks stand with scan_en held
 # low, so the chains are covered, while a shift-mode pass would see no setup and pad
 # the functional port paths.
+set_port_buffers_held 1
 repair_timing -hold -hold_margin 0
+set_port_buffers_held 0
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -43,6 +43,23 @@ proc set_layout_defaults {} {
   set_routing_layers -signal M2-$::max_routing_layer -clock M4-$::max_routing_layer
 }
 
+# Hold repair would size an input port's buffer down to a delay cell, which then
+# drives the whole wire to its register and costs about 100 ps of setup at SS. The
+# port buffers are held while hold is repaired, so that the delay goes in beside the
+# register instead.
+proc set_port_buffers_held {held} {
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {$held} {
+        set_dont_touch $cell
+      } else {
+        unset_dont_touch $cell
+      }
+    }
+  }
+}
+
 proc report_stage {stage} {
   set reports $::level_dir/reports
   file mkdir $reports

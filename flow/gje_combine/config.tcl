@@ -1,9 +1,9 @@
 # Combining partition outline, macros, pins and routing
 
 # outline
-# 149 um is 160 - 11, so that the next partition starts 11 um further on a multiple of
+# 171 um is 180 - 9, so that the next partition starts 9 um further on a multiple of
 # 20 um. All partitions share the height, which the bank's stacks and 62% utilization set.
-set die_width 149.0
+set die_width 171.0
 set die_height 120.96
 set core_margin_x 0.864
 set core_margin_y 1.08
