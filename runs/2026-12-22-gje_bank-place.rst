@@ -14,8 +14,8 @@ the bank's macro stacks and its 62% utilization are the binding ones:
 - The core is 118.8 um tall between margins of 1.08 um. The stacks stand from 8.64
   to 111.36 um, which leaves 7.56 um of rows below them and 8.52 um above them,
   where victims enter.
-- Macros, taps and cells after scan insertion take 12,533 um2. At 62% that needs a
-  core of 20,215 um2, so 170.2 um of core width at 118.8 um. With margins of 0.864 um
+- Macros, taps and cells after scan insertion take 12,529 um2. At 62% that needs a
+  core of 20,208 um2, so 170.1 um of core width at 118.8 um. With margins of 0.864 um
   this gives the 172 um die.
 
 The 32 register files stand in 11 stacks (the last holds two), in column order from
@@ -41,39 +41,50 @@ Placement
 
 ``make place LEVEL=gje_bank`` swaps in the scan flops at the floorplan, places once
 without pins, stitches eight chains by location, places the pins, then runs
-timing-driven placement, port buffers, design repair and setup repair.
+timing-driven placement, port buffers, design repair and setup repair. The last run
+used the netlist of commit cd609f9's working tree (13,134 cells, 3,271 flops).
 
 ============================ ===================================
 Figure                       Value
 ============================ ===================================
-Utilization after scan       61.96% (12,533.0 of 20,227.1 um2)
-Cells at synthesis           13,125 (3,271 flops)
-Cells placed                 17,054 logic, 4,971 taps and endcaps
-SLVT share of logic cells    23.3%
-Setup WNS / TNS (SS)         +25.7 ps / 0
-Hold (no repair yet)         0.0 ps
+Utilization after scan       61.94% (12,528.5 of 20,227.1 um2)
+Cells placed                 17,038 logic, 4,971 taps and endcaps
+SLVT share of logic cells    20.7%
+Setup WNS / TNS (SS)         +34.6 ps / 0
+Hold (no repair yet)         -0.9 ps
 Scan chains                  8, of 408 to 409 flops
 ============================ ===================================
 
 The worst paths at placement run from the accumulator register files through the
-merge to ``b3_accumulator`` (+25.7 ps), which is the bank's merge risk, met here.
+merge to ``b3_accumulator``, the bank's merge risk, met here with room.
 
-Two changes before this run mattered. The scan ports first sat anywhere on the north
-edge, and ``scan_in[1]`` reached its first flop at -12.8 ps; placing the pins after
-stitching put them at the chain ends. The port buffers were the library's smallest,
-a weak delay cell; they are now ``BUFx4f`` LVT cells.
+============================================== ========= ========
+Run                                            WNS (ps)  TNS (ps)
+============================================== ========= ========
+scan pins anywhere on the north edge           -12.8     -12.8
+pins placed after stitching                    +27.8     0
+RTL at cd609f9, scan_en tree repaired          +34.6     0
+============================================== ========= ========
+
+The first run lost 12.8 ps from ``scan_in[1]`` to a first flop far from the pin;
+placing the pins after stitching put them at the chain ends. The port buffers were
+at first the library's smallest buffer, a weak delay cell; they are ``BUFx4f`` LVT
+cells now.
 
 Checks
 ------
 
-The floorplan check passed on this placement (utilization, outline and channel,
+The floorplan check passed on the last placement (utilization, outline and channel,
 macros upright and on grid, keep-outs, pin edges and layers, supply pins, routing
-layers, eight chains holding all 3,271 scan flops). It was seen to fail on a copy
+layers, eight chains holding all 3,271 scan flops). One run had first failed on
+chain 6, which repair had led through a ``CKINVDCx16`` inverter that the check did not
+count as a repeater; the check now takes any cell with one signal input and one
+signal output. It was seen to fail on a copy
 of the placed DEF with the key RAM turned to R180 (``FAIL macros: 33 found;
 u_key_sram.u_macro at R180``) and on a missing DEF (``FAIL missing design``), exit 1
 both times.
 
-The sign-off early run on ``build/gje_bank/place.def`` gave::
+The sign-off early run on the last ``build/gje_bank/place.def`` gave::
 
    PASS  lock         2 of 2 items passed
    PASS  placement    2 of 2 items passed

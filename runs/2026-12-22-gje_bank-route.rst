@@ -1,55 +1,72 @@
 gje_bank, clock tree, routing and views
 =======================================
 
-``make route LEVEL=gje_bank`` and ``make views LEVEL=gje_bank VIEWS_SOURCE=route``
-took the placement of ``2026-12-22-gje_bank-place`` through the clock tree, global
-routing with repair and SLVT recovery, and detailed routing. Slacks are at SS with
+``make views LEVEL=gje_bank VIEWS_SOURCE=route THREADS=3`` took the last placement
+of ``2026-12-22-gje_bank-place`` through the clock tree, global routing with repair
+and SLVT recovery, detailed routing and the views. Slacks are the flow's at SS with
 5% derates, the SRAMs' 10% and 25 ps of uncertainty; hold is at FF with 8 ps.
 
 Results
 -------
 
-=========== ========= =========== ========= ==================== ===== ============ =========================
-Stage       WNS (ps)  TNS (ps)    Hold (ps) Overflow             DRC   Area (um2)   Logic cells (SLVT)
-=========== ========= =========== ========= ==================== ===== ============ =========================
-place       +25.7     0           0.0       -                    -     12,792       17,054 (23.3%)
-cts         -138.8    -11,058.2   +0.2      -                    -     12,906       17,881 (21.7%)
-groute      -146.4    -8,967.6    0.0       0 over real capacity -     12,993       18,914 (19.2%)
-route       -124.4    -7,586.5    -3.4      -                    0     12,993       18,914, with fillers
-=========== ========= =========== ========= ==================== ===== ============ =========================
+=========== ========= ========= ========= ==================== ===== ============ ===================
+Stage       WNS (ps)  TNS (ps)  Hold (ps) Overflow             DRC   Area (um2)   Logic cells (SLVT)
+=========== ========= ========= ========= ==================== ===== ============ ===================
+place       +34.6     0         -0.9      -                    -     12,793       17,038 (20.7%)
+cts         0.0       0         -32.7     -                    -     12,897       17,835 (19.9%)
+groute      -10.0     -433.5    -22.0     0 over real capacity -     12,935       18,486 (19.2%)
+route       -14.3     -66.6     -28.6     -                    0     12,935       18,486, and fillers
+=========== ========= ========= ========= ==================== ===== ============ ===================
 
-Global routing leaves 56 gcell edges over the capacity that the flow's adjustments
-allow (0.4 on M2 and M3, 0.2 above), by 56 tracks, and none over the real capacity.
-Detailed routing ends with no violation and 244,404 um of wire. The clock tree has
-a latency of 252 to 264 ps by the tree builder's own model, and the SRAM clock
-buffers put the SRAMs at 238 to 271 ps against a register mean of 270 ps.
+Global routing leaves 27 gcell edges over the capacity that the flow's adjustments
+allow (0.4 on M2 and M3, 0.2 above), by 27 tracks, and none over the real capacity.
+Detailed routing ends with no violation and 242,104 um of wire. The tree builder
+gives a latency of 236 to 250 ps; the SRAM clock buffers put the SRAMs at 197 to
+267 ps against a register mean of 255 ps.
 
-Every one of the 176 endpoints that miss setup at routing starts at an input port:
-168 from ``vic_data``, 5 from ``scan_in``, and one each from ``vic_valid``,
-``cfg_ops`` and ``res_credit``. No path between registers or SRAMs misses.
+The sign-off command on the routed DEF (``--only slack,clocks,electrical``, then
+``--only routing`` and ``--only macros,grid`` on an earlier routing of the same
+floorplan) gave::
 
-Worst paths and their causes
-----------------------------
+   FAIL  slack  setup/func/SS: -0.020584 ns, scan_in[1] to keys_duplicate[13]/SI;
+                64 of 9267 endpoints miss, by 0.2173 ns in all
+                hold/func/FF: -0.023111 ns, vic_data[197] to input_data[197]/D;
+                161 of 9267 endpoints miss, by 1.438 ns in all
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
 
-``vic_valid`` to the clock gate ``u_input_gate.u_icg`` (-124.4 ps). The gate's enable
-comes straight from the port, so it has the 167 ps that the 80% input budget leaves,
-less the uncertainty, less the clock gate's setup of 77 ps at SS, and the gate's own
-clock arrives about 150 ps before the registers' mean, against which the input delay
-counts. This cannot close in layout. The input register needs a plain clock, or a
-gate whose enable comes from a register.
+Every failing endpoint, setup and hold alike, starts at an input port. No path
+between registers or SRAMs misses.
 
-``vic_data`` to ``input_data`` (-108.5 ps and up). These are port-to-register paths
-with a buffer between, but ``input_data`` sits behind that same gate. At SS its clock
-comes about 40 ps before the mean, which setup loses. At FF it comes about 20 ps
-after the mean, so hold needs delay behind every one of these ports, and the repair
-gave it by sizing the port buffer down to a delay cell, which costs about 100 ps at
-SS. With the 5% derates on a 260 ps tree (about 27 ps) and the scan flop's setup of
-65 to 75 ps at SS, an ungated input register would keep about 45 ps for its port
-buffer and wire, and the hold delay needs about 40 ps of that.
+Cause and fixes
+---------------
 
-``scan_in`` to the first flop of a chain (5 endpoints) has the same window: the
-input delay is 80% of the period in the functional mode too, where the SI check
-stays because scan_en is held low by case analysis only.
+=================================================== ========= ========= =========
+Run (route stage)                                   WNS (ps)  TNS (ps)  Hold (ps)
+=================================================== ========= ========= =========
+hold repair free to resize port buffers, RTL 63822a9 -124.4    -7,586.5  -3.4
+port buffers held during hold repair                -12.9     -259.5    -28.6
+as above, clock on M4 to M6, RTL cd609f9            -25.5     -2,820.5  -14.1
+scan_en tree repaired with its case analysis lifted -14.3     -66.6     -28.6
+=================================================== ========= ========= =========
+
+Every input port has a window that is nearly closed. Its delay is 80% of the period
+outside, counted from the registers' mean clock arrival, which leaves 167 ps. Of
+those, 25 ps go to uncertainty, about 25 ps to the 5% derates on a 250 ps tree, and
+40 to 75 ps to the scan flop's setup at SS. Hold counts the same input with 0 ps
+outside, so at FF, where the derates and 8 ps of uncertainty work the other way,
+each input register needs about 20 ps of delay in front of it, which costs about
+40 ps at SS. The first runs repaired hold by sizing the port buffer down to a delay
+cell that then drove the whole wire to its register, 100 to 130 ps at SS. Holding
+the port buffers during hold repair puts the delay beside the register; what is
+left is the overlap of the two needs, about 40 ps split between setup and hold.
+
+The early runs also missed by 124 to 144 ps from ``vic_valid`` to the enable of a
+clock gate on the input register. The RTL of cd609f9 loads the input registers every
+cycle without that gate, and the path is gone.
 
 Views
 -----
@@ -57,14 +74,13 @@ Views
 ``build/gje_bank/views/`` holds ``gje_bank.lef``, ``gje_bank.v`` and
 ``gje_bank_slow.lib``, ``_fast.lib`` and ``_typical.lib``, written from the routed
 database with extracted parasitics, one corner per session, from the SDC without
-``set_driving_cell``. The clock's insertion delay in the timing views
-(``max_clock_tree_path``) runs from 259 to 312 ps at SS, 143 to 183 ps at FF and 182
-to 232 ps at typical, over the input slew range.
+``set_driving_cell``. The clock's insertion delay in the views
+(``max_clock_tree_path``) runs from 243 to 297 ps at SS, 142 to 166 ps at FF and 176
+to 214 ps at typical, over the input slew range.
 
 What was not run
 ----------------
 
-No sign-off check beyond the early run was run on this layout: slack with the
-sign-off extraction, clocks, electrical, IR drop and DRC are unchecked. The hold
-figure is the flow's. The figures rest on the SRAMs' typical-only views and are
-estimates.
+Of the sign-off checks only those named above were run. IR drop, antennas, DRC and
+LVS, power and the equivalence checks are unchecked. The figures rest on the SRAMs'
+typical-only views and are estimates.

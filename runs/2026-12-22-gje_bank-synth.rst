@@ -11,12 +11,14 @@ Run     RTL                            Cells    Flops  Area (um2)    Of it macro
 ======= ============================== ======== ====== ============= ================== ==========
 first   commit 5d06d62                 13,579   3,049  11,926.7      10,394.5           +3 ps
 later   working tree at 63822a9        13,125   3,271  11,938.4      10,394.5           +1 ps
+last    working tree at cd609f9        13,134   3,271  11,933.9      10,394.5           +3 ps
 ======= ============================== ======== ====== ============= ================== ==========
 
 "Estimate" is the synthesis tool's slack at 833 ps on its own layout estimate, not a
 layout figure. The later RTL added the two-step valid lookup and the column copies of
-the read selects (222 more flops). SLVT cells were 6.9% of the first netlists of both
-partitions together.
+the read selects (222 more flops); the last one loads the input registers every cycle
+without a clock gate. The layout records of this date use the last netlist. SLVT
+cells were 6.9% of the first netlists of both partitions together.
 
 The plan expected about 18,000 cells a bank. Synthesis gives about 13,100, of which
 3,271 are flops (1,024 valid flops, the victim input register of 224 bits, the B0 to
