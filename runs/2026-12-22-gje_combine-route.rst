@@ -28,11 +28,13 @@ The sign-off command on the routed DEF (``--only slack,clocks,electrical``) gave
    PASS  electrical   13 of 13 items passed
    FAIL  slack  setup/func/SS: -0.02066 ns, lane_measure[68] to u_slice2.input_measure[4]/D;
                 317 of 36786 endpoints miss, by 3.097 ns in all
+                hold/func/SS: -0.025066 ns, cfg_ops[0] to u_slice0.ops[0]/D
                 hold/func/FF: -0.017335 ns, cfg_ops[0] to u_slice0.ops[0]/D;
                 291 of 36786 endpoints miss, by 1.506 ns in all
+   PASS  clocks       10 of 10 items passed
 
-``--only routing`` passed (6 of 6) on the 149 um layout of an earlier RTL; it was
-not repeated on this one.
+``--only routing,macros,grid`` on the same DEF passed routing (6 of 6), macros (7 of
+7) and grid (7 of 7).
 
 Of the 310 endpoints that miss setup in the flow, 309 start at input ports (123
 ``lane_key``, 120 ``lane_measure``, 25 ``cfg_ops``, 16 ``vic_grant``, and the lane
@@ -72,6 +74,6 @@ at SS, 166 to 188 ps at FF and 212 to 248 ps at typical.
 What was not run
 ----------------
 
-Of the sign-off checks only those named above were run; clocks, grid, macros, IR
-drop, antennas, DRC, LVS, power and equivalence are unchecked on this layout. The
+Of the sign-off checks only those named above were run; IR drop, antennas, DRC,
+LVS, power and equivalence are unchecked on this layout. The
 figures rest on the SRAMs' typical-only views and are estimates.
