@@ -64,7 +64,7 @@ proc x_extent {insts} {
   list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
 }
 
-# pin helpers
+# pin lists
 proc bus_bits {port low count} {
   set names {}
   for {set bit $low} {$bit < $low + $count} {incr bit} {

@@ -1,6 +1,6 @@
 # SRAM clock pins onto the register tree
 
-set sram_lead 40.0
+set sram_advance 40.0
 set buffer_delay 60.0
 set distance_weight 0.3
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,7 +24,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 set register_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-set target [expr {$register_latency - $sram_lead - $buffer_delay}]
+set target [expr {$register_latency - $sram_advance - $buffer_delay}]
 puts [format "register clock latency %.1f ps, SRAM buffer input target %.1f ps" $register_latency $target]
 
 # Candidates are the tree's buffer outputs that no clock gate lies ahead of.
@@ -129,7 +129,7 @@ foreach entry $buffers {
   lassign $entry buffer x y
   set name [$buffer getName]
   set delay [expr {[rise_arrival [get_pins $name/Y]] - [rise_arrival [get_pins $name/A]]}]
-  set best [closest_tree_net $x $y [expr {$register_latency - $sram_lead - $delay}]]
+  set best [closest_tree_net $x $y [expr {$register_latency - $sram_advance - $delay}]]
   [$buffer findITerm A] connect $best
 }
 estimate_parasitics -placement
