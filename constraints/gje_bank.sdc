@@ -35,33 +35,39 @@ if {![info exists ::views_without_driver] || !$::views_without_driver} {
 }
 set_load 3.0 $outputs
 
-# Port budgets count from the mean clock arrival at the registers: 80% of the period
-# outside for inputs and 60% for outputs.
+# Port budgets count from the mean clock arrival at the registers: 70% of the period
+# outside for inputs and 60% for outputs. At 80% an input register kept 167 ps, which
+# the uncertainty, the derate on the tree and a scan flop's setup at SS used up, so
+# every input missed by about 20 ps after routing. The minimum outside is 20 ps,
+# below the clock-to-output of the top's flops and latches at FF, because every
+# input is driven by one of them; with 0 the hold delay at FF took the same 20 ps.
+# Flat timing across the levels checks both ends of each path.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_outside [expr {0.8 * $period}]
+set input_outside [expr {0.7 * $period}]
+set input_outside_min 20
 set output_outside [expr {0.6 * $period}]
 
 # reset and scan
 set_input_delay {*}$outside -max $input_outside [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min $input_outside_min [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max $output_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # victims and build keys from the north band
 set_input_delay {*}$outside -max $input_outside [get_ports {vic_valid vic_build vic_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {vic_valid vic_build vic_data*}]
+set_input_delay {*}$outside -min $input_outside_min [get_ports {vic_valid vic_build vic_data*}]
 set_output_delay {*}$outside -max $output_outside [get_ports vic_credit]
 set_output_delay {*}$outside -min 0 [get_ports vic_credit]
 
 # configuration and status
 set_input_delay {*}$outside -max $input_outside [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_input_delay {*}$outside -min $input_outside_min [get_ports cfg_*]
 set_output_delay {*}$outside -max $output_outside [get_ports sts_*]
 set_output_delay {*}$outside -min 0 [get_ports sts_*]
 
 # results to the south band
 set_input_delay {*}$outside -max $input_outside [get_ports res_credit]
-set_input_delay {*}$outside -min 0 [get_ports res_credit]
+set_input_delay {*}$outside -min $input_outside_min [get_ports res_credit]
 set_output_delay {*}$outside -max $output_outside [get_ports {res_valid res_summary res_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_summary res_data*}]

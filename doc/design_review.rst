@@ -130,7 +130,8 @@ assertions named below are in the RTL and are checked in every bench run.
      - With 80% of the period outside, a partition output had 148 ps inside for
        a port register and port buffer that take 152 to 167 ps at SS in RVT.
      - medium
-     - Partition outputs get 60% outside (0.50 ns) and inputs 80% (0.66 ns).
+     - Partition outputs get 60% outside (0.50 ns) and inputs 80% (0.66 ns),
+       later 70% (see DR-13).
      - sign-off slack at gje_combine and gje_bank, and the flat timing across
        the hierarchy (planned)
    * - DR-12
@@ -204,3 +205,16 @@ assertions named below are in the RTL and are checked in every bench run.
        the engine early by the engine's insertion delay, which its timing view
        gives.
      - sign-off port budgets and port skew at gje_top (planned)
+   * - DR-13
+     - With 80% of the period outside, a partition input register kept 167 ps,
+       which 25 ps of uncertainty, about 25 ps of derate on the tree and 40 to
+       75 ps of scan-flop setup at SS used up. With 0 ps outside as the minimum,
+       hold at FF needed another 20 ps of delay in the same window. Both routed
+       partitions missed setup (-20.6 and -20.7 ps) and hold (-24.0 and
+       -25.1 ps) at their input registers.
+     - medium
+     - Partition inputs get 70% outside (0.58 ns) with a minimum of 20 ps, the
+       top's flops and latches driving every partition input. The 224-bit
+       victim select is taken off the grant port by a register at the pin.
+     - sign-off slack at gje_combine and gje_bank on the routed layouts, and
+       sign-off slack at gje_top on their views (see runs/)

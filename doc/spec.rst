@@ -555,9 +555,18 @@ view), so that those registers, the table-scan unit's and the result writer's
 see the same edge. Port registers are held close to their mean arrival by the
 sign-off's clock check.
 
-Partition ports get 80% of the period outside for inputs (0.66 ns) and 60% for
-outputs (0.50 ns). An output gets more inside because a port register and port
-buffer take about 150 ps at SS. Every partition port is driven by a flip-flop or
+Partition ports get 70% of the period outside for inputs (0.58 ns, at least
+20 ps) and 60% for outputs (0.50 ns). An output gets more inside because a port
+register and port buffer take about 150 ps at SS. An input register needs room
+too: inside 833 - 583 = 250 ps go the 25 ps of uncertainty, about 25 ps of 5%
+derate on a tree of 250 to 330 ps, 40 to 75 ps of scan-flop setup at SS, and the
+port buffer and wire. At first the plan gave inputs 80% outside (167 ps inside),
+and both partitions then missed setup at their input registers by about 20 ps
+after routing. The minimum outside is 20 ps rather than 0 because every
+partition input is driven by a flip-flop or lock-up latch of the top, whose
+clock-to-output at FF is larger. With 0 the hold delay at FF took another 20 ps
+from the same window. The top sees the partitions through their timing views,
+and the flat timing across the levels checks both ends of every path. Every partition port is driven by a flip-flop or
 feeds one with at most a gate or two between, and every handshake that crosses
 a level is grant-based or credit-based. No ready signal crosses a level
 combinationally.

@@ -20,12 +20,13 @@ sdc = ["constraints/gje_combine.sdc"]
 name = "shift"
 sdc = ["constraints/gje_combine.sdc"]
 
-# Inputs come from a top flop through its band stage, and outputs get 60% outside
-# because the port register and port buffer need about 150 ps at SS.
+# Inputs come from a top flop through its band stage and get 70% outside, at least
+# 20 ps; outputs get 60% outside because the port register and port buffer need
+# about 150 ps at SS. The specification's Clocking section derives both.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.666]
+input_ns = [0.02, 0.583]
 output_ns = [0.0, 0.499]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
@@ -33,7 +34,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.02, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
