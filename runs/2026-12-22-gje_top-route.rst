@@ -27,10 +27,18 @@ setup at sign-off and missed hold at one input register::
 
 That register is clocked at 538 ps, behind its clock gate, while the input delay
 counts from the mean arrival of the top's registers at 482 ps. So the input must
-take 56 ps more than its hold time before it reaches the flop. The same spread is
-what sign-off's clock check holds to 30 ps at every port register, and the tree,
-which spans 254 to 582 ps to match the partitions' own insertion delay, does not
-yet bring the port registers together.
+take 56 ps more than its hold time before it reaches the flop. That run, though,
+read u_bank's views after the partition flow had written them again at 22:23 UTC,
+halfway through it. The CI run of the same commit (354e168) in a clean clone,
+where every view is built once before the top, passed all 36 slack items::
+
+  PASS  slack        36 of 36 items passed, 226 s
+  figures: period_ns=0.833 setup_slack_ns=0 hold_slack_ns=0.002928
+
+The zero setup slack is that of the lock-up latches, which borrow time. The spread
+of the top's register clocks is still what sign-off's clock check holds to 30 ps at
+every port register, and the tree, which spans 254 to 582 ps to match the
+partitions' own insertion delay, does not yet bring the port registers together.
 
 Partition views that change under a run
 ---------------------------------------
@@ -81,10 +89,17 @@ Figures
      - 0
      - 111,862
      - 63,044
-   * - slow and fast corners, sign-off
+   * - slow and fast corners, sign-off on views rewritten during the run
      - 2.12
      - 0
      - -20.54 (SS)
+     - 0
+     - 111,862
+     - 63,044
+   * - slow and fast corners, sign-off in the clean CI run
+     - 0.00
+     - 0
+     - 2.93
      - 0
      - 111,862
      - 63,044
