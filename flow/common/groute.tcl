@@ -27,7 +27,9 @@ estimate_parasitics -global_routing
 # low, so the chains are covered, while a shift-mode pass would see no setup and pad
 # the functional port paths.
 set_port_buffers_held 1
-repair_timing -hold -hold_margin 0
+# A margin of 5 ps covers the estimate's gap to sign-off's extraction, which left a
+# scan path of the combining partition 0.2 ps short at FF with no margin.
+repair_timing -hold -hold_margin 5
 set_port_buffers_held 0
 detailed_placement
 check_placement -verbose
