@@ -654,36 +654,49 @@ package. It is planned at 4 and accepted from 2 to 4, and it is set once after
 the first synthesis. Each column less removes eight accumulator register files
 from each bank.
 
-.. list-table:: Cells per level (clearly marked: the measured column is to be filled in from the first synthesis)
+.. list-table:: Cells per level
    :header-rows: 1
 
    * - level
      - estimate, synthesized
      - planned size (limit)
-     - measured, first synthesis
+     - measured, synthesized
+     - measured, placed and routed
    * - gje_top
      - 25,000
      - 50,000
-     - not yet measured
+     - 26,565
+     - 53,476
    * - gje_combine
      - 50,000
      - 100,000
-     - not yet measured
+     - 44,341
+     - 60,868
    * - gje_bank (each of four)
      - 18,000
      - 36,000
-     - not yet measured
+     - 13,779
+     - 18,779
    * - engine
      - 147,000
      - 294,000
-     - not yet measured
+     - 126,022
+     - 189,460
 
-The estimates sum to 147,000 synthesized cells. Scan, the clock tree, timing
-repair and hold cells should bring that to about 220,000 placed cells. The
-planned sizes are the limits that sign-off holds synthesis to (synthesized cells
-at most 1.5 times the planned size). The first synthesis measures the real
-count. If four columns still leave it far from the estimate, the planned size is
-corrected here, and the design is neither padded nor cut.
+The measured columns come from the synthesis and the routed layouts of the run
+recorded in runs/ as the partitions' and top's routing on the 70% input budget
+(``scripts/check_slvt`` counts the routed cells, without taps, fillers and
+decaps). The planned sizes are the limits that sign-off holds synthesis to
+(synthesized cells at most 1.5 times the planned size).
+
+Four columns are kept. Synthesis gives 126,000 cells and the layouts about
+190,000 placed cells, against the requirements' estimate of 270,000 and the
+plan's 220,000. The difference is storage that the plan counted higher than the
+RTL needs: a bank has 3,271 flops and 10,500 other cells rather than 18,000 in
+all, and the combining partition's victim queues, tuple FIFOs and pipelines
+come to 17,785 flops. The specification's planned size is therefore about
+190,000 placed cells at four columns, and the design is neither padded nor cut
+to reach the earlier figure.
 
 Floorplan
 =========
