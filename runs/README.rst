@@ -1,0 +1,142 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at SS for setup and
+FF for hold, in ps, from the flow's own reports unless the stage says sign-off.
+Overflow is over the real routing capacity at global routing, DRC is the
+router's violation count, area is the standard cells' and macros' area of the
+level in um2. A dash means the figure does not apply to that stage; "not run"
+means it was not measured. Each record holds the paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 2026-12-22-gje_bank-synth
+     - gje_bank
+     - synthesis (13,579 cells)
+     - +3 (estimate)
+     - 0
+     - not run
+     - \-
+     - \-
+     - 11,927
+   * - 2026-12-22-gje_combine-synth
+     - gje_combine
+     - synthesis (35,313 cells)
+     - 0 (estimate)
+     - 0
+     - not run
+     - \-
+     - \-
+     - 9,428
+   * - 2026-12-22-gje_bank-place
+     - gje_bank
+     - placement
+     - +25.7
+     - 0
+     - 0.0
+     - \-
+     - \-
+     - 12,792
+   * - 2026-12-22-gje_combine-place
+     - gje_combine
+     - placement
+     - -68.4
+     - -50,308
+     - -0.2
+     - \-
+     - \-
+     - 11,391
+   * - 2026-12-22-gje_top-place
+     - gje_top
+     - placement, partitions as blocks
+     - -142.7, then 0.0
+     - -721.3, then 0
+     - -10.0
+     - 0
+     - not run
+     - 107,756
+   * - 2026-12-22-gje_bank-route (first)
+     - gje_bank
+     - detailed routing
+     - -124.4
+     - -7,587
+     - -3.4
+     - 0
+     - 0
+     - 12,993
+   * - 2026-12-22-gje_combine-route (first)
+     - gje_combine
+     - detailed routing
+     - -103.5
+     - -95,099
+     - +0.3
+     - 0
+     - 0
+     - 11,885
+   * - 2026-12-22-gje_bank-route (input gate removed)
+     - gje_bank
+     - detailed routing, sign-off slack
+     - -14.3 (sign-off -20.6)
+     - -66.6
+     - -28.6 (sign-off -24.0)
+     - 0
+     - 0
+     - 12,935
+   * - 2026-12-22-gje_combine-route (grant registered)
+     - gje_combine
+     - detailed routing, sign-off slack
+     - -20.8 (sign-off -20.7)
+     - -2,806
+     - -34.9 (sign-off -25.1)
+     - 0
+     - 0
+     - 13,858
+   * - 2026-12-22-gje_top-route
+     - gje_top
+     - detailed routing, sign-off slack
+     - sign-off +2.1
+     - 0
+     - sign-off -20.5, then met
+     - 0
+     - 0
+     - not counted
+   * - 2026-12-22-input-budget
+     - gje_bank
+     - detailed routing, sign-off slack
+     - sign-off +18.1
+     - 0
+     - sign-off +10.6
+     - 0
+     - 0
+     - 12,959
+   * - 2026-12-22-input-budget
+     - gje_combine
+     - detailed routing, sign-off slack
+     - sign-off +23.4
+     - 0
+     - sign-off +3.2
+     - 0
+     - 0
+     - 13,858
+   * - 2026-12-22-input-budget
+     - gje_top
+     - detailed routing, sign-off slack
+     - sign-off 0.0 (latches borrow)
+     - 0
+     - sign-off +6.1
+     - 0
+     - 0
+     - not counted
+
+The throughput figures of the bench and the cycle-for-cycle comparisons of the
+RTL restructurings are in 2026-12-22-rtl-revisions.
