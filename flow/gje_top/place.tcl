@@ -12,6 +12,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # only M7 is left, and it runs north to south.
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Every input gets a buffer of its own, so that no port drives logic straight.
+buffer_ports -inputs
+
 # global placement
 # The bands hold little logic for their area, so a moderate density keeps each
 # group of cells near the partition pins that it serves. The chains are stitched
@@ -21,8 +24,12 @@ source $::env(FLOW_DIR)/gje_top/scan_stitch.tcl
 global_placement -timing_driven -density 0.6 -random_seed 1 -incremental
 
 # electrical repair and legal places
+# The SDC holds scan_en by case analysis, under which repair leaves its net alone,
+# so it is repaired with the case lifted and then held low again as in func mode.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
