@@ -40,6 +40,22 @@ of the top's register clocks is still what sign-off's clock check holds to 30 ps
 every port register, and the tree, which spans 254 to 582 ps to match the
 partitions' own insertion delay, does not yet bring the port registers together.
 
+Port buffers and the scan enable
+--------------------------------
+
+Sign-off's electrical check on the same layout failed twice::
+
+  fail port_buffers: 33 ports meet logic with no buffer or pad between: m_axis_tready, s_axis_tkeep[0], ...
+  fail slew/func/SS: 3 pins over; worst g_band[2].u_result_buffer.g_entry[2].u_entry.u_clock_gate.u_icg/SE 0.3238 ns (at most 0.32)
+
+Placement now puts a buffer on every input before it starts. The clock gates'
+test pins hang on ``scan_en``, which the SDC holds by case analysis, and repair
+leaves such a net alone. So the placement stage repairs with the case lifted and
+then sets it again. On the partitions' views of 23:04 UTC the routed top then
+passed every electrical item and all 36 slack items, with 0.4 ps of hold slack.
+The only electrical finding left is the pending row for port buffers, which no
+longer fails and should go.
+
 Partition views that change under a run
 ---------------------------------------
 
@@ -103,11 +119,18 @@ Figures
      - 0
      - 111,862
      - 63,044
+   * - input buffers and scan_en repair, sign-off
+     - 0.00
+     - 0
+     - 0.36
+     - 0
+     - 111,810
+     - 63,947
 
 Area is that of the cells and the five partitions without fill, 66% of the core.
-The 63,044 instances leave out 213,784 fill and decap cells, and hold 12,247 flops
-and latches, 27,065 repair and hold buffers, 824 clock buffers and 8,520 taps.
-Detailed routing took 112 s and laid 900 mm of wire. Global routing at the end of
+In the last run the 63,947 instances leave out 212,846 fill and decap cells, and
+hold 12,247 flops and latches, 27,991 repair and hold buffers, 814 clock buffers
+and 8,520 taps. Detailed routing took 84 s and laid 894 mm of wire. Global routing at the end of
 placement reported no overflow.
 
 Not checked
@@ -115,6 +138,6 @@ Not checked
 
 The flow's slack and sign-off's differ by up to 11 ps in setup and 20 ps in hold,
 because the flow estimates from its own extraction with both corners in one
-session. Flat timing across the levels, the clock check at the port registers,
-electrical rules, DRC with the kit's deck, LVS, the grid, IR drop and equivalence
-were not run. The top has no GDS yet.
+session. Sign-off's clock check passed on the CI run's layout, before the input
+buffers. Flat timing across the levels, DRC with the kit's deck, LVS, the grid,
+IR drop and equivalence were not run. The top has no GDS yet.
