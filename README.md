@@ -23,7 +23,7 @@ sign-off run, GDS or hand-off view set exists yet, and the null-skipping revisio
 | target (specification) | measured | run record |
 |---|---|---|
 | core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty | sign-off slack met at every level in both modes: gje_bank +18.1 ps, gje_combine +23.4 ps, gje_top 0.0 ps (lock-up latches borrow) | `runs/2026-12-22-input-budget.rst` |
-| hold at SS, TT and FF with 8 ps uncertainty | +10.6, +3.2 and +6.1 ps (worst over modes and corners) | `runs/2026-12-22-input-budget.rst` |
+| hold at SS, TT and FF with 8 ps uncertainty | +10.6, +3.2 and +0.4 ps (worst over modes and corners) | `runs/2026-12-22-input-budget.rst`, `runs/2026-12-22-gje_top-route.rst` |
 | scan shift 100 MHz | shift mode met, setup above 2.7 ns at every level | `runs/2026-12-22-input-budget.rst` |
 | tuple input delay 330 ps, result output delay 420 ps | in the top's SDC; early sign-off of the constraints passes; slack met | `runs/2026-12-22-gje_top-route.rst` |
 | SLVT at most 25% of cells | 12.3% gje_bank, 5.3% gje_combine, 3.1% gje_top, 7.4% over the engine (`scripts/check_slvt`) | `runs/2026-12-22-input-budget.rst` |
@@ -38,11 +38,11 @@ sign-off run, GDS or hand-off view set exists yet, and the null-skipping revisio
 | about 270,000 placed cells | 189,460 standard cells without taps and fill; the specification's size is corrected | `doc/spec.rst`, section Sizing |
 | DRC, LVS, antennas, power, gate-level simulation, equivalence | not run | open in `signoff/pending` |
 
-All figures come from commit 0c3dab1 and the layouts built from it. Timing
-figures rest on the SRAMs' typical-only views and are estimates.
+All figures come from the layouts that `make ci` builds from commit ad36177 in a
+clean clone (15 of 15 steps passed in 24 minutes). Timing figures rest on the
+SRAMs' typical-only views and are estimates.
 
-Figures that rest on the kit's typical-only SRAM views (access 218 ps, derated to
-240 ps) are estimates. Each figure names its run record in `runs/`.
+Each figure names its run record in `runs/`.
 
 ## Layout of the repository
 
