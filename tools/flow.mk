@@ -68,7 +68,7 @@ run_stage = mkdir -p $(LEVEL_DIR)/logs && \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LEVEL_DIR)/logs/$(1).log flow/common/$(1).tcl \
   > /dev/null
 
-.PHONY: synth floorplan place cts groute route views check-floorplan clean-level FORCE
+.PHONY: synth floorplan place cts groute route final gds views check-floorplan clean-level FORCE
 FORCE:
 
 # synthesis
@@ -111,6 +111,33 @@ $(LEVEL_DIR)/place.hash: $(LEVEL_DIR)/floorplan.odb
 $(LEVEL_DIR)/cts.hash: $(LEVEL_DIR)/place.odb
 $(LEVEL_DIR)/groute.hash: $(LEVEL_DIR)/cts.odb
 $(LEVEL_DIR)/route.hash: $(LEVEL_DIR)/groute.odb
+
+# final netlist, DEF and parasitics, from the last saved database
+FINAL_SOURCE ?= route
+$(LEVEL_DIR)/final.hash: FORCE $(LEVEL_DIR)/$(FINAL_SOURCE).odb
+	@$(call hash_stamp,$@,$(LEVEL_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl,$(LEVEL) $(FINAL_SOURCE))
+
+$(LEVEL_DIR)/final/$(LEVEL).spef: $(LEVEL_DIR)/final.hash
+	mkdir -p $(LEVEL_DIR)/logs
+	FINAL_SOURCE=$(FINAL_SOURCE) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(LEVEL_DIR)/logs/final.log flow/common/final.tcl > /dev/null
+
+final: $(LEVEL_DIR)/final/$(LEVEL).spef
+
+# GDS, streamed by KLayout from the final DEF with the cells' layouts; the SRAMs have
+# no layout in the kit and stay LEF black boxes.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(LEVEL_DIR)/final/$(LEVEL).gds: $(LEVEL_DIR)/final/$(LEVEL).spef scripts/def2gds
+	$(PYTHON) scripts/def2gds --top $(LEVEL) --def $(LEVEL_DIR)/final/$(LEVEL).def --out $@.tmp \
+	  --lyt $(LYT) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) $(foreach macro,$(MACROS),--blackbox $(macro)) \
+	  > $(LEVEL_DIR)/logs/gds.log 2>&1 || { tail -n 5 $(LEVEL_DIR)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+	tail -n 1 $(LEVEL_DIR)/logs/gds.log
+
+gds: $(LEVEL_DIR)/final/$(LEVEL).gds
 
 # views for the top, from the latest saved database, one corner a session
 VIEWS_SOURCE ?= groute

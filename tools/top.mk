@@ -16,7 +16,7 @@ PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)
 PARTITION_SLOW_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
 PARTITION_FAST_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_fast.lib)
 TOP_NETLIST := $(TOP_DIR)/synth/gje_top.v
-TOP_LAYOUT := $(wildcard flow/gje_top/*.tcl) $(TOP_SDC) /opt/signoff/sdc.tcl
+TOP_LAYOUT := $(filter-out flow/gje_top/final.tcl,$(wildcard flow/gje_top/*.tcl)) $(TOP_SDC) /opt/signoff/sdc.tcl
 
 top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) \
   PARTITION_LEFS="$(PARTITION_LEFS)" TOP_SLOW_LIBS="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)" \
@@ -24,7 +24,7 @@ top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$
 top_stage = echo "gje_top: $(1), log $(TOP_DIR)/logs/$(1).log" && mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log flow/gje_top/$(1).tcl > /dev/null
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check-floorplan
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
 	@echo "gje_top: synthesis, log $(TOP_DIR)/synth/synth.log"
@@ -59,6 +59,22 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/final/gje_top.def: $(TOP_DIR)/route.odb
 
+# final netlist, DEF and parasitics
+$(TOP_DIR)/final/gje_top.spef: $(TOP_DIR)/route.odb flow/common/final.tcl
+	@echo "gje_top: final files, log $(TOP_DIR)/logs/final.log"
+	@mkdir -p $(TOP_DIR)/logs && LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) FINAL_SOURCE=route PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/final.log flow/gje_top/final.tcl > /dev/null
+
+# GDS with the partitions' own GDS in place of their LEF outlines
+PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
+$(TOP_DIR)/final/gje_top.gds: $(TOP_DIR)/final/gje_top.spef $(PARTITION_GDS) scripts/def2gds
+	$(PYTHON) scripts/def2gds --top gje_top --def $(TOP_DIR)/final/gje_top.def --out $@.tmp \
+	  --lyt $(LYT) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) $(foreach gds,$(PARTITION_GDS),--part $(gds)) \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 5 $(TOP_DIR)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+	tail -n 1 $(TOP_DIR)/logs/gds.log
+
 # floorplan and scan targets of the top
 top-check-floorplan: $(TOP_DIR)/place.odb
 	TOP_DEF=$(TOP_DIR)/place.def PARTITION_LEFS="$(PARTITION_LEFS)" \
@@ -69,6 +85,8 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final/gje_top.spef
+top-gds: $(TOP_DIR)/final/gje_top.gds
 
 # CI steps, in order
 # Benches and mutants first, because they are quick and every later step rests on
