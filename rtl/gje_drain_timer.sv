@@ -8,6 +8,21 @@ module gje_drain_timer
   output logic       quiet
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   localparam int COUNT_WIDTH = $clog2(DRAIN_WAIT + 1);
 
   logic victim_seen;
@@ -37,14 +52,14 @@ module gje_drain_timer
   assign quiet = !victim_seen && (elapsed == COUNT_WIDTH'(DRAIN_WAIT));
 
   // the age never runs past the wait
-  assert property (@(posedge clk) disable iff (reset) elapsed <= COUNT_WIDTH'(DRAIN_WAIT));
+  assert property (@(posedge clk) disable iff (checks_off) elapsed <= COUNT_WIDTH'(DRAIN_WAIT));
 
   // the age restarts on every victim and then counts one per cycle
-  assert property (@(posedge clk) disable iff (reset) victim_seen == $past(|vic_valid));
+  assert property (@(posedge clk) disable iff (checks_off) victim_seen == $past(|vic_valid));
 
-  assert property (@(posedge clk) disable iff (reset) victim_seen |=> elapsed == COUNT_WIDTH'(2));
+  assert property (@(posedge clk) disable iff (checks_off) victim_seen |=> elapsed == COUNT_WIDTH'(2));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (checks_off)
     !victim_seen && (elapsed != COUNT_WIDTH'(DRAIN_WAIT)) |=> elapsed == $past(elapsed) + 1'b1);
 
 endmodule

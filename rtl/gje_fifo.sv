@@ -13,6 +13,21 @@ module gje_fifo #(
   output logic [WIDTH-1:0] head_data
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
@@ -66,7 +81,7 @@ module gje_fifo #(
   assign head_valid = (count != '0);
 
   // credits keep the buffer from overflowing
-  assert property (@(posedge clk) disable iff (reset) push |-> (count != COUNT_WIDTH'(DEPTH)) || pop);
-  assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (checks_off) push |-> (count != COUNT_WIDTH'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (checks_off) pop |-> head_valid);
 
 endmodule

@@ -26,6 +26,21 @@ module gje_input_stage
   input  logic                         head_pop
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   localparam int BEAT_WIDTH = LANES * 64 + 8 + LANES;
 
   logic                  push;
@@ -120,10 +135,10 @@ module gje_input_stage
   end
 
   // no beat taken while a barrier is open
-  assert property (@(posedge clk) disable iff (reset) barrier |-> !push);
+  assert property (@(posedge clk) disable iff (checks_off) barrier |-> !push);
 
-  assert property (@(posedge clk) disable iff (reset) tail_valid |-> head_valid);
+  assert property (@(posedge clk) disable iff (checks_off) tail_valid |-> head_valid);
 
-  assert property (@(posedge clk) disable iff (reset) push |-> !tail_valid);
+  assert property (@(posedge clk) disable iff (checks_off) push |-> !tail_valid);
 
 endmodule

@@ -39,6 +39,21 @@ module gje_north_band
   input  logic [1:0]                    bank_sts_build_outcome
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   logic [LANES-1:0]        steer;
   logic                    xbar_valid_next;
   logic [VICTIM_WIDTH-1:0] xbar_data_next;
@@ -162,19 +177,19 @@ module gje_north_band
   end
 
   // a build key and a victim never meet in the crossbar register
-  assert property (@(posedge clk) disable iff (reset) build_valid |-> !(|(steer & slice_vic_valid)));
+  assert property (@(posedge clk) disable iff (checks_off) build_valid |-> !(|(steer & slice_vic_valid)));
 
   // at most one slice steered into this bank
-  assert property (@(posedge clk) disable iff (reset) $onehot0(steer));
+  assert property (@(posedge clk) disable iff (checks_off) $onehot0(steer));
 
   // slice boundary to crossbar register: one cycle
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (checks_off)
     (|(steer & slice_vic_valid)) |=> xbar_valid && !xbar_build);
 
   // crossbar register to bank pins: two cycles, data unchanged
-  assert property (@(posedge clk) disable iff (reset) bank_vic_valid == $past(xbar_valid, 2));
+  assert property (@(posedge clk) disable iff (checks_off) bank_vic_valid == $past(xbar_valid, 2));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (checks_off)
     bank_vic_valid |-> (bank_vic_build == $past(xbar_build, 2)) && (bank_vic_data == $past(xbar_data, 2)));
 
 endmodule

@@ -22,6 +22,21 @@ module gje_output_arbiter
   output logic [RECORD_WIDTH-1:0]       record
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   localparam int SOURCES = BANKS + 1;
   localparam int REPLY_SOURCE = BANKS;
 
@@ -92,6 +107,6 @@ module gje_output_arbiter
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) $onehot0(chosen));
+  assert property (@(posedge clk) disable iff (checks_off) $onehot0(chosen));
 
 endmodule

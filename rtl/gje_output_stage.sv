@@ -28,6 +28,21 @@ module gje_output_stage
   output logic [3:0]              sent_user
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   logic                    pre_valid;
   logic [RECORD_WIDTH-1:0] pre_record;
   logic [1:0]              hold_count;
@@ -150,10 +165,10 @@ module gje_output_stage
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(pre_valid && !out_free && hold_count == 2'd2));
+  assert property (@(posedge clk) disable iff (checks_off) !(pre_valid && !out_free && hold_count == 2'd2));
 
   // AXI hold
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (checks_off)
     m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(out_record));
 
 endmodule

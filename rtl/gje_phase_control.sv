@@ -52,6 +52,21 @@ module gje_phase_control
   input  logic [3:0]                 sent_user
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   typedef enum logic [2:0] {
     STATE_RUN,
     STATE_BUILD_SEND,
@@ -549,30 +564,30 @@ module gje_phase_control
 
   // credits stay within their range
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (checks_off)
       lane_credits[lane] <= LANE_CREDIT_WIDTH'(LANE_CREDITS));
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (checks_off)
       send_lanes[lane] |-> lane_credits[lane] != '0);
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (checks_off)
       lane_open[lane] == (lane_credits[lane] != '0));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (checks_off)
       build_credits[b] <= BUILD_CREDIT_WIDTH'(BUILD_CREDITS));
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (checks_off)
       send_build[b] |-> build_credits[b] != '0);
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (checks_off)
       bank_open[b] == (build_credits[b] != '0));
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (checks_off)
     reply_credits <= REPLY_CREDIT_WIDTH'(REPLY_DEPTH));
 
-  assert property (@(posedge clk) disable iff (reset) reply_next |-> reply_room);
+  assert property (@(posedge clk) disable iff (checks_off) reply_next |-> reply_room);
 
   // an outcome never arrives for a key that was not sent
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (checks_off)
     OUTSTANDING_WIDTH'($countones(outcome_valid)) <= outstanding);
 
 endmodule

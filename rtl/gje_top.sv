@@ -33,6 +33,22 @@ module gje_top
   // reset
   logic partition_rst_n;
   logic reset;
+
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   logic released;
 
   gje_reset_pipe u_reset_pipe (
@@ -182,7 +198,7 @@ module gje_top
 
   // a slice drives a victim exactly two cycles after its grant
   for (genvar s = 0; s < LANES; s++) begin : g_slice_check
-    assert property (@(posedge clk) disable iff (reset) vic_valid[s] == $past(|vic_grant[BANKS*s +: BANKS], 2));
+    assert property (@(posedge clk) disable iff (checks_off) vic_valid[s] == $past(|vic_grant[BANKS*s +: BANKS], 2));
   end
 
   // bank-side wires, index b for u_bank<b>
@@ -372,7 +388,7 @@ module gje_top
   // The check looks up to DRAIN_WAIT cycles back, past the lint limit for $past.
   /* verilator lint_off TICKCOUNT */
   for (genvar age = 0; age < DRAIN_WAIT; age++) begin : g_drain_check
-    assert property (@(posedge clk) disable iff (reset) (|bank_cfg_drain) |-> !$past(|vic_valid, age + 1));
+    assert property (@(posedge clk) disable iff (checks_off) (|bank_cfg_drain) |-> !$past(|vic_valid, age + 1));
   end
   /* verilator lint_on TICKCOUNT */
 

@@ -13,6 +13,21 @@ module gje_xbar_matcher
   output logic [LANES*BANKS-1:0] vic_grant
 );
 
+  // Checks start once reset has been seen, because the state before it is
+  // arbitrary. The start value is for simulation, and only checks read the flag.
+  logic reset_seen;
+  logic checks_off;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = reset || !reset_seen;
+
   logic [LANES*BANKS-1:0] request_q;
   logic [LANES*BANKS-1:0] grant_last;
   logic [LANES*BANKS-1:0] grant_before_last;
@@ -114,17 +129,17 @@ module gje_xbar_matcher
 
   // one grant per slice and per bank, only on a request
   for (genvar s = 0; s < LANES; s++) begin : g_slice_check
-    assert property (@(posedge clk) disable iff (reset) $onehot0(vic_grant[BANKS*s +: BANKS]));
+    assert property (@(posedge clk) disable iff (checks_off) $onehot0(vic_grant[BANKS*s +: BANKS]));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (checks_off)
       $onehot0({vic_grant[BANKS*3+b], vic_grant[BANKS*2+b], vic_grant[BANKS*1+b], vic_grant[b]}));
   end
 
-  assert property (@(posedge clk) disable iff (reset) (vic_grant & ~$past(request_q)) == '0);
+  assert property (@(posedge clk) disable iff (checks_off) (vic_grant & ~$past(request_q)) == '0);
 
   // never the same pair within four cycles
-  assert property (@(posedge clk) disable iff (reset) (vic_grant & (grant_last | grant_before_last)) == '0);
+  assert property (@(posedge clk) disable iff (checks_off) (vic_grant & (grant_last | grant_before_last)) == '0);
 
 endmodule
