@@ -12,3 +12,4 @@ help:
 	@echo "targets: see tools/README.rst"
 
 include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))

@@ -39,13 +39,17 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
 # memories
+# Their Liberty is a run-time copy (make sram-views) whose power is the
+# specification's figure for IR drop (Power plan); its timing is the kit's.
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
+lib = "build/macros/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lib = "build/macros/fakeregfile_128x64.lib"
 
 # scan
 [[inserted]]

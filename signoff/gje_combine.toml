@@ -40,9 +40,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
 # memories
+# Their Liberty is a run-time copy (make sram-views) whose power is the
+# specification's figure for IR drop (Power plan); its timing is the kit's.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+lib = "build/macros/fakeregfile_64x64.lib"
 
 # scan
 [[inserted]]
