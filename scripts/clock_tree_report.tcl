@@ -24,11 +24,13 @@ foreach {variable name} {CLOCK_SKEW_LIMIT skew CLOCK_INSERTION_LIMIT insertion S
 }
 
 set missing {}
+# A pin that no clock reaches reads as empty or as an infinite time.
 proc arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    lappend ::missing [get_full_name $pin]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e9 || abs($late) > 1e9} {
+    dict set ::missing [get_full_name $pin] 1
     return ""
   }
   expr {($early + $late) / 2.0}
@@ -183,7 +185,11 @@ if {$partitions eq ""} {
   }
   lappend sram_lines [format "%-62s %8s %6s %10s %10s" SRAM arrival flops "lead mean" "lead least"]
   foreach cell $sram_cells {
-    set clock_time [lindex [spread [get_pins -of_objects $cell -filter "is_clock"]] 2]
+    lassign [spread [get_pins -of_objects $cell -filter "is_clock"]] clock_count - clock_time
+    if {$clock_count == 0} {
+      lappend sram_lines [format "%-62s %8s" [get_full_name $cell] "no clock"]
+      continue
+    }
     set inputs [get_pins -of_objects $cell -filter "direction == input && !is_clock"]
     set feeding {}
     foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
@@ -213,7 +219,7 @@ if {$partitions eq ""} {
 # judgement
 set failures {}
 if {$missing ne ""} {
-  lappend failures "[llength $missing] clock pins without an arrival, first [lindex $missing 0]"
+  lappend failures "[dict size $missing] clock pins without an arrival, first [lindex [dict keys $missing] 0]"
 }
 if {[dict exists $limits skew] && $own_skew > [dict get $limits skew]} {
   lappend failures [format "skew %.1f ps over %s ps" $own_skew [dict get $limits skew]]
@@ -269,7 +275,7 @@ if {$sram_lines ne ""} {
 if {$missing ne ""} {
   puts $report ""
   puts $report "Clock pins without an arrival"
-  foreach name $missing {
+  foreach name [dict keys $missing] {
     puts $report "  $name"
   }
 }

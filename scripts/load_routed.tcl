@@ -33,10 +33,8 @@ foreach lib $::env(TIMING_LIBS) {
 read_verilog [final_file $level v]
 set partition_levels {}
 foreach partition_level $::env(PARTITION_LEVELS) {
-  if {$partition_level ne $level} {
-    read_verilog [final_file $partition_level v]
-    lappend partition_levels $partition_level
-  }
+  read_verilog [final_file $partition_level v]
+  lappend partition_levels $partition_level
 }
 link_design $level
 
@@ -130,6 +128,7 @@ foreach item $unannotated {
   lappend load_notes "  $item"
 }
 if {[llength $unannotated] > $unannotated_limit} {
+  puts [join $load_notes \n]
   error "[llength $unannotated] loaded drivers without parasitics, more than $unannotated_limit"
 }
 
