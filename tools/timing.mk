@@ -12,11 +12,11 @@ TIMING_SRAM_LIBS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram
 timing_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,FF)) $(TIMING_SRAM_LIBS)
 
 # $(call timing_session,CORNER,MODE,LEVEL,LOG,SCRIPT,RESULT): one laypnr session, which
-# notes its failure in $$status and in the result file
-timing_session = LEVEL=$(3) BUILD_DIR=$(BUILD) PARTITION_LEVELS="$(TIMING_PARTITIONS)" TIMING_MODE=$(2) TIMING_SDC=$(TIMING_SDC) \
+# notes its failure in $$status, and in the result file if it wrote none
+timing_session = LEVEL=$(3) BUILD_DIR=$(BUILD) PARTITION_LEVELS="$(if $(filter gje_top,$(3)),$(TIMING_PARTITIONS))" TIMING_MODE=$(2) TIMING_SDC=$(TIMING_SDC) \
   TIMING_CORNER=$(1) TIMING_LIBS="$(call timing_libs,$(1))" \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(4) $(5) > /dev/null \
-  || { status=1; echo "$(3) $(2) $(1): FAIL, no result, log $(4)" > $(6); };
+  || { status=1; test -s $(6) || echo "$(3) $(2) $(1): FAIL, no result, log $(4)" > $(6); };
 
 .PHONY: flat-timing clock-report
 
