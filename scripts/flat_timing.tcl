@@ -11,13 +11,20 @@ set out $build/flat
 file mkdir $out
 set name ${mode}_$corner
 
-# The level of a pin is its partition copy, or the top.
+# The level of a pin is its partition copy, or the level itself.
 proc level_of {pin} {
   set first [lindex [split [get_full_name $pin] /] 0]
   if {[dict exists $::partitions $first]} {
     return $first
   }
-  return top
+  return $::level
+}
+
+# Lock-up latches borrow time and show zero setup slack, so their ends are kept
+# apart from the flip-flops' in the table by level.
+set latch_cells {}
+foreach cell [all_registers -level_sensitive -cells] {
+  dict set latch_cells [get_full_name $cell] 1
 }
 
 proc ps {value} {
@@ -35,7 +42,11 @@ foreach side {max min} {
   set pairs {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
-    set pair "[level_of [get_property $path startpoint]] -> [level_of [get_property $path endpoint]]"
+    set endpoint [get_property $path endpoint]
+    set pair "[level_of [get_property $path startpoint]] -> [level_of $endpoint]"
+    if {[dict exists $latch_cells [get_full_name [get_cells -quiet -of_objects $endpoint]]]} {
+      append pair " (latch)"
+    }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
@@ -53,7 +64,7 @@ foreach side {max min} {
   }
   dict set summary $check [list $worst $tns $failing]
   foreach pair [lsort [dict keys $pairs]] {
-    lappend pair_lines [format "%-6s %-26s %8d %10s" $check $pair \
+    lappend pair_lines [format "%-6s %-36s %8d %10s" $check $pair \
       [dict get $pairs $pair count] [ps [dict get $pairs $pair worst]]]
   }
 }
@@ -95,8 +106,8 @@ foreach check {setup hold} {
   puts $report [format "%-6s %8s %10s %10d" $check [ps $worst] [ps $tns] $failing]
 }
 puts $report ""
-puts $report "Worst slack by start and end level (a latch that borrows shows 0)"
-puts $report [format "%-6s %-26s %8s %10s" check "levels" endpoints worst]
+puts $report "Worst slack by start and end level"
+puts $report [format "%-6s %-36s %8s %10s" check "levels" endpoints worst]
 foreach pair_line $pair_lines {
   puts $report $pair_line
 }
