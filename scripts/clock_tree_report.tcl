@@ -1,18 +1,11 @@
-# Clock arrival at the registers, SRAMs and partition pins of one level, one corner a session
-#
-# An arrival is the middle of the early and the late one, which is the arrival
-# without the derates, counted from the clock edge at the clk port. The top is read
-# flat, with its partitions' own netlists and parasitics, so that their registers
-# are compared with the top's. Writes CORNER.rpt and CORNER.txt (one line) under
-# BUILD_DIR/LEVEL/clock. Fails on a register, SRAM or partition clock pin that the
-# clock does not reach, and on a figure beyond a limit given in CLOCK_SKEW_LIMIT,
-# CLOCK_INSERTION_LIMIT or SRAM_LEAD_LIMIT (ps).
+# Clock arrivals at the registers, SRAMs and partition pins of one level, one corner a session
 
 source scripts/load_routed.tcl
 
 set out $build/$level/clock
 file mkdir $out
 
+# Limits in ps, optional. Without one a figure is reported and not judged.
 set limits {}
 foreach {variable name} {CLOCK_SKEW_LIMIT skew CLOCK_INSERTION_LIMIT insertion SRAM_LEAD_LIMIT sram_lead} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
@@ -23,8 +16,10 @@ foreach {variable name} {CLOCK_SKEW_LIMIT skew CLOCK_INSERTION_LIMIT insertion S
   }
 }
 
+# An arrival is the middle of the early and the late one, as the port budgets in
+# the constraints take it, counted from the clock edge at the clk port. A pin that
+# no clock reaches reads as empty or as an infinite time.
 set missing {}
-# A pin that no clock reaches reads as empty or as an infinite time.
 proc arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -139,7 +134,9 @@ if {$partitions ne ""} {
   lappend result [format "%d port registers %.1f to %.1f ps" $port_count $port_min $port_max]
 }
 
-# partitions, flat
+# partitions
+# The top is read flat, so the partitions' registers are timed through the top's
+# tree and compared with the top's own.
 set partition_lines {}
 if {$partitions ne ""} {
   lappend partition_lines [format "%-12s %10s %10s %10s %10s %10s" partition "clk pin" "registers" "skew" "inside" "from top"]

@@ -1,9 +1,4 @@
 # Flat timing of the engine across its levels, one mode and corner a session
-#
-# The partitions are timed through their own routed netlists and parasitics, so
-# that both ends of every path between levels are seen. Writes MODE_CORNER.rpt
-# and MODE_CORNER.txt (one line) under BUILD_DIR/flat, and fails on negative
-# slack unless signoff/pending lists a flat_timing row.
 
 source scripts/load_routed.tcl
 
@@ -69,7 +64,7 @@ foreach side {max min} {
   }
 }
 
-# pending rows
+# Negative slack fails unless signoff/pending lists a flat_timing row.
 set pending {}
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]

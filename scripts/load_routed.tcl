@@ -1,10 +1,4 @@
 # Routed level with its partitions, parasitics and constraints, for one corner and mode
-#
-# Sourced by flat_timing.tcl and clock_tree_report.tcl. The caller's environment
-# names the level (LEVEL), the build folder (BUILD_DIR), the hardened levels that it
-# may instantiate (PARTITION_LEVELS), the Liberty files of one corner (TIMING_LIBS),
-# the corner's name (TIMING_CORNER) and the mode (TIMING_MODE). TIMING_SDC, if set,
-# replaces constraints/LEVEL.sdc.
 
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
@@ -133,6 +127,7 @@ if {[llength $unannotated] > $unannotated_limit} {
 }
 
 # constraints of the mode, with the tree built
+# TIMING_SDC, if set, replaces the level's own, to try a change or a bad input.
 set sdc constraints/$level.sdc
 if {[info exists ::env(TIMING_SDC)] && $::env(TIMING_SDC) ne ""} {
   set sdc $::env(TIMING_SDC)
