@@ -1,18 +1,13 @@
 # Flat timing across the levels and the clock tree report, on the final files
-#
-#   make flat-timing                   every mode at the slow and the fast corner
-#   make clock-report LEVEL=gje_top    clock arrivals of one level at both corners
-#
-# Each runs laypnr once a mode and corner, because a session with several corners
-# mixes them. Both read only build/LEVEL/final and fail on a missing file.
-# TIMING_SDC=FILE replaces the level's constraints, to try a change or a bad input.
 
 TIMING_PARTITIONS := gje_combine gje_bank
 TIMING_SRAM_LIBS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128,$(LIB_DIR)/$(macro).lib)
 timing_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,FF)) $(TIMING_SRAM_LIBS)
 
 # $(call timing_session,CORNER,MODE,LEVEL,LOG,SCRIPT,RESULT): one laypnr session, which
-# notes its failure in $$status, and in the result file if it wrote none
+# notes its failure in $$status, and in the result file if it wrote none. A session
+# holds one corner, because several corners in one session mix them. TIMING_SDC=FILE
+# replaces the level's constraints, to try a change or a bad input.
 timing_session = LEVEL=$(3) BUILD_DIR=$(BUILD) PARTITION_LEVELS="$(if $(filter gje_top,$(3)),$(TIMING_PARTITIONS))" TIMING_MODE=$(2) TIMING_SDC=$(TIMING_SDC) \
   TIMING_CORNER=$(1) TIMING_LIBS="$(call timing_libs,$(1))" \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(4) $(5) > /dev/null \
