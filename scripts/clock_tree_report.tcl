@@ -259,7 +259,7 @@ if {$partition_lines ne ""} {
     puts $report $text
   }
   puts $report ""
-  puts $report [format "Mean of every register of every level, which the port budgets count from when read flat: %.1f (%s registers alone: %.1f)" \
+  puts $report [format "Mean of the registers of every level: %.1f (%s alone: %.1f). Read flat, the port budgets count from the former." \
     $all_mean $level $own_mean]
 }
 if {$sram_lines ne ""} {
