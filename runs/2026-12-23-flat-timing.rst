@@ -19,8 +19,8 @@ their parasitics 70b15910, 7dea98dc and 634d61c4, by sha256 prefix)::
 
 The four flat sessions took 57 s together, and one of them 2.1 GB. The top's
 clock report took 20 s, a partition's 3 to 5 s. Each partition was also timed
-alone by the same script (LEVEL=gje_bank or gje_combine, no partitions, run by
-hand) for the comparison below.
+alone by the same script, outside make (LEVEL=gje_bank or gje_combine, no
+partitions), for the comparison below.
 
 Flat timing
 -----------
