@@ -26,7 +26,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views leave out the driving cell, because a timing model would count
+# the driver of the clock port into every arc.
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3.0 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. In shift mode the

@@ -1,5 +1,5 @@
 # Bump feed points for the top level's IR drop, written by scripts/bump_sources
-# from a die of 872.000 x 190.890 um. Rerun it whenever the die changes.
+# from a die of 892.000 x 190.890 um. Rerun it whenever the die changes.
 [power.sources]
 VDD = [
   ["M9", 5.000, 2.000],
@@ -24,6 +24,8 @@ VDD = [
   ["M9", 725.000, 6.000],
   ["M9", 805.000, 2.000],
   ["M9", 805.000, 6.000],
+  ["M9", 885.000, 2.000],
+  ["M9", 885.000, 6.000],
   ["M9", 45.000, 34.000],
   ["M9", 45.000, 38.000],
   ["M9", 45.000, 42.000],
@@ -112,6 +114,10 @@ VDD = [
   ["M9", 805.000, 78.000],
   ["M9", 805.000, 82.000],
   ["M9", 805.000, 86.000],
+  ["M9", 885.000, 74.000],
+  ["M9", 885.000, 78.000],
+  ["M9", 885.000, 82.000],
+  ["M9", 885.000, 86.000],
   ["M9", 45.000, 114.000],
   ["M9", 45.000, 118.000],
   ["M9", 45.000, 122.000],
@@ -200,6 +206,10 @@ VDD = [
   ["M9", 805.000, 158.000],
   ["M9", 805.000, 162.000],
   ["M9", 805.000, 166.000],
+  ["M9", 885.000, 154.000],
+  ["M9", 885.000, 158.000],
+  ["M9", 885.000, 162.000],
+  ["M9", 885.000, 166.000],
 ]
 VSS = [
   ["M9", 35.000, 2.000],
@@ -264,6 +274,10 @@ VSS = [
   ["M9", 795.000, 38.000],
   ["M9", 795.000, 42.000],
   ["M9", 795.000, 46.000],
+  ["M9", 875.000, 34.000],
+  ["M9", 875.000, 38.000],
+  ["M9", 875.000, 42.000],
+  ["M9", 875.000, 46.000],
   ["M9", 35.000, 74.000],
   ["M9", 35.000, 78.000],
   ["M9", 35.000, 82.000],
@@ -348,6 +362,10 @@ VSS = [
   ["M9", 795.000, 118.000],
   ["M9", 795.000, 122.000],
   ["M9", 795.000, 126.000],
+  ["M9", 875.000, 114.000],
+  ["M9", 875.000, 118.000],
+  ["M9", 875.000, 122.000],
+  ["M9", 875.000, 126.000],
   ["M9", 35.000, 154.000],
   ["M9", 35.000, 158.000],
   ["M9", 35.000, 162.000],

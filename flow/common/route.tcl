@@ -49,3 +49,17 @@ report_stage route
 file mkdir $level_dir/final
 write_db $level_dir/route.odb
 write_def $level_dir/final/$level.def
+
+# The stage fails on any marker that the router left, after saving its work for a look.
+set markers 0
+set report [open $level_dir/reports/route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $report
+puts "router violations: $markers"
+if {$markers > 0} {
+  error "the router left $markers violations, listed in reports/route_drc.rpt"
+}

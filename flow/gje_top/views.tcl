@@ -1,0 +1,22 @@
+# Views of the top for chip integration, one corner a session: the timing model of
+# the corner, and at the slow corner the abstract LEF and the netlist
+
+set corner $::env(VIEW_CORNER)
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(LEVEL_DIR)/route.odb
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+set ::views_without_driver 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set views $::env(LEVEL_DIR)/views
+file mkdir $views
+write_timing_model -library_name gje_top_$corner $views/gje_top_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/gje_top.lef
+}
