@@ -51,8 +51,8 @@ export LEVEL_DIR
 export FLOW_DIR := flow
 export DONT_USE_CELLS := $(DONT_USE)
 
-# $(call hash_stamp,FILE,INPUTS,SETTINGS)
-hash_stamp = mkdir -p $(dir $(1)) && { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new && \
+# $(call hash_stamp,FILE,INPUTS,SETTINGS); a missing input fails it
+hash_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).sums && { echo '$(3)'; cat $(1).sums; } | sha256sum > $(1).new && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
 LAYOUT_COMMON := flow/common/settings.tcl flow/$(LEVEL)/config.tcl $(SDC_FILE) /opt/signoff/sdc.tcl

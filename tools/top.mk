@@ -16,7 +16,7 @@ PARTITION_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)
 PARTITION_SLOW_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
 PARTITION_FAST_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_fast.lib)
 TOP_NETLIST := $(TOP_DIR)/synth/gje_top.v
-TOP_LAYOUT := $(filter-out flow/gje_top/final.tcl,$(wildcard flow/gje_top/*.tcl)) $(TOP_SDC) /opt/signoff/sdc.tcl
+TOP_COMMON := $(TOP_SDC) /opt/signoff/sdc.tcl $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
 
 top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$(TOP_NETLIST) \
   PARTITION_LEFS="$(PARTITION_LEFS)" TOP_SLOW_LIBS="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)" \
@@ -24,9 +24,14 @@ top_env = LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SYNTH_NETLIST=$
 top_stage = echo "gje_top: $(1), log $(TOP_DIR)/logs/$(1).log" && mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && $(top_env) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log flow/gje_top/$(1).tcl > /dev/null
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-gds top-check-floorplan
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
+# Like the partitions' stages, each of the top's is redone when the content of its
+# inputs changes: its hash file is rewritten only when their sha256 differs.
+$(TOP_DIR)/synth.hash: FORCE
+	@$(call hash_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS),gje_top $(DONT_USE) $(VT_ORDER))
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.hash
 	@echo "gje_top: synthesis, log $(TOP_DIR)/synth/synth.log"
 	@mkdir -p $(TOP_DIR)/synth/stages
 	@LEVEL=gje_top SYNTH_DIR=$(TOP_DIR)/synth THREADS=$(THREADS) RTL_FILES="$(TOP_RTL)" \
@@ -35,35 +40,58 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(PARTITION_SLOW_LIBS)
 	  $(GATESYN) --run-record $(TOP_DIR)/synth/record.json tools/synth.tcl > $(TOP_DIR)/synth/synth.log 2>&1
 	@grep -E "FLOW-04[0-6]|PROOF-001" $(TOP_DIR)/synth/synth.log || true
 
-# The views' Liberty stands for the LEF too, because flow.mk already has a rule for
-# one partition's LEF.
-$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(TOP_LAYOUT)
-	@$(call top_stage,floorplan)
+# scripts that each stage sources
+TOP_STAGE_floorplan := flow/gje_top/floorplan.tcl flow/gje_top/libraries.tcl flow/gje_top/power_grid.tcl \
+  flow/common/scan_swap.tcl
+TOP_STAGE_place := flow/gje_top/place.tcl flow/gje_top/libraries.tcl flow/gje_top/scan_stitch.tcl
+TOP_STAGE_cts := flow/gje_top/cts.tcl flow/gje_top/libraries.tcl
+TOP_STAGE_route := flow/gje_top/route.tcl flow/gje_top/libraries.tcl
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
-	@$(call top_stage,place)
-	@grep -E "^(worst slack|tns)" $(TOP_DIR)/logs/place.log
-	@sed -n '/GRT-0096/,/^Total/p' $(TOP_DIR)/logs/place.log | tail -n 1
+# $(call top_layout_stage,STAGE,PREVIOUS RESULT,SUMMARY PATTERN)
+define top_layout_stage
+$(TOP_DIR)/$(1).hash: FORCE $(2)
+	@$$(call hash_stamp,$$@,$(2) $(TOP_STAGE_$(1)) $(TOP_COMMON),gje_top $(THREADS) $(DONT_USE))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).hash
+	@$$(call top_stage,$(1))
+	@grep -E "$(3)" $(TOP_DIR)/logs/$(1).log | tail -n 6
+
+top-$(1): $(TOP_DIR)/$(1).odb
+endef
+
+$(eval $(call top_layout_stage,floorplan,$(TOP_NETLIST),^(worst slack|tns)))
+$(eval $(call top_layout_stage,place,$(TOP_DIR)/floorplan.odb,^(worst slack|tns)|GRT-0096))
+$(eval $(call top_layout_stage,cts,$(TOP_DIR)/place.odb,^(worst slack|tns)|CTS-0901))
+$(eval $(call top_layout_stage,route,$(TOP_DIR)/cts.odb,^(worst slack|tns)|^router violations))
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
-
-# The tree needs views written after each partition's own tree, whose clk pin then
-# loads one buffer rather than every flop.
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb
-	@$(call top_stage,cts)
-	@grep -E "^(worst slack|tns)|CTS-0901" $(TOP_DIR)/logs/cts.log | tail -n 6
-
-$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb
-	@$(call top_stage,route)
-	@grep -E "^(worst slack|tns)|^router violations" $(TOP_DIR)/logs/route.log
-
 $(TOP_DIR)/final/gje_top.def: $(TOP_DIR)/route.odb
 
 # final netlist, DEF and parasitics
-$(TOP_DIR)/final/gje_top.spef: $(TOP_DIR)/route.odb flow/common/final.tcl
+$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/route.odb
+	@$(call hash_stamp,$@,$(TOP_DIR)/route.odb flow/common/final.tcl flow/gje_top/final.tcl,gje_top route)
+
+$(TOP_DIR)/final/gje_top.spef: $(TOP_DIR)/final.hash
 	@echo "gje_top: final files, log $(TOP_DIR)/logs/final.log"
 	@mkdir -p $(TOP_DIR)/logs && LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) FINAL_SOURCE=route PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/final.log flow/gje_top/final.tcl > /dev/null
+	  FLOW_DIR=flow $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/final.log \
+	  flow/gje_top/final.tcl > /dev/null
+
+# views for chip integration, one corner a session
+$(TOP_DIR)/views.hash: FORCE $(TOP_DIR)/route.odb
+	@$(call hash_stamp,$@,$(TOP_DIR)/route.odb flow/gje_top/views.tcl $(TOP_COMMON),gje_top)
+
+$(TOP_DIR)/views/gje_top.lef: $(TOP_DIR)/views.hash
+	@mkdir -p $(TOP_DIR)/views $(TOP_DIR)/logs
+	@for corner in slow:SS fast:FF typical:TT; do \
+	  name=$${corner%%:*}; echo "gje_top: $$name views, log $(TOP_DIR)/logs/views_$$name.log"; \
+	  case $$name in slow) libs="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)";; \
+	    fast) libs="$(call cell_libs,FF) $(PARTITION_FAST_LIBS)";; \
+	    typical) libs="$(call cell_libs,TT) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_typical.lib)";; esac; \
+	  LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$name VIEW_LIBS="$$libs" \
+	    $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/views_$$name.log \
+	    flow/gje_top/views.tcl > /dev/null || exit 1; \
+	done
 
 # GDS with the partitions' own GDS in place of their LEF outlines
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
@@ -81,10 +109,7 @@ top-check-floorplan: $(TOP_DIR)/place.odb
 	  $(OPENROAD) -no_splash -exit -threads 1 scripts/check_top_floorplan
 
 top-synth: $(TOP_NETLIST)
-top-floorplan: $(TOP_DIR)/floorplan.odb
-top-place: $(TOP_DIR)/place.odb
-top-cts: $(TOP_DIR)/cts.odb
-top-route: $(TOP_DIR)/route.odb
+top-views: $(TOP_DIR)/views/gje_top.lef
 top-final: $(TOP_DIR)/final/gje_top.spef
 top-gds: $(TOP_DIR)/final/gje_top.gds
 
