@@ -30,6 +30,14 @@ MINIMUM_RESET = 16
 BEAT_DEPTH = 8192
 EXPECT_DEPTH = 8192
 
+# Revisions must keep the output streams cycle for cycle, so these cases fix the
+# cycle in which their last record is taken. The figures are the bench's own line
+# "last record taken in cycle N", from the RTL of commit d2b2783 in Verilator, and
+# change only with a revision that changes the timing on purpose.
+REFERENCE_LAST_RECORD = {
+    "workload": 4371,
+}
+
 
 def package_columns(root):
     text = open(os.path.join(root, "rtl", "gje_pkg.sv")).read()
@@ -50,6 +58,7 @@ class Case:
         self.expect = []
         self.last_beat = None
         self.tuple_count = 0
+        self.reference_cycle = REFERENCE_LAST_RECORD.get(name)
 
     # stimulus words
     def _word(self, tdata, tkeep, tuser, gap, command, timed=False, tlast=0):
@@ -156,7 +165,10 @@ class Case:
         if len(self.beats) >= BEAT_DEPTH or len(self.expect) >= EXPECT_DEPTH:
             raise SystemExit("gen_cases: %s does not fit the testbench's memories" % self.name)
         self._word(0, 0, 0, 0, COMMAND_END)
-        self.expect.append(EXPECT_END << 296)
+        end = EXPECT_END << 296
+        if self.reference_cycle is not None:
+            end |= 1 << 32 | self.reference_cycle
+        self.expect.append(end)
         with open(os.path.join(folder, self.name + ".beats.hex"), "w") as stream:
             stream.write(HEADER + "\n")
             for word in self.beats:

@@ -84,6 +84,7 @@ module gje_tb;
   real period_ns;
   longint unsigned random_state;
   bit loaded = 1'b0;
+  longint reference_cycle = -1;
 
   // clock
   initial begin
@@ -171,6 +172,9 @@ module gje_tb;
       stream_of[i] = -1;
       if (command == EXPECT_END) begin
         found_end = 1'b1;
+        if (expect_records[i][32]) begin
+          reference_cycle = longint'(expect_records[i][31:0]);
+        end
         break;
       end else if (command == EXPECT_SEGMENT_END) begin
         replies = 0;
@@ -226,6 +230,7 @@ module gje_tb;
   longint timed_last = -1;
   longint timed_tuples = 0;
   longint records_seen = 0;
+  longint last_record_cycle = -1;
   longint beats_taken = 0;
 
   logic held_valid = 1'b0;
@@ -290,6 +295,14 @@ module gje_tb;
       $display("FIGURE timed_end_ns %.1f", real'(timed_last + 1) * period_ns);
     end
     $display("FIGURE cycles %0d", cycle);
+    $display("gje_tb: last record taken in cycle %0d", last_record_cycle);
+
+    // Revisions must keep the output streams cycle for cycle, so a case may fix the
+    // cycle of its last record, as the revision that the case was written for gave it.
+    if (reference_cycle >= 0 && last_record_cycle != reference_cycle) begin
+      fail($sformatf("last record taken in cycle %0d, the reference revision took it in cycle %0d",
+                     last_record_cycle, reference_cycle));
+    end
     $display("gje_tb: %0d beats taken, %0d records checked, %0d errors", beats_taken, records_seen, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -308,6 +321,7 @@ module gje_tb;
       $display("TRACE m %0d %h %b %h", cycle, m_axis_tuser, m_axis_tlast, m_axis_tdata);
     end
     records_seen++;
+    last_record_cycle = cycle;
     if (m_axis_tuser[3:2] == 2'd3) begin
       fail($sformatf("record of kind 3, tuser %h tdata %h", m_axis_tuser, m_axis_tdata));
       return;
