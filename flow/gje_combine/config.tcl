@@ -19,6 +19,11 @@ set pin_edges {
   bottom {}
 }
 
+# power grid
+# M6 straps of each rail every 5.4 um; the combining partition's drop stays within
+# its 1.0% share with them (runs/2026-12-23-signoff.rst).
+set m6_strap_pitch 5.4
+
 # placement
 set place_density 0.72
 

@@ -1,0 +1,102 @@
+# The integration test (make ci), which CI runs on a clean clone
+#
+# Two lanes run side by side, each step after the one before it in its lane:
+# - rtl: per level the lock, the design, the bench, coverage and mutants (sign-off
+#   command), then the four-state reset simulation;
+# - layout: each level at full size through detailed routing, its final netlist,
+#   parasitics and GDS (the partitions first, because the top reads their views),
+#   then equivalence of every level's final netlist with the RTL, the scan-shift
+#   simulation through every chain, flat timing across the levels, the early
+#   sign-off on each placed design, the floorplan checks and sign-off slack on each
+#   routed level.
+# A step fails on a router marker (the routing stage stops), on negative slack that
+# signoff/pending doesn't list, and on a failed or undecided equivalence proof.
+
+CI_START ?= $(shell date +%s)
+CI_OUT := $(BUILD)/ci
+CI_VIEWS_SOURCE ?= route
+
+CI_LANE_rtl := \
+	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck
+CI_LANE_layout := \
+	flow-gje_bank flow-gje_combine flow-gje_top \
+	equiv-gje_bank equiv-gje_combine equiv-gje_top \
+	scan-gje_bank scan-gje_combine scan-gje_top flat-timing \
+	early-gje_bank early-gje_combine early-gje_top \
+	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top \
+	slack-gje_bank slack-gje_combine slack-gje_top
+
+.PHONY: ci ci-lane
+ci:
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/lane-*.txt; \
+	$(MAKE) --no-print-directory ci-lane LANE=rtl CI_START=$(CI_START) > $(CI_OUT)/lane-rtl.txt 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory ci-lane LANE=layout CI_START=$(CI_START) > $(CI_OUT)/lane-layout.txt 2>&1 & layout=$$!; \
+	wait $$rtl; wait $$layout; \
+	cat $(CI_OUT)/lane-rtl.txt $(CI_OUT)/lane-layout.txt; \
+	passed=$$(grep -c '^PASS ' $(CI_OUT)/lane-*.txt | awk -F: '{s += $$2} END {print s}'); \
+	failed=$$(grep -c '^FAIL ' $(CI_OUT)/lane-*.txt | awk -F: '{s += $$2} END {print s}'); \
+	steps=$$(echo $(CI_LANE_rtl) $(CI_LANE_layout) | wc -w); \
+	echo "CI took $$(( ($$(date +%s) - $(CI_START)) / 60 )) minutes"; \
+	echo "$$passed passed, $$failed failed, of $$steps steps"; \
+	test $$failed -eq 0 && test $$passed -eq $$steps
+
+ci-lane:
+	@for step in $(CI_LANE_$(LANE)); do \
+		begin=$$(date +%s); \
+		if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+			verdict=PASS; \
+		else \
+			verdict=FAIL; \
+		fi; \
+		echo "$$verdict $$step ($$(( $$(date +%s) - begin )) s, ends at minute $$(( ($$(date +%s) - $(CI_START)) / 60 )), log $(CI_OUT)/$$step.log)"; \
+		if [ $$verdict = FAIL ]; then tail -n 25 $(CI_OUT)/$$step.log | sed 's/^/    /'; fi; \
+	done
+
+# lock, design, bench, coverage and mutants on the RTL
+.PHONY: ci-bench-% ci-reset-xcheck
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
+
+ci-reset-xcheck:
+	$(MAKE) --no-print-directory reset-xcheck THREADS=$(THREADS)
+
+# flows at full size through detailed routing, with the final files
+.PHONY: ci-flow-gje_bank ci-flow-gje_combine ci-flow-gje_top
+ci-flow-gje_bank ci-flow-gje_combine:
+	$(MAKE) --no-print-directory synth floorplan place cts groute route final gds views \
+	  LEVEL=$(patsubst ci-flow-%,%,$@) THREADS=$(THREADS) VIEWS_SOURCE=$(CI_VIEWS_SOURCE)
+
+ci-flow-gje_top:
+	$(MAKE) --no-print-directory top-route top-final top-gds THREADS=$(THREADS)
+
+# equivalence of each level's final netlist with the RTL
+.PHONY: ci-equiv-%
+ci-equiv-%:
+	$(MAKE) --no-print-directory equiv LEVEL=$* NETLIST=final THREADS=$(THREADS)
+
+# scan shift through every chain, and flat timing across the levels
+.PHONY: ci-scan-% ci-flat-timing
+ci-scan-%:
+	$(MAKE) --no-print-directory scan-shift LEVEL=$* THREADS=$(THREADS)
+
+ci-flat-timing:
+	$(MAKE) --no-print-directory flat-timing THREADS=$(THREADS)
+
+# constraints and taps on each placed design
+.PHONY: ci-early-%
+ci-early-%:
+	test -f $(BUILD)/$*/place.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
+
+# slack on each routed level
+.PHONY: ci-slack-%
+ci-slack-%:
+	signoff run signoff/$*.toml --only slack -j $(THREADS) --out $(CI_OUT)/signoff/$*-slack
+
+# floorplan and scan targets on each placed design
+.PHONY: ci-floorplan-% ci-floorplan-gje_top
+ci-floorplan-%:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=$*
+
+ci-floorplan-gje_top:
+	$(MAKE) --no-print-directory top-check-floorplan
