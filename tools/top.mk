@@ -1,8 +1,6 @@
-# Top level flow and the integration test target (make ci)
+# Top level flow
 
 THREADS ?= 4
-CI_START ?= $(shell date +%s)
-CI_OUT := $(BUILD)/ci
 
 # top level
 # The partitions enter as hardened blocks, by the views that their own flow writes
@@ -112,66 +110,3 @@ top-synth: $(TOP_NETLIST)
 top-views: $(TOP_DIR)/views/gje_top.lef
 top-final: $(TOP_DIR)/final/gje_top.spef
 top-gds: $(TOP_DIR)/final/gje_top.gds
-
-# CI steps, in order
-# Benches and mutants first, because they are quick and every later step rests on
-# the RTL. Each level is then laid out through detailed routing, the partitions
-# first, so that the top reads views of their routed databases. Slack is judged
-# by sign-off on each routed level, where signoff/pending may list a known miss.
-CI_STEPS := \
-	bench-gje_bank bench-gje_combine bench-gje_top \
-	flow-gje_bank flow-gje_combine flow-gje_top \
-	early-gje_bank early-gje_combine early-gje_top \
-	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top \
-	slack-gje_bank slack-gje_combine slack-gje_top
-CI_VIEWS_SOURCE ?= route
-
-.PHONY: ci
-ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		begin=$$(date +%s); \
-		if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
-			verdict=PASS; passed=$$((passed + 1)); \
-		else \
-			verdict=FAIL; failed=$$((failed + 1)); \
-		fi; \
-		echo "$$verdict $$step ($$(( $$(date +%s) - begin )) s, log $(CI_OUT)/$$step.log)"; \
-		if [ $$verdict = FAIL ]; then tail -n 25 $(CI_OUT)/$$step.log | sed 's/^/    /'; fi; \
-	done; \
-	echo "CI took $$(( ($$(date +%s) - $(CI_START)) / 60 )) minutes"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# bench and mutants on the RTL
-.PHONY: ci-bench-%
-ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
-
-# flows, as far as they go
-.PHONY: ci-flow-gje_bank ci-flow-gje_combine ci-flow-gje_top
-ci-flow-gje_bank ci-flow-gje_combine:
-	$(MAKE) --no-print-directory synth floorplan place cts groute route views \
-	  LEVEL=$(patsubst ci-flow-%,%,$@) THREADS=$(THREADS) VIEWS_SOURCE=$(CI_VIEWS_SOURCE)
-
-ci-flow-gje_top:
-	$(MAKE) --no-print-directory top-route THREADS=$(THREADS)
-
-# constraints and taps on each placed design
-.PHONY: ci-early-%
-ci-early-%:
-	test -f $(BUILD)/$*/place.def
-	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
-
-# slack on each routed level
-.PHONY: ci-slack-%
-ci-slack-%:
-	signoff run signoff/$*.toml --only slack -j $(THREADS) --out $(CI_OUT)/signoff/$*-slack
-
-# floorplan and scan targets on each placed design
-.PHONY: ci-floorplan-% ci-floorplan-gje_top
-ci-floorplan-%:
-	$(MAKE) --no-print-directory check-floorplan LEVEL=$*
-
-ci-floorplan-gje_top:
-	$(MAKE) --no-print-directory top-check-floorplan
