@@ -36,8 +36,7 @@ assertions fire on the unknown state, and nothing leaves the engine::
   XCHECK unknown at cycle 23: s_axis_tready 0 m_axis_tvalid x
   FAIL reset-xcheck-rtl: watchdog: no transfer for 20000 cycles at command 3;
     only 0 of 2 drain replies arrived; 20009 unknown control outputs after reset;
-    25074 error lines, the first: ERROR: .../gje_phase_control.sv:584:
-    [ProcAssertFail] concurrent assertion failed; the simulator exited with 1
+    25074 error lines from the simulator (the assertion at gje_phase_control.sv:584)
 
 The netlist copy had the D pin of the ``m_axis_tvalid`` flop at the top tied to
 its own QN, so that the flop keeps the unknown it starts with::
