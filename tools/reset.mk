@@ -11,9 +11,11 @@ XCHECK_THREADS ?= 4
 XCHECK_SEED ?= 1
 
 # Registers and memories start at X, which is Poppy's default; no -initreg is given.
+# Poppy reports a failed assertion or $error on a line that starts with ERROR:.
+XCHECK_ERRORS := ^ERROR:|Assertion failed
 xcheck_sim = $(POPPY) sim -f $(1)/files.f --top gje_reset_tb --threads 1 --build-threads $(XCHECK_THREADS) \
 	--cache $(1)/cache --seed $(XCHECK_SEED) $(2) > $(1)/sim.log 2>&1; \
-	python3 scripts/reset_xcheck judge $(1)/sim.log --status $$? --name $(3)
+	python3 scripts/reset_xcheck judge $(1)/sim.log --status $$? --errors '$(XCHECK_ERRORS)' --name $(3)
 
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
