@@ -66,7 +66,8 @@ equiv:
 	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
 	verdict=$$(grep -o 'Verdict: [A-Z-]*' $$dir/eqcheck.out | tail -n 1); \
 	if [ $$status -eq 0 ] && [ "$$verdict" = "Verdict: EQUIVALENT" ]; then result=PASS; else result=FAIL; fi; \
-	echo "$$result equiv $(LEVEL) $(NETLIST): exit $$status, $${verdict:-no verdict}, $$seconds s, log $$dir/eqcheck.out" \
+	netlist=$$(cut -c1-12 $$dir/netlist.sha256); \
+	echo "$$result equiv $(LEVEL) $(NETLIST): exit $$status, $${verdict:-no verdict}, $$seconds s, netlist $$netlist, log $$dir/eqcheck.out" \
 	  | tee $$dir/result.txt; \
 	test $$result = PASS
 

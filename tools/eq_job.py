@@ -11,6 +11,7 @@ as below. eqcheck is then run from RUN_DIR.
 """
 
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -204,9 +205,12 @@ def main():
     with open(os.path.join(inputs, "ref.v"), "w") as handle:
         handle.write(golden)
 
-    # netlist copy
-    with open(os.path.realpath(args.netlist)) as handle:
-        netlist = handle.read()
+    # netlist copy, with the sum of the file as given, to name it in the result
+    with open(os.path.realpath(args.netlist), "rb") as handle:
+        raw = handle.read()
+    with open(os.path.join(out, "netlist.sha256"), "w") as handle:
+        handle.write(hashlib.sha256(raw).hexdigest() + "\n")
+    netlist = raw.decode()
     netlist = remove_top_ports(netlist, args.top, args.remove_port)
     for module, pins in box_pins.items():
         netlist, count = drop_instance_pins(netlist, module, pins)
