@@ -1,13 +1,8 @@
-# Equivalence of a level's netlist with its RTL, by eqcheck
-#
-#   make equiv LEVEL=gje_bank NETLIST=synth     synthesis netlist (or NETLIST=final, the routed one)
-#   make equiv-all                              every level, both netlists, one after another
-#
-# EQ_NETLIST=FILE proves another netlist of the level, such as an edited copy.
-# Only eqcheck's exit 0 with an EQUIVALENT verdict passes.
+# Equivalence of a level's netlist with its RTL, by eqcheck (make equiv, make equiv-all)
 
 NETLIST ?= final
 EQ_OUT ?= $(BUILD)/equiv
+# another netlist of the level, such as an edited copy
 EQ_NETLIST ?=
 eq_netlist = $(or $(EQ_NETLIST),$(BUILD)/$(LEVEL)/$(NETLIST)/$(LEVEL).v)
 EQ_STAGES ?= $(BUILD)/$(LEVEL)/synth/stages
@@ -15,7 +10,7 @@ EQ_MEMORY_GB ?= 6
 EQCHECK := eqcheck
 
 # what each level is proved against
-# SRAMs and partitions are black boxes compared at their pins; their own RTL or
+# SRAMs and partitions are black boxes compared at their pins. Their own RTL or
 # model only gives the reference their ports.
 EQ_RTL_gje_bank = macros/fakeregfile_128x64.sv macros/fakeram_256x128.sv $(RTL_gje_bank)
 EQ_RTL_gje_combine = macros/fakeregfile_64x64.sv $(RTL_gje_combine)
@@ -43,7 +38,7 @@ eq_run_dir = $(EQ_OUT)/$(LEVEL)-$(NETLIST)
 .PHONY: equiv equiv-all
 
 # The checker refuses paths through a link, and build/ is one, so every path it
-# sees is resolved first.
+# sees is resolved first. Only exit 0 with an EQUIVALENT verdict passes.
 equiv:
 	@test -n "$(EQ_RTL_$(LEVEL))" || { echo "equiv: unknown level $(LEVEL)"; exit 1; }
 	@test -f "$(eq_netlist)" || { echo "FAIL equiv $(LEVEL) $(NETLIST): no netlist $(eq_netlist)"; exit 1; }

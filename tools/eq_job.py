@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence job folder for one netlist against the RTL reference.
-
-    tools/eq_job.py --top gje_top --reference REF_DIR --netlist NET.v --stages DIR --out RUN_DIR
-        [--remove-port scan_out] [--drop-box-pin gje_bank.scan_in] [--golden-x dont_care]
-        [--lib FILE]... [--threads 4] [--wall 600] [--memory 6]
-
-RUN_DIR gets job.yaml and, one folder below it in in/, copies of the reference
-(ref.v, ref.v.boxes, ref.findings), the netlist and the synthesis stages, edited
-as below. eqcheck is then run from RUN_DIR.
-"""
+"""Writes an equivalence job folder for one netlist against the RTL reference."""
 
 import argparse
 import hashlib
