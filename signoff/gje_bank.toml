@@ -39,8 +39,9 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
 # memories
-# Their Liberty is a run-time copy (make sram-views) whose power is the
-# specification's figure for IR drop (Power plan); its timing is the kit's.
+# Their Liberty is a run-time copy (make sram-views) with the kit's timing and no
+# power of its own, because the limits add the specification's power per SRAM
+# (power.macro_mw) to what Liberty gives.
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]

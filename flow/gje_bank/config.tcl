@@ -21,10 +21,10 @@ set pin_edges {
 }
 
 # power grid
-# M6 straps of each rail every 2.7 um: at 5.4 um the VSS current of the register
-# files at the west edge, whose nearest VSS supply pin is 10 um east, dropped 1.35%
-# against the bank's 1.0% share (runs/2026-12-23-signoff.rst).
-set m6_strap_pitch 2.7
+# M6 straps of each rail every 5.4 um. The register files at the west edge draw
+# their VSS current from the supply pins 10 um east, which binds the bank's drop
+# (runs/2026-12-23-signoff.rst).
+set m6_strap_pitch 5.4
 
 # placement
 set place_density 0.72
