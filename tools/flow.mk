@@ -71,6 +71,15 @@ run_stage = mkdir -p $(LEVEL_DIR)/logs && \
 .PHONY: synth floorplan place cts groute route final gds views check-floorplan clean-level FORCE
 FORCE:
 
+# layouts that the GDS streaming reads
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The top's stages are in top.mk; these rules serve the partitions only, so that
+# LEVEL=gje_top (as the checks of every level pass it) defines no rule twice.
+ifneq ($(LEVEL),gje_top)
+
 # synthesis
 SYNTH_DIR := $(LEVEL_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
@@ -126,9 +135,6 @@ final: $(LEVEL_DIR)/final/$(LEVEL).spef
 
 # GDS, streamed by KLayout from the final DEF with the cells' layouts; the SRAMs have
 # no layout in the kit and stay LEF black boxes.
-PYTHON ?= $(or $(PYTHON_EXE),python3)
-LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(LEVEL_DIR)/final/$(LEVEL).gds: $(LEVEL_DIR)/final/$(LEVEL).spef scripts/def2gds
 	$(PYTHON) scripts/def2gds --top $(LEVEL) --def $(LEVEL_DIR)/final/$(LEVEL).def --out $@.tmp \
 	  --lyt $(LYT) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
@@ -153,6 +159,8 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views.hash
 	done
 
 views: $(LEVEL_DIR)/views/$(LEVEL).lef
+
+endif
 
 # floorplan and scan targets, on the placed design
 # It reads what the flow left and builds nothing, so that it never redoes a stage;
