@@ -87,6 +87,16 @@ same bank run with ``SCAN_SIM=verilator`` failed the same way (259 wrong bits wi
 the intact table). A missing netlist, an unknown level and a 3 s time-out on
 gje_combine each ended the target with FAIL.
 
+The trace's other two checks were seen to fail by hand. With the partition order
+given as u_combine, u_bank1, u_bank0, u_bank2, u_bank3 the top gave::
+
+  scan chains: FAIL: chain 0 passes u_combine, u_bank0, u_bank1, u_bank2, u_bank3, not u_combine, u_bank1, u_bank0, u_bank2, u_bank3
+
+and a copy of the bank's netlist with the first SE pin tied to 1 gave::
+
+  scan chains: gje_bank: b0_key[0]$_DFF_P_ (SDFHx1_ASAP7_75t_R) not driven by scan_en
+  scan chains: FAIL: 1 scan enable faults
+
 Not checked
 -----------
 
