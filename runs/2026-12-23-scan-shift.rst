@@ -4,7 +4,10 @@ Scan shift through every chain
 The scan shift check (``tb/scan/README.rst``) ran on the final netlists of all
 three levels, as written from the routed databases. The netlists were those with
 sha256 prefixes ``4f3e50422beb`` (gje_bank), ``2cd2714ab91e`` (gje_combine) and
-``c072362d004a`` (gje_top). The check is at commit a17f996.
+``c072362d004a`` (gje_top). The Verilator runs and the broken copies used the
+check at commit a17f996. The four-state runs were repeated at 6930336, whose
+tracer only caches each cell's polarity, and printed the same chains and
+verdicts.
 
 Commands: ``make scan-shift LEVEL=gje_bank``, the same for gje_combine and
 gje_top (four-state simulation, the default), then ``make scan-shift-all
@@ -48,12 +51,12 @@ Shift and capture
 level            shifts        bits checked wrong bits     captured bits that four-state run,
                                                            differ from shift  Verilator build
 ================ ============= ============ ============== ================== ==================
-gje_bank         1,812         7,970        0              1,241 of 3,271     10 s, 32 s
-gje_combine      9,072         37,022       0              2,235 of 17,785    23 s, 132 s
-gje_top          21,716        87,608       0              8,233 of 43,068    40 s, 333 s
+gje_bank         1,812         7,970        0              1,241 of 3,271     9 s, 32 s
+gje_combine      9,072         37,022       0              2,235 of 17,785    17 s, 132 s
+gje_top          21,716        87,608       0              8,233 of 43,068    34 s, 333 s
 ================ ============= ============ ============== ================== ==================
 
-The four-state times are the whole make target, trace included. The Verilator
+The four-state times are the whole make target at 6930336, trace included. The Verilator
 figure is its build alone, as its log gives it. Both
 simulators passed every level. They agree on the captured bits of the partitions.
 At the top they differ by 4 (8,229 in Verilator), because the SRAMs start random
