@@ -59,3 +59,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lock-up latch stands where each scan chain enters a partition, whose clock tree is not the top's"
+
+# outline at RTL freeze: the die that the floorplan gives, as the specification's
+# Floorplan section asks
+[[goal]]
+figure = "die_width_um"
+max = 892.0
+
+[[goal]]
+figure = "die_height_um"
+max = 190.89
