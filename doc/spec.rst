@@ -666,7 +666,7 @@ from each bank.
      - 25,000
      - 50,000
      - 26,565
-     - 53,476
+     - 55,422
    * - gje_combine
      - 50,000
      - 100,000
@@ -681,21 +681,21 @@ from each bank.
      - 147,000
      - 294,000
      - 126,022
-     - 189,460
+     - 191,406
 
-The measured columns come from the synthesis and the routed layouts of the run
-recorded in runs/ as the partitions' and top's routing on the 70% input budget
-(``scripts/check_slvt`` counts the routed cells, without taps, fillers and
-decaps). The planned sizes are the limits that sign-off holds synthesis to
+The measured columns come from the synthesis and the routed layouts that the
+sign-off runs of 2026-12-23-signoff judged (``scripts/check_slvt`` counts the
+routed cells, without taps, fillers and decaps; the top's count is that of its layout with every input buffered, which
+came after the first count of 53,476). The planned sizes are the limits that sign-off holds synthesis to
 (synthesized cells at most 1.5 times the planned size).
 
 Four columns are kept. Synthesis gives 126,000 cells and the layouts about
-190,000 placed cells, against the requirements' estimate of 270,000 and the
+191,000 placed cells, against the requirements' estimate of 270,000 and the
 plan's 220,000. The difference is storage that the plan counted higher than the
 RTL needs: a bank has 3,271 flops and 10,500 other cells rather than 18,000 in
 all, and the combining partition's victim queues, tuple FIFOs and pipelines
 come to 17,785 flops. The specification's planned size is therefore about
-190,000 placed cells at four columns, and the design is neither padded nor cut
+191,000 placed cells at four columns, and the design is neither padded nor cut
 to reach the earlier figure.
 
 Floorplan
@@ -844,6 +844,40 @@ ASAP7's scan flop has only an inverted output, so every flop on a chain inverts,
 and a chain of n flops delivers its input inverted when n is odd. The shift
 simulation allows for that parity in every chain. ``scan_en`` is the clock
 gates' test enable, so gated registers shift, and it gets its own buffer tree.
+
+RTL freeze
+==========
+
+The RTL of the base revision is frozen at commit d2b2783. Its last change made
+the top units' checks wait until reset has been seen, which changes no logic and
+was compared cycle for cycle with its predecessor over the testbench (0 of 12
+runs differ). From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and is compared cycle for cycle with its predecessor
+over the testbench (``scripts/compare_streams``); coverage and mutants run in
+CI on every change.
+
+The floorplan gives these outlines, which stand as sign-off goals
+(``die_width_um`` and ``die_height_um``) in each level's configuration:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - origin at the top
+   * - gje_bank (u_bank0 to u_bank3)
+     - 172 x 120.96 um
+     - 170.27 x 118.80 um
+     - x = 0, 180, 540 and 720 um; y = 29.97 um
+   * - gje_combine (u_combine)
+     - 171 x 120.96 um
+     - 169.27 x 118.80 um
+     - x = 360 um; y = 29.97 um
+   * - gje_top
+     - 892 x 190.89 um (4.67:1)
+     - the die less the rows' margin
+     - the engine's origin
 
 Null-skipping revision
 ======================

@@ -27,7 +27,8 @@ CI_LANE_layout := \
 	slack-gje_bank slack-gje_combine slack-gje_top
 
 .PHONY: ci ci-lane
-ci:
+# The SRAM views that sign-off reads are made first, for both lanes.
+ci: sram-views
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/lane-*.txt; \
 	$(MAKE) --no-print-directory ci-lane LANE=rtl CI_START=$(CI_START) > $(CI_OUT)/lane-rtl.txt 2>&1 & rtl=$$!; \
 	$(MAKE) --no-print-directory ci-lane LANE=layout CI_START=$(CI_START) > $(CI_OUT)/lane-layout.txt 2>&1 & layout=$$!; \
