@@ -1,6 +1,6 @@
 # SRAM clock pins onto the register tree
 
-# Routed and extracted, the leads came out 5 to 9 ps shorter than on the placement
+# Routed and extracted, the leads come out 4 to 13 ps shorter than on the placement
 # estimate that this script times with, so the aim is 7 ps further ahead.
 set sram_lead 40.0
 set estimate_gap 7.0
