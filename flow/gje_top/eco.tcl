@@ -1,0 +1,99 @@
+# Top level ECO on the routed database: timing repair on extracted wires, then an
+# incremental route of the nets that it touched
+
+source $::env(FLOW_DIR)/gje_top/libraries.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
+read_db $::env(LEVEL_DIR)/route.odb
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Worst setup and hold at each corner, in ps, as one line of the log, and the
+# hold ends under the margin at FF
+proc report_eco_figures {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    puts [format "eco %s %s: setup %.2f ps, hold %.2f ps" $stage $corner $setup $hold]
+  }
+  set reports $::env(LEVEL_DIR)/reports
+  report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/eco_${stage}_hold_fast.rpt
+  report_checks -path_delay min -corner slow -group_path_count 5 -format end > $reports/eco_${stage}_hold_slow.rpt
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_${stage}_setup_slow.rpt
+  report_checks -path_delay max -corner fast -group_path_count 5 -format end > $reports/eco_${stage}_setup_fast.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${stage}_electrical.rpt
+}
+
+# timing as routed
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+file mkdir $::env(LEVEL_DIR)/reports
+extract_parasitics -for_timing -ext_model_file $rules
+report_eco_figures before
+
+# repair
+# Only cells are added and resized here. No cell is moved for wire length or supply
+# sag, because each move reroutes every net of the cell.
+remove_fillers
+set cells [eco_cells]
+set nets [eco_nets]
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+lassign [eco_cell_changes $cells] added resized removed
+puts "eco cells: $added added, $resized resized, $removed removed"
+
+# legal places for the new and resized cells alone
+set locked [eco_lock_unchanged $cells]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# incremental route
+set cleared [eco_clear_changed_wires $nets]
+puts "eco nets: $cleared wires taken out for routing again"
+global_route -end_incremental
+set drc_report $::env(LEVEL_DIR)/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Fillers and decaps of every threshold flavour, as the route stage places them
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# supply connections
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# figures
+extract_parasitics -for_timing -ext_model_file $rules
+report_eco_figures after
+report_tns
+report_tns -min
+report_design_area
+report_cell_usage
+
+# A database with router markers is saved apart, so that eco.odb exists only for a
+# clean ECO and the final files are never written from a failed one.
+set markers [eco_router_markers $drc_report]
+puts "router violations: $markers"
+if {$markers > 0} {
+  write_db $::env(LEVEL_DIR)/eco_failed.odb
+  error "the router left $markers violations, listed in reports/eco_drc.rpt"
+}
+write_db $::env(LEVEL_DIR)/eco.odb
