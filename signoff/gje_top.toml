@@ -51,9 +51,14 @@ model = ["macros/fakeram_256x128.sv"]
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_combine/scan_in*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement; each partition's scan_in is then fed through a lock-up latch from the top's chain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "the engine ignores s_axis_tlast: every beat's type travels in s_axis_tuser (GJE engine interface, section Packets)"
 
 [[allow]]
 what = "latch"

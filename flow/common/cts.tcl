@@ -29,9 +29,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clocks
-# Each SRAM clock pin joins the tree net whose driver's arrival lies about 40 ps before
-# the registers' mean, weighed by distance. The SRAMs' 50 ps hold is then met by the tree
-# instead of by delay cells, and their reads start 40 ps earlier.
+# Each SRAM's clock pins hang on a tap of the register tree through two buffers, so
+# that they lead the mean arrival of the registers that feed that SRAM by about
+# 40 ps and are ahead of the earliest of them. The SRAMs' 50 ps hold is then met by
+# the tree instead of by delay cells, and their reads start 40 ps earlier.
 source $flow_dir/common/sram_clocks.tcl
 
 # timing repair behind the tree
