@@ -26,5 +26,5 @@ reset-xcheck-rtl:
 
 # The cell models' timing checks and delays are switched off.
 reset-xcheck-netlist:
-	@python3 scripts/reset_xcheck netlist --build $(XCHECK_NETLISTS) --out $(XCHECK_OUT)/netlist
+	@FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) python3 scripts/reset_xcheck netlist --build $(XCHECK_NETLISTS) --out $(XCHECK_OUT)/netlist
 	@$(call xcheck_sim,$(XCHECK_OUT)/netlist,-nospecify,reset-xcheck-netlist)
