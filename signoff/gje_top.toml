@@ -50,10 +50,10 @@ model = ["macros/fakeram_256x128.sv"]
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_combine/scan_in*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, "u_combine/scan_in*" = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement; each partition's scan_in is then fed through a lock-up latch from the top's chain"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement; each partition's scan_in is then fed through a lock-up latch from the top's chain, and it is held because with scan_en at 0 no partition reads it, which each partition's own equivalence shows"
 
 [[allow]]
 what = "unread_input"
