@@ -13,14 +13,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Worst setup and hold at each corner, in ps, as one line of the log, and the
-# hold ends under the margin at FF
+# Worst setup and hold at each corner in ps, rounded to 0.01, in the log and as a
+# dict by corner and side, with the worst ends in reports
 proc report_eco_figures {stage} {
+  set figures [dict create]
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
-    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-    puts [format "eco %s %s: setup %.2f ps, hold %.2f ps" $stage $corner $setup $hold]
+    foreach side {max min} {
+      set slack [expr {round([sta::worst_slack_scene $scene $side] * 1e14) / 100.0}]
+      dict set figures $corner $side $slack
+    }
+    puts [format "eco %s %s: setup %.2f ps, hold %.2f ps" $stage $corner \
+      [dict get $figures $corner max] [dict get $figures $corner min]]
   }
   set reports $::env(LEVEL_DIR)/reports
   report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/eco_${stage}_hold_fast.rpt
@@ -28,13 +32,14 @@ proc report_eco_figures {stage} {
   report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_${stage}_setup_slow.rpt
   report_checks -path_delay max -corner fast -group_path_count 5 -format end > $reports/eco_${stage}_setup_fast.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${stage}_electrical.rpt
+  return $figures
 }
 
 # timing as routed
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 file mkdir $::env(LEVEL_DIR)/reports
 extract_parasitics -for_timing -ext_model_file $rules
-report_eco_figures before
+set before [report_eco_figures before]
 
 # repair
 # Only cells are added and resized here. No cell is moved for wire length or supply
@@ -82,18 +87,34 @@ foreach net {VDD VSS} {
 
 # figures
 extract_parasitics -for_timing -ext_model_file $rules
-report_eco_figures after
+set after [report_eco_figures after]
 report_tns
 report_tns -min
 report_design_area
 report_cell_usage
 
-# A database with router markers is saved apart, so that eco.odb exists only for a
-# clean ECO and the final files are never written from a failed one.
+# The new route can slow a critical net beside the changed ones, which no repair
+# sees any more, so a slack that is negative and worse than before fails the stage.
+set faults {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set was [dict get $before $corner $side]
+    set now [dict get $after $corner $side]
+    if {$now < 0 && $now < $was} {
+      lappend faults "$side slack at $corner from $was to $now ps"
+    }
+  }
+}
+
+# A failed ECO is saved apart, so that eco.odb exists only for a clean one and the
+# final files are never written from a failed one.
 set markers [eco_router_markers $drc_report]
 puts "router violations: $markers"
 if {$markers > 0} {
+  lappend faults "the router left $markers violations, listed in reports/eco_drc.rpt"
+}
+if {[llength $faults] > 0} {
   write_db $::env(LEVEL_DIR)/eco_failed.odb
-  error "the router left $markers violations, listed in reports/eco_drc.rpt"
+  error "ECO failed: [join $faults {; }]"
 }
 write_db $::env(LEVEL_DIR)/eco.odb
