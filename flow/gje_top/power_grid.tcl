@@ -27,7 +27,10 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $pitch \
 # Via arrays get explicit cut pitches above M6, because the default arrays break
 # the kit's via spacing rules there.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to the 0.544 um M7 straps would take the wide power
+# via, whose V6 cuts stand 34 nm apart against the kit's 45 nm (V6.S.1-2-3, 30,512
+# markers in the first whole sign-off of the top); a 78 nm cut pitch keeps 46 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
