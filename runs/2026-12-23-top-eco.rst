@@ -116,10 +116,10 @@ specification's budgets, read that port group 0.9 ps better than before.
 Shift mode gave the same hold figures as func at every corner. The sign-off
 runs took 289 s for slack and 446 to 454 s for routing, with up to about 10 GB.
 
-On the first run's final files, with the partitions' final files that Flat timing across
-the levels and the clock tree report used (``gje_bank.v`` 4f3e5042, ``gje_combine.v`` 2cd2714a, their
-parasitics 634d61c4 and 7dea98dc), ``make flat-timing`` passed every mode and
-corner. Paths within the top now have +9.7 ps of hold at FF, against +0.9 ps
+On the first run's final files, with the partitions' final files that Flat
+timing across the levels and the clock tree report used (``gje_bank.v``
+4f3e5042, ``gje_combine.v`` 2cd2714a, their parasitics 634d61c4 and 7dea98dc),
+``make flat-timing`` passed every mode and corner. Paths within the top now have +9.7 ps of hold at FF, against +0.9 ps
 before. The design's worst flat hold is +3.6 ps at FF, inside u_combine, which
 the partition also gives alone and which this stage does not touch. In the same
 copy ``make equiv LEVEL=gje_top NETLIST=final`` proved the ECO's netlist
@@ -176,7 +176,8 @@ unchanged nets, but the new route of the resized cells' nets left three band
 flip-flops at -10.46, -6.07 and -4.54 ps in the stage's own timing. Sign-off
 read no setup miss on the same files. The flow and sign-off differ by up to
 11 ps in setup at the top (Top level routing and its first sign-off slack,
-section Not checked), so this gap is within what has been seen. Sign-off was not run on the second route before the ECO.
+section Not checked), so this gap is within what has been seen. Sign-off was
+not run on the second route before the ECO.
 
 Failing inputs
 --------------
