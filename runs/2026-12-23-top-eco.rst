@@ -120,13 +120,13 @@ On the first run's final files, with the partitions' final files that Flat
 timing across the levels and the clock tree report used (``gje_bank.v``
 4f3e5042, ``gje_combine.v`` 2cd2714a, their parasitics 634d61c4 and 7dea98dc),
 ``make flat-timing`` passed every mode and corner. Paths within the top now have
-+9.7 ps of hold at FF, against +0.9 ps before. The design's worst flat hold is +3.6 ps at FF, inside u_combine, which
-the partition also gives alone and which this stage does not touch. In the same
-copy ``make equiv LEVEL=gje_top NETLIST=final`` proved the ECO's netlist
-(975bc4d2) equal to the RTL in 4.5 s, ``make scan-shift LEVEL=gje_top`` passed
-(87,608 bits over 21,716 shifts, 43,060 scan flops on chains), and
-``scripts/check_slvt`` read 1,311 SLVT cells of 57,811 (2.3%), against 1,311 of
-55,422 before.
++9.7 ps of hold at FF, against +0.9 ps before. The design's worst flat hold is
++3.6 ps at FF, inside u_combine, which the partition also gives alone and which
+this stage does not touch. In the same copy ``make equiv LEVEL=gje_top
+NETLIST=final`` proved the ECO's netlist (975bc4d2) equal to the RTL in 4.5 s,
+``make scan-shift LEVEL=gje_top`` passed (87,608 bits over 21,716 shifts, 43,060
+scan flops on chains), and ``scripts/check_slvt`` read 1,311 SLVT cells of
+57,811 (2.3%), against 1,311 of 55,422 before.
 
 Second run, on the route of 03:03 UTC
 -------------------------------------
