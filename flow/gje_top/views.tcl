@@ -1,11 +1,12 @@
 # Views of the top for chip integration, one corner a session: the timing model of
-# the corner, and at the slow corner the abstract LEF and the netlist
+# the corner, and at the slow corner the abstract LEF, from the last saved database
+# (VIEWS_SOURCE: eco once the ECO stage has run)
 
 set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(LEVEL_DIR)/route.odb
+read_db $::env(LEVEL_DIR)/$::env(VIEWS_SOURCE).odb
 
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
