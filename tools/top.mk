@@ -63,21 +63,15 @@ $(eval $(call top_layout_stage,cts,$(TOP_DIR)/place.odb,^(worst slack|tns)|CTS-0
 $(eval $(call top_layout_stage,route,$(TOP_DIR)/cts.odb,^(worst slack|tns)|^router violations))
 
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
-$(TOP_DIR)/final/gje_top.def: $(TOP_DIR)/route.odb
 
-# final netlist, DEF and parasitics
-$(TOP_DIR)/final.hash: FORCE $(TOP_DIR)/route.odb
-	@$(call hash_stamp,$@,$(TOP_DIR)/route.odb flow/common/final.tcl flow/gje_top/final.tcl,gje_top route)
+# The final netlist, DEF and parasitics come from the ECO stage's database
+# (tools/eco.mk), which repairs the routed top on its extracted wires.
+TOP_FINAL := $(TOP_DIR)/eco_final.done
 
-$(TOP_DIR)/final/gje_top.spef: $(TOP_DIR)/final.hash
-	@echo "gje_top: final files, log $(TOP_DIR)/logs/final.log"
-	@mkdir -p $(TOP_DIR)/logs && LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) FINAL_SOURCE=route PLATFORM_DIR=$(PLATFORM_DIR) \
-	  FLOW_DIR=flow $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/final.log \
-	  flow/gje_top/final.tcl > /dev/null
-
-# views for chip integration, one corner a session
-$(TOP_DIR)/views.hash: FORCE $(TOP_DIR)/route.odb
-	@$(call hash_stamp,$@,$(TOP_DIR)/route.odb flow/gje_top/views.tcl $(TOP_COMMON),gje_top)
+# views for chip integration, one corner a session, from the ECO stage's database
+TOP_VIEWS_SOURCE ?= eco
+$(TOP_DIR)/views.hash: FORCE $(TOP_DIR)/$(TOP_VIEWS_SOURCE).odb
+	@$(call hash_stamp,$@,$(TOP_DIR)/$(TOP_VIEWS_SOURCE).odb flow/gje_top/views.tcl $(TOP_COMMON),gje_top $(TOP_VIEWS_SOURCE))
 
 $(TOP_DIR)/views/gje_top.lef: $(TOP_DIR)/views.hash
 	@mkdir -p $(TOP_DIR)/views $(TOP_DIR)/logs
@@ -87,13 +81,14 @@ $(TOP_DIR)/views/gje_top.lef: $(TOP_DIR)/views.hash
 	    fast) libs="$(call cell_libs,FF) $(PARTITION_FAST_LIBS)";; \
 	    typical) libs="$(call cell_libs,TT) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_typical.lib)";; esac; \
 	  LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$name VIEW_LIBS="$$libs" \
+	    VIEWS_SOURCE=$(TOP_VIEWS_SOURCE) \
 	    $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/views_$$name.log \
 	    flow/gje_top/views.tcl > /dev/null || exit 1; \
 	done
 
 # GDS with the partitions' own GDS in place of their LEF outlines
 PARTITION_GDS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
-$(TOP_DIR)/final/gje_top.gds: $(TOP_DIR)/final/gje_top.spef $(PARTITION_GDS) scripts/def2gds
+$(TOP_DIR)/final/gje_top.gds: $(TOP_FINAL) $(PARTITION_GDS) scripts/def2gds
 	$(PYTHON) scripts/def2gds --top gje_top --def $(TOP_DIR)/final/gje_top.def --out $@.tmp \
 	  --lyt $(LYT) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--gds $(gds)) $(foreach gds,$(PARTITION_GDS),--part $(gds)) \
@@ -108,5 +103,5 @@ top-check-floorplan: $(TOP_DIR)/place.odb
 
 top-synth: $(TOP_NETLIST)
 top-views: $(TOP_DIR)/views/gje_top.lef
-top-final: $(TOP_DIR)/final/gje_top.spef
+top-final: $(TOP_FINAL)
 top-gds: $(TOP_DIR)/final/gje_top.gds
