@@ -10,8 +10,8 @@ interface. The table keeps the failing case, its severity, the fix and the test
 or run that covers it.
 
 Bench runs are named by their plus-arguments, exactly as the design's list of
-runs gives them. A run marked planned does not exist yet, or its level has not
-reached that stage. The latency
+runs gives them, and layout runs by their record in runs/. A run marked planned
+does not exist yet. The latency
 assertions named below are in the RTL and are checked in every bench run.
 
 .. list-table::
@@ -98,8 +98,11 @@ assertions named below are in the RTL and are checked in every bench run.
      - Utilization counts cells, taps and macros over the core, as the
        sign-off does, which gives a bank near 21,100 um2. Its macros are placed
        first in stacks of three, pin edges facing channels of about 12 um.
-     - gje_bank placed run with the floorplan check at 62%, global route with
-       no overflow, and the layout picture (planned)
+     - gje_bank placed with the floorplan check at 62.12%
+       (2026-12-22-gje_bank-place), routed with no overflow and no router
+       marker (2026-12-22-gje_bank-route), the layout picture
+       ``doc/images/gje_bank.png``, and its whole sign-off, SIGNOFF PASS
+       (2026-12-23-signoff)
    * - DR-8
      - A 20 um north band gave 600 horizontal tracks where the crossbar's centre
        cut carries 896 victim wires plus control, and the south band's 576
@@ -107,8 +110,10 @@ assertions named below are in the RTL and are checked in every bench run.
      - high
      - Bands sized from their worst cut plus their cells, about 40 um north
        and 30 um south, which makes the strip near 930 x 186 um.
-     - gje_top placed and globally routed run with no overflow in either band,
-       congestion map in its run record (planned)
+     - gje_top placed and globally routed with no overflow on any layer, in
+       either band (2026-12-22-gje_top-place; the global route at the end of
+       the last placement used at most 21.5% of any layer, with no overflow,
+       2026-12-23-signoff), routed with no router marker
    * - DR-9
      - The plan's own counts gave 220,500 placed cells against the stated
        270,000, and named hold buffers that its clock plan avoids.
@@ -116,7 +121,9 @@ assertions named below are in the RTL and are checked in every bench run.
      - The specification states its own estimate and that the first synthesis
        measures the count. The planned size is corrected, never padded, and
        hold cells are budgeted inside the partition area.
-     - first synthesis of each level, cell counts in the run table (planned)
+     - first synthesis of each level (2026-12-22-gje_bank-synth,
+       2026-12-22-gje_combine-synth), and the counts of the signed-off layouts
+       in the specification's Sizing section (2026-12-23-signoff)
    * - DR-10
      - Partitions were fed over whole M6 straps, so the drop along M6 between
        the top's M7 straps (18 mV at an 80 um pitch) fell in neither level's
@@ -124,16 +131,20 @@ assertions named below are in the RTL and are checked in every bench run.
      - medium
      - M7 straps at a 20 um pitch, and partition supply pins only at the M7
        landing spots.
-     - sign-off ir at gje_combine, gje_bank and gje_top on the same pin
-       positions, each within its share (planned)
+     - sign-off ir at each level on the same pin positions, each within its
+       share (2026-12-23-signoff): gje_bank @BANK_IR@, gje_combine @COMBINE_IR@
+       (1.0% each), gje_top @TOP_IR@ (1.5%), with the bumps as the top's
+       sources and the specification's SRAM power
    * - DR-11
      - With 80% of the period outside, a partition output had 148 ps inside for
        a port register and port buffer that take 152 to 167 ps at SS in RVT.
      - medium
      - Partition outputs get 60% outside (0.50 ns) and inputs 80% (0.66 ns),
        later 70% (see DR-13).
-     - sign-off slack at gje_combine and gje_bank, and the flat timing across
-       the hierarchy (planned)
+     - sign-off slack at gje_bank (setup @BANK_SETUP@, hold @BANK_HOLD@ ps) and
+       gje_combine (setup @COMBINE_SETUP@, hold @COMBINE_HOLD@ ps)
+       (2026-12-23-signoff), and flat timing across the hierarchy
+       (2026-12-23-flat-timing)
    * - DR-12
      - "A victim waits at most three cycles for a grant" held only at the head
        of a queue, which invited counting the 14 cycles from eviction.
@@ -204,7 +215,8 @@ assertions named below are in the RTL and are checked in every bench run.
        the sign-off measures them. The chip's clock tree delivers ``clk`` to
        the engine early by the engine's insertion delay, which its timing view
        gives.
-     - sign-off port budgets and port skew at gje_top (planned)
+     - sign-off slack (port budgets) and clocks (port skew) at gje_top
+       (2026-12-23-signoff)
    * - DR-13
      - With 80% of the period outside, a partition input register kept 167 ps,
        which 25 ps of uncertainty, about 25 ps of derate on the tree and 40 to

@@ -202,3 +202,25 @@ The typical corner was not timed. The clock report ran in mode func only; shift
 uses the same tree. The SRAMs' lead is not measured at the top, where the
 partitions' reports give it. No sign-off slack run was made on these files for
 comparison.
+
+Run on the signed-off layouts
+-----------------------------
+
+``make flat-timing THREADS=4`` on the layouts of the last sign-off runs
+(2026-12-23-signoff: partitions with the SRAM clock step of
+2026-12-23-sram-clock-lead, the top with its ECO stage of 2026-12-23-top-eco)::
+
+  flat func  fast setup +148.1 ps (TNS +0.0, 0 ends)  hold +3.9 ps (TNS +0.0, 0 ends)  PASS
+  flat func  slow setup -6.6 ps (TNS -9.7, 3 ends)  hold +21.0 ps (TNS +0.0, 0 ends)  OPEN (pending flat_timing_func_slow)
+  flat shift fast setup +4731.6 ps (TNS +0.0, 0 ends)  hold +3.9 ps (TNS +0.0, 0 ends)  PASS
+  flat shift slow setup +4526.1 ps (TNS +0.0, 0 ends)  hold +21.0 ps (TNS +0.0, 0 ends)  PASS
+
+The three ends that miss are bits of ``g_band[0].u_north_band.u_xbar_data.q``,
+fed from ``u_combine``'s victim registers. The worst path holds three hold
+buffers (HB3, HB2, HB3: 227 ps at SS) that the top's route stage put in while
+timed by the partitions' fast views, where flat timing gives those paths
++117.2 ps of hold at FF (the least over all 270 ends from u_combine into the
+top). The top's own sign-off, timed by the views, passes. The miss stands in
+``signoff/pending`` as ``flat_timing_func_slow``; the fix is to take those
+buffers out again, by an ECO timed flat, which is not written yet. Hold at FF is
++3.9 ps, inside u_combine.

@@ -137,6 +137,69 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - 0
      - 0
      - not counted
+   * - 2026-12-23-equivalence
+     - all three
+     - equivalence of synthesis and final netlists with the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-23-scan-shift
+     - all three
+     - scan shift through every chain of the final netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-23-reset-xcheck
+     - gje_top
+     - four-state reset simulation, RTL and final netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-23-coverage-mutants
+     - all three
+     - sign-off coverage and mutants on the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-23-flat-timing
+     - all three, flat
+     - flat timing of the final netlists and SPEF
+     - flat +0.0 (latches borrow)
+     - 0
+     - flat +0.9
+     - \-
+     - \-
+     - \-
+   * - 2026-12-23-sram-clock-lead
+     - gje_bank, gje_combine
+     - detailed routing, sign-off slack and clocks
+     - sign-off +20.7, +18.3
+     - 0
+     - sign-off +6.0, +3.6
+     - \-
+     - 0
+     - \-
+   * - 2026-12-23-top-eco
+     - gje_top
+     - ECO on the routed database, sign-off slack
+     - sign-off 0.0 (latches borrow)
+     - 0
+     - sign-off +11.7
+     - \-
+     - 0
+     - \-
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions.
