@@ -132,7 +132,7 @@ assertions named below are in the RTL and are checked in every bench run.
      - M7 straps at a 20 um pitch, and partition supply pins only at the M7
        landing spots.
      - sign-off ir at each level on the same pin positions, each within its
-       share (2026-12-23-signoff): gje_bank @BANK_IR@, gje_combine @COMBINE_IR@
+       share (2026-12-23-signoff): gje_bank 0.73%, gje_combine 0.97%
        (1.0% each), gje_top @TOP_IR@ (1.5%), with the bumps as the top's
        sources and the specification's SRAM power
    * - DR-11
@@ -141,8 +141,8 @@ assertions named below are in the RTL and are checked in every bench run.
      - medium
      - Partition outputs get 60% outside (0.50 ns) and inputs 80% (0.66 ns),
        later 70% (see DR-13).
-     - sign-off slack at gje_bank (setup @BANK_SETUP@, hold @BANK_HOLD@ ps) and
-       gje_combine (setup @COMBINE_SETUP@, hold @COMBINE_HOLD@ ps)
+     - sign-off slack at gje_bank (setup +20.7, hold +6.0 ps) and
+       gje_combine (setup +18.3, hold +3.6 ps)
        (2026-12-23-signoff), and flat timing across the hierarchy
        (2026-12-23-flat-timing)
    * - DR-12
