@@ -135,17 +135,24 @@ timing and for reference, since their layout is already inside the top's GDS.
      - with scan
      - with scan
    * - SPEF
-     - per corner, the top's own nets
-     - per corner
-     - per corner
+     - the top's own nets
+     - the partition's nets
+     - the partition's nets
    * - SDC
      - func and shift modes
      - func and shift modes
      - func and shift modes
 
-The make target that collects these views into one hand-off set is not in
-place yet, and no view has been handed off. Every timing figure that rests on
-the SRAMs' typical-only views is an estimate.
+``make handoff`` builds every level to GDS and collects these views under
+``build/handoff/LEVEL/``, with the DEF beside them and a manifest that names the
+commit and the sha256 of each file. The top's views come from its ECO stage's
+database. Each Liberty file is written in a session of its own corner, from the
+SDC without ``set_driving_cell``. The SPEF is one extraction with the platform's
+rules; each corner reads it with that corner's Liberty, as the sign-off and the
+flat timing do. Flat timing across the levels (``make flat-timing``) reads the
+netlists and SPEF of all three levels, each partition's under every instance of
+it. Every timing figure that rests on the SRAMs' typical-only views is an
+estimate.
 
 Null-skipping revision
 ======================

@@ -13,3 +13,18 @@ sram-views: $(SRAM_VIEWS)
 $(SRAM_VIEW_DIR)/%.lib: scripts/sram_power_views mk/views.mk
 	@mkdir -p $(SRAM_VIEW_DIR)
 	python3 scripts/sram_power_views --lib $(PLATFORM_LIB_DIR)/$*.lib --out $@
+
+# Layout pictures in doc/images, from each level's final DEF (committed; this target
+# and scripts/layout_picture.tcl write them)
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS)
+.PHONY: pictures
+pictures:
+	LEFS="$(PICTURE_LEFS) $(foreach m,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)" \
+	  DEF=$(BUILD)/gje_bank/final/gje_bank.def PNG=doc/images/gje_bank.png WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 1 scripts/layout_picture.tcl
+	LEFS="$(PICTURE_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
+	  DEF=$(BUILD)/gje_combine/final/gje_combine.def PNG=doc/images/gje_combine.png WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 1 scripts/layout_picture.tcl
+	LEFS="$(PICTURE_LEFS) $(PARTITION_LEFS)" \
+	  DEF=$(BUILD)/gje_top/final/gje_top.def PNG=doc/images/gje_top.png WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 1 scripts/layout_picture.tcl

@@ -12,37 +12,39 @@ engine holds 148 SRAM macros.
 
 ![Top level, routed: the partition row between the north and south bands](doc/images/gje_top.png)
 
-The design is **not signed off yet**. Every level is laid out at full size through
-detailed routing and passes the sign-off command's slack check, but no whole
-sign-off run, GDS or hand-off view set exists yet, and the null-skipping revision
-(an ECO on the combining partition) is not built. The open items are listed in
-`signoff/pending` and below.
+@STATUS@
+
+The RTL is frozen at commit d2b2783 (the specification, section RTL freeze, gives
+the rule for later changes and the outline of each level). The null-skipping
+revision, an ECO on the combining partition, is not built yet.
 
 ## Targets and measured results
 
+Figures of the whole sign-off runs of each level (`runs/2026-12-23-signoff.rst`),
+made from commit @COMMIT@; timing that touches an SRAM rests on the SRAMs'
+typical-only views and is an estimate.
+
 | target (specification) | measured | run record |
 |---|---|---|
-| core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty | sign-off slack met at every level in both modes: gje_bank +18.1 ps, gje_combine +23.4 ps, gje_top 0.0 ps (lock-up latches borrow) | `runs/2026-12-22-input-budget.rst` |
-| hold at SS, TT and FF with 8 ps uncertainty | +10.6, +3.2 and +0.4 ps (worst over modes and corners) | `runs/2026-12-22-input-budget.rst`, `runs/2026-12-22-gje_top-route.rst` |
-| scan shift 100 MHz | shift mode met, setup above 2.7 ns at every level | `runs/2026-12-22-input-budget.rst` |
-| tuple input delay 330 ps, result output delay 420 ps | in the top's SDC; early sign-off of the constraints passes; slack met | `runs/2026-12-22-gje_top-route.rst` |
-| SLVT at most 25% of cells | 12.3% gje_bank, 5.3% gje_combine, 3.1% gje_top, 7.4% over the engine (`scripts/check_slvt`) | `runs/2026-12-22-input-budget.rst` |
+| sign-off (the installed command, every check, both modes, SS, TT and FF) | gje_bank SIGNOFF PASS, gje_combine SIGNOFF PASS, gje_top @TOP_VERDICT@ | `runs/2026-12-23-signoff.rst` |
+| core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty | gje_bank +20.7 ps, gje_combine +18.3 ps, gje_top @TOP_SETUP@ | `runs/2026-12-23-signoff.rst` |
+| hold at SS, TT and FF with 8 ps uncertainty | gje_bank +6.0 ps, gje_combine +3.6 ps, gje_top @TOP_HOLD@ | `runs/2026-12-23-signoff.rst`, `runs/2026-12-23-top-eco.rst` |
+| timing across the levels (flat, final netlists and SPEF) | hold met at SS and FF (+3.9 ps at FF); setup at SS misses by 6.6 ps on 3 ends from u_combine into the crossbar register, open in `signoff/pending` | `runs/2026-12-23-flat-timing.rst` |
+| scan shift 100 MHz | shift mode met at every level, setup above 2.7 ns; every chain shifts in simulation (8 per level, top chains through all partitions) | `runs/2026-12-23-signoff.rst`, `runs/2026-12-23-scan-shift.rst` |
+| static IR drop within 2.5% per rail (1.5% top, 1.0% per partition) | gje_bank 0.73%, gje_combine 0.97%, gje_top @TOP_IR@, at the specification's SRAM power | `runs/2026-12-23-signoff.rst` |
+| SLVT at most 25% of cells | 6.9% gje_bank, 5.6% gje_combine, 3.8% gje_top, 5.6% over the engine (`scripts/check_slvt`) | `runs/2026-12-23-signoff.rst` |
 | starting utilization 62% per partition | 62.12% gje_bank, 62.34% gje_combine (`make check-floorplan`) | `runs/2026-12-22-input-budget.rst` |
 | partition channels at most 12 um | 8 and 9 um; strip 892 x 190.89 um (4.67:1) | `runs/2026-12-22-gje_top-route.rst` |
-| partitions route to M6, top to M7 | routed with no router violation at every level | `runs/2026-12-22-input-budget.rst` |
-| static IR drop within 2.5% per rail (1.5% top, 1.0% per partition) | not run | open in `signoff/pending` |
+| partitions route to M6, top to M7 | routed with no router marker at every level; sign-off routing, DRC and LVS pass | `runs/2026-12-23-signoff.rst` |
+| SRAM clock pins ahead of the registers that feed them, by about 40 ps | every SRAM ahead of all its feeding registers; 45 of 49 lead their mean by 30 to 50 ps, 4 lie between 27.9 and 52.7 ps | `runs/2026-12-23-sram-clock-lead.rst` |
 | 4 tuples per cycle while misses spread (sustained workload) | 4.000 | `runs/2026-12-22-rtl-revisions.rst` |
 | never below 1 tuple per cycle (all misses to one bank) | 1.036 | `runs/2026-12-22-rtl-revisions.rst` |
-| all misses spread uniformly (stated in the specification: 3.0) | 2.331, open | `runs/2026-12-22-rtl-revisions.rst` |
-| 148 SRAM macros | 148 (16 in u_combine, 33 in each bank, counted by `make check-floorplan`) | `runs/2026-12-22-gje_bank-place.rst`, `runs/2026-12-22-gje_combine-place.rst` |
-| about 270,000 placed cells | 189,460 standard cells without taps and fill; the specification's size is corrected | `doc/spec.rst`, section Sizing |
-| DRC, LVS, antennas, power, gate-level simulation, equivalence | not run | open in `signoff/pending` |
-
-All figures come from the layouts that `make ci` builds from commit ad36177 in a
-clean clone (15 of 15 steps passed in 24 minutes). Timing figures rest on the
-SRAMs' typical-only views and are estimates.
-
-Each figure names its run record in `runs/`.
+| all misses spread uniformly (stated in the specification: 3.0) | 2.331, open in `signoff/pending` | `runs/2026-12-22-rtl-revisions.rst` |
+| 148 SRAM macros | 148 (16 in u_combine, 33 in each bank) | `runs/2026-12-22-gje_bank-place.rst`, `runs/2026-12-22-gje_combine-place.rst` |
+| about 270,000 placed cells | 195,737 standard cells without taps and fill; the specification's size is corrected | `doc/spec.rst`, section Sizing |
+| equivalence of every level's netlists with the RTL | proved for the synthesis and final netlists of each level, and by the sign-off's equiv and rtl checks | `runs/2026-12-23-equivalence.rst` |
+| coverage and mutants at the sign-off bars | lines and branches 100% / 100% (bank, combine), 99.8% / 98.8% (top); mutants 29 of 30 at each level | `runs/2026-12-23-coverage-mutants.rst` |
+| no control output unknown after reset (four-state) | none, on the RTL and on the routed netlists | `runs/2026-12-23-reset-xcheck.rst` |
 
 ## Layout of the repository
 
@@ -52,13 +54,14 @@ Each figure names its run record in `runs/`.
 | `rtl/` | SystemVerilog RTL, one module per file, package `gje_pkg.sv` |
 | `macros/` | behavioural models of the three SRAM macros |
 | `model/` | transaction-level reference model and the case generator |
-| `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases |
+| `tb/`, `tests/cases/` | self-checking top-level testbench and its cases, the reset and scan benches |
 | `constraints/` | SDC per level, both modes (`func`, `shift`) chosen by `SIGNOFF_MODE` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and view scripts |
 | `signoff/` | sign-off configurations per level, the locked limits, `pending` |
 | `designs/` | design descriptions for the sign-off command |
-| `scripts/` | the project's own checks and helpers |
-| `runs/` | table of runs and a record of each run that decided something |
+| `scripts/` | the project's own checks and helpers (GDS streaming, SRAM views, scan tracing, flat timing, clock report, SLVT, floorplan checks, pictures) |
+| `mk/` | make targets that call none of the proprietary tools: CI, sign-off, hand-off, views |
+| `runs/` | table of runs, a record of each run that decided something, and `signoff.csv` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
@@ -67,17 +70,28 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs, per level, the sign-off command's lock, design, bench and mutant checks on
-the RTL, the layout flow at full size through detailed routing, the early sign-off
-of the constraints on each placed design, the project's floorplan and scan check,
-and sign-off slack on each routed level. `make verilate-all` and `make sim-all` run
-the twelve bench runs in Verilator and in the simulator, and
-`scripts/compare_streams BEFORE AFTER` compares two revisions cycle for cycle.
+It runs two lanes side by side. The RTL lane runs, per level, the sign-off
+command's lock, design, bench, coverage and mutant checks, then the four-state reset
+simulation. The layout lane lays out every level at full size through detailed
+routing, the top's ECO stage and the GDS, proves each final netlist equal to the RTL,
+shifts every scan chain, times the levels flat, and runs the early sign-off, the
+floorplan checks and sign-off slack on each level. A router marker, an undecided or
+failed proof, or negative slack that `signoff/pending` does not list fails it.
+
+    make signoff     every level to GDS, the sign-off command on each level, the own checks
+    make handoff     GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF and SDC
+                     of each level under build/handoff/, with a manifest
+    make sram-views  the SRAM views that sign-off reads (kit timing, the specification's power)
+
 Layout stages run per level, for example `make route LEVEL=gje_bank` or
-`make top-route`; `tools/README.rst` lists every target, the tool behind it and the
+`make top-route`, and are redone only when the content of their inputs changes.
+`make verilate-all` and `make sim-all` run the twelve bench runs in Verilator and in
+the simulator, and `scripts/compare_streams BEFORE AFTER` compares two revisions
+cycle for cycle. `tools/README.rst` lists every target, the tool behind it and the
 versions. `build/` is a link to a folder outside the checkout, made by hand.
 
 Tools needed: the installed `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD (pictures and the floorplan check), Verilator, Python 3 and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+OpenROAD (pictures and the floorplan checks), KLayout's Python module (GDS
+streaming), Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
+under `/opt/orfs/flow`.
