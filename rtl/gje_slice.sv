@@ -532,43 +532,49 @@ module gje_slice
   end
 
   // handshake checks
-  // Checks start once reset has been seen, because the state before it is
-  // arbitrary. The start value is for simulation, and only checks read the flag.
-  logic reset_seen;
+  // Checks start once reset has been seen, and stay off for four cycles after
+  // every reset, because the state before it is arbitrary: from a random start,
+  // reset_n comes through two registers and may read low and then high again
+  // before the bench's reset reaches it. The start values are for simulation, and
+  // only checks read these flags.
+  logic       reset_seen;
+  logic [3:0] reset_history;
 
   initial reset_seen = 1'b0;
+  initial reset_history = '1;
 
   always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !reset_n};
     if (!reset_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  a_walk_alone: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_walk_alone: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     !(walking && s0_valid));
-  a_grant_answered: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_grant_answered: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     $past(|vic_grant, 2) |-> vic_valid);
-  a_one_grant: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_one_grant: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     $onehot0(vic_grant));
 
   // Status is raised within the lag and held past it: a lone tuple keeps the
   // slice active until it leaves S2, a flush until its walk ends, and a
   // victim keeps it queued until it has left the boundary register.
-  a_active_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_active_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     $past(lane_valid, STATUS_LAG) |-> sts_active);
-  a_flush_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_flush_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     $past(cfg_flush, STATUS_LAG) |-> sts_active);
-  a_queued_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_queued_lag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     $past(|s1_reserve && evict, STATUS_LAG) |-> sts_queued);
 
   // every victim has a reserved place
-  a_victim_reserved: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_victim_reserved: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     (s1_valid && (s1_walk || (s1_entry_valid && !take_merged))) |-> (|s1_reserve));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_grant_check
-    a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
       vic_grant[b] |-> vic_request[b]);
-    a_grant_spaced: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+    a_grant_spaced: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
       vic_grant[b] |-> !$past(vic_grant[b], 1) && !$past(vic_grant[b], 2) && !$past(vic_grant[b], 3));
   end
 

@@ -59,22 +59,28 @@ module gje_slice_fifo #(
     end
   end
 
-  // Checks start once reset has been seen, because the state before it is
-  // arbitrary. The start value is for simulation, and only checks read the flag.
-  logic reset_seen;
+  // Checks start once reset has been seen, and stay off for four cycles after
+  // every reset, because the state before it is arbitrary: from a random start,
+  // reset_n comes through two registers and may read low and then high again
+  // before the bench's reset reaches it. The start values are for simulation, and
+  // only checks read these flags.
+  logic       reset_seen;
+  logic [3:0] reset_history;
 
   initial reset_seen = 1'b0;
+  initial reset_history = '1;
 
   always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !reset_n};
     if (!reset_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // The credit loop must keep the FIFO from overflowing.
-  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     !(push && !pop && (count == (POINTER_WIDTH+1)'(DEPTH))));
-  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     !(pop && !not_empty));
 
 endmodule

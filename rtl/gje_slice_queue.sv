@@ -71,28 +71,34 @@ module gje_slice_queue
   assign full = level[DEPTH-1];
   assign last_free = level[DEPTH-2] && !level[DEPTH-1];
 
-  // Checks start once reset has been seen, because the state before it is
-  // arbitrary. The start value is for simulation, and only checks read the flag.
-  logic reset_seen;
+  // Checks start once reset has been seen, and stay off for four cycles after
+  // every reset, because the state before it is arbitrary: from a random start,
+  // reset_n comes through two registers and may read low and then high again
+  // before the bench's reset reaches it. The start values are for simulation, and
+  // only checks read these flags.
+  logic       reset_seen;
+  logic [3:0] reset_history;
 
   initial reset_seen = 1'b0;
+  initial reset_history = '1;
 
   always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], !reset_n};
     if (!reset_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     !(push && full && !pop));
-  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     !(pop && !occupied));
-  a_push_loaded: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_push_loaded: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     push |-> load);
   // The request bit is high exactly while a slot holds a victim.
-  a_request_nonempty: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_request_nonempty: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     occupied == (full || (head != tail)));
-  a_level_thermometer: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+  a_level_thermometer: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
     (level & (level + 1'b1)) == '0);
 
 endmodule
