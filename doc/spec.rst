@@ -848,10 +848,12 @@ gates' test enable, so gated registers shift, and it gets its own buffer tree.
 RTL freeze
 ==========
 
-The RTL of the base revision is frozen at commit d2b2783. Its last change made
-the top units' checks wait until reset has been seen, which changes no logic and
-was compared cycle for cycle with its predecessor over the testbench (0 of 12
-runs differ). From the freeze on, an RTL change needs a reason from a report, a
+The RTL of the base revision is frozen at commit df011d4. Its last two changes
+made the top units' checks wait until reset has been seen (commit d2b2783) and
+kept the slices' checks off for four cycles after every reset (commit df011d4),
+because a gate-level run of the top from a random start tripped them. Neither
+changes logic, and each was compared cycle for cycle with its predecessor over
+the testbench (0 of 12 runs differ). From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and is compared cycle for cycle with its predecessor
 over the testbench (``scripts/compare_streams``); coverage and mutants run in
 CI on every change.

@@ -14,7 +14,7 @@ engine holds 148 SRAM macros.
 
 @STATUS@
 
-The RTL is frozen at commit d2b2783 (the specification, section RTL freeze, gives
+The RTL is frozen at commit df011d4 (the specification, section RTL freeze, gives
 the rule for later changes and the outline of each level). The null-skipping
 revision, an ECO on the combining partition, is not built yet.
 
