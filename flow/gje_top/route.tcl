@@ -1,4 +1,4 @@
-# Top level routing: global route with repair on its wires, then detailed route and fill
+# Top level routing: global route with setup repair on its wires, then detailed route and fill
 
 source $::env(FLOW_DIR)/gje_top/libraries.tcl
 read_db $::env(LEVEL_DIR)/cts.odb
@@ -11,12 +11,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# global route and repair
+# global route and setup repair
+# Hold is not padded here. On the global routes the top's clock wires read far
+# later than once extracted (at FF a crossbar register's clock came at 474 ps here
+# against 346 ps on the routed top), so hold repair here put in buffers that the
+# routed top does not need, and they cost setup on the paths from u_combine into
+# the crossbar registers. The ECO stage repairs hold on the extracted wires.
 global_route -congestion_report_file $::env(LEVEL_DIR)/reports/route_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
