@@ -26,8 +26,9 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # repair
+# Setup only. The placement estimate reads the top's long clock wires late, so hold
+# is left to the ECO stage, which times the routed top on extracted wires.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -49,7 +49,9 @@ set cells [eco_cells]
 set nets [eco_nets]
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
-set hold_margin 5
+# Sign-off's extraction gives some clock trunks up to a fifth more capacitance than
+# this one, which put one top path 14 ps lower in hold there, so the margin is 15 ps.
+set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 lassign [eco_cell_changes $cells] added resized removed
 puts "eco cells: $added added, $resized resized, $removed removed"
