@@ -133,7 +133,7 @@ assertions named below are in the RTL and are checked in every bench run.
        landing spots.
      - sign-off ir at each level on the same pin positions, each within its
        share (2026-12-23-signoff): gje_bank 0.73%, gje_combine 0.97%
-       (1.0% each), gje_top @TOP_IR@ (1.5%), with the bumps as the top's
+       (1.0% each), gje_top 1.45% (1.5%), with the bumps as the top's
        sources and the specification's SRAM power
    * - DR-11
      - With 80% of the period outside, a partition output had 148 ps inside for

@@ -666,7 +666,7 @@ from each bank.
      - 25,000
      - 50,000
      - 26,565
-     - 59,041
+     - 48,179
    * - gje_combine
      - 50,000
      - 100,000
@@ -681,21 +681,22 @@ from each bank.
      - 147,000
      - 294,000
      - 126,022
-     - 195,737
+     - 184,875
 
 The measured columns come from the synthesis and the routed layouts that the
-sign-off runs of 2026-12-23-signoff judged (``scripts/check_slvt`` counts the
-routed cells, without taps, fillers and decaps; the top's count includes the port buffers of 2026-12-22-input-budget
-and the hold buffers of its ECO stage, 2026-12-23-top-eco). The planned sizes are the limits that sign-off holds synthesis to
-(synthesized cells at most 1.5 times the planned size).
+sign-off runs of 2026-12-23-signoff judged. ``scripts/check_slvt`` counts the
+routed cells without taps, fillers and decaps. The top's count includes the port
+buffers of 2026-12-22-input-budget and the hold buffers that its ECO stage
+inserts (2026-12-23-top-hold-at-eco). The planned sizes are the limits that
+sign-off holds synthesis to (synthesized cells at most 1.5 times the planned size).
 
 Four columns are kept. Synthesis gives 126,000 cells and the layouts about
-196,000 placed cells, against the requirements' estimate of 270,000 and the
+185,000 placed cells, against the requirements' estimate of 270,000 and the
 plan's 220,000. The difference is storage that the plan counted higher than the
 RTL needs: a bank has 3,271 flops and 10,500 other cells rather than 18,000 in
 all, and the combining partition's victim queues, tuple FIFOs and pipelines
 come to 17,785 flops. The specification's planned size is therefore about
-196,000 placed cells at four columns, and the design is neither padded nor cut
+185,000 placed cells at four columns, and the design is neither padded nor cut
 to reach the earlier figure.
 
 Floorplan

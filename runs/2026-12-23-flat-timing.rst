@@ -224,3 +224,20 @@ top). The top's own sign-off, timed by the views, passes. The miss stands in
 ``signoff/pending`` as ``flat_timing_func_slow``; the fix is to take those
 buffers out again, by an ECO timed flat, which is not written yet. Hold at FF is
 +3.9 ps, inside u_combine.
+
+Run on the top laid out again
+-----------------------------
+
+After the top's CTS and route stages stopped repairing hold on estimated wires
+(2026-12-23-top-hold-at-eco), ``make flat-timing THREADS=4`` on the new final
+files (``gje_top.v`` 51ec81d2; the partitions' files of the same ``make
+layout-all``) passed every mode and corner::
+
+  flat func  fast setup +129.1 ps (TNS +0.0, 0 ends)  hold +3.9 ps (TNS +0.0, 0 ends)  PASS
+  flat func  slow setup +0.0 ps (TNS +0.0, 0 ends)  hold +21.0 ps (TNS +0.0, 0 ends)  PASS
+  flat shift fast setup +4712.6 ps (TNS +0.0, 0 ends)  hold +3.9 ps (TNS +0.0, 0 ends)  PASS
+  flat shift slow setup +4509.9 ps (TNS +0.0, 0 ends)  hold +21.0 ps (TNS +0.0, 0 ends)  PASS
+
+The worst flip-flop end at SS is +16.4 ps inside the top, and the worst from
+u_combine into the top +37.3 ps. The pending row ``flat_timing_func_slow`` is
+taken off.

@@ -176,9 +176,9 @@ means it was not measured. Each record holds the paths, the cause and the fix.
    * - 2026-12-23-flat-timing
      - all three, flat
      - flat timing of the final netlists and SPEF
-     - flat +0.0 (latches borrow)
+     - flat +0.0 (latches borrow); last run +16.4 at a flip-flop
      - 0
-     - flat +0.9
+     - flat +0.9; last run +3.9
      - \-
      - \-
      - \-
@@ -197,6 +197,24 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - sign-off 0.0 (latches borrow)
      - 0
      - sign-off +11.7
+     - \-
+     - 0
+     - \-
+   * - 2026-12-23-top-hold-at-eco
+     - gje_top, flat
+     - CTS and route stages without hold repair, ECO, flat timing, sign-off slack
+     - flat +16.4 at a flip-flop (latches +0.0); sign-off 0.0 (latches borrow)
+     - 0
+     - flat +3.9, sign-off +7.5
+     - \-
+     - 0
+     - \-
+   * - 2026-12-23-signoff
+     - all three
+     - whole sign-off, GDS, SIGNOFF PASS at every level
+     - sign-off +20.7, +18.3, 0.0 (latches borrow)
+     - 0
+     - sign-off +6.0, +3.6, +7.5
      - \-
      - 0
      - \-

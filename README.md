@@ -12,7 +12,13 @@ engine holds 148 SRAM macros.
 
 ![Top level, routed: the partition row between the north and south bands](doc/images/gje_top.png)
 
-@STATUS@
+![The north band's centre over u_combine, with its signal and clock wires (x 356 to 536 um, y 100 to 191 um)](doc/images/gje_top_centre.png)
+
+Every level is laid out at full size to GDS, and the installed sign-off command
+ends in SIGNOFF PASS at each of them: gje_bank, gje_combine and gje_top (run
+2026-12-23-signoff). One figure of the specification is missed and stands in
+`signoff/pending`: with all misses spread uniformly the engine takes 2.331 tuples
+per cycle against the 3.0 stated.
 
 The RTL is frozen at commit df011d4 (the specification, section RTL freeze, gives
 the rule for later changes and the outline of each level). The null-skipping
@@ -20,31 +26,32 @@ revision, an ECO on the combining partition, is not built yet.
 
 ## Targets and measured results
 
-Figures of the whole sign-off runs of each level (`runs/2026-12-23-signoff.rst`),
-made from commit @COMMIT@; timing that touches an SRAM rests on the SRAMs'
+Figures of the whole sign-off runs of each level (run 2026-12-23-signoff),
+made from commit af41f20 (the partitions' layouts are the same, byte for byte, as
+at commit df011d4); timing that touches an SRAM rests on the SRAMs'
 typical-only views and is an estimate.
 
-| target (specification) | measured | run record |
+| target (specification) | measured | run (its record is in `runs/`) |
 |---|---|---|
-| sign-off (the installed command, every check, both modes, SS, TT and FF) | gje_bank SIGNOFF PASS, gje_combine SIGNOFF PASS, gje_top @TOP_VERDICT@ | `runs/2026-12-23-signoff.rst` |
-| core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty | gje_bank +20.7 ps, gje_combine +18.3 ps, gje_top @TOP_SETUP@ | `runs/2026-12-23-signoff.rst` |
-| hold at SS, TT and FF with 8 ps uncertainty | gje_bank +6.0 ps, gje_combine +3.6 ps, gje_top @TOP_HOLD@ | `runs/2026-12-23-signoff.rst`, `runs/2026-12-23-top-eco.rst` |
-| timing across the levels (flat, final netlists and SPEF) | hold met at SS and FF (+3.9 ps at FF); setup at SS misses by 6.6 ps on 3 ends from u_combine into the crossbar register, open in `signoff/pending` | `runs/2026-12-23-flat-timing.rst` |
-| scan shift 100 MHz | shift mode met at every level, setup above 2.7 ns; every chain shifts in simulation (8 per level, top chains through all partitions) | `runs/2026-12-23-signoff.rst`, `runs/2026-12-23-scan-shift.rst` |
-| static IR drop within 2.5% per rail (1.5% top, 1.0% per partition) | gje_bank 0.73%, gje_combine 0.97%, gje_top @TOP_IR@, at the specification's SRAM power | `runs/2026-12-23-signoff.rst` |
-| SLVT at most 25% of cells | 6.9% gje_bank, 5.6% gje_combine, 3.8% gje_top, 5.6% over the engine (`scripts/check_slvt`) | `runs/2026-12-23-signoff.rst` |
-| starting utilization 62% per partition | 62.12% gje_bank, 62.34% gje_combine (`make check-floorplan`) | `runs/2026-12-22-input-budget.rst` |
-| partition channels at most 12 um | 8 and 9 um; strip 892 x 190.89 um (4.67:1) | `runs/2026-12-22-gje_top-route.rst` |
-| partitions route to M6, top to M7 | routed with no router marker at every level; sign-off routing, DRC and LVS pass | `runs/2026-12-23-signoff.rst` |
-| SRAM clock pins ahead of the registers that feed them, by about 40 ps | every SRAM ahead of all its feeding registers; 45 of 49 lead their mean by 30 to 50 ps, 4 lie between 27.9 and 52.7 ps | `runs/2026-12-23-sram-clock-lead.rst` |
-| 4 tuples per cycle while misses spread (sustained workload) | 4.000 | `runs/2026-12-22-rtl-revisions.rst` |
-| never below 1 tuple per cycle (all misses to one bank) | 1.036 | `runs/2026-12-22-rtl-revisions.rst` |
-| all misses spread uniformly (stated in the specification: 3.0) | 2.331, open in `signoff/pending` | `runs/2026-12-22-rtl-revisions.rst` |
-| 148 SRAM macros | 148 (16 in u_combine, 33 in each bank) | `runs/2026-12-22-gje_bank-place.rst`, `runs/2026-12-22-gje_combine-place.rst` |
-| about 270,000 placed cells | 195,737 standard cells without taps and fill; the specification's size is corrected | `doc/spec.rst`, section Sizing |
-| equivalence of every level's netlists with the RTL | proved for the synthesis and final netlists of each level, and by the sign-off's equiv and rtl checks | `runs/2026-12-23-equivalence.rst` |
-| coverage and mutants at the sign-off bars | lines and branches 100% / 100% (bank, combine), 99.8% / 98.8% (top); mutants 29 of 30 at each level | `runs/2026-12-23-coverage-mutants.rst` |
-| no control output unknown after reset (four-state) | none, on the RTL and on the routed netlists | `runs/2026-12-23-reset-xcheck.rst` |
+| sign-off (the installed command, every check, both modes, SS, TT and FF) | gje_bank SIGNOFF PASS, gje_combine SIGNOFF PASS, gje_top SIGNOFF PASS | run 2026-12-23-signoff |
+| core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty | gje_bank +20.7 ps, gje_combine +18.3 ps, gje_top 0.0 ps (lock-up latches, which borrow) | run 2026-12-23-signoff |
+| hold at SS, TT and FF with 8 ps uncertainty | gje_bank +6.0 ps, gje_combine +3.6 ps, gje_top +7.5 ps | run 2026-12-23-signoff, run 2026-12-23-top-hold-at-eco |
+| timing across the levels (flat, final netlists and SPEF) | met in both modes at SS and FF: setup +16.4 ps at a flip-flop (+0.0 at lock-up latches, which borrow), hold +3.9 ps at FF | run 2026-12-23-flat-timing, run 2026-12-23-top-hold-at-eco |
+| scan shift 100 MHz | shift mode met at every level, setup above 2.7 ns; every chain shifts in simulation (8 per level, top chains through all partitions) | run 2026-12-23-signoff, run 2026-12-23-scan-shift |
+| static IR drop within 2.5% per rail (1.5% top, 1.0% per partition) | gje_bank 0.73%, gje_combine 0.97%, gje_top 1.45%, at the specification's SRAM power | run 2026-12-23-signoff |
+| SLVT at most 25% of cells | 6.9% gje_bank, 5.6% gje_combine, 4.0% gje_top, 5.7% over the engine (`scripts/check_slvt`) | run 2026-12-23-signoff |
+| starting utilization 62% per partition | 62.12% gje_bank, 62.34% gje_combine (`make check-floorplan`) | run 2026-12-22-input-budget |
+| partition channels at most 12 um | 8 and 9 um; strip 892 x 190.89 um (4.67:1) | run 2026-12-22-gje_top-route |
+| partitions route to M6, top to M7 | routed with no router marker at every level; sign-off routing, DRC and LVS pass | run 2026-12-23-signoff |
+| SRAM clock pins ahead of the registers that feed them, by about 40 ps | every SRAM ahead of all its feeding registers; 45 of 49 lead their mean by 30 to 50 ps, 4 lie between 27.9 and 52.7 ps | run 2026-12-23-sram-clock-lead |
+| 4 tuples per cycle while misses spread (sustained workload) | 4.000 | run 2026-12-22-rtl-revisions |
+| never below 1 tuple per cycle (all misses to one bank) | 1.036 | run 2026-12-22-rtl-revisions |
+| all misses spread uniformly (stated in the specification: 3.0) | 2.331, open in `signoff/pending` | run 2026-12-22-rtl-revisions |
+| 148 SRAM macros | 148 (16 in u_combine, 33 in each bank) | run 2026-12-22-gje_bank-place, run 2026-12-22-gje_combine-place |
+| about 270,000 placed cells | 184,875 standard cells without taps and fill; the specification's size is corrected | the specification, section Sizing |
+| equivalence of every level's netlists with the RTL | proved for the synthesis and final netlists of each level, and by the sign-off's equiv and rtl checks | run 2026-12-23-equivalence |
+| coverage and mutants at the sign-off bars | lines and branches 100% / 100% (bank, combine), 99.8% / 98.8% (top); mutants 29 of 30 at each level | run 2026-12-23-coverage-mutants |
+| no control output unknown after reset (four-state) | none, on the RTL and on the routed netlists | run 2026-12-23-reset-xcheck |
 
 ## Layout of the repository
 
@@ -82,6 +89,7 @@ failed proof, or negative slack that `signoff/pending` does not list fails it.
     make handoff     GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF and SDC
                      of each level under build/handoff/, with a manifest
     make sram-views  the SRAM views that sign-off reads (kit timing, the specification's power)
+    make pictures    the layout pictures in doc/images, generated from each level's final DEF
 
 Layout stages run per level, for example `make route LEVEL=gje_bank` or
 `make top-route`, and are redone only when the content of their inputs changes.
