@@ -1,0 +1,55 @@
+name,figure,value
+gje_bank,bench_cycles,4770
+gje_bank,bench_timed_end_ns,2653.1
+gje_bank,bench_timed_start_ns,947.1
+gje_bank,bench_tuples_per_cycle,4
+gje_bank,bench_tuples_per_cycle_all_miss,2.331
+gje_bank,bench_tuples_per_cycle_one_bank,1.036
+gje_bank,cell_area_um2,2432.78
+gje_bank,core_area_um2,20227.1
+gje_bank,die_area_um2,20805.1
+gje_bank,excepted_endpoints,0
+gje_bank,exceptions,1
+gje_bank,hold_slack_ns,0.005973
+gje_bank,period_ns,0.833
+gje_bank,power_mw,57.9847
+gje_bank,setup_slack_ns,0.020706
+gje_bank,synth_cells,13746
+gje_bank,timed_endpoints,19138
+gje_bank,wire_length_um,243611
+gje_combine,bench_cycles,4770
+gje_combine,bench_timed_end_ns,2653.1
+gje_combine,bench_timed_start_ns,947.1
+gje_combine,bench_tuples_per_cycle,4
+gje_combine,bench_tuples_per_cycle_all_miss,2.331
+gje_combine,bench_tuples_per_cycle_one_bank,1.036
+gje_combine,cell_area_um2,9957.45
+gje_combine,core_area_um2,20105.2
+gje_combine,die_area_um2,20684.2
+gje_combine,excepted_endpoints,0
+gje_combine,exceptions,1
+gje_combine,hold_slack_ns,0.003578
+gje_combine,period_ns,0.833
+gje_combine,power_mw,29.7119
+gje_combine,setup_slack_ns,0.018263
+gje_combine,synth_cells,44325
+gje_combine,timed_endpoints,75444
+gje_combine,wire_length_um,390101
+gje_top,bench_cycles,4770
+gje_top,bench_timed_end_ns,2653.1
+gje_top,bench_timed_start_ns,947.1
+gje_top,bench_tuples_per_cycle,4
+gje_top,bench_tuples_per_cycle_all_miss,2.331
+gje_top,bench_tuples_per_cycle_one_bank,1.036
+gje_top,cell_area_um2,7266.19
+gje_top,core_area_um2,170269
+gje_top,die_area_um2,170274
+gje_top,excepted_endpoints,0
+gje_top,exceptions,1
+gje_top,hold_slack_ns,0.007486
+gje_top,period_ns,0.833
+gje_top,power_mw,266.627
+gje_top,setup_slack_ns,0
+gje_top,synth_cells,26584
+gje_top,timed_endpoints,52150
+gje_top,wire_length_um,892371
