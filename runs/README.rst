@@ -221,3 +221,7 @@ means it was not measured. Each record holds the paths, the cause and the fix.
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions.
+
+``signoff.csv`` is generated: the sign-off command writes it when a level runs
+with ``--record`` (``signoff run signoff/LEVEL.toml --record``), one row for each
+figure of that level's last recorded run.
