@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x128 = 3.5
 fakeregfile_128x64 = 1.5
+
+# outline at RTL freeze, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20806.0

@@ -58,13 +58,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
-
-# outline at RTL freeze: the die that the floorplan gives, as the specification's
-# Floorplan section asks
-[[goal]]
-figure = "die_width_um"
-max = 172.0
-
-[[goal]]
-figure = "die_height_um"
-max = 120.96

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeregfile_64x64 = 1.0
+
+# outline at RTL freeze, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20685.0

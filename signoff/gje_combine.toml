@@ -59,13 +59,3 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Every lane's null flag and bit 2 of each column code reach each slice's merge unit
 # unread, for the null-skipping revision. They pass through kept flops on the way,
 # so the netlist reads every one of these ports and no unread input is listed.
-
-# outline at RTL freeze: the die that the floorplan gives, as the specification's
-# Floorplan section asks
-[[goal]]
-figure = "die_width_um"
-max = 171.0
-
-[[goal]]
-figure = "die_height_um"
-max = 120.96

@@ -44,3 +44,20 @@ min = 4.0
 [[goal]]
 figure = "bench_tuples_per_cycle_one_bank"
 min = 1.0
+
+# outline at RTL freeze: the partitions in one row at 62% starting utilization,
+# in a 5:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 170274.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.95
+max = 5.05
+
+# every tuple a miss, the victims of each beat spread over the four banks
+[[goal]]
+figure = "bench_tuples_per_cycle_miss_spread"
+min = 4.0

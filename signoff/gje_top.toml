@@ -64,13 +64,3 @@ reason = "the engine ignores s_axis_tlast: every beat's type travels in s_axis_t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lock-up latch stands where each scan chain enters a partition, whose clock tree is not the top's"
-
-# outline at RTL freeze: the die that the floorplan gives, as the specification's
-# Floorplan section asks
-[[goal]]
-figure = "die_width_um"
-max = 892.0
-
-[[goal]]
-figure = "die_height_um"
-max = 190.89
