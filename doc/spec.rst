@@ -735,17 +735,49 @@ u_combine and 2,700 um2 in a bank. Macros add 16 x 234.1 = 3,745 um2 and
      - 183 x 116 um
 
 Bands. The top routes horizontally only in the bands, because over the
-partitions it has M7 alone, which runs north to south. At the north band's
-centre the victims of the two east slices to the two west banks and of the west
-slices to the east banks cross at once, 4 x 224 = 896 wires plus requests,
-grants and control. At about 30 usable horizontal tracks per micron on M2, M4
-and M6 that is about 33 um, and the crossbar's and band stages' flip-flops and
-muxes bring it to 40 um. The south band's centre cut is 2 x 288 = 576 result
-wires, about 19 um, and its result buffers, arbiter and output register bring it
-to 30 um.
+partitions it has M7 alone, which runs north to south. A band's height is set
+by its widest cut, the largest number of horizontal wires that cross one
+vertical line through it, against the tracks that M2, M4 and M6 offer after
+the global router's adjustments (0.4 on M2, 0.2 above): 27.8 x 0.6 + 20.8 x 0.8
++ 15.6 x 0.8 = 45.8 tracks per micron. The first layout, with bands of 40 um
+(north) and 30 um (south) chosen from the estimates below, gave the counts.
 
-Strip. The width is 4 x 183 + 153 + 4 x 12 = 933 um and the height
-40 + 116 + 30 = 186 um, near 930 x 186 um and 5:1.
+.. list-table:: Band cuts on the routed top with 40 and 30 um bands
+   :header-rows: 1
+
+   * - band
+     - widest cut
+     - where
+     - height at 45.8 tracks/um
+     - band
+     - share of the tracks
+   * - north
+     - 1,210 wires
+     - above the centre of u_combine (x = 440 um), where the input stage fans
+       out to the lanes and the four victim buses leave the matcher
+     - 26.4 um
+     - 115 rows, 31.05 um
+     - 85%
+   * - south
+     - 1,058 wires
+     - at the west edge of u_combine (x = 360 um), where two banks' result
+       buses meet the result buffers
+     - 23.1 um
+     - 98 rows, 26.46 um
+     - 87%
+
+The first estimate was the north band's centre cut of 4 x 224 = 896 victim
+wires plus requests, grants and control, and the south band's 2 x 288 = 576
+result wires. The routed counts are higher, because the stream registers, the
+result buffers and the band stages add local wires across the same cuts. On the
+strip of 31.05 and 26.46 um bands the widest cuts take 69% to 78% of the M4 and
+M6 tracks and about 42% of M2, the global route ends with no overflow, and the
+router leaves no violation (run 2026-12-23-strip).
+
+Strip. With the partitions on the 20 um lattice below, the width is
+892 um, and the height is 26.46 + 120.96 + 31.05 = 178.47 um, so the strip is
+892 x 178.47 um, 5.0:1, and 159,195 um2 against the 170,274 um2 of the
+outline goal.
 
 Lattice. Every partition's origin lies at an x that is a multiple of 20 um in
 the engine's coordinates, so that the top's M7 straps land on the same local
@@ -859,8 +891,9 @@ review or a failing test, and is compared cycle for cycle with its predecessor
 over the testbench (``scripts/compare_streams``); coverage and mutants run in
 CI on every change.
 
-The floorplan gives these outlines, which stand as sign-off goals
-(``die_width_um`` and ``die_height_um``) in each level's configuration:
+The floorplan gives these outlines. Their areas stand as sign-off goals
+(``die_area_um2``) in each level's limits, and the top's aspect ratio as the
+goal ``die_aspect`` (4.95 to 5.05):
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -872,13 +905,14 @@ The floorplan gives these outlines, which stand as sign-off goals
    * - gje_bank (u_bank0 to u_bank3)
      - 172 x 120.96 um
      - 170.27 x 118.80 um
-     - x = 0, 180, 540 and 720 um; y = 29.97 um
+     - x = 0, 180, 540 and 720 um; y = 26.46 um
    * - gje_combine (u_combine)
      - 171 x 120.96 um
      - 169.27 x 118.80 um
-     - x = 360 um; y = 29.97 um
+     - x = 360 um; y = 26.46 um
    * - gje_top
-     - 892 x 190.89 um (4.67:1)
+     - 892 x 178.47 um (5.0:1); 892 x 190.89 um (4.67:1) until the bands
+       were sized by their cuts (see Floorplan)
      - the die less the rows' margin
      - the engine's origin
 

@@ -1,5 +1,5 @@
 # Bump feed points for the top level's IR drop, written by scripts/bump_sources
-# from a die of 892.000 x 190.890 um. Rerun it whenever the die changes.
+# from a die of 892.000 x 178.470 um. Rerun it whenever the die changes.
 [power.sources]
 VDD = [
   ["M9", 5.000, 2.000],

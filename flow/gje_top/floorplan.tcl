@@ -30,8 +30,14 @@ if {[microns [$combine getHeight]] != $partition_height} {
 # channel is what the grid leaves after each partition and may not pass 12 um.
 set origin_grid 20.0
 set channel_limit 12.0
-set south_band [expr {111 * $row_height}]
-set north_band [expr {148 * $row_height}]
+# Bands are sized by their widest cut of horizontal wires, as counted on the routed
+# layout of the 40 and 30 um bands: 1,210 wires above u_combine's centre in the
+# north band and 1,058 at u_combine's west edge in the south band. M2, M4 and M6
+# offer 45.8 tracks a micron after the global router's adjustments (0.4 on M2,
+# 0.2 above), so the cuts need 26.4 and 23.1 um. Bands of 31.05 and 26.46 um fill
+# 85% and 87% of that, and make the strip 892 x 178.47 um, 5.0:1.
+set south_band [expr {98 * $row_height}]
+set north_band [expr {115 * $row_height}]
 set x 0.0
 set east 0.0
 foreach name {u_bank0 u_bank1 u_combine u_bank2 u_bank3} {
