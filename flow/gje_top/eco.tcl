@@ -53,6 +53,31 @@ repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
 # this one, which put one top path 14 ps lower in hold there, so the margin is 15 ps.
 set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+
+# Ends that the repair leaves under the margin (RSZ-0064) get a delay cell in front
+# of the pin itself, so that the driver's other loads keep their timing. An end is
+# padded only where setup at SS has room for several such cells.
+set pad_cell HB1xp67_ASAP7_75t_R
+set padded 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+    if {$setup > 100.0} {
+      lappend ends $pin
+    }
+  }
+  if {![llength $ends]} break
+  foreach pin $ends {
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_full_name $pin] \
+      -buffer_name hold_pad -net_name hold_pad
+    incr padded
+  }
+  puts "eco hold pads, round $round: [llength $ends] ends"
+}
+puts "eco hold pads: $padded"
 lassign [eco_cell_changes $cells] added resized removed
 puts "eco cells: $added added, $resized resized, $removed removed"
 
