@@ -215,7 +215,9 @@ def examples(case):
     case.drain()
     results = [word & ((1 << 288) - 1) for word in case.expect[start:start + 2]]
     wanted = [(9, 10, 1, 10, 10), (7, 0x100000007, 3, 3, 0xFFFFFFFF)]
+    # columns beyond the package's COLUMNS read zero
     for data, (key, *columns) in zip(results, wanted):
+        columns = columns[:case.columns] + [0] * (4 - case.columns)
         found = [data & MASK32] + [(data >> (32 + 64 * c)) & ((1 << 64) - 1) for c in range(4)]
         if found != [key] + columns:
             raise SystemExit("gen_cases: the model disagrees with the first worked example")
@@ -272,6 +274,76 @@ def all_miss(case, rng, beats, one_bank):
     case.build_all(built[:256])
     for step in range(beats):
         case.tuples([(key, rng.getrandbits(32)) for key in probe[step]], timed=True)
+    case.flush()
+    case.drain()
+
+
+def miss_spread(case, rng, beats):
+    """Every timed tuple evicts a valid partial, one victim per bank in each beat.
+
+    A victim's bank is that of the key it displaces, so the generator keeps the
+    bank of the key in every slice entry. In timed beat t lane i evicts a key of
+    bank (i + t) % 4, which rotates the four victims over the banks from beat to
+    beat. The new key's bank is drawn among the banks that hold fewer than 18
+    entries of the slice, so every bank keeps at least 10 entries to evict."""
+    case.column_ops([SUM, MAX, COUNT, MIN])
+    seen = set()
+    holder = [[None] * 64 for _ in range(4)]
+    last_used = [[0] * 64 for _ in range(4)]
+
+    def fresh_key(index, bank):
+        while True:
+            key = make_key(index, bank, rng.randrange(256), rng.getrandbits(16))
+            if key not in seen:
+                seen.add(key)
+                return key
+
+    # warm-up: every entry of every slice holds a key, 16 of each bank
+    warm_up = []
+    for lane in range(4):
+        banks = [bank for bank in range(4) for _ in range(16)]
+        rng.shuffle(banks)
+        for index in range(64):
+            holder[lane][index] = banks[index]
+    for index in range(64):
+        warm_up.append([fresh_key(index, holder[lane][index]) for lane in range(4)])
+        for lane in range(4):
+            last_used[lane][index] = index - 64
+
+    # Entries used in the last four beats are avoided, so that the probe
+    # measures the crossbar and not the slices' forwarding.
+    probe = []
+    expected_banks = []
+    for step in range(beats):
+        keys = []
+        for lane in range(4):
+            victim_bank = (lane + step) % 4
+            choices = [index for index in range(64)
+                       if holder[lane][index] == victim_bank and step - last_used[lane][index] > 4]
+            index = rng.choice(choices)
+            holder[lane][index] = None
+            counts = [sum(1 for held in holder[lane] if held == bank) for bank in range(4)]
+            bank = rng.choice([bank for bank in range(4) if counts[bank] < 18])
+            holder[lane][index] = bank
+            last_used[lane][index] = step
+            keys.append(fresh_key(index, bank))
+        probe.append(keys)
+        expected_banks.append([(lane + step) % 4 for lane in range(4)])
+
+    everything = [key for keys in warm_up + probe for key in keys]
+    case.build_all(rng.sample(everything, 256))
+    for keys in warm_up:
+        case.tuples([(key, rng.getrandbits(32)) for key in keys])
+
+    # The model's slices confirm that each timed tuple evicts the planned victim.
+    for keys, banks in zip(probe, expected_banks):
+        for lane, key in enumerate(keys):
+            index = slice_index(key)
+            held = case.engine.slices[lane]
+            if not held.valid[index] or held.key[index] == key or bank_of(held.key[index]) != banks[lane]:
+                raise SystemExit("gen_cases: miss_spread lane %d would not evict into bank %d"
+                                 % (lane, banks[lane]))
+        case.tuples([(key, rng.getrandbits(32)) for key in keys], timed=True)
     case.flush()
     case.drain()
 
@@ -649,6 +721,7 @@ def main():
         ("random_b", lambda c, r: random_traffic(c, r, 3)),
         ("nulls", nulls),
         ("reset", resets),
+        ("miss_spread", lambda c, r: miss_spread(c, r, args.miss_beats)),
     ]
     for number, (name, write_case) in enumerate(cases):
         rng = random.Random(args.seed * 100 + number)

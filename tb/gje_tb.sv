@@ -140,6 +140,8 @@ module gje_tb;
       figure_name = "tuples_per_cycle_one_bank";
     end else if (test_name == "all_miss") begin
       figure_name = "tuples_per_cycle_all_miss";
+    end else if (test_name == "miss_spread") begin
+      figure_name = "tuples_per_cycle_miss_spread";
     end
 
     for (int i = 0; i < BEAT_DEPTH; i++) begin
