@@ -56,6 +56,7 @@
       "+test=workload",
       "+test=one_bank",
       "+test=all_miss",
+      "+test=miss_spread",
       "+test=forwarding +ready=random +seed=4",
       "+test=overflow",
       "+test=build +ready=random +seed=6",
