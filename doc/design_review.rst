@@ -35,7 +35,8 @@ assertions named below are in the RTL and are checked in every bench run.
        granted twice for one victim.
      - ``+test=workload`` (tuples_per_cycle), ``+test=all_miss``
        (tuples_per_cycle_all_miss, against at least 3.0), ``+test=one_bank``
-       (tuples_per_cycle_one_bank)
+       (tuples_per_cycle_one_bank), ``+test=miss_spread``
+       (tuples_per_cycle_miss_spread)
    * - DR-2
      - A drain with no flush began six cycles later while up to 32 victims still
        waited in slice queues. Slots read before their victim landed changed

@@ -413,6 +413,10 @@ decimals, truncated, never rounded up.
    * - tuples_per_cycle_all_miss
      - every key distinct, banks as the hash gives them
      - at least 3.0, to be confirmed by the bench run
+   * - tuples_per_cycle_miss_spread
+     - every tuple evicts a valid partial, and the four victims of each beat
+       go to four different banks in an order that rotates by one bank per beat
+     - 4.0
 
 The sustained workload builds 256 keys, one for each pair of slice index (h[5:0])
 and bank (h[7:6]), with no two in one set, so none is rejected. In the probe,
@@ -421,6 +425,20 @@ to 8, and its key is uniform over the 256 built keys. About one tuple in six
 then makes a victim (three quarters of the runs start with a miss on a valid
 entry, and a run averages 4.5 tuples), spread evenly over the banks. The probe
 is followed by a flush and a drain, whose results are checked.
+
+The miss-spread probe needs the bank of every victim, and a victim is the
+partial that a tuple displaces. Its bank is therefore the bank of the key that
+last held the slice entry, not the bank of the new tuple's key. Lane i feeds
+slice i, and a key's entry there is h[5:0]. Before the probe, 64 beats that are
+not timed fill every entry of every slice, 16 entries with keys of each bank.
+In timed beat t, lane i then sends a new key into an entry that holds a key of
+bank (i + t) mod 4, so every tuple misses and each bank takes exactly one victim
+per beat. For example, in beat 0 the victims of lanes 0 to 3 go to banks 0, 1,
+2 and 3, and in beat 1 to banks 1, 2, 3 and 0. The new keys' banks are drawn so
+that no slice holds more than 18 entries of one bank, and no entry is used
+again within four beats. 256 of the run's keys are built, so some victims merge
+and the others are dropped, and the probe ends with a flush and a drain, whose
+results are checked.
 
 Partition ports
 ===============

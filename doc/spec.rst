@@ -577,8 +577,9 @@ Throughput
 The engine takes four tuples per cycle, one full beat, at any column count,
 while misses spread over the banks. It never falls below one tuple per cycle,
 even with every victim aimed at one bank. The bench figures tuples_per_cycle,
-tuples_per_cycle_one_bank and tuples_per_cycle_all_miss and the sustained
-workload are defined in the GJE engine interface, section Throughput figures.
+tuples_per_cycle_one_bank, tuples_per_cycle_all_miss and
+tuples_per_cycle_miss_spread and the sustained workload are defined in the GJE
+engine interface, section Throughput figures.
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +592,9 @@ workload are defined in the GJE engine interface, section Throughput figures.
      - at least 1.0
    * - tuples_per_cycle_all_miss (victims uniform over the banks)
      - at least 3.0 tuples per cycle, to be confirmed by the bench run
+   * - tuples_per_cycle_miss_spread (every tuple a miss, one victim per bank
+       in each beat, in a rotating order)
+     - 4.0
 
 With every tuple a miss, every tuple makes a victim, so the rate is the number
 of victims the crossbar moves per cycle. Each bank takes at most one victim per
@@ -645,6 +649,10 @@ Measured in the Verilator runs of the testbench (``make verilate-all``):
 The third place per queue brings the workload back to 4.0 after the grant
 register added a cycle to the loop. The all_miss figure stays below the 3.0
 stated above and is an open item.
+
+The miss_spread run gives 4.000 on this revision. The four figures are the same
+at ``COLUMNS`` = 2, 3 and 4, and every bench run passes at each
+(``make column-figures``).
 
 Sizing
 ======

@@ -75,6 +75,12 @@ both with random gaps).
      - 2,048 timed beats of distinct keys over all banks. Prints
        tuples_per_cycle_all_miss, stated as at least 3.0.
      - Throughput
+   * - ``+test=miss_spread``
+     - 64 untimed beats that fill every slice entry, then 2,048 timed beats in
+       which every tuple evicts a valid partial and each beat's four victims go
+       to four different banks in a rotating order, then a flush and a drain.
+       Prints tuples_per_cycle_miss_spread, which must reach 4.0.
+     - Throughput
    * - ``+test=forwarding +ready=random +seed=4``
      - One key per lane at slice distances 1, 2 and 3 with 0 to 2 idle
        cycles, two keys on one slice index, victims of one key from all four
@@ -131,6 +137,38 @@ scripts are planned and have not run yet.
 The null-skipping revision gets its own runs on the patched RTL, with the
 nulls case extended so that a null in a null-skipping column changes nothing.
 Those runs are planned.
+
+Victim orders outside the miss-spread figure
+============================================
+
+The miss-spread figure holds only for the rotating order that defines it. We
+changed the order in the case generator on scratch copies of the checkout and
+ran each with ``scripts/column_figures 4 --root COPY`` (Verilator, the RTL of
+this revision). The case was otherwise the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - victim bank of lane i in timed beat t
+     - tuples per cycle
+   * - (i + t) mod 4, the bench run
+     - 4.000
+   * - (i - t) mod 4
+     - 4.000
+   * - (i + t div 2) mod 4
+     - 4.000
+   * - a random permutation of the four banks in every beat
+     - 2.281
+   * - (i + 2 t) mod 4, two banks per slice
+     - 2.009
+   * - i, one bank per slice
+     - 1.005
+
+Every row sends exactly one victim to each bank in every beat. The rate falls
+when a slice sends victims to one of its queues more often than about once in
+four beats, because a queue is granted at most once every three cycles and a
+victim stays in it for at least four. A random order does that in bursts that
+the queue's three places do not absorb. These orders have no bench run.
 
 What a short run cannot reach
 =============================
