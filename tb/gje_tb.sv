@@ -78,8 +78,11 @@ module gje_tb;
   int stream_of [EXPECT_DEPTH];
 
   string test_name;
+  string next_case;
+  string run_label;
   string ready_mode;
   string figure_name;
+  int seed;
   bit trace;
   real period_ns;
   longint unsigned random_state;
@@ -111,47 +114,41 @@ module gje_tb;
   endfunction
 
   // loading
-  initial begin
-    int seed;
+  function automatic string figure_of(string name);
+    case (name)
+      "workload": return "tuples_per_cycle";
+      "one_bank": return "tuples_per_cycle_one_bank";
+      "all_miss": return "tuples_per_cycle_all_miss";
+      "miss_spread": return "tuples_per_cycle_miss_spread";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic void seed_random();
+    random_state = 64'h9E3779B97F4A7C15 ^ longint'(seed);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+  endfunction
+
+  // Returns an empty string, or what is wrong with the case files.
+  function automatic string load_case(string name);
     int replies;
     int bank_counts [4];
     bit found_end;
     logic [3:0] command;
 
-    trace = $test$plusargs("trace") != 0;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    random_state = 64'h9E3779B97F4A7C15 ^ longint'(seed);
-    if (random_state == 0) begin
-      random_state = 1;
-    end
-    if (!$value$plusargs("ready=%s", ready_mode)) begin
-      ready_mode = "always";
-    end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test= given");
-      $finish;
-    end
-    figure_name = "";
-    if (test_name == "workload") begin
-      figure_name = "tuples_per_cycle";
-    end else if (test_name == "one_bank") begin
-      figure_name = "tuples_per_cycle_one_bank";
-    end else if (test_name == "all_miss") begin
-      figure_name = "tuples_per_cycle_all_miss";
-    end else if (test_name == "miss_spread") begin
-      figure_name = "tuples_per_cycle_miss_spread";
-    end
-
+    test_name = name;
+    figure_name = figure_of(name);
+    reference_cycle = -1;
     for (int i = 0; i < BEAT_DEPTH; i++) begin
       beats[i] = '0;
     end
     for (int i = 0; i < EXPECT_DEPTH; i++) begin
       expect_records[i] = '0;
     end
-    $readmemh({"tests/cases/", test_name, ".beats.hex"}, beats);
-    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_records);
+    $readmemh({"tests/cases/", name, ".beats.hex"}, beats);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, expect_records);
 
     found_end = 1'b0;
     for (int i = 0; i < BEAT_DEPTH; i++) begin
@@ -161,8 +158,7 @@ module gje_tb;
       end
     end
     if (!found_end) begin
-      $display("BENCH FAIL tests/cases/%s.beats.hex is missing or has no end", test_name);
-      $finish;
+      return $sformatf("tests/cases/%s.beats.hex is missing or has no end", name);
     end
 
     // Each record may arrive only once the records it follows have arrived.
@@ -194,10 +190,39 @@ module gje_tb;
       end
     end
     if (!found_end) begin
-      $display("BENCH FAIL tests/cases/%s.expect.hex is missing or has no end", test_name);
+      return $sformatf("tests/cases/%s.expect.hex is missing or has no end", name);
+    end
+    $display("gje_tb: test %s, ready %s, seed %0d", name, ready_mode, seed);
+    return "";
+  endfunction
+
+  initial begin
+    string first_case;
+    string problem;
+
+    trace = $test$plusargs("trace") != 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_random();
+    if (!$value$plusargs("ready=%s", ready_mode)) begin
+      ready_mode = "always";
+    end
+    if (!$value$plusargs("test=%s", first_case)) begin
+      $display("BENCH FAIL no +test= given");
       $finish;
     end
-    $display("gje_tb: test %s, ready %s, seed %0d", test_name, ready_mode, seed);
+    run_label = first_case;
+    if ($value$plusargs("then=%s", next_case)) begin
+      run_label = {first_case, " then ", next_case};
+    end else begin
+      next_case = "";
+    end
+    problem = load_case(first_case);
+    if (problem != "") begin
+      $display("BENCH FAIL %s", problem);
+      $finish;
+    end
     loaded = 1'b1;
   end
 
@@ -234,6 +259,9 @@ module gje_tb;
   longint records_seen = 0;
   longint last_record_cycle = -1;
   longint beats_taken = 0;
+  longint case_start = 0;
+  int case_errors_start = 0;
+  bit case_over = 1'b0;
 
   logic held_valid = 1'b0;
   logic [287:0] held_tdata = '0;
@@ -284,19 +312,21 @@ module gje_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
-  function automatic void finish_run();
+  // Cycles in a case's own report count from the start of its first reset, as
+  // in a run of that case alone, so its reference cycle holds in either place.
+  function automatic void report_case();
     longint milli;
     if (timed_last >= 0) begin
       // Figures are truncated to three decimals, never rounded up.
       milli = (timed_tuples * 1000) / (timed_last - timed_first + 1);
-      $display("gje_tb: %0d timed tuples from cycle %0d to %0d", timed_tuples, timed_first, timed_last);
+      $display("gje_tb: %0d timed tuples from cycle %0d to %0d", timed_tuples,
+               timed_first - case_start, timed_last - case_start);
       if (figure_name != "") begin
         $display("FIGURE %s %0d.%03d", figure_name, milli / 1000, milli % 1000);
       end
       $display("FIGURE timed_start_ns %.1f", real'(timed_first) * period_ns);
       $display("FIGURE timed_end_ns %.1f", real'(timed_last + 1) * period_ns);
     end
-    $display("FIGURE cycles %0d", cycle);
     $display("gje_tb: last record taken in cycle %0d", last_record_cycle);
 
     // Revisions must keep the output streams cycle for cycle, so a case may fix the
@@ -305,13 +335,64 @@ module gje_tb;
       fail($sformatf("last record taken in cycle %0d, the reference revision took it in cycle %0d",
                      last_record_cycle, reference_cycle));
     end
-    $display("gje_tb: %0d beats taken, %0d records checked, %0d errors", beats_taken, records_seen, errors);
+    $display("gje_tb: test %s: %0d beats taken, %0d records checked, %0d errors",
+             test_name, beats_taken, records_seen, errors - case_errors_start);
+  endfunction
+
+  function automatic void finish_run();
+    report_case();
+    finish_verdict();
+  endfunction
+
+  function automatic void finish_verdict();
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL %0d errors in test %s", errors, run_label);
     end
     $finish;
+  endfunction
+
+  // The next case starts from the same reset and bench state as a run of its own.
+  function automatic void start_next_case();
+    string problem;
+    report_case();
+    problem = load_case(next_case);
+    next_case = "";
+    if (problem != "") begin
+      fail(problem);
+      finish_verdict();
+      return;
+    end
+
+    case_start = cycle;
+    case_errors_start = errors;
+    seed_random();
+    ready_left = 0;
+    ready_hold = 0;
+    ready_level = 1'b1;
+    beat_index = 0;
+    current_beat = '0;
+    gap_left = 0;
+    repeat_left = 0;
+    repeat_gap = 0;
+    reset_quiet = 1'b0;
+    reset_offer = 1'b0;
+    idle_left = IDLE_AFTER_END;
+    segment_number = 0;
+    timed_first = -1;
+    timed_last = -1;
+    timed_tuples = 0;
+    records_seen = 0;
+    last_record_cycle = -1;
+    beats_taken = 0;
+
+    rst_n <= 1'b0;
+    reset_age = 0;
+    reset_left = INITIAL_RESET;
+    drive_state = DRIVE_FETCH;
+    last_progress = cycle;
   endfunction
 
   function automatic void check_record();
@@ -323,7 +404,7 @@ module gje_tb;
       $display("TRACE m %0d %h %b %h", cycle, m_axis_tuser, m_axis_tlast, m_axis_tdata);
     end
     records_seen++;
-    last_record_cycle = cycle;
+    last_record_cycle = cycle - case_start;
     if (m_axis_tuser[3:2] == 2'd3) begin
       fail($sformatf("record of kind 3, tuser %h tdata %h", m_axis_tuser, m_axis_tdata));
       return;
@@ -609,14 +690,24 @@ module gje_tb;
         default: begin
           if (segment_complete()) begin
             idle_left--;
-            if (idle_left <= 0) begin
-              finish_run();
-            end
+            case_over = idle_left <= 0;
           end
         end
       endcase
 
       m_axis_tready <= rst_n ? next_ready() : next_random() % 2 == 0;
+
+      // end of a case
+      // The next case starts after this cycle's ready value is drawn, so that it
+      // draws the same values from its first reset cycle on as a run of its own.
+      if (case_over) begin
+        case_over = 1'b0;
+        if (next_case != "") begin
+          start_next_case();
+        end else begin
+          finish_run();
+        end
+      end
 
       // watchdog
       if (errors >= MAX_ERRORS) begin
