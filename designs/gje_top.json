@@ -52,9 +52,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_bank",
+      "+test=one_bank +then=miss_spread",
       "+test=all_miss",
-      "+test=miss_spread",
       "+test=forwarding +ready=random +seed=4",
       "+test=overflow",
       "+test=build +ready=random +seed=6",

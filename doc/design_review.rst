@@ -34,9 +34,9 @@ assertions named below are in the RTL and are checked in every bench run.
        round-robin matcher at the top with registered grants, and no queue
        granted twice for one victim.
      - ``+test=workload`` (tuples_per_cycle), ``+test=all_miss``
-       (tuples_per_cycle_all_miss, against at least 3.0), ``+test=one_bank``
-       (tuples_per_cycle_one_bank), ``+test=miss_spread``
-       (tuples_per_cycle_miss_spread)
+       (tuples_per_cycle_all_miss, against at least 3.0), ``+test=one_bank
+       +then=miss_spread`` (tuples_per_cycle_one_bank and
+       tuples_per_cycle_miss_spread)
    * - DR-2
      - A drain with no flush began six cycles later while up to 32 victims still
        waited in slice queues. Slots read before their victim landed changed
@@ -153,8 +153,8 @@ assertions named below are in the RTL and are checked in every bench run.
      - A victim leaves its slice when it is driven out of the partition after
        its grant, and the 14 cycles count from there.
      - latency assertions in the north band (two stages) and in the bank
-       (input register to B3), in every run; exercised by ``+test=one_bank``
-       and ``+test=phases +ready=stretch +seed=7``
+       (input register to B3), in every run; exercised by ``+test=one_bank
+       +then=miss_spread`` and ``+test=phases +ready=stretch +seed=7``
    * - SR-1
      - A tuple sent right after a flush could meet its entry before or after
        the flush walk reached it. Merged before, it was flushed and counted.
@@ -198,7 +198,8 @@ assertions named below are in the RTL and are checked in every bench run.
        trip. A tuple leaves the FIFO only when its potential victim queue has a
        free place, and the input stage only counts FIFO places.
      - ``+test=workload`` (tuples_per_cycle 4.0), ``+test=forwarding
-       +ready=random +seed=4`` (runs of one key), ``+test=one_bank``
+       +ready=random +seed=4`` (runs of one key), ``+test=one_bank
+       +then=miss_spread``
    * - SR-5
      - The plan did not say whether measures are signed. A measure of
        0xFFFFFFFF is 4,294,967,295 unsigned or -1 signed, so SUM, MIN and MAX

@@ -650,7 +650,7 @@ The third place per queue brings the workload back to 4.0 after the grant
 register added a cycle to the loop. The all_miss figure stays below the 3.0
 stated above and is an open item.
 
-The miss_spread run gives 4.000 on this revision. The four figures are the same
+The miss_spread case gives 4.000 on this revision. The four figures are the same
 at ``COLUMNS`` = 2, 3 and 4, and every bench run passes at each
 (``make column-figures``).
 

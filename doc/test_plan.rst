@@ -3,12 +3,17 @@ GJE engine test plan
 =====================
 
 The engine is verified at its ports by one self-checking top-level testbench.
-Each run replays one case, a stream of beats and resets written by a case
+Each run replays a case, a stream of beats and resets written by a case
 generator from the reference model, and compares every record on ``m_axis``
 with the records that the model expects. The model and the generator are
 written from the GJE engine specification and the GJE engine interface, not
 from the RTL. The generator also checks the specification's worked examples
 against the model before it writes anything.
+
+Sign-off takes at most twelve runs, so two throughput probes share one run.
+The second case starts after the first has ended, with the minimum reset of
+16 cycles that starts every run, and is checked and reported as a run of its
+own.
 
 A record is accepted in any interleaving of the four banks that keeps each
 bank's own order, as the interface allows. Replies must arrive in packet order,
@@ -20,7 +25,7 @@ far as its records arrived before the reset, and then from the reset on.
 Checks in every run
 ===================
 
-These hold in every run, whatever the case.
+These hold in every case of every run.
 
 .. list-table::
    :header-rows: 1
@@ -67,19 +72,18 @@ both with random gaps).
        Prints tuples_per_cycle, which must reach 4.0. Its activity gives the
        power figures.
      - Throughput
-   * - ``+test=one_bank``
-     - 2,048 timed beats of distinct keys, every victim for bank 0. Prints
-       tuples_per_cycle_one_bank, at least 1.0.
-     - Throughput
+   * - ``+test=one_bank +then=miss_spread``
+     - First one_bank: 2,048 timed beats of distinct keys, every victim for
+       bank 0. Prints tuples_per_cycle_one_bank, at least 1.0. Then, after a
+       reset, miss_spread: 64 untimed beats that fill every slice entry, then
+       2,048 timed beats in which every tuple evicts a valid partial and each
+       beat's four victims go to four different banks in a rotating order,
+       then a flush and a drain. Prints tuples_per_cycle_miss_spread, which
+       must reach 4.0.
+     - Throughput, Reset
    * - ``+test=all_miss``
      - 2,048 timed beats of distinct keys over all banks. Prints
        tuples_per_cycle_all_miss, stated as at least 3.0.
-     - Throughput
-   * - ``+test=miss_spread``
-     - 64 untimed beats that fill every slice entry, then 2,048 timed beats in
-       which every tuple evicts a valid partial and each beat's four victims go
-       to four different banks in a rotating order, then a flush and a drain.
-       Prints tuples_per_cycle_miss_spread, which must reach 4.0.
      - Throughput
    * - ``+test=forwarding +ready=random +seed=4``
      - One key per lane at slice distances 1, 2 and 3 with 0 to 2 idle

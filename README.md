@@ -93,7 +93,7 @@ failed proof, or negative slack that `signoff/pending` does not list fails it.
 
 Layout stages run per level, for example `make route LEVEL=gje_bank` or
 `make top-route`, and are redone only when the content of their inputs changes.
-`make verilate-all` and `make sim-all` run the thirteen bench runs in Verilator and in
+`make verilate-all` and `make sim-all` run the twelve bench runs in Verilator and in
 the simulator, and `scripts/compare_streams BEFORE AFTER` compares two revisions
 cycle for cycle. `tools/README.rst` lists every target, the tool behind it and the
 versions. `build/` is a link to a folder outside the checkout, made by hand.
