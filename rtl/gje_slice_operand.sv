@@ -13,9 +13,11 @@ module gje_slice_operand
   output logic [COLUMNS-1:0]               add_kind
 );
 
-  logic [COLUMNS-1:0] select_measure;
-  logic [COLUMNS-1:0] select_complement;
-  logic [COLUMNS-1:0] select_one;
+  // Kept as nets through synthesis, so that the null-skipping revision can gate
+  // each of them with one cell.
+  (* keep *) logic [COLUMNS-1:0] select_measure;
+  (* keep *) logic [COLUMNS-1:0] select_complement;
+  (* keep *) logic [COLUMNS-1:0] select_one;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [1:0] code;
