@@ -11,6 +11,10 @@ first tuple is let through.  Flush and drain are barriers, so no tuple can
 overtake or trail them.  The only freedom left is how the four banks' records
 interleave during a drain, and records() returns them bank by bank (bank 0
 first), which a checker must treat as four independent queues.
+
+Two revisions ship. In the base, code bit 2 is ignored and a null flag changes
+nothing. In the null-skipping revision, codes 4 to 7 give a null tuple a zero
+operand, so it still takes its entry and may evict, but adds nothing.
 """
 
 MASK16 = (1 << 16) - 1
@@ -26,6 +30,11 @@ BANK_WAYS = 4
 RECORD_COLUMNS = 4
 
 OP_SUM, OP_COUNT, OP_MIN, OP_MAX = 0, 1, 2, 3
+OP_SKIP_NULLS = 4
+
+BASE = "base"
+NULLSKIP = "nullskip"
+REVISIONS = (BASE, NULLSKIP)
 
 PACKET_TUPLES = 0
 PACKET_COLUMN_OPS = 1
@@ -101,7 +110,9 @@ def make_key(slice_idx=None, bank=None, set_idx=None, upper=0):
     return key_of_hash(hash_value)
 
 
-def operand(code, measure):
+def operand(code, measure, skip=False):
+    if skip:
+        return 0
     kind = code & 3
     if kind == OP_SUM or kind == OP_MAX:
         return measure & MASK32
@@ -146,11 +157,15 @@ class Slice:
         self.key = [0] * SLICE_ENTRIES
         self.partial = [[0] * RECORD_COLUMNS for _ in range(SLICE_ENTRIES)]
 
-    def take(self, codes, key, measure):
-        """Process one tuple; returns the victim (key, partials) or None."""
+    def take(self, codes, key, measure, skips=None):
+        """Process one tuple; returns the victim (key, partials) or None.
+
+        skips[c] is true where column c ignores this tuple (a null in a
+        null-skipping column)."""
         index = slice_index(key)
         columns = len(codes)
-        fresh = [operand(codes[c], measure) for c in range(columns)]
+        skips = skips or [False] * columns
+        fresh = [operand(codes[c], measure, skips[c]) for c in range(columns)]
         fresh += [0] * (RECORD_COLUMNS - columns)
         if not self.valid[index]:
             self.valid[index] = True
@@ -258,10 +273,13 @@ class Bank:
 class Engine:
     """The engine as seen from its two streams."""
 
-    def __init__(self, columns=4):
+    def __init__(self, columns=4, revision=BASE):
         if not 1 <= columns <= RECORD_COLUMNS:
             raise ValueError("columns must be 1 to 4")
+        if revision not in REVISIONS:
+            raise ValueError("revision must be one of %s" % ", ".join(REVISIONS))
         self.columns = columns
+        self.revision = revision
         self.slices = [Slice() for _ in range(LANES)]
         self.banks = [Bank(b) for b in range(BANKS)]
         self.reset()
@@ -291,6 +309,12 @@ class Engine:
                 present.append((lane, key, measure))
         return present
 
+    def skips(self, null):
+        """Columns that ignore a tuple with the given null flag."""
+        if self.revision == BASE or not null:
+            return [False] * self.columns
+        return [bool(code & OP_SKIP_NULLS) for code in self.codes]
+
     def _victim(self, victim):
         key, partials = victim
         self.banks[bank_of(key)].victim(self.codes, key, partials)
@@ -302,7 +326,8 @@ class Engine:
         if packet == PACKET_TUPLES:
             self.phase = PROBE
             for lane, key, measure in self.lanes(tdata, tkeep):
-                victim = self.slices[lane].take(self.codes, key, measure)
+                skips = self.skips((tuser >> lane) & 1)
+                victim = self.slices[lane].take(self.codes, key, measure, skips)
                 if victim is not None:
                     self._victim(victim)
             return []
