@@ -6,9 +6,12 @@
 #   make cases                                                 regenerate tests/cases and show any change
 #   make bench-trace SIM_ROOT=DIR TRACE_OUT=DIR                traced runs for scripts/compare_streams
 #
+# BENCH_RUN_LIST=FILE (one run's plus-arguments a line) replaces the design's run
+# list in sim-all, verilate-all and bench-trace.
+#
 # SIM_ROOT is the checkout whose RTL is simulated (default: this one). SIM_RTL_FILES
-# overrides the file list that its designs/gje_top.json gives. The testbench and
-# the cases always come from this checkout.
+# overrides the file list that its designs/gje_top.json gives. The cases always come
+# from this checkout, and so does the testbench unless SIM_BENCH names a patched copy.
 
 SIM_ROOT ?= $(CURDIR)
 SIM_OUT ?= $(BUILD)/sim
@@ -21,7 +24,8 @@ SIM_SPACE := $(SIM_EMPTY) $(SIM_EMPTY)
 run_name = $(subst $(SIM_SPACE),,$(subst +,_,$(subst =,-,$(1))))
 
 design_files = $(shell python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))[sys.argv[2]]))" $(1) $(2))
-design_runs = python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" designs/gje_top.json
+BENCH_RUN_LIST ?=
+design_runs = $(if $(BENCH_RUN_LIST),cat $(BENCH_RUN_LIST),python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" designs/gje_top.json)
 
 SIM_RTL_FILES ?= $(addprefix $(SIM_ROOT)/,$(call design_files,$(SIM_ROOT)/designs/gje_top.json,files))
 SIM_MODELS := $(wildcard $(SIM_ROOT)/macros/*.sv) tb/icg_model.sv
@@ -67,7 +71,7 @@ sim-all:
 			$$run +period_ns=0.833 > $$log 2>&1; \
 		$(call judge_run,$$log,$$run) || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of $$number runs failed"; test $$failed -eq 0; }
+	echo "$$failed of $$number runs failed"; test $$number -gt 0 && test $$failed -eq 0; }
 
 # verilator
 $(VERILATOR_BIN): $(SIM_SOURCES)
@@ -91,7 +95,7 @@ verilate-all: $(VERILATOR_BIN)
 		$(VERILATOR_BIN) $$run +period_ns=0.833 > $$log 2>&1; \
 		$(call judge_run,$$log,$$run) || failed=$$((failed + 1)); \
 	done; \
-	echo "$$number runs in $$(( $$(date +%s) - start )) s, $$failed failed"; test $$failed -eq 0; }
+	echo "$$number runs in $$(( $$(date +%s) - start )) s, $$failed failed"; test $$number -gt 0 && test $$failed -eq 0; }
 
 # traces for the cycle-exact comparison
 TRACE_OUT ?= $(SIM_OUT)/trace
@@ -104,7 +108,7 @@ bench-trace: $(VERILATOR_BIN)
 		$(VERILATOR_BIN) $$run +period_ns=0.833 +trace > $(TRACE_OUT)/run$$number.log 2>&1; \
 		echo "$$run" > $(TRACE_OUT)/run$$number.args; \
 	done; \
-	echo "$$number traced runs in $(TRACE_OUT)"; }
+	echo "$$number traced runs in $(TRACE_OUT)"; test $$number -gt 0; }
 
 # cases
 .PHONY: cases
