@@ -104,7 +104,8 @@ both with random gaps).
      - Output, Query phases and ordering
    * - ``+test=nulls +ready=random +seed=10``
      - Null flags with codes 4 to 7 and mixed codes. The base revision must
-       treat nulls as values.
+       treat nulls as values. The null-skipping revision has its own
+       expectation (see Null-skipping revision).
      - Data semantics, Null-skipping revision
    * - ``+test=reset +ready=random +seed=11``
      - Resets of the minimum length in mid-traffic (during builds, during
@@ -128,9 +129,88 @@ specification, section Scan), a short four-state simulation in which no control
 output is unknown after reset, and flat timing across the hierarchy. These
 scripts are planned and have not run yet.
 
-The null-skipping revision gets its own runs on the patched RTL, with the
-nulls case extended so that a null in a null-skipping column changes nothing.
-Those runs are planned.
+Null-skipping revision
+======================
+
+The reference model takes the revision as a switch (``base`` or ``nullskip``),
+and the generator runs every case through both. In the base, codes 4 to 7 act
+as 0 to 3 and a null tuple is a value. In the null-skipping revision a null
+tuple gets a zero operand in every column with code 4 to 7, so it still takes
+its entry and may displace a victim, but adds nothing (GJE engine
+specification, section Null-skipping revision). Where the two revisions expect
+different records, the generator writes the revision's own expectation beside
+the base's as ``NAME.eco.expect.hex``. Of the existing cases only ``nulls``
+gets one, because it is the only one with null flags on tuples. Every existing
+case file stays as it was.
+
+The ECO's copy of the testbench is patched (``eco/tb/``) to take
+``+expect=eco``, which reads ``NAME.eco.expect.hex`` instead of
+``NAME.expect.hex``. There is no fallback to the base file, so a missing
+expectation fails the run.
+
+.. list-table:: Cases for the null-skipping revision
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``+test=nullskip +ready=random +seed=21``
+     - A worked query (codes 4 to 7, key 7 with measures 0xFFFFFFFF null, 5,
+       0 null and 3) whose results are checked by hand in the generator: SUM 8,
+       COUNT 2, MIN 3 and MAX 5 in the null-skipping revision, and
+       0x1_0000_0007, 4, 0 and 0xFFFFFFFF in the base. Then nine queries, the
+       first with codes 4 to 7 and eight more that give every column all eight
+       codes, mixing skipping and plain columns in each query. In each query,
+       lane 0 starts four keys with a null and ends with two keys that see
+       nulls only, lane 1 runs one key with nulls 1, 2 and 3 tuples apart,
+       lane 2 lets nulls displace valid partials on one slice index and be
+       displaced (one of them for a key that was never built), and lane 3
+       sends lane 1's key from another slice with its own null pattern. All
+       four lanes then run one key for 42 beats with a different null pattern
+       in every beat, back to back and with one and two idle cycles, so that
+       nulls meet both forwarding paths. Empty lanes carry random null flags.
+   * - ``+test=nullskip_overflow``
+     - Codes 4, 1, 7 and 6. Every lane sums 65,535 maximum measures into its
+       key, one short of the near-overflow rule. Lane 0 then takes one null and
+       lane 3 two, and both stop, so a null that evicts shows as one victim
+       more in their bank's summary. Lane 1 takes a value, which evicts, and
+       then a null. Lane 2 takes a null and then a value, which evicts.
+   * - ``+test=nullskip_random +ready=mixed +seed=23``
+     - Four queries of random codes 0 to 7 over 24 keys on 16 slice indices,
+       in runs of one to six tuples per lane, with random null flags, empty
+       lanes, idle gaps and measures at the extremes. The second query ends in a
+       reset in mid-traffic instead of a drain.
+
+Each of these expects different records in the two revisions, which the
+generator checks before it writes them. They run on both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - RTL and testbench
+     - runs
+   * - ``make nullskip-base``
+     - base RTL, base testbench
+     - the three cases above, with the base's expectations
+   * - ``make nullskip-eco``
+     - RTL with ``eco/*.patch``, testbench with ``eco/tb/*.patch``
+     - the twelve runs of the base, then the three above, each with
+       ``+expect=eco`` where its case has its own expectation (``nulls`` and
+       the three new ones)
+   * - ``make nullskip-compare``
+     - base and patched RTL, base testbench
+     - the eleven runs whose cases expect the same records in both revisions,
+       compared cycle for cycle (``scripts/compare_streams``)
+
+The comparison leaves out ``nulls``, because its records differ by design.
+Its codes 4 to 7 meet null flags, so its results change while its timing
+should not. The other eleven runs use codes 4 to 7 too (``phases``,
+``random_a``, ``random_b``), but never with a null flag, so the two revisions
+must give the same streams. ``NULLSKIP_SIM=sim-all`` runs the first two targets
+in the four-state simulator instead of Verilator.
+
+The ECO's sign-off configuration lists the fifteen runs of ``make
+nullskip-eco``, with the patched testbench.
 
 What a short run cannot reach
 =============================
