@@ -56,7 +56,7 @@ nullskip-runs:
 	@sed -n 's/ +expect=eco$$//p' $(NULLSKIP_DIR)/eco.runs > $(NULLSKIP_DIR)/differ.runs
 	@python3 -c "import json; print('\n'.join(json.load(open('designs/gje_top.json'))['bench']['plusargs']))" \
 		| grep -v -F -x -f $(NULLSKIP_DIR)/differ.runs > $(NULLSKIP_DIR)/same.runs
-	@echo "nullskip: $$(wc -l < $(NULLSKIP_DIR)/eco.runs) runs on the patched RTL, $$(grep -c 'expect=eco' $(NULLSKIP_DIR)/eco.runs) with their own expectation"
+	@echo "nullskip: $$(wc -l < $(NULLSKIP_DIR)/base.runs) new runs; $$(wc -l < $(NULLSKIP_DIR)/eco.runs) for the ECO, $$(grep -c 'expect=eco' $(NULLSKIP_DIR)/eco.runs) of them with +expect=eco"
 
 nullskip-base: nullskip-runs
 	@$(MAKE) --no-print-directory $(NULLSKIP_SIM) BENCH_RUN_LIST=$(NULLSKIP_DIR)/base.runs \
