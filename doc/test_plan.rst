@@ -154,10 +154,10 @@ expectation fails the run.
    * - run
      - what it checks
    * - ``+test=nullskip +ready=random +seed=21``
-     - A worked query (codes 4 to 7, key 7 with measures 0xFFFFFFFF null, 5,
-       0 null and 3) whose results are checked by hand in the generator: SUM 8,
-       COUNT 2, MIN 3 and MAX 5 in the null-skipping revision, and
-       0x1_0000_0007, 4, 0 and 0xFFFFFFFF in the base. Then nine queries, the
+     - A small query (codes 4 to 7, key 7 with measures 0xFFFFFFFF null, 5,
+       0 null and 3), whose results the generator checks against figures worked
+       out by hand: SUM 8, COUNT 2, MIN 3 and MAX 5 in the null-skipping
+       revision, and 0x1_0000_0007, 4, 0 and 0xFFFFFFFF in the base. Then nine queries, the
        first with codes 4 to 7 and eight more that give every column all eight
        codes, mixing skipping and plain columns in each query. In each query,
        lane 0 starts four keys with a null and ends with two keys that see
@@ -202,14 +202,14 @@ generator checks before it writes them. They run on both revisions:
      - the eleven runs whose cases expect the same records in both revisions,
        compared cycle for cycle (``scripts/compare_streams``)
 
-The comparison leaves out ``nulls``, because its records differ by design.
-Its codes 4 to 7 meet null flags, so its results change while its timing
-should not. The other eleven runs use codes 4 to 7 too (``phases``,
+The comparison leaves out ``nulls``, because its codes 4 to 7 meet null flags
+and its records differ by design. Its timing is not compared by this target.
+The other eleven runs use codes 4 to 7 too (``phases``,
 ``random_a``, ``random_b``), but never with a null flag, so the two revisions
 must give the same streams. ``NULLSKIP_SIM=sim-all`` runs the first two targets
 in the four-state simulator instead of Verilator.
 
-The ECO's sign-off configuration lists the fifteen runs of ``make
+The ECO's sign-off configuration is to list the fifteen runs of ``make
 nullskip-eco``, with the patched testbench.
 
 What a short run cannot reach
