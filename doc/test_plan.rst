@@ -155,7 +155,8 @@ case file stays as it was.
 
 The ECO's copy of the testbench is patched (``eco/tb/``) to take
 ``+expect=eco``, which reads ``NAME.eco.expect.hex`` instead of
-``NAME.expect.hex``. There is no fallback to the base file, so a missing
+``NAME.expect.hex``, and ``+then_expect=eco``, which does the same for the
+second case of a run. There is no fallback to the base file, so a missing
 expectation fails the run.
 
 .. list-table:: Cases for the null-skipping revision
@@ -191,7 +192,28 @@ expectation fails the run.
        reset in mid-traffic instead of a drain.
 
 Each of these expects different records in the two revisions, which the
-generator checks before it writes them. They run on both revisions:
+generator checks before it writes them. On the base they run alone, with the
+plus-arguments in the table above. Sign-off takes at most twelve bench runs, so
+the ECO plays each of them as the second case of an existing run, with that
+run's ready pattern and seed:
+
+.. list-table:: Runs of the null-skipping revision that differ from the base
+   :header-rows: 1
+
+   * - run
+     - expectations read
+   * - ``+test=overflow +then=nullskip_overflow +then_expect=eco``
+     - ``overflow.expect.hex``, ``nullskip_overflow.eco.expect.hex``
+   * - ``+test=random_a +ready=random +seed=8 +then=nullskip_random +then_expect=eco``
+     - ``random_a.expect.hex``, ``nullskip_random.eco.expect.hex``
+   * - ``+test=nulls +ready=random +seed=10 +expect=eco +then=nullskip +then_expect=eco``
+     - ``nulls.eco.expect.hex``, ``nullskip.eco.expect.hex``
+
+The other nine runs are the base's own. The list is written by
+``scripts/nullskip_runs`` from the design's runs and the pairs in
+``mk/nullskip.mk``. The script fails when a case with its own expectation is
+read by no run, when a new case is played by none, when a pair names a case that
+no run plays alone, and when the list grows past twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -201,26 +223,24 @@ generator checks before it writes them. They run on both revisions:
      - runs
    * - ``make nullskip-base``
      - base RTL, base testbench
-     - the three cases above, with the base's expectations
+     - the three new cases alone, with the base's expectations
    * - ``make nullskip-eco``
      - RTL with ``eco/*.patch``, testbench with ``eco/tb/*.patch``
-     - the twelve runs of the base, then the three above, each with
-       ``+expect=eco`` where its case has its own expectation (``nulls`` and
-       the three new ones)
+     - the nine other runs of the base and the three above, twelve in all,
+       which the ECO's sign-off configuration is to list
    * - ``make nullskip-compare``
      - base and patched RTL, base testbench
-     - the eleven runs whose cases expect the same records in both revisions,
-       compared cycle for cycle (``scripts/compare_streams``)
+     - the eleven runs of the base whose cases expect the same records in both
+       revisions, compared cycle for cycle (``scripts/compare_streams``)
 
 The comparison leaves out ``nulls``, because its codes 4 to 7 meet null flags
 and its records differ by design. Its timing is not compared by this target.
 The other eleven runs use codes 4 to 7 too (``phases``,
 ``random_a``, ``random_b``), but never with a null flag, so the two revisions
-must give the same streams. ``NULLSKIP_SIM=sim-all`` runs the first two targets
-in the four-state simulator instead of Verilator.
-
-The ECO's sign-off configuration is to list the fifteen runs of ``make
-nullskip-eco``, with the patched testbench.
+must give the same streams. The ECO's paired runs are not compared as such.
+Their first cases ``overflow`` and ``random_a`` are compared as the base runs
+them, alone, and their second cases differ by design. ``NULLSKIP_SIM=sim-all``
+runs the first two targets in the four-state simulator instead of Verilator.
 
 Victim orders outside the miss-spread figure
 ============================================

@@ -1,7 +1,7 @@
 # Bench runs of the null-skipping revision, and of its cases on the base
 #
 #   make nullskip-base      the nullskip cases on the base RTL, with the base's results
-#   make nullskip-eco       every bench run and the nullskip cases on the patched RTL
+#   make nullskip-eco       the ECO's twelve bench runs, new cases paired, on the patched RTL
 #   make nullskip-compare   base and patched RTL cycle for cycle over the existing runs
 #
 # The patched copy is the RTL with eco/*.patch and the testbench with eco/tb/*.patch.
@@ -38,25 +38,15 @@ nullskip-tree:
 	@if find $(NULLSKIP_TREE).new -name '*.rej' | grep -q .; then echo "nullskip: rejected hunks"; false; fi
 	@rsync -rc --delete $(NULLSKIP_TREE).new/ $(NULLSKIP_TREE)/ && rm -rf $(NULLSKIP_TREE).new
 
-# Every existing run, with +expect=eco wherever the generator wrote the revision's
-# own expectation, then the new runs the same way.
+# The ECO keeps to sign-off's twelve runs, so each new case is played as the
+# second case of an existing run (+then=).
+NULLSKIP_PAIRS := overflow=nullskip_overflow random_a=nullskip_random nulls=nullskip
+
 nullskip-runs:
 	@mkdir -p $(NULLSKIP_DIR)
 	@printf '%s\n' "$$NULLSKIP_RUNS" > $(NULLSKIP_DIR)/base.runs
-	@{ python3 -c "import json; print('\n'.join(json.load(open('designs/gje_top.json'))['bench']['plusargs']))"; \
-	   cat $(NULLSKIP_DIR)/base.runs; } | while read -r run; do \
-		name=$${run#+test=}; name=$${name%% *}; \
-		if [ -f tests/cases/$$name.eco.expect.hex ]; then echo "$$run +expect=eco"; else echo "$$run"; fi; \
-	done > $(NULLSKIP_DIR)/eco.runs
-	@for file in tests/cases/*.eco.expect.hex; do \
-		name=$$(basename $$file .eco.expect.hex); \
-		grep -q -E "^\+test=$$name( .*)? \+expect=eco$$" $(NULLSKIP_DIR)/eco.runs \
-			|| { echo "nullskip: no run uses $$file"; exit 1; }; \
-	done
-	@sed -n 's/ +expect=eco$$//p' $(NULLSKIP_DIR)/eco.runs > $(NULLSKIP_DIR)/differ.runs
-	@python3 -c "import json; print('\n'.join(json.load(open('designs/gje_top.json'))['bench']['plusargs']))" \
-		| grep -v -F -x -f $(NULLSKIP_DIR)/differ.runs > $(NULLSKIP_DIR)/same.runs
-	@echo "nullskip: $$(wc -l < $(NULLSKIP_DIR)/base.runs) new runs; $$(wc -l < $(NULLSKIP_DIR)/eco.runs) for the ECO, $$(grep -c 'expect=eco' $(NULLSKIP_DIR)/eco.runs) of them with +expect=eco"
+	@scripts/nullskip_runs --new-runs $(NULLSKIP_DIR)/base.runs \
+		$(addprefix --pair ,$(NULLSKIP_PAIRS)) --out $(NULLSKIP_DIR)
 
 nullskip-base: nullskip-runs
 	@$(MAKE) --no-print-directory $(NULLSKIP_SIM) BENCH_RUN_LIST=$(NULLSKIP_DIR)/base.runs \
