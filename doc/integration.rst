@@ -148,8 +148,9 @@ timing and for reference, since their layout is already inside the top's GDS.
 commit and the sha256 of each file. The top's views come from its ECO stage's
 database. Each Liberty file is written in a session of its own corner, from the
 SDC without ``set_driving_cell``. The SPEF is one extraction with the platform's
-rules; each corner reads it with that corner's Liberty, as the sign-off and the
-flat timing do. Flat timing across the levels (``make flat-timing``) reads the
+rules, made by OpenROAD's extractor with the sign-off's settings
+(``flow/common/extraction.tcl``); each corner reads it with that corner's Liberty,
+as the sign-off and the flat timing do. Flat timing across the levels (``make flat-timing``) reads the
 netlists and SPEF of all three levels, each partition's under every instance of
 it. Every timing figure that rests on the SRAMs' typical-only views is an
 estimate.

@@ -2,6 +2,8 @@
 # and the DEF, all from one saved database (FINAL_SOURCE: route, or eco once an ECO
 # stage has run).
 
+source $::env(FLOW_DIR)/common/extraction.tcl
+
 set level $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set source $::env(FINAL_SOURCE)
@@ -26,6 +28,5 @@ write_verilog -remove_cells $physical $final/$level.v
 write_def $final/$level.def
 
 # One extraction model; the timing of each corner reads it with that corner's Liberty.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final/$level.spef
+extract_def $final/$level.def $final/$level.spef
 puts "final: $final/$level.v, $final/$level.def and $final/$level.spef from $source.odb"

@@ -1,6 +1,7 @@
 # Detailed routing
 
 source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/extraction.tcl
 
 read_libraries
 read_db $level_dir/groute.odb
@@ -44,11 +45,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage route
 file mkdir $level_dir/final
 write_db $level_dir/route.odb
 write_def $level_dir/final/$level.def
+
+extract_def $level_dir/final/$level.def $level_dir/extraction/route.spef
+read_spef $level_dir/extraction/route.spef
+report_stage route
 
 # The stage fails on any marker that the router left, after saving its work for a look.
 set markers 0

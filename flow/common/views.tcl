@@ -1,6 +1,7 @@
 # Views of the partition for the top, one corner a session
 
 source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/extraction.tcl
 
 set corner $::env(VIEW_CORNER)
 set libraries [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
@@ -17,7 +18,11 @@ set ::clock_tree_built [expr {$source ne "place"}]
 read_constraints
 set_layout_defaults
 if {$source eq "route"} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set def $level_dir/extraction/views_$corner.def
+  file mkdir $level_dir/extraction
+  write_def $def
+  extract_def $def $level_dir/extraction/views_$corner.spef
+  read_spef $level_dir/extraction/views_$corner.spef
 } elseif {$source eq "groute"} {
   estimate_parasitics -global_routing
 } else {

@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/gje_top/libraries.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/extraction.tcl
 read_db $::env(LEVEL_DIR)/route.odb
 
 set ::SIGNOFF_MODE func
@@ -36,9 +37,11 @@ proc report_eco_figures {stage} {
 }
 
 # timing as routed
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-file mkdir $::env(LEVEL_DIR)/reports
-extract_parasitics -for_timing -ext_model_file $rules
+set extracted $::env(LEVEL_DIR)/extraction
+file mkdir $::env(LEVEL_DIR)/reports $extracted
+write_def $extracted/eco_before.def
+extract_def $extracted/eco_before.def $extracted/eco_before.spef
+read_spef $extracted/eco_before.spef
 set before [report_eco_figures before]
 
 # repair
@@ -49,9 +52,9 @@ set cells [eco_cells]
 set nets [eco_nets]
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
-# Sign-off's extraction gives some clock trunks up to a fifth more capacitance than
-# this one, which put one top path 14 ps lower in hold there, so the margin is 15 ps.
-set hold_margin 15
+# The stage extracts as sign-off does. Hold then reads the same in both to 0.1 ps,
+# and up to 1.2 ps better here at a port's register, so 3 ps covers what is left.
+set hold_margin 3
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 lassign [eco_cell_changes $cells] added resized removed
 puts "eco cells: $added added, $resized resized, $removed removed"
@@ -88,7 +91,9 @@ foreach net {VDD VSS} {
 }
 
 # figures
-extract_parasitics -for_timing -ext_model_file $rules
+write_def $extracted/eco_after.def
+extract_def $extracted/eco_after.def $extracted/eco_after.spef
+read_spef $extracted/eco_after.spef
 set after [report_eco_figures after]
 report_tns
 report_tns -min

@@ -1,6 +1,7 @@
 # Top level routing: global route with setup repair on its wires, then detailed route and fill
 
 source $::env(FLOW_DIR)/gje_top/libraries.tcl
+source $::env(FLOW_DIR)/common/extraction.tcl
 read_db $::env(LEVEL_DIR)/cts.odb
 
 set ::SIGNOFF_MODE func
@@ -46,8 +47,13 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+file mkdir $::env(LEVEL_DIR)/final
+write_db $::env(LEVEL_DIR)/route.odb
+write_def $::env(LEVEL_DIR)/final/gje_top.def
+
 # figures
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_def $::env(LEVEL_DIR)/final/gje_top.def $::env(LEVEL_DIR)/extraction/route.spef
+read_spef $::env(LEVEL_DIR)/extraction/route.spef
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -57,10 +63,6 @@ report_checks -path_delay min -group_path_count 5 -format end > $::env(LEVEL_DIR
 report_checks -path_delay max > $::env(LEVEL_DIR)/reports/route_setup_worst.rpt
 report_design_area
 report_cell_usage
-
-file mkdir $::env(LEVEL_DIR)/final
-write_db $::env(LEVEL_DIR)/route.odb
-write_def $::env(LEVEL_DIR)/final/gje_top.def
 
 # The stage fails on any marker that the router left, after saving its work for a look.
 set markers 0

@@ -2,6 +2,8 @@
 # the corner, and at the slow corner the abstract LEF, from the last saved database
 # (VIEWS_SOURCE: eco once the ECO stage has run)
 
+source $::env(FLOW_DIR)/common/extraction.tcl
+
 set corner $::env(VIEW_CORNER)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
@@ -13,7 +15,11 @@ set ::clock_tree_built 1
 set ::views_without_driver 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set def $::env(LEVEL_DIR)/extraction/views_$corner.def
+file mkdir [file dirname $def]
+write_def $def
+extract_def $def $::env(LEVEL_DIR)/extraction/views_$corner.spef
+read_spef $::env(LEVEL_DIR)/extraction/views_$corner.spef
 
 set views $::env(LEVEL_DIR)/views
 file mkdir $views
