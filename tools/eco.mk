@@ -5,7 +5,8 @@
 # Make reads this include before top.mk, so the names of targets and prerequisites
 # cannot use TOP_DIR; recipes can.
 ECO_DIR := $(BUILD)/gje_top
-TOP_STAGE_eco := flow/gje_top/eco.tcl flow/common/eco.tcl flow/gje_top/libraries.tcl
+TOP_STAGE_eco := flow/gje_top/eco.tcl flow/common/eco.tcl flow/gje_top/libraries.tcl \
+  flow/common/extraction.tcl flow/common/extract.tcl
 
 $(ECO_DIR)/eco.hash: FORCE $(ECO_DIR)/route.odb
 	@$(call hash_stamp,$@,$(TOP_DIR)/route.odb $(TOP_STAGE_eco) $(TOP_COMMON),gje_top $(THREADS) $(DONT_USE))
@@ -19,12 +20,14 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.hash
 
 # final netlist, DEF and parasitics, written over those of the route stage
 $(ECO_DIR)/eco_final.hash: FORCE $(ECO_DIR)/eco.odb
-	@$(call hash_stamp,$@,$(TOP_DIR)/eco.odb flow/common/final.tcl flow/gje_top/final.tcl,gje_top eco)
+	@$(call hash_stamp,$@,$(TOP_DIR)/eco.odb flow/common/final.tcl flow/gje_top/final.tcl \
+	  flow/common/extraction.tcl flow/common/extract.tcl,gje_top eco)
 
 $(ECO_DIR)/eco_final.done: $(ECO_DIR)/eco_final.hash
 	@echo "gje_top: final files from eco.odb, log $(TOP_DIR)/logs/final_eco.log"
 	@rm -f $@
 	@LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) FINAL_SOURCE=eco PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+	  PARTITION_LEFS="$(PARTITION_LEFS)" \
 	  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/final_eco.log \
 	  flow/gje_top/final.tcl > /dev/null
 	@sha256sum $(TOP_DIR)/eco.odb $(TOP_DIR)/final/gje_top.v $(TOP_DIR)/final/gje_top.def \

@@ -55,6 +55,9 @@ export DONT_USE_CELLS := $(DONT_USE)
 hash_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).sums && { echo '$(3)'; cat $(1).sums; } | sha256sum > $(1).new && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
+# extraction settings and its own session, for every stage that extracts
+EXTRACTION := flow/common/extraction.tcl flow/common/extract.tcl
+
 LAYOUT_COMMON := flow/common/settings.tcl flow/$(LEVEL)/config.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 
 # scripts that each stage sources
@@ -63,7 +66,7 @@ STAGE_floorplan := flow/common/floorplan.tcl flow/common/macros.tcl flow/common/
 STAGE_place := flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/macros.tcl flow/$(LEVEL)/pins.tcl
 STAGE_cts := flow/common/cts.tcl flow/common/sram_clocks.tcl
 STAGE_groute := flow/common/groute.tcl flow/common/vt_recovery.tcl
-STAGE_route := flow/common/route.tcl
+STAGE_route := flow/common/route.tcl $(EXTRACTION)
 run_stage = mkdir -p $(LEVEL_DIR)/logs && \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LEVEL_DIR)/logs/$(1).log flow/common/$(1).tcl \
   > /dev/null
@@ -124,7 +127,7 @@ $(LEVEL_DIR)/route.hash: $(LEVEL_DIR)/groute.odb
 # final netlist, DEF and parasitics, from the last saved database
 FINAL_SOURCE ?= route
 $(LEVEL_DIR)/final.hash: FORCE $(LEVEL_DIR)/$(FINAL_SOURCE).odb
-	@$(call hash_stamp,$@,$(LEVEL_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl,$(LEVEL) $(FINAL_SOURCE))
+	@$(call hash_stamp,$@,$(LEVEL_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl $(EXTRACTION),$(LEVEL) $(FINAL_SOURCE))
 
 $(LEVEL_DIR)/final/$(LEVEL).spef: $(LEVEL_DIR)/final.hash
 	mkdir -p $(LEVEL_DIR)/logs
@@ -148,7 +151,7 @@ gds: $(LEVEL_DIR)/final/$(LEVEL).gds
 # views for the top, from the latest saved database, one corner a session
 VIEWS_SOURCE ?= groute
 $(LEVEL_DIR)/views.hash: FORCE $(LEVEL_DIR)/$(VIEWS_SOURCE).odb
-	@$(call hash_stamp,$@,$(LEVEL_DIR)/$(VIEWS_SOURCE).odb flow/common/views.tcl $(SDC_FILE),$(LEVEL) $(VIEWS_SOURCE))
+	@$(call hash_stamp,$@,$(LEVEL_DIR)/$(VIEWS_SOURCE).odb flow/common/views.tcl $(EXTRACTION) $(SDC_FILE),$(LEVEL) $(VIEWS_SOURCE))
 
 $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views.hash
 	mkdir -p $(LEVEL_DIR)/views $(LEVEL_DIR)/logs

@@ -43,7 +43,7 @@ TOP_STAGE_floorplan := flow/gje_top/floorplan.tcl flow/gje_top/libraries.tcl flo
   flow/common/scan_swap.tcl
 TOP_STAGE_place := flow/gje_top/place.tcl flow/gje_top/libraries.tcl flow/gje_top/scan_stitch.tcl
 TOP_STAGE_cts := flow/gje_top/cts.tcl flow/gje_top/libraries.tcl
-TOP_STAGE_route := flow/gje_top/route.tcl flow/gje_top/libraries.tcl
+TOP_STAGE_route := flow/gje_top/route.tcl flow/gje_top/libraries.tcl $(EXTRACTION)
 
 # $(call top_layout_stage,STAGE,PREVIOUS RESULT,SUMMARY PATTERN)
 define top_layout_stage
@@ -71,7 +71,7 @@ TOP_FINAL := $(TOP_DIR)/eco_final.done
 # views for chip integration, one corner a session, from the ECO stage's database
 TOP_VIEWS_SOURCE ?= eco
 $(TOP_DIR)/views.hash: FORCE $(TOP_DIR)/$(TOP_VIEWS_SOURCE).odb
-	@$(call hash_stamp,$@,$(TOP_DIR)/$(TOP_VIEWS_SOURCE).odb flow/gje_top/views.tcl $(TOP_COMMON),gje_top $(TOP_VIEWS_SOURCE))
+	@$(call hash_stamp,$@,$(TOP_DIR)/$(TOP_VIEWS_SOURCE).odb flow/gje_top/views.tcl $(EXTRACTION) $(TOP_COMMON),gje_top $(TOP_VIEWS_SOURCE))
 
 $(TOP_DIR)/views/gje_top.lef: $(TOP_DIR)/views.hash
 	@mkdir -p $(TOP_DIR)/views $(TOP_DIR)/logs
@@ -80,7 +80,8 @@ $(TOP_DIR)/views/gje_top.lef: $(TOP_DIR)/views.hash
 	  case $$name in slow) libs="$(call cell_libs,SS) $(PARTITION_SLOW_LIBS)";; \
 	    fast) libs="$(call cell_libs,FF) $(PARTITION_FAST_LIBS)";; \
 	    typical) libs="$(call cell_libs,TT) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_typical.lib)";; esac; \
-	  LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$name VIEW_LIBS="$$libs" \
+	  LEVEL=gje_top LEVEL_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$name VIEW_LIBS="$$libs" \
+	    PARTITION_LEFS="$(PARTITION_LEFS)" \
 	    VIEWS_SOURCE=$(TOP_VIEWS_SOURCE) \
 	    $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/logs/views_$$name.log \
 	    flow/gje_top/views.tcl > /dev/null || exit 1; \
