@@ -2,8 +2,8 @@
 #
 # The router's own extractor reads the same rules with a capacitance model of its
 # own. On the same layout it put the top's clock trunks in the bands up to 18% below
-# sign-off's figure and short nets up to 40% above it, and none of its options or
-# older versions brought the trunks closer. So every stage extracts as sign-off does,
+# sign-off's figure and many short nets 20% to 50% above it, and none of its options
+# or older versions brought the trunks closer. So every stage extracts as sign-off does,
 # with OpenROAD's extractor on the layout's DEF and the settings below, and the timer
 # reads the SPEF back.
 
