@@ -53,7 +53,7 @@ set nets [eco_nets]
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
 # The stage extracts as sign-off does. Hold then reads the same in both to 0.1 ps,
-# and up to 1.2 ps better here at a port's register, so 3 ps covers what is left.
+# and up to 1.3 ps better here at a port's register, so 3 ps covers what is left.
 set hold_margin 3
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 lassign [eco_cell_changes $cells] added resized removed
