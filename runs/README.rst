@@ -218,6 +218,15 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
      - 0
      - \-
+   * - 2026-12-23-extraction-correlation
+     - all three
+     - extraction compared net by net; top ECO with the new extraction, sign-off slack
+     - sign-off +20.7, +18.3, 0.0 (latches borrow)
+     - 0
+     - sign-off +6.0, +3.6, +8.3 (top ECO on the old route); top from synthesis: setup -23.5 at a lock-up latch, ECO failed
+     - \-
+     - 0
+     - \-
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions.
