@@ -77,9 +77,10 @@ clock nets read at most 4% low (gje_combine ``clknet_0_clk``) and mostly high.
 
 These were tried on the router's extractor, on the bank's route and the top's
 ECO database, and none moved the trunks: ``-context_depth`` 1, 2, 3, 5 and 8,
-``-cc_model`` 3, 10 and 20, ``-coupling_threshold 0.1``, ``-exact``, low effort,
-and each older engine version that the router offers (the best of them left
-``clknet_2_3__f_clk`` at 0.862 and the clock median at 1.076). The kit's
+``-cc_model`` 3, 10 and 20, ``-coupling_threshold 0.1``, and the router's own
+settings of effort and engine version (the best of them left
+``clknet_2_3__f_clk`` at 0.862 and the clock median at 1.076). The figures of
+each are in ``tools/logs/2026-12-23-extraction-correlation.txt``. The kit's
 ``setRC.tcl`` before extraction leaves the parasitics unchanged when the Liberty
 files are read first, as every stage does. The top's M8 and M9 mesh is not the
 cause either: sign-off's extractor with every M8, M9, V8 and V9 shape of the
@@ -161,9 +162,10 @@ and 50,640 nets).
      - 5.25, 0.24 to 0.33
      - 5.24, 0.24 to 0.33
 
-Sign-off's figures after the change differ slightly where the ECO's new hold
-buffers sit beside a trunk (``clknet_2_1__f_clk`` 38.03 fF). The clock then
-reaches the partitions later in the flow's timing, as it does at sign-off:
+The "flow after" column is of the redone ECO, whose new hold buffers sit beside
+two trunks (``clknet_2_1__f_clk`` 38.03 fF). Sign-off's SPEF of that layout
+gives the same figures to the last digit. The clock now reaches the partitions
+as late in the flow's timing as at sign-off:
 
 .. list-table:: Clock arrival at the partitions' ``clk`` pins, old route (ps)
    :header-rows: 1
@@ -380,9 +382,10 @@ Before the change the flow read these top hold ends 14 to 23 ps better than
 sign-off did. On the same layout with sign-off's SPEF, the flow's timer gave
 +7.5 to +8.1 ps on them, within 0.1 ps of sign-off, so the whole gap was in the
 extraction. Setup mostly went the other way: the flow read up to 23 ps worse
-than sign-off, and 5.7 ps better only at the lock-up latch into u_bank0. After the change the flow and sign-off agree on every hold end above,
-and the setup ends differ by at most 3.5 ps, the flow reading lower. The top's
-ECO stage on the old route::
+than sign-off, and 5.7 ps better only at the lock-up latch into u_bank0. After
+the change the flow and sign-off agree on every hold end above, and the setup
+ends differ by at most 3.5 ps, the flow reading lower. The top's ECO stage on
+the old route::
 
   before the change (15 ps margin)          after the change (3 ps margin)
   eco before fast: hold -47.98 ps           eco before fast: hold -56.44 ps
