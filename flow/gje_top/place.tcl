@@ -22,6 +22,7 @@ buffer_ports -inputs
 global_placement -density 0.6 -random_seed 1
 source $::env(FLOW_DIR)/gje_top/scan_stitch.tcl
 global_placement -timing_driven -density 0.6 -random_seed 1 -incremental
+lockups_back_to_pins
 
 # electrical repair and legal places
 # The SDC holds scan_en by case analysis, under which repair leaves its net alone,

@@ -37,7 +37,18 @@ proc lockup_before {iterm name} {
   set box [$iterm getBBox]
   $latch setLocation [$box xMin] [expr {[$box yMax] + 2 * $::dbu}]
   $latch setPlacementStatus PLACED
+  lappend ::lockup_places $latch [$latch getLocation]
   return $latch
+}
+
+# The timed placement pulls a latch toward the top's flops that feed it, which puts
+# the long wire behind the latch, where only the half cycle after it opens is left
+# (u_bank2/scan_in[7] missed setup by 92 ps so). Each latch goes back beside the
+# pin that it drives before the cells are made legal.
+proc lockups_back_to_pins {} {
+  foreach {latch location} $::lockup_places {
+    $latch setLocation {*}$location
+  }
 }
 
 # the top's own scan flops, by x
@@ -54,6 +65,7 @@ if {$count < $scan_chains} {
   error "scan stitch: $count scan flops for $scan_chains chains"
 }
 
+set ::lockup_places {}
 set start 0
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -111,6 +123,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set latch [lockup_before [$stage findITerm D] "scan_lockup_out_$chain"]
   set box [$bank_out getBBox]
   $latch setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+  lappend ::lockup_places $latch [$latch getLocation]
   set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
   $stage setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
   $stage setPlacementStatus PLACED
