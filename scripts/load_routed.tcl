@@ -110,6 +110,17 @@ foreach line [split $annotation \n] {
     } else {
       lappend unannotated "[get_full_name $pin] ($section)"
     }
+  } elseif {$reported ne "" && [set port [get_ports -quiet $line]] ne ""} {
+    # An input port that nothing reads (s_axis_tlast) drives a net that the
+    # extraction leaves out.
+    dict incr listed $section
+    set net [get_nets -quiet -of_objects $port]
+    if {$section eq "unannotated" && ($net eq ""
+        || [get_pins -quiet -of_objects $net -filter "direction == input"] eq "")} {
+      incr unloaded
+    } else {
+      lappend unannotated "[get_full_name $port] ($section)"
+    }
   } else {
     error "unread line in the parasitic annotation report: $line"
   }
