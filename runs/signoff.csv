@@ -4,6 +4,7 @@ gje_bank,bench_timed_end_ns,2653.1
 gje_bank,bench_timed_start_ns,947.1
 gje_bank,bench_tuples_per_cycle,4
 gje_bank,bench_tuples_per_cycle_all_miss,2.331
+gje_bank,bench_tuples_per_cycle_miss_spread,4
 gje_bank,bench_tuples_per_cycle_one_bank,1.036
 gje_bank,cell_area_um2,2432.78
 gje_bank,core_area_um2,20227.1
