@@ -60,16 +60,28 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 # Ends that the repair leaves under the margin (RSZ-0064) get a delay cell in front
 # of the pin itself, so that the driver's other loads keep their timing. An end is
 # padded only where setup at SS has room for several such cells.
+# Paths from the input ports keep 25 ps: flat timing across the levels counts their
+# budgets from the mean clock arrival over every register of the engine, which lay
+# up to 24 ps earlier than the top's own mean on the strip.
 set pad_cell HB1xp67_ASAP7_75t_R
+set input_hold_margin 25
 set padded 0
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
-                  -endpoint_path_count 1 -slack_max $hold_margin] {
-    set pin [get_property $path endpoint]
-    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
-    if {$setup > 100.0} {
-      lappend ends $pin
+  foreach corner {fast slow} {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                 -endpoint_path_count 1 -slack_max $hold_margin]
+    lappend paths {*}[find_timing_paths -from [all_inputs] -path_delay min -corner $corner \
+                        -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_hold_margin]
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      if {[get_pins -quiet [get_full_name $pin]] eq "" || [get_full_name $pin] in [lmap end $ends {get_full_name $end}]} {
+        continue
+      }
+      set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+      if {$setup > 100.0} {
+        lappend ends $pin
+      }
     }
   }
   if {![llength $ends]} break
