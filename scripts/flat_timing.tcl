@@ -35,12 +35,15 @@ foreach side {max min} {
   set tns 0.0
   set failing 0
   set pairs {}
+  set flop_worst ""
   foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     set endpoint [get_property $path endpoint]
     set pair "[level_of [get_property $path startpoint]] -> [level_of $endpoint]"
     if {[dict exists $latch_cells [get_full_name [get_cells -quiet -of_objects $endpoint]]]} {
       append pair " (latch)"
+    } elseif {$flop_worst eq "" || $slack < $flop_worst} {
+      set flop_worst $slack
     }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -57,7 +60,11 @@ foreach side {max min} {
   if {$worst eq ""} {
     error "no constrained $check endpoint in mode $mode"
   }
+  if {$flop_worst eq ""} {
+    error "no $check endpoint at a flip-flop or port in mode $mode"
+  }
   dict set summary $check [list $worst $tns $failing]
+  dict set flop_summary $check $flop_worst
   foreach pair [lsort [dict keys $pairs]] {
     lappend pair_lines [format "%-6s %-36s %8d %10s" $check $pair \
       [dict get $pairs $pair count] [ps [dict get $pairs $pair worst]]]
@@ -83,8 +90,9 @@ set verdict PASS
 if {$setup_failing + $hold_failing > 0} {
   set verdict [expr {$pending eq "" ? "FAIL" : "OPEN (pending [join $pending ,])"}]
 }
-set line [format "flat %-5s %-4s setup %s ps (TNS %s, %d ends)  hold %s ps (TNS %s, %d ends)  %s" \
-  $mode $corner [ps $setup_worst] [ps $setup_tns] $setup_failing [ps $hold_worst] [ps $hold_tns] $hold_failing $verdict]
+set line [format "flat %-5s %-4s setup %s ps (%s without latches, TNS %s, %d ends)  hold %s ps (TNS %s, %d ends)  %s" \
+  $mode $corner [ps $setup_worst] [ps [dict get $flop_summary setup]] [ps $setup_tns] $setup_failing \
+  [ps $hold_worst] [ps $hold_tns] $hold_failing $verdict]
 
 # report
 set report [open $out/$name.rpt w]
