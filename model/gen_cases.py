@@ -36,10 +36,13 @@ EXPECT_DEPTH = 8192
 
 # Revisions must keep the output streams cycle for cycle, so these cases fix the
 # cycle in which their last record is taken. The figures are the bench's own line
-# "last record taken in cycle N", from the RTL of commit d2b2783 in Verilator, and
-# change only with a revision that changes the timing on purpose.
+# "last record taken in cycle N" in Verilator, and change only with a revision
+# that changes the timing on purpose. The workload's 4339 comes from the crossbar
+# revision that grants a queue again while victims wait and matches in two passes,
+# whose flush victims leave sooner (4371 before it). The model has no cycles, so
+# the figure is a regression value of the RTL, not a prediction.
 REFERENCE_LAST_RECORD = {
-    "workload": 4371,
+    "workload": 4339,
 }
 
 

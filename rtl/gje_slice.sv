@@ -22,6 +22,7 @@ module gje_slice
   output logic                         sts_active,
   output logic                         sts_queued,
   output logic [BANKS-1:0]             vic_request,
+  output logic [2*BANKS-1:0]           vic_waiting,
   input  logic [BANKS-1:0]             vic_grant,
   output logic                         vic_valid,
   output logic [VICTIM_WIDTH-1:0]      vic_data
@@ -137,6 +138,7 @@ module gje_slice
   logic [BANKS-1:0] queue_occupied;
   logic [BANKS-1:0] queue_last_free;
   logic [BANKS-1:0] queue_full;
+  logic [VICTIM_QUEUE_DEPTH-1:0] queue_level [BANKS];
   logic [ROW_WIDTH-1:0] queue_head [BANKS];
 
   // issue rule
@@ -151,8 +153,9 @@ module gje_slice
   logic read_enable;
 
   // A queue counts as full when every slot holds a victim, or when one slot is
-  // left and the operation in S1 holds a reservation on it.
-  assign bank_blocked = queue_full | (queue_last_free & s1_reserve);
+  // left and the operation in S1 holds a reservation on it, unless the queue pops
+  // in this cycle.
+  assign bank_blocked = ~grant & (queue_full | (queue_last_free & s1_reserve));
 
   assign walk_valid = entry_valid[walk_index];
   assign walk_bank = entry_bank[walk_index];
@@ -489,12 +492,17 @@ module gje_slice
       .pop(grant[b]),
       .head_data(queue_head[b]),
       .occupied(queue_occupied[b]),
+      .level(queue_level[b]),
       .last_free(queue_last_free[b]),
       .full(queue_full[b])
     );
   end
 
   assign vic_request = queue_occupied;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_waiting
+    assign vic_waiting[2*b +: 2] = queue_level[b][2:1];
+  end
 
   // boundary victim register
   // The grant port is registered before it selects a queue head, because the
@@ -574,8 +582,10 @@ module gje_slice
   for (genvar b = 0; b < BANKS; b++) begin : g_grant_check
     a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
       vic_grant[b] |-> vic_request[b]);
-    a_grant_spaced: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
-      vic_grant[b] |-> !$past(vic_grant[b], 1) && !$past(vic_grant[b], 2) && !$past(vic_grant[b], 3));
+    // S0 issues into a full queue only while it pops, so S1 never holds a
+    // reservation on one.
+    a_reserve_not_full: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
+      !(s1_reserve[b] && queue_full[b]));
   end
 
 endmodule

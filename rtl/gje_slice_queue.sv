@@ -11,6 +11,7 @@ module gje_slice_queue
   input  logic                    pop,
   output logic [VICTIM_WIDTH-1:0] head_data,
   output logic                    occupied,
+  output logic [VICTIM_QUEUE_DEPTH-1:0] level,
   output logic                    last_free,
   output logic                    full
 );
@@ -20,7 +21,6 @@ module gje_slice_queue
 
   logic [POINTER_WIDTH-1:0] head;
   logic [POINTER_WIDTH-1:0] tail;
-  logic [DEPTH-1:0] level;
   logic [VICTIM_WIDTH-1:0] slot [DEPTH];
 
   // Slots load whenever a victim may come, and only push advances the tail.

@@ -154,6 +154,7 @@ module gje_top
 
   // combining partition
   logic [LANES*BANKS-1:0]        vic_request;
+  logic [2*LANES*BANKS-1:0]      vic_waiting;
   logic [LANES*BANKS-1:0]        vic_grant;
   logic [LANES-1:0]              vic_valid;
   logic [LANES*VICTIM_WIDTH-1:0] vic_data;
@@ -176,6 +177,7 @@ module gje_top
     .sts_active(sts_active),
     .sts_queued(sts_queued),
     .vic_request(vic_request),
+    .vic_waiting(vic_waiting),
     .vic_grant(vic_grant),
     .vic_valid(vic_valid),
     .vic_data(vic_data)
@@ -186,6 +188,7 @@ module gje_top
     .clk(clk),
     .reset(reset),
     .vic_request(vic_request),
+    .vic_waiting(vic_waiting),
     .vic_grant(vic_grant)
   );
 

@@ -1,16 +1,17 @@
 // Victim crossbar matcher.
-// Each cycle every bank offers its grant to one requesting slice and every slice
-// accepts one offer, both in round-robin order, and the accepted pairs are
-// registered as vic_grant. A slice registers the grant, pops the next cycle, and
-// its request register shows the pop a cycle later, which we capture once more,
-// so a pair is kept out of the match for the three cycles that follow its grant.
+// Each cycle every bank offers its grant to one eligible slice and every slice
+// accepts one offer, both in round-robin order, and a second pass does the same
+// among the banks and slices that the first left unmatched. The accepted pairs are
+// registered as vic_grant. The queue levels that we see are two cycles old, so a
+// pair stays eligible only while its level exceeds its grants still in flight.
 module gje_xbar_matcher
   import gje_pkg::*;
 (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic [LANES*BANKS-1:0] vic_request,
-  output logic [LANES*BANKS-1:0] vic_grant
+  input  logic [LANES*BANKS-1:0]   vic_request,
+  input  logic [2*LANES*BANKS-1:0] vic_waiting,
+  output logic [LANES*BANKS-1:0]   vic_grant
 );
 
   // Checks start once reset has been seen, because the state before it is
@@ -29,10 +30,15 @@ module gje_xbar_matcher
   assign checks_off = reset || !reset_seen;
 
   logic [LANES*BANKS-1:0] request_q;
+  logic [2*LANES*BANKS-1:0] waiting_q;
   logic [LANES*BANKS-1:0] grant_last;
   logic [LANES*BANKS-1:0] grant_before_last;
   logic [LANES*BANKS-1:0] eligible;
   logic [LANES*BANKS-1:0] offer;
+  logic [LANES*BANKS-1:0] accept_first;
+  logic [LANES*BANKS-1:0] eligible_second;
+  logic [LANES*BANKS-1:0] offer_second;
+  logic [LANES*BANKS-1:0] accept_second;
   logic [LANES*BANKS-1:0] accept;
   logic [3:0] bank_above [BANKS];
   logic [3:0] slice_above [LANES];
@@ -56,12 +62,28 @@ module gje_xbar_matcher
   always_ff @(posedge clk) begin
     if (reset) begin
       request_q <= '0;
+      waiting_q <= '0;
     end else begin
       request_q <= vic_request;
+      waiting_q <= vic_waiting;
     end
   end
 
-  assign eligible = request_q & ~vic_grant & ~grant_last & ~grant_before_last;
+  // eligibility
+  // vic_waiting holds two bits per pair (at least two victims, three victims),
+  // beside the request bit for at least one. A match sees the level of the cycle
+  // before, which still counts the victims of the grants in vic_grant, grant_last
+  // and grant_before_last.
+  always_comb begin
+    for (int p = 0; p < LANES*BANKS; p++) begin
+      case ({1'b0, vic_grant[p]} + {1'b0, grant_last[p]} + {1'b0, grant_before_last[p]})
+        2'd0: eligible[p] = request_q[p];
+        2'd1: eligible[p] = waiting_q[2*p];
+        2'd2: eligible[p] = waiting_q[2*p+1];
+        default: eligible[p] = 1'b0;
+      endcase
+    end
+  end
 
   // bank offers
   always_comb begin
@@ -82,9 +104,40 @@ module gje_xbar_matcher
   // slice accepts
   always_comb begin
     for (int s = 0; s < LANES; s++) begin
-      accept[BANKS*s +: BANKS] = pick_after(offer[BANKS*s +: BANKS], slice_above[s]);
+      accept_first[BANKS*s +: BANKS] = pick_after(offer[BANKS*s +: BANKS], slice_above[s]);
     end
   end
+
+  // second pass among the unmatched
+  always_comb begin
+    logic [LANES-1:0] column;
+    logic [LANES-1:0] chosen;
+    logic [BANKS-1:0] bank_taken;
+    bank_taken = '0;
+    for (int s = 0; s < LANES; s++) begin
+      bank_taken = bank_taken | accept_first[BANKS*s +: BANKS];
+    end
+    for (int s = 0; s < LANES; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        eligible_second[BANKS*s+b] = eligible[BANKS*s+b] && !(|accept_first[BANKS*s +: BANKS]) && !bank_taken[b];
+      end
+    end
+    offer_second = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < LANES; s++) begin
+        column[s] = eligible_second[BANKS*s+b];
+      end
+      chosen = pick_after(column, bank_above[b]);
+      for (int s = 0; s < LANES; s++) begin
+        offer_second[BANKS*s+b] = chosen[s];
+      end
+    end
+    for (int s = 0; s < LANES; s++) begin
+      accept_second[BANKS*s +: BANKS] = pick_after(offer_second[BANKS*s +: BANKS], slice_above[s]);
+    end
+  end
+
+  assign accept = accept_first | accept_second;
 
   // grant registers
   always_ff @(posedge clk) begin
@@ -100,7 +153,7 @@ module gje_xbar_matcher
   end
 
   // Pointers move on registered grants, one cycle late, to keep them off the match
-  // path. A granted pair is masked for three cycles anyway, so the lag repeats no grant.
+  // path. A pair that the lag favours again is granted only while it is eligible.
   always_ff @(posedge clk) begin
     logic [3:0] column;
     if (reset) begin
@@ -139,7 +192,7 @@ module gje_xbar_matcher
 
   assert property (@(posedge clk) disable iff (checks_off) (vic_grant & ~$past(request_q)) == '0);
 
-  // never the same pair within four cycles
-  assert property (@(posedge clk) disable iff (checks_off) (vic_grant & (grant_last | grant_before_last)) == '0);
+  // never more grants in flight than victims waiting
+  assert property (@(posedge clk) disable iff (checks_off) (vic_grant & ~$past(eligible)) == '0);
 
 endmodule
