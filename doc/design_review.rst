@@ -232,3 +232,78 @@ assertions named below are in the RTL and are checked in every bench run.
        victim select is taken off the grant port by a register at the pin.
      - sign-off slack at gje_combine and gje_bank on the routed layouts, and
        sign-off slack at gje_top on their views (see runs/)
+
+Crossbar revision
+=================
+
+The change that raised tuples_per_cycle_all_miss from 2.331 to 3.063 (the level
+bits ``vic_waiting``, grants while the level exceeds the grants in flight, a
+second match pass, and S0 counting this cycle's pop; the GJE engine
+specification, sections Crossbar and Throughput) was reviewed before its RTL by
+a reviewer who had only the requirements, the specification, the interface and
+the change. No case gave a wrong result, a loss, a deadlock or an overflow. The
+cases below were found and are settled as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - CR-1
+     - The proposed issue rule kept a term for a reservation in S1 on a full
+       queue that pops. S0 issues only when level + reservation - pop is at
+       most 2, so one cycle later a queue with a reservation holds at most two
+       victims, and the term can never be true. A mutant that removed it could
+       not be killed.
+     - low
+     - The rule is the old one gated by the pop: ``~grant & (full |
+       (s1_reserve & last_free))``. An assertion (``a_reserve_not_full``)
+       checks that S1 never reserves on a full queue.
+     - every bench run (the assertion), ``+test=all_miss``
+   * - CR-2
+     - The stated timing fallback, registering the count of grants in flight a
+       cycle ahead, cannot be built: the count includes the grant of the
+       previous match, which exists only at the grant register's input.
+     - medium if the match misses timing, low otherwise
+     - Only the two older grants could be registered ahead, with the newest
+       one selecting between two precomputed eligibilities. It is not needed:
+       the top met setup with the two passes in one cycle.
+     - run 2026-12-23-signoff-strip (top setup at SS)
+   * - CR-3
+     - The documents left the old rule in place: the interface said the top
+       never grants a pair again within three cycles, the bit layout of
+       ``vic_waiting`` was not defined, and the specification's Throughput and
+       Crossbar sections disagreed (once every three or every four cycles; a
+       fifth of the period against 70% outside).
+     - low
+     - The interface's Partition ports and Handshakes between levels and the
+       specification's Slice, Crossbar and Throughput sections were rewritten.
+     - this document set
+   * - CR-4
+     - After RTL freeze a change must match its predecessor cycle for cycle,
+       and this one cannot: the all_miss window drops from 3,513 to 2,674
+       cycles and the workload's last record moves from cycle 4371 to 4339.
+       The null-skipping ECO stands on the frozen combining partition.
+     - low
+     - The specification's RTL freeze section records that this revision
+       replaces the base, is compared by the records of each stream in content
+       and order (``scripts/compare_streams --records``), and that every level
+       and the ECO are laid out and signed off again.
+     - run 2026-12-23-crossbar
+   * - CR-5
+     - The workload's new reference cycle (4339) comes from the RTL itself,
+       since the model has no cycles, so it catches later changes, not errors.
+     - low
+     - The generator says that the figure is a regression value.
+     - ``+test=workload``
+   * - CR-6
+     - "The derivation allows close to 3.1" overstated it: the turnover alone
+       bounds the rate at about 3.8, and the drop to 3.1 comes from the wait
+       for grants, a result of the cycle model.
+     - low
+     - The specification states both, each with its source.
+     - the specification, section Throughput

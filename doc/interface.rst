@@ -519,6 +519,12 @@ gje_combine (u_combine)
      - out
      - 16
      - bit 4s+b: slice s has a victim for bank b
+   * - ``vic_waiting``
+     - out
+     - 32
+     - bits [8s+2b+1:8s+2b]: the level of slice s's queue for bank b beyond
+       the first victim; bit 8s+2b is high with at least two victims, bit
+       8s+2b+1 with three
    * - ``vic_grant``
      - in
      - 16
@@ -614,9 +620,13 @@ present lane of a beat it takes. A ``lane_credit`` pulse returns one.
 Victims. A request bit is raised only for a queue that holds a victim. When the
 slice sees grant bit (s, b) at its pin in cycle t, it registers it, pops queue b
 in cycle t + 1 and drives ``vic_valid[s]`` and ``vic_data`` in cycle t + 2 from a
-boundary register. The top never grants (s, b) again within the three cycles
-after a grant, because its view of the request does not show the pop before
-then. The top steers the victim in cycle t + 2 to the bank it granted.
+boundary register. ``vic_request`` and ``vic_waiting`` come from the queue's
+level flops and show a pop one cycle after it. The top may therefore grant
+(s, b) in consecutive cycles, but never more often than the level it last saw
+allows: with n grants of (s, b) among the three before the current match (that
+match's own register and the two before it), it grants again only if the level
+was above n. The slice may issue a tuple into a queue that pops in the same
+cycle. The top steers the victim in cycle t + 2 to the bank it granted.
 
 Builds. The top sends build keys to a bank only while it holds that bank's
 build credits, at most one key per cycle per bank. Builds and victims never

@@ -110,7 +110,8 @@ entry's stored key in flip-flops, so validity never depends on SRAM contents.
      - The tuple is registered and its key hashed. Its set index goes to the
        four read ports at once if the tuple cannot make a victim. Otherwise it
        waits until the victim queue of its potential victim bank has a free
-       place, counting the place reserved by the tuple ahead of it in S1.
+       place, counting the place reserved by the tuple ahead of it in S1 and
+       the place that a pop frees in this cycle.
    * - S1
      - SRAM data arrives (240 ps, estimate). The stored key is compared. The
        merge units compute both outcomes in parallel, the tuple merged into the
@@ -155,7 +156,9 @@ repeated key meets by two merges, so it is always set before a repeated key can
 evict. An RTL assertion checks that every victim has a reserved place.
 
 A queue counts as full when every place holds a victim, or when one place is
-left and the tuple in S1 holds a reservation on it. A run of one key therefore
+left and the tuple in S1 holds a reservation on it, unless the queue pops in
+this cycle (its grant register is set). Then S1 never holds a reservation on a
+full queue, which an RTL assertion checks. A run of one key therefore
 merges one tuple per cycle whatever its bank's queue holds, and only the first
 tuple of the run may wait. For example, a run of key 7 behind a miss that sent
 a victim to bank 0 waits at most at its first tuple, even while bank 0's queue
@@ -174,22 +177,25 @@ full.
 Crossbar
 --------
 
-Each slice posts one request bit per bank, high while that queue holds a victim.
-Every cycle the top's matcher pairs slices with banks in one round-robin pass:
-each bank grants one requesting slice, each slice accepts one grant, and the
+Each slice posts one request bit per bank, high while that queue holds a
+victim, and two more bits per bank (``vic_waiting``), high with at least two
+and with three victims, all from the queue's level flops. Every cycle the top's
+matcher pairs slices with banks in two round-robin passes: each bank offers its
+grant to one eligible slice, each slice accepts one offer, and a second pass
+does the same among the banks and slices that the first left unmatched. The
 accepted grants are registered. A slice registers its grant at the pin in cycle
 t, pops that queue in cycle t + 1 and drives the victim from a boundary register
-in cycle t + 2. That is the cycle in which the victim leaves its slice. The grant
-is registered before it selects a queue head because the 224-bit select does not
-fit in the fifth of the period that a partition input has inside the partition
+in cycle t + 2. That is the cycle in which the victim leaves its slice. The
+grant is registered before it selects a queue head because the 224-bit select
+does not fit in the 250 ps that a partition input has inside the partition
 (see Clocking).
 
-The request port is a register and the top registers it again before the
-match, so the request that the top sees in cycles t + 1 to t + 3 was taken
-before the pop. The matcher therefore leaves a (slice, bank) pair out of the
-match for the three cycles after its grant, and each queue is granted at most
-once every four cycles. A bank can still take one victim in every cycle, from
-different slices.
+The top registers the level bits again before the match, so a match in cycle m
+sees the level of cycle m - 1, which still counts the victims of the grants in
+the match's own grant register and the two before it. A pair is therefore
+eligible only while that level exceeds its grants in flight (0, 1 or 2). A
+queue with three victims can be granted in three cycles in a row, and a bank
+can take one victim in every cycle.
 
 The top remembers which bank it granted and steers the victim into that bank's
 crossbar register. Two register stages then carry each bank's 224-bit victim bus
@@ -590,32 +596,70 @@ engine interface, section Throughput figures.
      - 4.0
    * - tuples_per_cycle_one_bank
      - at least 1.0
-   * - tuples_per_cycle_all_miss (victims uniform over the banks)
-     - at least 3.0 tuples per cycle, to be confirmed by the bench run
-   * - tuples_per_cycle_miss_spread (every tuple a miss, one victim per bank
-       in each beat, in a rotating order)
+   * - tuples_per_cycle_miss_spread (every tuple a miss, the four victims of
+       a beat to four banks, rotating)
      - 4.0
+   * - tuples_per_cycle_all_miss (victims uniform over the banks)
+     - at least 3.0
 
 With every tuple a miss, every tuple makes a victim, so the rate is the number
-of victims the crossbar moves per cycle. Each bank takes at most one victim per
-cycle, so four is the ceiling. Two rules of the matcher keep it below that. A
-queue can be granted at most once every three cycles, so a slice whose waiting
-victims all sit in the queue that was just granted sends nothing in the next two
-cycles. The match is a single round-robin pass, so a bank whose grant is
-declined by a slice that accepted another bank stays idle for that cycle. If
-the pass chose at random, four slices requesting every bank would fill
-1 - (3/4)^4 = 68% of the banks, 2.7 victims per cycle. Round-robin pointers that
-move only on an accepted grant fall out of step with each other under steady
-load, so the pass does better than random. We therefore state at least 3.0
-tuples per cycle, 75% of the ceiling, and the all_miss bench run confirms or
-refutes it.
+of victims the crossbar moves per cycle, and each bank takes at most one, so four
+is the ceiling.
 
-The all_miss run refutes it at present, because the queues rather than the
-banks limit it. A victim stays in its queue for at least four cycles (the
-request register, the top's request register, the grant register and the
-slice's grant register), and every tuple of the run reserves a place, so S0
-often finds the queue of its victim bank full and waits. Each place costs
-16 x 224 flip-flops in the combining partition.
+A queue place turns over in five cycles at best. A tuple issued from S0 in cycle
+i reserves its place and S1 pushes the victim at the end of cycle i + 1. The
+level shows it in cycle i + 2, the top's register in cycle i + 3, where the match
+runs, the grant register in i + 4 and the slice's grant register in i + 5, when
+the queue pops and S0 may issue into the freed place. With three places per
+queue an in-order slice stalls, even with an ideal match and no wait for a
+grant, when three of its last four victims went to the bank of the current one:
+4 x (4 x (1/4)^3 x 3/4 + (1/4)^4) x 1/4 = 13/256, 5.1% of cycles, which bounds the
+rate at about 4 x (1 - 0.051) = 3.8. Waiting for a grant lengthens the turnover.
+
+The first revision lost far more than that. In the all_miss run (counters of the
+Verilator run over its 3,513-cycle window) a bank was granted in only 56% of
+cycles. It stood idle in 29% because the single pass offered it to a slice that
+accepted another bank, and in 12% because a granted pair was masked for three
+cycles: the top then saw the level only as one request bit, so a queue could be
+granted at most once every four cycles, exactly the rate at which a uniform hash
+at four tuples per cycle fills it (4/16). S0 waited for a full queue in 24% of
+slice-cycles, and the input stage waited for lane credits in 42% of cycles, which
+gave 2.331 tuples per cycle.
+
+The level bits remove the mask, the second pass fills most declined banks, and
+counting this cycle's pop gives back one cycle of the turnover. A cycle model of
+the credits, S0, the queues and the matcher (``model/xbar_model.py``) reproduces
+the first revision's window exactly (3,513 cycles) and gives:
+
+.. list-table:: all_miss by the cycle model (tuples per cycle)
+   :header-rows: 1
+
+   * - change
+     - all_miss
+   * - none (first revision)
+     - 2.332
+   * - second pass only
+     - 2.424
+   * - level bits only
+     - 2.602
+   * - level bits and second pass
+     - 2.947
+   * - both, and S0 counts the pop (this revision)
+     - 3.062
+   * - this revision with four passes
+     - 3.066
+   * - this revision with a fourth place per queue
+     - 3.285
+
+More passes add almost nothing, so the limit of this revision is the five-cycle
+turnover with the grant wait at banks loaded to about 77%, near 3.1 by the
+model. A fourth place per queue would cost 16 x 224 flip-flops in u_combine for
+another 0.2. Over eight other uniform streams of 2,048 beats the model gives 3.035
+to 3.083. The miss_spread probe sends each slice's victims to the four banks in
+turn, which the matcher serves with no stall, so it runs at 4.0, but an evenly
+spread order that does not rotate (a random permutation of the banks in every
+beat) runs at about 3.3 by the model (the GJE engine test plan lists such
+orders).
 
 The sustained workload makes a victim for about one tuple in six, about 0.7
 victims per cycle at full rate, well under that capacity, so it must run at
@@ -624,7 +668,8 @@ holds, and only a tuple that can make a victim waits for a place. With every
 victim for one bank, that bank takes one per cycle from the slices in turn,
 which gives the floor of one tuple per cycle.
 
-Measured in the Verilator runs of the testbench (``make verilate-all``):
+Measured in the Verilator runs of the testbench (``make verilate-all``, and
+``make column-figures COLUMN_COUNT=N`` for other column counts):
 
 .. list-table::
    :header-rows: 1
@@ -633,26 +678,22 @@ Measured in the Verilator runs of the testbench (``make verilate-all``):
      - workload
      - all_miss
      - one_bank
+     - miss_spread
    * - grant used at the pin, two places per queue
      - 4.000
      - 2.292
      - 1.035
-   * - grant registered at the pin, two places
-     - 3.996
-     - 2.041
-     - 1.035
-   * - grant registered at the pin, three places (this revision)
+     - not run
+   * - grant registered at the pin, three places
      - 4.000
      - 2.331
      - 1.036
-
-The third place per queue brings the workload back to 4.0 after the grant
-register added a cycle to the loop. The all_miss figure stays below the 3.0
-stated above and is an open item.
-
-The miss_spread case gives 4.000 on this revision. The four figures are the same
-at ``COLUMNS`` = 2, 3 and 4, and every bench run passes at each
-(``make column-figures``).
+     - 4.000
+   * - level bits, two passes, S0 counts the pop (this revision)
+     - 4.000
+     - 3.063
+     - 1.036
+     - 4.000
 
 Sizing
 ======
