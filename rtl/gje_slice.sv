@@ -582,6 +582,10 @@ module gje_slice
   for (genvar b = 0; b < BANKS; b++) begin : g_grant_check
     a_grant_requested: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
       vic_grant[b] |-> vic_request[b]);
+    // A new grant must find a victim beyond the one that the grant register
+    // pops in this cycle, without counting on a push.
+    a_grant_covered: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))
+      vic_grant[b] |-> (grant[b] ? queue_level[b][1] : queue_level[b][0]));
     // S0 issues into a full queue only while it pops, so S1 never holds a
     // reservation on one.
     a_reserve_not_full: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen || (|reset_history))

@@ -195,4 +195,15 @@ module gje_xbar_matcher
   // never more grants in flight than victims waiting
   assert property (@(posedge clk) disable iff (checks_off) (vic_grant & ~$past(eligible)) == '0);
 
+  // The same rule by count, apart from the level-bit select above. It is checked
+  // on the match itself, because $past of these nets read one cycle late in the
+  // bench's Verilator build.
+  for (genvar p = 0; p < LANES*BANKS; p++) begin : g_level_check
+    logic [1:0] level_seen;
+    logic [1:0] in_flight;
+    assign level_seen = 2'(request_q[p]) + 2'(waiting_q[2*p]) + 2'(waiting_q[2*p+1]);
+    assign in_flight = 2'(vic_grant[p]) + 2'(grant_last[p]) + 2'(grant_before_last[p]);
+    a_level_covers: assert property (@(posedge clk) disable iff (checks_off) accept[p] |-> level_seen > in_flight);
+  end
+
 endmodule
