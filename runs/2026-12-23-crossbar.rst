@@ -78,12 +78,20 @@ timing fallback is built. gje_combine synthesizes to 44,262 cells (17,785
 registers, area 11,012.5) and meets 833 ps with 6 ps to spare by the layout
 estimate, its latest path being the slice merge as before.
 
+Other runs
+----------
+
+``make sim-all`` (the simulator, four states) passes all twelve runs.
+``make reset-xcheck-rtl`` passes (2,706 cycles, 30 records, 2 drain replies).
+``make nullskip-base`` passes its three runs. ``make nullskip-compare`` fails
+with "no RTL patch in eco/", because the null-skipping patch is not yet redone on
+this base.
+
 Not run
 -------
 
 The top's own synthesis could not run in this work tree, because it reads the
 partitions' timing views, which were not built here. Column figures at 3 and 2
 columns fail in case generation ("the base model disagrees with the null-skipping
-example"), on the base revision as well. The simulator runs, the four-state
-reset bench, the null-skipping comparison, mutants and coverage were not run on
-this revision.
+example"), on the base revision as well. The reset bench on the netlist,
+mutants and coverage were not run on this revision.
