@@ -93,5 +93,13 @@ Not run
 The top's own synthesis could not run in this work tree, because it reads the
 partitions' timing views, which were not built here. Column figures at 3 and 2
 columns fail in case generation ("the base model disagrees with the null-skipping
-example"), on the base revision as well. The reset bench on the netlist,
-mutants and coverage were not run on this revision.
+example"), on the base revision as well. The reset bench on the netlist was not
+run on this revision.
+
+Sign-off's bench, coverage and mutants checks pass at both levels (``--only
+bench,coverage,mutants``). gje_top catches 29 of 30 mutants (2 more proved
+equivalent) and 20 of 20 control mutants. The survivor is
+``u_bank1.column[1].u_column.sum[60]`` stuck at 0. gje_combine catches 29 of 30
+and 20 of 20, and its survivor is the clock of one queue slot's clock gate
+inverted. Neither survivor lies in the changed logic, and neither has a new
+test yet.
