@@ -940,6 +940,18 @@ review or a failing test, and is compared cycle for cycle with its predecessor
 over the testbench (``scripts/compare_streams``); coverage and mutants run in
 CI on every change.
 
+Two changes followed the freeze. The slice's operand selects are kept as nets
+through synthesis (commit 1ca9e08), so that the null-skipping ECO gates each
+with one cell; it changes no logic (0 of 12 runs differ). The crossbar change
+(queue level posted, grants in flight counted, second match pass, S0 counting
+the pop of its cycle, commit 6c37c08) replaces the base revision, because the
+all_miss figure was below the 3.0 stated here. It cannot match its predecessor
+cycle for cycle, because victims leave sooner (the workload's last record moves
+from cycle 4371 to 4339). It is compared instead by the records of each output
+stream in content and order (``scripts/compare_streams --records``). Every level
+is laid out and signed off again on it, and the null-skipping ECO is redone on
+the new base.
+
 The floorplan gives these outlines. Their areas stand as sign-off goals
 (``die_area_um2``) in each level's limits, and the top's aspect ratio as the
 goal ``die_aspect`` (4.95 to 5.05):
