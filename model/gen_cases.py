@@ -766,10 +766,12 @@ def nullskip_example(case):
     start = {revision: len(words) for revision, words in case.expect.items()}
     case.drain()
     wanted = {model.BASE: [7, 0x100000007, 4, 0, 0xFFFFFFFF], model.NULLSKIP: [7, 8, 2, 3, 5]}
-    for revision, columns in wanted.items():
+    # columns beyond the package's COLUMNS read zero
+    for revision, (key, *columns) in wanted.items():
+        columns = columns[:case.columns] + [0] * (4 - case.columns)
         data = case.expect[revision][start[revision]] & ((1 << 288) - 1)
         found = [data & MASK32] + [(data >> (32 + 64 * c)) & ((1 << 64) - 1) for c in range(4)]
-        if found != columns:
+        if found != [key] + columns:
             raise SystemExit("gen_cases: the %s model disagrees with the null-skipping example" % revision)
 
 
