@@ -53,7 +53,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_bank",
+      "+test=one_bank +then=miss_spread",
       "+test=all_miss",
       "+test=forwarding +ready=random +seed=4",
       "+test=overflow",

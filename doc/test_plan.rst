@@ -3,12 +3,17 @@ GJE engine test plan
 =====================
 
 The engine is verified at its ports by one self-checking top-level testbench.
-Each run replays one case, a stream of beats and resets written by a case
+Each run replays a case, a stream of beats and resets written by a case
 generator from the reference model, and compares every record on ``m_axis``
 with the records that the model expects. The model and the generator are
 written from the GJE engine specification and the GJE engine interface, not
 from the RTL. The generator also checks the specification's worked examples
 against the model before it writes anything.
+
+Sign-off takes at most twelve runs, so two throughput probes share one run.
+The second case starts after the first has ended, with the minimum reset of
+16 cycles that starts every run, and is checked and reported as a run of its
+own.
 
 A record is accepted in any interleaving of the four banks that keeps each
 bank's own order, as the interface allows. Replies must arrive in packet order,
@@ -20,7 +25,7 @@ far as its records arrived before the reset, and then from the reset on.
 Checks in every run
 ===================
 
-These hold in every run, whatever the case.
+These hold in every case of every run.
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +72,15 @@ both with random gaps).
        Prints tuples_per_cycle, which must reach 4.0. Its activity gives the
        power figures.
      - Throughput
-   * - ``+test=one_bank``
-     - 2,048 timed beats of distinct keys, every victim for bank 0. Prints
-       tuples_per_cycle_one_bank, at least 1.0.
-     - Throughput
+   * - ``+test=one_bank +then=miss_spread``
+     - First one_bank: 2,048 timed beats of distinct keys, every victim for
+       bank 0. Prints tuples_per_cycle_one_bank, at least 1.0. Then, after a
+       reset, miss_spread: 64 untimed beats that fill every slice entry, then
+       2,048 timed beats in which every tuple evicts a valid partial and each
+       beat's four victims go to four different banks in a rotating order,
+       then a flush and a drain. Prints tuples_per_cycle_miss_spread, which
+       must reach 4.0.
+     - Throughput, Reset
    * - ``+test=all_miss``
      - 2,048 timed beats of distinct keys over all banks. Prints
        tuples_per_cycle_all_miss, stated as at least 3.0.
@@ -104,7 +114,8 @@ both with random gaps).
      - Output, Query phases and ordering
    * - ``+test=nulls +ready=random +seed=10``
      - Null flags with codes 4 to 7 and mixed codes. The base revision must
-       treat nulls as values.
+       treat nulls as values. The null-skipping revision has its own
+       expectation (see Null-skipping revision).
      - Data semantics, Null-skipping revision
    * - ``+test=reset +ready=random +seed=11``
      - Resets of the minimum length in mid-traffic (during builds, during
@@ -128,9 +139,140 @@ specification, section Scan), a short four-state simulation in which no control
 output is unknown after reset, and flat timing across the hierarchy. These
 scripts are planned and have not run yet.
 
-The null-skipping revision gets its own runs on the patched RTL, with the
-nulls case extended so that a null in a null-skipping column changes nothing.
-Those runs are planned.
+Null-skipping revision
+======================
+
+The reference model takes the revision as a switch (``base`` or ``nullskip``),
+and the generator runs every case through both. In the base, codes 4 to 7 act
+as 0 to 3 and a null tuple is a value. In the null-skipping revision a null
+tuple gets a zero operand in every column with code 4 to 7, so it still takes
+its entry and may displace a victim, but adds nothing (GJE engine
+specification, section Null-skipping revision). Where the two revisions expect
+different records, the generator writes the revision's own expectation beside
+the base's as ``NAME.eco.expect.hex``. Of the existing cases only ``nulls``
+gets one, because it is the only one with null flags on tuples. Every existing
+case file stays as it was.
+
+The ECO's copy of the testbench is patched (``eco/tb/``) to take
+``+expect=eco``, which reads ``NAME.eco.expect.hex`` instead of
+``NAME.expect.hex``, and ``+then_expect=eco``, which does the same for the
+second case of a run. There is no fallback to the base file, so a missing
+expectation fails the run.
+
+.. list-table:: Cases for the null-skipping revision
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``+test=nullskip +ready=random +seed=21``
+     - A small query (codes 4 to 7, key 7 with measures 0xFFFFFFFF null, 5,
+       0 null and 3), whose results the generator checks against figures worked
+       out by hand: SUM 8, COUNT 2, MIN 3 and MAX 5 in the null-skipping
+       revision, and 0x1_0000_0007, 4, 0 and 0xFFFFFFFF in the base. Then nine queries, the
+       first with codes 4 to 7 and eight more that give every column all eight
+       codes, mixing skipping and plain columns in each query. In each query,
+       lane 0 starts four keys with a null and ends with two keys that see
+       nulls only, lane 1 runs one key with nulls 1, 2 and 3 tuples apart,
+       lane 2 lets nulls displace valid partials on one slice index and be
+       displaced (one of them for a key that was never built), and lane 3
+       sends lane 1's key from another slice with its own null pattern. All
+       four lanes then run one key for 42 beats with a different null pattern
+       in every beat, back to back and with one and two idle cycles, so that
+       nulls meet both forwarding paths. Empty lanes carry random null flags.
+   * - ``+test=nullskip_overflow``
+     - Codes 4, 1, 7 and 6. Every lane sums 65,535 maximum measures into its
+       key, one short of the near-overflow rule. Lane 0 then takes one null and
+       lane 3 two, and both stop, so a null that evicts shows as one victim
+       more in their bank's summary. Lane 1 takes a value, which evicts, and
+       then a null. Lane 2 takes a null and then a value, which evicts.
+   * - ``+test=nullskip_random +ready=mixed +seed=23``
+     - Four queries of random codes 0 to 7 over 24 keys on 16 slice indices,
+       in runs of one to six tuples per lane, with random null flags, empty
+       lanes, idle gaps and measures at the extremes. The second query ends in a
+       reset in mid-traffic instead of a drain.
+
+Each of these expects different records in the two revisions, which the
+generator checks before it writes them. On the base they run alone, with the
+plus-arguments in the table above. Sign-off takes at most twelve bench runs, so
+the ECO plays each of them as the second case of an existing run, with that
+run's ready pattern and seed:
+
+.. list-table:: Runs of the null-skipping revision that differ from the base
+   :header-rows: 1
+
+   * - run
+     - expectations read
+   * - ``+test=overflow +then=nullskip_overflow +then_expect=eco``
+     - ``overflow.expect.hex``, ``nullskip_overflow.eco.expect.hex``
+   * - ``+test=random_a +ready=random +seed=8 +then=nullskip_random +then_expect=eco``
+     - ``random_a.expect.hex``, ``nullskip_random.eco.expect.hex``
+   * - ``+test=nulls +ready=random +seed=10 +expect=eco +then=nullskip +then_expect=eco``
+     - ``nulls.eco.expect.hex``, ``nullskip.eco.expect.hex``
+
+The other nine runs are the base's own. The list is written by
+``scripts/nullskip_runs`` from the design's runs and the pairs in
+``mk/nullskip.mk``. The script fails when a case with its own expectation is
+read by no run, when a new case is played by none, when a pair names a case that
+no run plays alone, and when the list grows past twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - RTL and testbench
+     - runs
+   * - ``make nullskip-base``
+     - base RTL, base testbench
+     - the three new cases alone, with the base's expectations
+   * - ``make nullskip-eco``
+     - RTL with ``eco/*.patch``, testbench with ``eco/tb/*.patch``
+     - the nine other runs of the base and the three above, twelve in all,
+       which the ECO's sign-off configuration is to list
+   * - ``make nullskip-compare``
+     - base and patched RTL, base testbench
+     - the eleven runs of the base whose cases expect the same records in both
+       revisions, compared cycle for cycle (``scripts/compare_streams``)
+
+The comparison leaves out ``nulls``, because its codes 4 to 7 meet null flags
+and its records differ by design. Its timing is not compared by this target.
+The other eleven runs use codes 4 to 7 too (``phases``,
+``random_a``, ``random_b``), but never with a null flag, so the two revisions
+must give the same streams. The ECO's paired runs are not compared as such.
+Their first cases ``overflow`` and ``random_a`` are compared as the base runs
+them, alone, and their second cases differ by design. ``NULLSKIP_SIM=sim-all``
+runs the first two targets in the four-state simulator instead of Verilator.
+
+Victim orders outside the miss-spread figure
+============================================
+
+The miss-spread figure holds only for the rotating order that defines it. We
+changed the order in the case generator on scratch copies of the checkout and
+ran each with ``scripts/column_figures 4 --root COPY`` (Verilator, the RTL of
+this revision). The case was otherwise the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - victim bank of lane i in timed beat t
+     - tuples per cycle
+   * - (i + t) mod 4, the bench run
+     - 4.000
+   * - (i - t) mod 4
+     - 4.000
+   * - (i + t div 2) mod 4
+     - 4.000
+   * - a random permutation of the four banks in every beat
+     - 2.281
+   * - (i + 2 t) mod 4, two banks per slice
+     - 2.009
+   * - i, one bank per slice
+     - 1.005
+
+Every row sends exactly one victim to each bank in every beat. The rate falls
+when a slice sends victims to one of its queues more often than about once in
+four beats, because a queue is granted at most once every three cycles and a
+victim stays in it for at least four. A random order does that in bursts that
+the queue's three places do not absorb. These orders have no bench run.
 
 What a short run cannot reach
 =============================
