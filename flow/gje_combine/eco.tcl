@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/extraction.tcl
 
 read_libraries
 read_db $::env(ECO_BASE_DIR)/route.odb
@@ -11,68 +12,219 @@ set_layout_defaults
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-file mkdir $level_dir/reports
+set reports $level_dir/reports
+set extracted $level_dir/extraction
+file mkdir $reports $extracted
 
-# New cell beside its anchor, which is the first gate that it drives
-proc eco_cell {name master pins anchor} {
-  set block [ord::get_db_block]
-  set lib_master [[ord::get_db] findMaster ${master}_ASAP7_75t_R]
-  if {$lib_master eq "NULL"} {
-    error "eco: no master $master"
-  }
-  set inst [odb::dbInst_create $block $lib_master $name]
-  dict for {pin net_name} $pins {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block $net_name]
+# Worst setup and hold at each corner in ps, as a dict by corner and side
+proc report_eco_figures {stage} {
+  set figures [dict create]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      dict set figures $corner $side [expr {round([sta::worst_slack_scene $scene $side] * 1e14) / 100.0}]
     }
-    [$inst findITerm $pin] connect $net
+    puts [format "eco %s %s: setup %.2f ps, hold %.2f ps" $stage $corner \
+      [dict get $figures $corner max] [dict get $figures $corner min]]
   }
-  set near [$block findInst $anchor]
-  if {$near eq "NULL"} {
-    error "eco: no anchor $anchor for $name"
-  }
-  $inst setLocation {*}[$near getLocation]
-  $inst setPlacementStatus PLACED
-  lappend ::eco_new $inst
+  report_checks -path_delay max -corner slow -group_path_count 20 -format end > $::reports/eco_${stage}_setup_slow.rpt
+  report_checks -path_delay max -corner fast -group_path_count 5 -format end > $::reports/eco_${stage}_setup_fast.rpt
+  report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::reports/eco_${stage}_hold_fast.rpt
+  report_checks -path_delay min -corner slow -group_path_count 5 -format end > $::reports/eco_${stage}_hold_slow.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/eco_${stage}_electrical.rpt
+  return $figures
 }
 
-# Load pin moved from its net to a new one
-proc eco_rewire {inst_name pin net_name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name"
-  }
-  set iterm [$inst findITerm $pin]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "eco: no net $net_name for $inst_name/$pin"
-  }
-  $iterm disconnect
-  $iterm connect $net
-  incr ::eco_rewired
+proc extract_and_read {name} {
+  write_def $::extracted/$name.def
+  extract_def $::extracted/$name.def $::extracted/$name.spef
+  read_spef $::extracted/$name.spef
 }
+
+# Object by its name in the netlist. The database keeps the brackets of flat
+# names escaped, so both spellings are tried.
+proc eco_find {kind name} {
+  set block [ord::get_db_block]
+  foreach spelling [list $name [string map {[ \\[ ] \\]} $name]] {
+    set object [$block find$kind $spelling]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  error "eco: no [string tolower $kind] $name"
+}
+
+# One gate of the patch: its inputs on existing nets, its output on a new net that
+# takes over the given load pins. It is placed at the middle of those loads, and
+# the legalizer moves it to the nearest free site.
+proc eco_gate {name master_name pins output loads} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  dict for {pin net_name} $pins {
+    [$inst findITerm $pin] connect [eco_find Net $net_name]
+  }
+  set net [odb::dbNet_create $block $output]
+  [$inst findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load load_name pin
+    set load_inst [eco_find Inst $load_name]
+    set iterm [$load_inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    set box [$load_inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr ::eco_moved_pins
+  }
+  set count [llength $loads]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  lappend ::eco_gates $inst
+}
+
+# Legal places for new and resized cells alone, then a route of the nets whose
+# pins changed
+proc eco_place_and_route {cells nets round} {
+  set locked [eco_lock_unchanged $cells]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set cleared [eco_clear_changed_wires $nets]
+  puts "eco round $round: $cleared wires taken out for routing again"
+  global_route -end_incremental
+  set drc_report $::reports/eco_drc_$round.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::max_routing_layer \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M3 -verbose 1
+  return [eco_router_markers $drc_report]
+}
+
+# timing as routed
+extract_and_read eco_before
+report_eco_figures before
 
 # patch
 remove_fillers
 set cells [eco_cells]
 set nets [eco_nets]
-set ::eco_new {}
-set ::eco_rewired 0
+set ::eco_gates {}
+set ::eco_moved_pins 0
+# The changed nets route on M2 to M4 alone, so that the grid's straps on M5 and M6,
+# and every other wire there, stay exactly as in the base layout.
+set_routing_layers -signal M2-M4
 global_route -start_incremental
 source $::env(ECO_PATCH)
-global_connect
-puts "eco patch: [llength $::eco_new] cells added, $::eco_rewired pins moved to new nets"
+puts "eco patch: [llength $::eco_gates] gates, $::eco_moved_pins load pins moved to gated nets"
 
-# Every cell of the frozen layout is locked, so that only the new cells move.
-set locked [eco_lock_unchanged $cells]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# feed buffers
+# The null and code flops drove only their scan neighbour before, and they stand
+# away from the operand logic. Each now feeds its gates through a buffer placed
+# at the flop, which then drives a short wire instead of some 20 fF.
+set feeds [dict create]
+foreach inst $::eco_gates {
+  foreach pin {A1 A2} {
+    set iterm [$inst findITerm $pin]
+    dict lappend feeds [[$iterm getNet] getName] $iterm
+  }
 }
-check_placement -verbose
+set feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set feed_count 0
+dict for {net_name iterms} $feeds {
+  set net [$block findNet $net_name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco: net $net_name has no driver"
+  }
+  set buffer [odb::dbInst_create $block $feed_master eco_feed_$feed_count]
+  set feed_net [odb::dbNet_create $block eco_feed_${feed_count}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_gates $buffer
+  incr feed_count
+}
+global_connect
+puts "eco feed buffers: $feed_count"
+set markers [eco_place_and_route $cells $nets 1]
+extract_and_read eco_patched
+set figures [report_eco_figures patched]
+
+# size and buffer
+# Only the new cells, the nets on their pins and the other cells on those nets
+# may change, so every other cell and net is held while the repair runs.
+# The repair times the new wires by estimate, which read 10 to 15 ps better than
+# the extracted route in a first run, so setup is repaired with a margin.
+set setup_margin 15
+set hold_margin 3
+set failing 0
+dict for {corner sides} $figures {
+  dict for {side slack} $sides {
+    if {$slack < 0} {
+      set failing 1
+    }
+  }
+}
+if {$failing} {
+  set free_cells $::eco_gates
+  set free_nets {}
+  foreach inst $::eco_gates {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set pin [[$iterm getMTerm] getName]
+      lappend free_nets $net
+      foreach other [$net getITerms] {
+        lappend free_cells [$other getInst]
+      }
+    }
+  }
+  set free_cells [lsort -unique $free_cells]
+  set free_nets [lsort -unique $free_nets]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact -sorted $free_cells $inst] < 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [lsearch -exact -sorted $free_nets $net] < 0} {
+      $net setDoNotTouch 1
+    }
+  }
+  set repaired_cells [eco_cells]
+  set repaired_nets [eco_nets]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set markers [eco_place_and_route $repaired_cells $repaired_nets 2]
+  extract_and_read eco_repaired
+  set figures [report_eco_figures repaired]
+}
+
+# counts against the base
 lassign [eco_cell_changes $cells] added resized removed
 set moved 0
 foreach inst [$block getInsts] {
@@ -82,14 +234,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco cells: $added added, $moved moved, $resized resized, $removed removed"
-
-# incremental route
-set cleared [eco_clear_changed_wires $nets]
-puts "eco nets: $cleared wires taken out for routing again"
-global_route -end_incremental
-set drc_report $level_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
-  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M3 -verbose 1
+puts "eco cells added and moved: [expr {$added + $moved}]"
 
 # fill
 set fillers {}
@@ -101,24 +246,27 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-
-# figures
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "eco %s: setup %.2f ps, hold %.2f ps" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+foreach net {VDD VSS} {
+  check_power_grid -net $net
 }
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $level_dir/reports/eco_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $level_dir/reports/eco_hold_fast.rpt
 
-# A layout with router markers is saved apart, so that route.odb exists only for a
-# clean one.
-set markers [eco_router_markers $drc_report]
+# A failed ECO is saved apart, so that route.odb exists only for a layout with no
+# router marker and no negative slack at either corner.
+set faults {}
+dict for {corner sides} $figures {
+  dict for {side slack} $sides {
+    if {$slack < 0} {
+      lappend faults "$side slack $slack ps at $corner"
+    }
+  }
+}
 puts "router violations: $markers"
 if {$markers > 0} {
+  lappend faults "the router left $markers violations, listed in reports/eco_drc_*.rpt"
+}
+if {[llength $faults] > 0} {
   write_db $level_dir/eco_failed.odb
-  error "ECO failed: the router left $markers violations, listed in reports/eco_drc.rpt"
+  error "ECO failed: [join $faults {; }]"
 }
 write_db $level_dir/route.odb
 write_def $level_dir/route.def
