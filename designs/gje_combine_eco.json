@@ -45,7 +45,7 @@
       "rtl/gje_top.sv",
       "macros/fakeregfile_128x64.sv",
       "macros/fakeram_256x128.sv",
-      "tb/gje_tb.sv"
+      "build/eco/tb/gje_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -54,15 +54,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_bank",
+      "+test=one_bank +then=miss_spread",
       "+test=all_miss",
       "+test=forwarding +ready=random +seed=4",
-      "+test=overflow",
+      "+test=overflow +then=nullskip_overflow +then_expect=eco",
       "+test=build +ready=random +seed=6",
       "+test=phases +ready=stretch +seed=7",
-      "+test=random_a +ready=random +seed=8",
+      "+test=random_a +ready=random +seed=8 +then=nullskip_random +then_expect=eco",
       "+test=random_b +ready=mixed +seed=9",
-      "+test=nulls +ready=random +seed=10",
+      "+test=nulls +ready=random +seed=10 +expect=eco +then=nullskip +then_expect=eco",
       "+test=reset +ready=random +seed=11",
       "+test=reset +ready=stretch +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ],
