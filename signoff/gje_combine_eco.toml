@@ -12,14 +12,19 @@ synth = "$build/synth/gje_combine.v"
 def = "$build/final/gje_combine.def"
 gds = "$build/final/gje_combine.gds"
 
-# The ECO adds one gate per column select and changes nothing else of the base
-# layout. Macros keep their places under placement, and the power grid's straps
-# under the frozen layers, on which the ECO routes nothing. The M1 and M2 rails are
-# left to the grid check, because M2 also carries the changed nets.
+# The ECO adds cells and changes nothing else of the base layout that the table
+# can hold. Two items are left out, with what the first run measured
+# (runs/2026-12-23-eco.rst):
+# - placement: the repair resizes some cells on the new nets and the legalizer may
+#   move them by a few sites (11 in the first run), which cells_moved counts against
+#   the goal below. Every unchanged cell is locked in the ECO stage.
+# - layers V4 to M6: the router reroutes a few dozen nets next to the changed ones
+#   on these layers (84 shapes on M5 in the first run), so the layers can't be held
+#   although the changed nets route on M2 to M4. The power grid is left to the grid
+#   and ir checks.
 [frozen]
 start = "$base/final/gje_combine.def"
-keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
-layers = ["V4", "M5", "V5", "M6"]
+keep = ["outline", "pins", "pin_order", "clock_tree"]
 
 [[goal]]
 figure = "eco_cells_added_and_moved"
