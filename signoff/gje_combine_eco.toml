@@ -14,7 +14,7 @@ gds = "$build/final/gje_combine.gds"
 
 # The ECO adds cells and changes nothing else of the base layout that the table
 # can hold. Two items are left out, with what the first run measured
-# (runs/2026-12-23-eco.rst):
+# (run record "Null-skipping ECO of the combining partition"):
 # - placement: the repair resizes some cells on the new nets and the legalizer may
 #   move them by a few sites (11 in the first run), which cells_moved counts against
 #   the goal below. Every unchanged cell is locked in the ECO stage.
