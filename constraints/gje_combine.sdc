@@ -70,6 +70,6 @@ set_output_delay {*}$outside -min 0 [get_ports sts_*]
 # victims to the crossbar
 set_input_delay {*}$outside -max $input_outside [get_ports vic_grant*]
 set_input_delay {*}$outside -min $input_outside_min [get_ports vic_grant*]
-set victim_outputs [get_ports {vic_request* vic_valid* vic_data*}]
+set victim_outputs [get_ports {vic_request* vic_waiting* vic_valid* vic_data*}]
 set_output_delay {*}$outside -max $output_outside $victim_outputs
 set_output_delay {*}$outside -min 0 $victim_outputs
