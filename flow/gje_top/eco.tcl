@@ -60,11 +60,12 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 # Ends that the repair leaves under the margin (RSZ-0064) get a delay cell in front
 # of the pin itself, so that the driver's other loads keep their timing. An end is
 # padded only where setup at SS has room for several such cells.
-# Paths from the input ports keep 25 ps: flat timing across the levels counts their
-# budgets from the mean clock arrival over every register of the engine, which lay
-# up to 24 ps earlier than the top's own mean on the strip.
+# Paths from the input ports and to the output ports keep 25 ps: flat timing across
+# the levels counts their budgets from the mean clock arrival over every register of
+# the engine, which lay up to 24 ps from the top's own mean on the strip. An output
+# port gets its delay cell behind the driver of its net.
 set pad_cell HB1xp67_ASAP7_75t_R
-set input_hold_margin 25
+set port_hold_margin 25
 set padded 0
 for {set round 1} {$round <= 3} {incr round} {
   set ends {}
@@ -72,10 +73,12 @@ for {set round 1} {$round <= 3} {incr round} {
     set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
                  -endpoint_path_count 1 -slack_max $hold_margin]
     lappend paths {*}[find_timing_paths -from [all_inputs] -path_delay min -corner $corner \
-                        -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_hold_margin]
+                        -group_path_count 2000 -endpoint_path_count 1 -slack_max $port_hold_margin]
+    lappend paths {*}[find_timing_paths -to [all_outputs] -path_delay min -corner $corner \
+                        -group_path_count 2000 -endpoint_path_count 1 -slack_max $port_hold_margin]
     foreach path $paths {
       set pin [get_property $path endpoint]
-      if {[get_pins -quiet [get_full_name $pin]] eq "" || [get_full_name $pin] in [lmap end $ends {get_full_name $end}]} {
+      if {[get_full_name $pin] in [lmap end $ends {get_full_name $end}]} {
         continue
       }
       set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
@@ -86,8 +89,14 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {![llength $ends]} break
   foreach pin $ends {
-    insert_buffer -buffer_cell $pad_cell -load_pins [get_full_name $pin] \
-      -buffer_name hold_pad -net_name hold_pad
+    set port [get_ports -quiet [get_full_name $pin]]
+    if {$port ne ""} {
+      insert_buffer -buffer_cell $pad_cell -net [get_full_name [get_nets -of_objects $port]] \
+        -buffer_name hold_pad -net_name hold_pad
+    } else {
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_full_name $pin] \
+        -buffer_name hold_pad -net_name hold_pad
+    }
     incr padded
   }
   puts "eco hold pads, round $round: [llength $ends] ends"
