@@ -53,6 +53,34 @@ twelve runs pass.
      - 4371
      - 4339
 
+The same figures come at every column count that the specification accepts
+(``make column-figures COLUMN_COUNT=N``, all twelve runs passing at each, on
+commit 53fe8b8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - COLUMNS
+     - tuples_per_cycle
+     - tuples_per_cycle_miss_spread
+     - tuples_per_cycle_one_bank
+     - tuples_per_cycle_all_miss
+   * - 4
+     - 4.000
+     - 4.000
+     - 1.036
+     - 3.063
+   * - 3
+     - 4.000
+     - 4.000
+     - 1.036
+     - 3.063
+   * - 2
+     - 4.000
+     - 4.000
+     - 1.036
+     - 3.063
+
 The workload's reference moved to 4339. That value is a regression value of this
 RTL, because the model leaves out flushes.
 
@@ -90,11 +118,11 @@ this base.
 Not run
 -------
 
-The top's own synthesis could not run in this work tree, because it reads the
-partitions' timing views, which were not built here. Column figures at 3 and 2
-columns fail in case generation ("the base model disagrees with the null-skipping
-example"), on the base revision as well. The reset bench on the netlist was not
-run on this revision.
+The top's synthesis and layout with the new matcher are in run
+2026-12-23-signoff-strip. Column figures at 3 and 2 columns first failed in case
+generation, because the null-skipping worked example assumed four columns; the
+generator now allows fewer columns (commit 53fe8b8), as the first worked example
+already did. The reset bench on the netlist was not run on this revision.
 
 Sign-off's bench, coverage and mutants checks pass at both levels (``--only
 bench,coverage,mutants``). gje_top catches 29 of 30 mutants (2 more proved
