@@ -216,3 +216,39 @@ fit both levels, and it should be measured again whenever the tree or the
 floorplan changes. The clock slew at the SRAM pins was judged only by the
 flow's electrical report. These figures rest on the typical-only SRAM views and
 are estimates. The typical corner was not read by the clock report.
+
+Rebuilt layouts
+---------------
+
+The partitions were laid out again for the crossbar revision, with the flow
+extracting as sign-off does (run 2026-12-23-extraction-correlation). The clock
+report (``make clock-report``) at SS on the mean of the feeding flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mean lead at SS (ps)
+     - SRAMs outside 30 to 50 ps
+     - least lead (ps)
+   * - gje_bank (layout unchanged by the crossbar revision)
+     - 23.8 to 51.2
+     - 2 of 33
+     - +17.3
+   * - gje_combine (commit 53fe8b8 with the vic_waiting budget)
+     - 32.4 to 41.1
+     - 0 of 16
+     - +24.9
+
+The two bank SRAMs outside the window are the accumulator
+``column[0].u_column.way[0].half[1]`` at 23.8 ps and the key SRAM at 51.2 ps,
+the same two that the search left furthest from its aim on the placement
+estimate (see above). The tap that serves the accumulator lies at the west end
+of its column, where the routed wire to the pin buffer comes out about 12 ps
+slower than the estimate, and no other tap within reach was earlier. The key
+SRAM's feeding registers sit at the top of the bank, 1.2 ps beyond the window's
+edge. Neither is brought into the window: both stay ahead of every feeding
+register (by 17.3 ps and 42.1 ps at the earliest), hold passes at every corner in
+the bank's sign-off, and a correction would need clock buffers changed on the
+routed bank, which the flow does not do. The leads rest on the SRAMs'
+typical-only views and are estimates.
