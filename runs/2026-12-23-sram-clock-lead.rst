@@ -243,11 +243,9 @@ report (``make clock-report``) at SS on the mean of the feeding flip-flops:
 The two bank SRAMs outside the window are the accumulator
 ``column[0].u_column.way[0].half[1]`` at 23.8 ps and the key SRAM at 51.2 ps,
 the same two that the search left furthest from its aim on the placement
-estimate (see above). The tap that serves the accumulator lies at the west end
-of its column, where the routed wire to the pin buffer comes out about 12 ps
-slower than the estimate, and no other tap within reach was earlier. The key
-SRAM's feeding registers sit at the top of the bank, 1.2 ps beyond the window's
-edge. Neither is brought into the window: both stay ahead of every feeding
+estimate (-14.3 and +9.9 ps, see above), where no tap and pair of buffer
+strengths that it tried came closer. The key SRAM lies 1.2 ps beyond the
+window's edge. Neither is brought into the window: both stay ahead of every feeding
 register (by 17.3 ps and 42.1 ps at the earliest), hold passes at every corner in
 the bank's sign-off, and a correction would need clock buffers changed on the
 routed bank, which the flow does not do. The leads rest on the SRAMs'
