@@ -25,18 +25,18 @@ gje_combine,bench_tuples_per_cycle,4
 gje_combine,bench_tuples_per_cycle_all_miss,3.063
 gje_combine,bench_tuples_per_cycle_miss_spread,4
 gje_combine,bench_tuples_per_cycle_one_bank,1.036
-gje_combine,cell_area_um2,10088.7
+gje_combine,cell_area_um2,10028.3
 gje_combine,core_area_um2,20105.2
 gje_combine,die_area_um2,20684.2
 gje_combine,excepted_endpoints,0
 gje_combine,exceptions,1
-gje_combine,hold_slack_ns,0.003216
+gje_combine,hold_slack_ns,0.001468
 gje_combine,period_ns,0.833
-gje_combine,power_mw,30.3714
-gje_combine,setup_slack_ns,0.02701
-gje_combine,synth_cells,44246
-gje_combine,timed_endpoints,75444
-gje_combine,wire_length_um,400556
+gje_combine,power_mw,29.6255
+gje_combine,setup_slack_ns,0.020846
+gje_combine,synth_cells,44077
+gje_combine,timed_endpoints,75508
+gje_combine,wire_length_um,406384
 gje_top,bench_cycles,4770
 gje_top,bench_timed_end_ns,2653.1
 gje_top,bench_timed_start_ns,947.1
