@@ -1,6 +1,6 @@
 --- a/rtl/gje_slice.sv
 +++ b/rtl/gje_slice.sv
-@@ -39,8 +39,8 @@
+@@ -40,8 +40,8 @@
    logic input_valid;
    logic [KEY_WIDTH-1:0] input_key;
    logic [MEASURE_WIDTH-1:0] input_measure;
@@ -26,7 +26,7 @@
    output logic [COLUMNS*MEASURE_WIDTH-1:0] operand,
    output logic [COLUMNS-1:0]               add_kind
  );
-@@ -19,13 +15,17 @@
+@@ -21,13 +17,17 @@
  
    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
      logic [1:0] code;
