@@ -101,3 +101,74 @@ proc eco_router_markers {path} {
   close $report
   return $markers
 }
+
+# Start cells go back to their start place, where the repair moved some of them.
+# One that it resized keeps its new size only where that fits there: inside its
+# row and clear of every other start cell. New cells are left out of the test
+# because the legalizer moves them. The others get their start master back.
+# Returns the cells moved back or set back.
+proc eco_keep_resized_in_place {before} {
+  set block [ord::get_db_block]
+  set moved_back {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      lappend moved_back $inst
+    }
+  }
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set resized {}
+  set macros {}
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $name]
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  set reverted {}
+  foreach inst $resized {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set fits 0
+    if {[dict exists $rows [$box yMin]]} {
+      foreach span [dict get $rows [$box yMin]] {
+        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+          set fits 1
+        }
+      }
+    }
+    foreach other [dict get $occupied [$box yMin]] {
+      lassign $other low high other_name
+      if {$other_name ne $name && $low < [$box xMax] && $high > [$box xMin]} {
+        set fits 0
+      }
+    }
+    foreach macro $macros {
+      lassign $macro x_low y_low x_high y_high
+      if {$x_low < [$box xMax] && $x_high > [$box xMin] && $y_low < [$box yMax] && $y_high > [$box yMin]} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+      lappend reverted $inst
+    }
+  }
+  return [lsort -unique [concat $moved_back $reverted]]
+}

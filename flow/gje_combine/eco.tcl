@@ -88,10 +88,16 @@ proc eco_gate {name master_name pins output loads} {
   lappend ::eco_gates $inst
 }
 
-# Legal places for new and resized cells alone, then a route of the nets whose
-# pins changed
-proc eco_place_and_route {cells nets round} {
-  set locked [eco_lock_unchanged $cells]
+# Legal places for new cells alone, then a route of the nets whose pins changed.
+# Every start cell is locked, resized or not, so none moves.
+proc eco_place_and_route {start nets round} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -167,8 +173,9 @@ extract_and_read eco_patched
 set figures [report_eco_figures patched]
 
 # size and buffer
-# Only the new cells, the nets on their pins and the other cells on those nets
-# may change, so every other cell and net is held while the repair runs.
+# Only the new cells, the nets on their pins, the other cells on those nets and
+# the cells on failing paths may change, so every other cell and net is held
+# while the repair runs.
 # The repair times the new wires by estimate, which read 10 to 15 ps better than
 # the extracted route in a first run, so setup is repaired with a margin.
 set setup_margin 15
@@ -197,29 +204,51 @@ if {$failing} {
   }
   set free_cells [lsort -unique $free_cells]
   set free_nets [lsort -unique $free_nets]
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact -sorted $free_cells $inst] < 0} {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [lsearch -exact -sorted $free_nets $net] < 0} {
-      $net setDoNotTouch 1
-    }
-  }
-  set repaired_cells [eco_cells]
   set repaired_nets [eco_nets]
+  set held_sizes {}
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # Cells on the failing paths may be sized too, in place only, because the
+    # cells on the new nets alone could not bring back the last few ps.
+    set margin_ns [expr {$setup_margin * 1e-12}]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin_ns -corner slow] {
+      foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL" && $inst ne ""} {
+          lappend free_cells [sta::sta_to_db_inst $inst]
+        }
+      }
+    }
+    set free_cells [lsort -unique $free_cells]
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact -sorted $free_cells $inst] < 0 || [lsearch -exact $held_sizes $inst] >= 0} {
+        $inst setDoNotTouch 1
+      }
+    }
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [lsearch -exact -sorted $free_nets $net] < 0} {
+        $net setDoNotTouch 1
+      }
+    }
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+    foreach inst [$block getInsts] {
+      $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+      $net setDoNotTouch 0
+    }
+
+    # A start cell that the repair moved, or grew past its neighbours, gets its
+    # place and size back and is held in the next pass.
+    set reverted [eco_keep_resized_in_place $cells]
+    puts "eco repair pass $pass: [llength $reverted] start cells moved back or given their size back"
+    if {[llength $reverted] == 0} break
+    lappend held_sizes {*}$reverted
   }
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
-  set markers [eco_place_and_route $repaired_cells $repaired_nets 2]
+  set markers [eco_place_and_route $cells $repaired_nets 2]
   extract_and_read eco_repaired
   set figures [report_eco_figures repaired]
 }
@@ -231,6 +260,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
     incr moved
+    puts "eco moved: $name [[$inst getMaster] getName] from [lindex [dict get $cells $name] 1] to [$inst getLocation]"
   }
 }
 puts "eco cells: $added added, $moved moved, $resized resized, $removed removed"
