@@ -20,3 +20,9 @@ eco-tree:
 	@if find $(ECO_TREE)/new -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: rejected hunks"; false; fi
 	@for folder in rtl tb; do rsync -rc --delete $(ECO_TREE)/new/$$folder/ $(ECO_TREE)/$$folder/ || exit 1; done
 	@rm -rf $(ECO_TREE)/new
+
+# supply wiring of the combining partition's ECO against its base
+.PHONY: eco-grid-check
+eco-grid-check:
+	python3 scripts/eco_grid_check $(BUILD)/gje_combine/final/gje_combine.def \
+	  $(BUILD)/gje_combine_eco/final/gje_combine.def
