@@ -12,19 +12,16 @@ synth = "$build/synth/gje_combine.v"
 def = "$build/final/gje_combine.def"
 gds = "$build/final/gje_combine.gds"
 
-# The ECO adds cells and changes nothing else of the base layout that the table
-# can hold. Two items are left out, with what the first run measured
-# (run record "Null-skipping ECO of the combining partition"):
-# - placement: the repair resizes some cells on the new nets and the legalizer may
-#   move them by a few sites (11 in the first run), which cells_moved counts against
-#   the goal below. Every unchanged cell is locked in the ECO stage.
-# - layers V4 to M6: the router reroutes a few dozen nets next to the changed ones
-#   on these layers (84 shapes on M5 in the first run), so the layers can't be held
-#   although the changed nets route on M2 to M4. The power grid is left to the grid
-#   and ir checks.
+# The ECO adds cells, and the repair sizes some start cells in place; no start
+# cell moves. The signal layers M1 to M6 and the vias between them are not held:
+# the router reroutes nets next to the changed ones on every layer up to M6, also
+# where the changed nets themselves route on M2 to M4 (run record "Null-skipping
+# ECO of the combining partition"). The supply wiring on those layers is compared
+# by make eco-grid-check. The layers above M6 carry no partition wiring and are held.
 [frozen]
 start = "$base/final/gje_combine.def"
-keep = ["outline", "pins", "pin_order", "clock_tree"]
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
 figure = "eco_cells_added_and_moved"
