@@ -30,8 +30,7 @@ outputs of the existing ``s1_null`` flop and the column's ``ops`` bit 2 flop, so
 new flop is needed. The specification expected one flop per slice; we found that
 both terms of skip are already registered in S1, where the operand is formed.
 Loads that decode another select stay on the ungated net, so the null flag passes
-one gate only. The patch finder finds every net and flop by name, so it runs
-unchanged on a new base.
+one gate only. The patch finder finds every net and flop by name.
 
 The finder checks its own patch by simulation: it applies the written patch to
 the base netlist and compares the next state of all 39,090 register inputs with
@@ -42,100 +41,167 @@ from column 1's code bit) was seen to fail::
   differs:   191 u_slice0.merge_row[*]$_DFF_P_/D
   eco_patch: FAIL the patched base differs from the changed netlist at 191 register inputs
 
-Timing
-------
+Rebuild on the crossbar revision
+--------------------------------
 
-The first layout with the 48 gates alone missed setup at SS by 175 ps. The code
-and null flops drove only their scan neighbour before and stand away from the
-operand logic, so their QN nets took about 23 fF with a 369 ps slew. The stage now
-feeds each of these 20 nets through a BUFx4 placed at its flop, and then repairs
-with every cell and net held except the new cells, the nets on their pins and the
-other cells on those nets. With a 15 ps setup margin in the repair, the extracted
-route meets setup and hold at both corners. All figures are from the stage's own
-log, on the flow's extraction (``make eco``, 3 min 23 s on 4 threads).
+The crossbar revision added ``vic_waiting`` to the combining partition and moved
+its pins to the north edge, and every stage now extracts with the sign-off's
+settings. The base partition was rebuilt from synthesis to views on 4 threads
+(3 min 34 s), and ``make eco`` was run on it unchanged. It stopped at the patch
+finder's own check::
 
-.. list-table:: Worst slack of the partition (ps)
+  new cells: 48; load pins moved to gated nets: 137
+    differs:   191 u_slice0.merge_row[*]$_DFF_P_/D
+  eco_patch: FAIL the patched base differs from the changed netlist at 191 register inputs
+
+The new base's repair had put a buffer and two inverters between the decoder of
+``u_slice0.u_operand.select_complement[3]`` and the kept net, and moved part of the
+loads onto the inverted net in the middle. The name now sat on the complement of
+the select, so gating it was wrong and some loads stayed ungated. The finder now
+walks up from each kept net through buffers and inverters to the decoder, then
+down to the first net that carries the select itself (checked by simulation
+against the changed netlist where skip is clear) and gates that net. It fails
+when the select's polarity is only found behind a net with other loads. On the
+new base the patch checks equal at all 39,122 register inputs with 116 load pins
+moved.
+
+Placement and repair
+--------------------
+
+The frozen table now holds placement again, so no start cell may move. The
+ECO stage locks every start cell for both legalizations. After each repair pass,
+a start cell that the repair moved goes back to its place, and one that it
+resized keeps the new size only where it fits there (inside its row, clear of
+every other start cell and macro). The rest get their start master back and are
+held in the next pass. With the repair limited to cells on the new nets, setup
+stayed 3.19 ps short at SS, so cells on the failing paths (up to 200 ends within
+the 15 ps margin) may now be sized in place too. Three passes were needed::
+
+  [INFO RSZ-0051] Resized 251 instances: 39 up, 0 up match, 52 down, 160 VT
+  eco repair pass 1: 5 start cells moved back or given their size back
+  [INFO RSZ-0051] Resized 709 instances: 65 up, 0 up match, 46 down, 598 VT
+  eco repair pass 2: 26 start cells moved back or given their size back
+  [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 2 down, 3 VT
+  eco repair pass 3: 12 start cells moved back or given their size back
+
+The 12 cells of the last pass were set back without a further repair, and the
+extracted route still meets setup and hold at both corners. Most of the resized
+cells are threshold swaps, which keep their footprint. The netlist then holds
+2,155 SLVT instances against 1,599 in the base. The SLVT check itself was not
+run on the ECO layout.
+
+.. list-table:: Worst slack of the partition (ps), from the stage's log
    :header-rows: 1
 
    * - figure
      - base
-     - gates only
-     - feed buffers, no repair margin
+     - gates and feed buffers
+     - first repair, cells moved
      - final
    * - setup, SS
-     - 24.23
-     - -175.47
-     - -3.98
-     - 9.06
+     - 26.87
+     - -104.59
+     - 3.23
+     - 5.08
    * - hold, SS
-     - 18.97
-     - 18.90
-     - 17.99
-     - 17.98
+     - 15.58
+     - 15.36
+     - 15.52
+     - 15.54
    * - setup, FF
-     - 120.93
-     - 120.95
-     - 121.09
-     - 121.01
+     - 114.02
+     - 113.08
+     - 114.15
+     - 114.09
    * - hold, FF
-     - 4.76
-     - 4.82
-     - 4.89
-     - 4.89
+     - 3.20
+     - 3.23
+     - 3.26
+     - 3.21
 
-The worst setup end is the same as in the base, ``u_slice0.merge_row[157]``, now
-reached from a code flop through its feed buffer and gate.
-
-Counts and router
------------------
-
-.. list-table::
+.. list-table:: Counts against the base
    :header-rows: 1
 
    * - figure
-     - value
+     - first base
+     - crossbar base
    * - gates (one per select net)
+     - 48
      - 48
    * - feed buffers
      - 20
+     - 20
+   * - other cells added by the repair
+     - 0
+     - 23
    * - cells added
      - 68
-   * - cells moved (resized by the repair, then legalized)
+     - 91
+   * - start cells moved
      - 11
-   * - cells resized, in place
+     - 0
+   * - start cells resized in place
      - 18
+     - 695
    * - cells added plus moved, against 400
      - 79
+     - 91
+   * - nets rerouted in the last round
+     - 126
+     - 1,904
    * - router markers after the last round
      - 0
+     - 0
 
-The router took the wires of 126 nets out in the last round and left no marker.
-The supplies were checked connected after fill.
+Grid and layers
+---------------
 
-Sign-off and equivalence
-------------------------
+The frozen table can hold only layers that the router leaves alone. Although the
+changed nets route on M2 to M4, the router reroutes neighbouring nets on every
+layer up to M6. Counted from the NETS sections of the two final DEFs, 364 nets
+changed shapes on M6 and 511 on M5. So the table holds the layers above M6 and
+lists M1 to M6 as not held, with that reason. The supply wiring on those layers
+is compared by ``make eco-grid-check`` (``scripts/eco_grid_check``), which
+requires the SPECIALNETS sections of the base and ECO final DEFs to be equal::
+
+  eco_grid_check: PASS 2 special nets equal (VDD, VSS), 630178 words
+
+It was seen to fail on a missing file, on a DEF without the section, and on one
+M5 strap shifted by 0.27 um::
+
+  eco_grid_check: VDD differs (311455 and 311455 words, 1 distinct words on one side only)
+  eco_grid_check: FAIL 1 of 2 special nets differ
+
+Keeping the router off M5 and M6 was not tried. Turning every other net into
+special wiring in a scratch session, routing the changed nets there and splicing
+their wires back might hold those layers, and is left open.
+
+Sign-off, equivalence and benches
+---------------------------------
+
+``signoff run signoff/gje_combine_eco.toml --only
+frozen,equiv,goals,placement,slack`` gave SIGNOFF PARTIAL with all five checks
+passing:
+
+- placement: PASS, 4 of 4 items.
+- frozen: PASS, 11 of 11 items, with outline, pins, pin order, clock tree and
+  placement kept and V6 to M9 held.
+- equiv: PASS, 6 of 6 items (compared with ``scan_en`` at 0, scan outputs not
+  compared).
+- slack: PASS, 36 of 36 items (setup 5.11 ps, hold 3.22 ps). Paths through the
+  register files rest on typical-only views and are estimates.
+- goals: PASS, 2 of 2 (``eco_cells_added_and_moved`` = 91, die 20,684 um2).
 
 ``make equiv-eco`` proved the ECO's final netlist equal to the patched RTL
-(EQUIVALENT, 12.5 s). ``signoff run signoff/gje_combine_eco.toml --only
-frozen,equiv,goals`` gave:
-
-- equiv: PASS, 6 of 6 items, against the patched RTL synthesized.
-- goals: ``eco_cells_added_and_moved`` = 79, within 400. ``die_area_um2`` gave an
-  error, because that figure comes from the placement check, which ``--only``
-  left out.
-- frozen: FAIL with ``placement`` and the layers V4 to M6 in the table. 11 cells
-  moved (the resized ones), and 78 to 84 via and wire shapes per layer changed on
-  signal nets next to the changed ones, although the changed nets were routed on
-  M2 to M4 only. Outline, pins, pin order and clock tree passed. Both failing
-  items are now left out of the table, with their reason in the configuration,
-  and the power grid is left to the grid and ir checks, which were not run. A
-  second run (``--only frozen,goals``) then passed frozen, 4 of 4 items.
+(EQUIVALENT, 11.2 s). ``make nullskip-eco`` passed 12 of 12 bench runs on the
+patched RTL, with the three null-skipping cases played as second cases, and
+``make nullskip-compare`` found 0 of 11 runs different between the base and the
+patched RTL. The RTL patch was refreshed for the new line numbers of main's RTL.
 
 Not run
 -------
 
-The whole sign-off of either ECO configuration was not run, nor the bench runs of
-the patched design (``make nullskip-eco`` covers them on the RTL), the gate-level
-simulation, slack and electrical checks by the sign-off command, DRC, LVS, IR and
-the top of the ECO revision (``signoff/gje_top_eco.toml`` was only validated).
-The top's GDS named there is the base top's, which holds the base partition.
+The whole sign-off of either ECO configuration was not run. Left out are the
+gate-level simulation, the electrical, grid, IR, routing and antenna checks of
+the sign-off command, DRC and LVS, the SLVT check, and the top of the ECO
+revision, whose GDS still holds the base partition.
