@@ -2,10 +2,12 @@
 #
 # Two lanes run side by side, each step after the one before it in its lane:
 # - rtl: per level the lock, the design, the bench, coverage and mutants (sign-off
-#   command), then the four-state reset simulation;
+#   command), then the four-state reset simulation and the null-skipping
+#   revision's bench runs;
 # - layout: each level at full size through detailed routing, its final netlist,
 #   parasitics and GDS (the partitions first, because the top reads their views),
-#   then equivalence of every level's final netlist with the RTL, the scan-shift
+#   then equivalence of every level's final netlist with the RTL, the null-skipping
+#   ECO on the combining partition with its own proof, the scan-shift
 #   simulation through every chain, flat timing across the levels, the early
 #   sign-off on each placed design, the floorplan checks and sign-off slack on each
 #   routed level.
@@ -17,10 +19,10 @@ CI_OUT := $(BUILD)/ci
 CI_VIEWS_SOURCE ?= route
 
 CI_LANE_rtl := \
-	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck
+	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck nullskip
 CI_LANE_layout := \
 	flow-gje_bank flow-gje_combine flow-gje_top \
-	equiv-gje_bank equiv-gje_combine equiv-gje_top \
+	equiv-gje_bank equiv-gje_combine equiv-gje_top eco \
 	scan-gje_bank scan-gje_combine scan-gje_top flat-timing \
 	early-gje_bank early-gje_combine early-gje_top \
 	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top \
@@ -60,6 +62,16 @@ ci-bench-%:
 
 ci-reset-xcheck:
 	$(MAKE) --no-print-directory reset-xcheck THREADS=$(THREADS)
+
+# the null-skipping revision: its bench runs on the patched RTL, the comparison
+# with the base where no null-skipping code is used, and the ECO on the routed
+# combining partition with its equivalence proof and supply wiring check
+.PHONY: ci-nullskip ci-eco
+ci-nullskip:
+	$(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip-compare
+
+ci-eco:
+	$(MAKE) --no-print-directory eco equiv-eco eco-grid-check THREADS=$(THREADS)
 
 # flows at full size through detailed routing, with the final files
 .PHONY: ci-flow-gje_bank ci-flow-gje_combine ci-flow-gje_top
