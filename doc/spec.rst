@@ -891,8 +891,30 @@ Clock tree
 ==========
 
 ``clk`` enters at the centre of the north edge. The top's tree runs a trunk
-along each band and drives each partition's ``clk`` pin at the centre of its
+along the north band and drives each partition's ``clk`` pin at the centre of its
 north edge. Each partition builds its own tree.
+
+The trunk has four buffer stages from the port to every partition pin, all
+BUFx12 but for BUFx8 at the last stage of four pins: a root beside the port, one
+buffer for each half of the strip, one for each pair of partitions (u_bank0 and
+u_bank1, u_combine, u_bank2 and u_bank3), and one beside each partition pin. Its
+1,239 um of wire lie 66% on M6 along the band, 23% on M7 down to the pins, and the
+rest on M4 and M5, with the tree's double-spaced rule. The pins see the edge at
+263 to 316 ps at SS (layout of commit 5a4c9c2). The top's own registers hang on
+branches of the same tree five to nine stages deep, because they are balanced
+against the partitions' registers, which lie a further 270 to 280 ps inside
+their partitions. All registers of the top then see the edge at 517 to 581 ps
+at SS (mean 543 ps) and 277 to 336 ps at FF (mean 302 ps), with the partitions'
+registers within 34 ps of that mean.
+
+Each stage covers about 130 um of the 390 um from the port to the outer banks at
+60 to 70 ps, so the first three stages are what the reach needs. The stage
+beside each pin keeps the pin's load off the shared branch and evens out the
+near and far partitions. A trial with BUFx16f and BUFx24 allowed, and BUFx24 as
+the root, built the same four stages, put the pins at 254 to 298 ps on the
+placement estimate (280 to 311 ps on the routed tree before it) and lost 48 ps of
+setup at the tree stage, so it was not kept. No stage is left that the reach or
+the balance does not need (run 2026-12-23-signoff-strip).
 
 Paths between levels run from a flip-flop in one level to a flip-flop in
 another, so the top's own flip-flops, its port registers included, are clocked
