@@ -176,9 +176,11 @@ set figures [report_eco_figures patched]
 # Only the new cells, the nets on their pins, the other cells on those nets and
 # the cells on failing paths may change, so every other cell and net is held
 # while the repair runs.
-# The repair times the new wires by estimate, which read 10 to 15 ps better than
-# the extracted route in a first run, so setup is repaired with a margin.
-set setup_margin 15
+# The repair times the new wires by estimate, which read 10 to 22 ps better than
+# the extracted route on the gated merge paths, so setup is repaired with a margin.
+# Each pass that gives start cells their size back is followed by another, up to
+# six. A margin of 30 ps moved cells and ended worse (-8.4 ps at SS).
+set setup_margin 20
 set hold_margin 3
 set failing 0
 dict for {corner sides} $figures {
@@ -207,7 +209,7 @@ if {$failing} {
   set repaired_nets [eco_nets]
   set held_sizes {}
   global_route -start_incremental
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
     # Cells on the failing paths may be sized too, in place only, because the
     # cells on the new nets alone could not bring back the last few ps.
     set margin_ns [expr {$setup_margin * 1e-12}]
