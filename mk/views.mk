@@ -30,5 +30,5 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 1 scripts/layout_picture.tcl
 	LEFS="$(PICTURE_LEFS) $(PARTITION_LEFS)" \
 	  DEF=$(BUILD)/gje_top/final/gje_top.def PNG=doc/images/gje_top_centre.png WIDTH=1400 \
-	  AREA="356 100 536 191" WIRES=1 \
+	  AREA="356 88 536 178.47" WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 1 scripts/layout_picture.tcl
