@@ -205,3 +205,41 @@ The whole sign-off of either ECO configuration was not run. Left out are the
 gate-level simulation, the electrical, grid, IR, routing and antenna checks of
 the sign-off command, DRC and LVS, the SLVT check, and the top of the ECO
 revision, whose GDS still holds the base partition.
+
+On the final base
+-----------------
+
+The figures above come from a base combining partition laid out before its
+constraints gave ``vic_waiting`` the victim outputs' budget. On the final base
+(commit 78db76f's pins and the constraint of the next commit, signed off in run
+2026-12-23-signoff-strip) the same stage ends short of setup at SS on one
+gated merge path, ``u_slice0.merge_row[161]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair setting
+     - cells added / moved / resized
+     - setup SS after routing (ps)
+     - hold FF (ps)
+   * - 15 ps margin, three passes
+     - 68 / 0 / 414
+     - -2.63
+     - +1.71
+   * - 20 ps margin, up to six passes (kept)
+     - 68 / 0 / 373
+     - -2.29
+     - +1.59
+   * - 30 ps margin, up to six passes
+     - 68 / 2 / 399
+     - -8.44
+     - +1.97
+
+The repair times the new wires by estimate, and on this base the gated merge
+paths came out up to 22 ps slower once routed and extracted, so a larger margin
+only resized more cells without closing the last path. The stage therefore
+fails its own rule, writes no final files, and the ECO's views, its sign-off and
+the top of the ECO revision were not run on the final base. The miss stands in
+signoff/pending (``eco_setup``), and the ECO step is kept out of the CI lanes
+until it meets timing; the null-skipping bench runs and the stream comparison
+(``make nullskip-base nullskip-eco nullskip-compare``) run in CI.
