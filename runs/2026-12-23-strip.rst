@@ -78,17 +78,20 @@ Layouts
      - +8.8
    * - sign-off IR drop, worst rail
      - 1.45%
-     - 1.00%
+     - 1.00% in a run without the power check, so with almost no current (not
+       a valid figure)
      - not run
    * - top cells with fill and taps
      - 272,024
      - 230,882
      - 231,519
 
-The drop fell from 1.45% to 1.00% because the lower die puts every point of the
-bands closer to a bump row on the 40 um lattice (bumps at y = 0, 40, 80, 120 and
-160 um). The M7 straps still land on the partitions' supply pins, since the
-origins stay on the 20 um lattice.
+The 1.00% of the first strip came from ``signoff run --only slack,goals,ir``,
+which leaves out the power check, so the drop was computed for 4.9 mW instead
+of the engine's 267 mW. It is not a valid figure. The whole sign-off of the
+final strip gives 1.55% on VDD (run 2026-12-23-signoff-strip). The M7 straps
+still land on the partitions' supply pins, since the origins stay on the 20 um
+lattice.
 
 The first strip layout left fast-corner hold at +1.1 ps in the flow and +0.2 ps
 at sign-off. The ECO stage's hold repair had stopped short of its 15 ps margin
