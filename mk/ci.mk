@@ -2,12 +2,13 @@
 #
 # Two lanes run side by side, each step after the one before it in its lane:
 # - rtl: per level the lock, the design, the bench, coverage and mutants (sign-off
-#   command), then the four-state reset simulation and the null-skipping
-#   revision's bench runs;
+#   command), then the four-state reset simulation of the RTL and the
+#   null-skipping revision's bench runs;
 # - layout: each level at full size through detailed routing, its final netlist,
 #   parasitics and GDS (the partitions first, because the top reads their views),
 #   then equivalence of every level's final netlist with the RTL, the scan-shift
-#   simulation through every chain, flat timing across the levels, the early
+#   simulation through every chain, the four-state reset simulation of the routed
+#   netlists, flat timing across the levels, the early
 #   sign-off on each placed design, the floorplan checks and sign-off slack on each
 #   routed level.
 # A step fails on a router marker (the routing stage stops), on negative slack that
@@ -18,11 +19,11 @@ CI_OUT := $(BUILD)/ci
 CI_VIEWS_SOURCE ?= route
 
 CI_LANE_rtl := \
-	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck nullskip
+	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip
 CI_LANE_layout := \
 	flow-gje_bank flow-gje_combine flow-gje_top \
 	equiv-gje_bank equiv-gje_combine equiv-gje_top \
-	scan-gje_bank scan-gje_combine scan-gje_top flat-timing \
+	scan-gje_bank scan-gje_combine scan-gje_top reset-xcheck-netlist flat-timing \
 	early-gje_bank early-gje_combine early-gje_top \
 	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top \
 	slack-gje_bank slack-gje_combine slack-gje_top
@@ -55,12 +56,17 @@ ci-lane:
 	done
 
 # lock, design, bench, coverage and mutants on the RTL
-.PHONY: ci-bench-% ci-reset-xcheck
+.PHONY: ci-bench-% ci-reset-xcheck-rtl ci-reset-xcheck-netlist
 ci-bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
 
-ci-reset-xcheck:
-	$(MAKE) --no-print-directory reset-xcheck THREADS=$(THREADS)
+# The routed netlists' run is in the layout lane, after the top's final netlist,
+# which the RTL lane would otherwise race.
+ci-reset-xcheck-rtl:
+	$(MAKE) --no-print-directory reset-xcheck-rtl THREADS=$(THREADS)
+
+ci-reset-xcheck-netlist:
+	$(MAKE) --no-print-directory reset-xcheck-netlist THREADS=$(THREADS)
 
 # the null-skipping revision: its bench runs on the patched RTL and the comparison
 # with the base where no null-skipping code is used. The ECO on the routed
