@@ -35,7 +35,7 @@ the engine's ``clk`` pin as a sink whose registers lie one insertion delay
 further on, and drive it that much earlier than its own flip-flops, so that the
 engine's port registers and the neighbouring blocks' registers see the same
 edge. The insertion delay comes with the engine's timing views. On the layout of
-commit 5a4c9c2 the mean clock arrival at the engine's registers is 543 ps at SS
+commit 94eebab the mean clock arrival at the engine's registers is 543 ps at SS
 and 302 ps at FF after the edge at ``clk`` (the port registers lie between 517
 and 547 ps at SS and between 277 and 309 ps at FF), so the chip must deliver
 ``clk`` that much ahead of its own flip-flops at each corner.

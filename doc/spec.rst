@@ -714,13 +714,13 @@ from each bank.
    * - gje_top
      - 25,000
      - 50,000
-     - 26,565
-     - 48,179
+     - 26,973
+     - 49,383
    * - gje_combine
      - 50,000
      - 100,000
-     - 44,341
-     - 60,904
+     - 44,093
+     - 62,171
    * - gje_bank (each of four)
      - 18,000
      - 36,000
@@ -729,11 +729,11 @@ from each bank.
    * - engine
      - 147,000
      - 294,000
-     - 126,022
-     - 184,875
+     - 126,182
+     - 187,346
 
 The measured columns come from the synthesis and the routed layouts that the
-sign-off runs of 2026-12-23-signoff judged. ``scripts/check_slvt`` counts the
+sign-off runs of 2026-12-23-signoff-strip judged (crossbar revision, 5:1 strip). ``scripts/check_slvt`` counts the
 routed cells without taps, fillers and decaps. The top's count includes the port
 buffers of 2026-12-22-input-budget and the hold buffers that its ECO stage
 inserts (2026-12-23-top-hold-at-eco). The planned sizes are the limits that
@@ -900,7 +900,7 @@ buffer for each half of the strip, one for each pair of partitions (u_bank0 and
 u_bank1, u_combine, u_bank2 and u_bank3), and one beside each partition pin. Its
 1,239 um of wire lie 66% on M6 along the band, 23% on M7 down to the pins, and the
 rest on M4 and M5, with the tree's double-spaced rule. The pins see the edge at
-263 to 316 ps at SS (layout of commit 5a4c9c2). The top's own registers hang on
+263 to 316 ps at SS (layout of commit 94eebab). The top's own registers hang on
 branches of the same tree five to nine stages deep, because they are balanced
 against the partitions' registers, which lie a further 270 to 280 ps inside
 their partitions. All registers of the top then see the edge at 517 to 581 ps
