@@ -32,6 +32,8 @@ proc report_eco_figures {stage} {
   report_checks -path_delay min -corner slow -group_path_count 5 -format end > $reports/eco_${stage}_hold_slow.rpt
   report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_${stage}_setup_slow.rpt
   report_checks -path_delay max -corner fast -group_path_count 5 -format end > $reports/eco_${stage}_setup_fast.rpt
+  # The case on scan_en is lifted for these checks, because sign-off also times the
+  # shift mode, where the scan enable tree and the scan inputs switch.
   unset_case_analysis [get_ports scan_en]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${stage}_electrical.rpt
   set_case_analysis 0 [get_ports scan_en]
@@ -53,14 +55,6 @@ remove_fillers
 set cells [eco_cells]
 set nets [eco_nets]
 global_route -start_incremental
-
-# Slew is repaired first, with scan_en's case lifted as in the placement stage,
-# because sign-off also times the shift mode, where the scan enable tree and the
-# scan inputs switch. With the case held, 24 pins there read up to 348 ps at SS
-# in sign-off against the 320 ps limit, which this stage did not see.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
 # The stage extracts as sign-off does. Hold then reads the same in both to 0.1 ps,
 # and up to 1.3 ps better here at a port's register, so 3 ps covers what is left.
