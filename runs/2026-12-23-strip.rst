@@ -111,7 +111,7 @@ top rebuilt on the strip with it missed setup by 92 ps at ``u_bank2/scan_in[7]``
 the timed global placement had pulled the lock-up latch toward the top's flops
 that feed it, so the 200 ps of wire and buffers lay behind the latch, where only
 the half cycle after it opens is left. The latches now go back beside the pins
-that they drive before legalization (commit after 51df529), and the next layout
+that they drive before legalization (commit c8b35a9), and the next layout
 met setup (0.0 at the latches, borrowing) with hold +3.6 ps in the flow. The
 figures of the final layout are in run 2026-12-23-signoff-strip.
 
