@@ -412,7 +412,7 @@ decimals, truncated, never rounded up.
      - at least 1.0
    * - tuples_per_cycle_all_miss
      - every key distinct, banks as the hash gives them
-     - at least 3.0, to be confirmed by the bench run
+     - at least 3.0
    * - tuples_per_cycle_miss_spread
      - every tuple evicts a valid partial, and the four victims of each beat
        go to four different banks in an order that rotates by one bank per beat
