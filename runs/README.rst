@@ -227,9 +227,46 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
      - 0
      - \-
+   * - 2026-12-23-strip
+     - gje_top
+     - floorplan to ECO and GDS on 31.05 / 26.46 um bands; sign-off slack
+     - sign-off 0.0 (latches borrow)
+     - 0
+     - sign-off +0.2, with the ECO's pads +8.8
+     - none after rerouting (89 before)
+     - 0
+     - \-
+   * - 2026-12-23-crossbar
+     - RTL, all levels' benches
+     - bench at 4, 3 and 2 columns; bench, coverage and mutants by the sign-off command
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 2026-12-23-eco
+     - gje_combine (null-skipping ECO)
+     - ECO on the routed partition; sign-off frozen, equiv, goals, placement and slack on the first base
+     - first base +5.1; final base -2.29, stage failed
+     - \-
+     - +3.2; final base +1.6
+     - \-
+     - 0
+     - \-
+   * - 2026-12-23-signoff-strip
+     - all three
+     - whole sign-off at every level, flat timing, own checks
+     - sign-off +20.7, +20.8, 0.0 (latches borrow); flat +14.8 at a flip-flop
+     - 0
+     - sign-off +6.0, +1.5, +6.0; flat +1.4; gje_top OPEN (IR 1.55%, slew)
+     - \-
+     - 0
+     - \-
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
-RTL restructurings are in 2026-12-22-rtl-revisions.
+RTL restructurings are in 2026-12-22-rtl-revisions and, for the crossbar
+revision, in 2026-12-23-crossbar.
 
 ``signoff.csv`` is generated: the sign-off command writes it when a level runs
 with ``--record`` (``signoff run signoff/LEVEL.toml --record``), one row for each

@@ -1,9 +1,9 @@
 name,figure,value
-gje_bank,bench_cycles,4770
+gje_bank,bench_cycles,4738
 gje_bank,bench_timed_end_ns,2653.1
 gje_bank,bench_timed_start_ns,947.1
 gje_bank,bench_tuples_per_cycle,4
-gje_bank,bench_tuples_per_cycle_all_miss,2.331
+gje_bank,bench_tuples_per_cycle_all_miss,3.063
 gje_bank,bench_tuples_per_cycle_miss_spread,4
 gje_bank,bench_tuples_per_cycle_one_bank,1.036
 gje_bank,cell_area_um2,2432.78
@@ -13,7 +13,7 @@ gje_bank,excepted_endpoints,0
 gje_bank,exceptions,1
 gje_bank,hold_slack_ns,0.005973
 gje_bank,period_ns,0.833
-gje_bank,power_mw,57.9847
+gje_bank,power_mw,57.9683
 gje_bank,setup_slack_ns,0.020706
 gje_bank,synth_cells,13746
 gje_bank,timed_endpoints,19138
@@ -37,21 +37,23 @@ gje_combine,setup_slack_ns,0.020846
 gje_combine,synth_cells,44077
 gje_combine,timed_endpoints,75508
 gje_combine,wire_length_um,406384
-gje_top,bench_cycles,4770
+gje_top,bench_cycles,4738
 gje_top,bench_timed_end_ns,2653.1
 gje_top,bench_timed_start_ns,947.1
 gje_top,bench_tuples_per_cycle,4
-gje_top,bench_tuples_per_cycle_all_miss,2.331
+gje_top,bench_tuples_per_cycle_all_miss,3.063
+gje_top,bench_tuples_per_cycle_miss_spread,4
 gje_top,bench_tuples_per_cycle_one_bank,1.036
-gje_top,cell_area_um2,7266.19
-gje_top,core_area_um2,170269
-gje_top,die_area_um2,170274
+gje_top,cell_area_um2,7430.3
+gje_top,core_area_um2,159190
+gje_top,die_area_um2,159195
+gje_top,die_aspect,4.99804
 gje_top,excepted_endpoints,0
 gje_top,exceptions,1
-gje_top,hold_slack_ns,0.007486
+gje_top,hold_slack_ns,0.006024
 gje_top,period_ns,0.833
-gje_top,power_mw,266.627
+gje_top,power_mw,266.722
 gje_top,setup_slack_ns,0
-gje_top,synth_cells,26584
-gje_top,timed_endpoints,52150
-gje_top,wire_length_um,892371
+gje_top,synth_cells,26968
+gje_top,timed_endpoints,52278
+gje_top,wire_length_um,871827
