@@ -4,8 +4,9 @@
 #                   the combining partition and the top (one at a time, because a
 #                   whole run needs most of the machine's memory), then the project's
 #                   own checks; it fails when any of them fails
-#   make handoff    gathers each level's GDS, LEF, Liberty by corner, netlist, SPEF
-#                   and SDC under build/handoff/LEVEL/, with a manifest of sha256 sums
+#   make handoff    gathers each level of both revisions (GDS, LEF, Liberty by corner,
+#                   netlist, SPEF, DEF, stand-alone SDC and timing reports by mode and
+#                   corner) under build/handoff/LEVEL/, with a manifest of sha256 sums
 #
 # A sign-off verdict of OPEN (every miss on signoff/pending) lets make go on; FAIL
 # stops it at the end, after the other checks have run and printed.
@@ -58,16 +59,68 @@ signoff: layout-all
 	test $$failed -eq 0
 
 # hand-off views
+# Both revisions are handed off. The null-skipping partition is taken from
+# build/gje_combine_eco as make eco leaves it, and is never built from here.
 HANDOFF := $(BUILD)/handoff
-handoff_files = \
-  $(if $(filter gje_top,$(1)),$(BUILD)/gje_top/views/gje_top.lef $(foreach c,slow typical fast,$(BUILD)/gje_top/views/gje_top_$(c).lib),\
-    $(BUILD)/$(1)/views/$(1).lef $(foreach c,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(c).lib)) \
-  $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef \
-  $(BUILD)/$(1)/final/$(1).def constraints/$(1).sdc
+handoff_gds = $(if $(filter gje_top_eco,$(1)),$(ECO_TOP_DIR)/final/gje_top.gds,$(call handoff_final,$(1))/$(call handoff_design,$(1)).gds)
+handoff_layout = $(call handoff_gds,$(1)) \
+  $(foreach suffix,v spef def,$(call handoff_final,$(1))/$(call handoff_design,$(1)).$(suffix))
+handoff_view_files = $(call handoff_views,$(1))/$(call handoff_design,$(1)).lef \
+  $(foreach corner,slow typical fast,$(call handoff_views,$(1))/$(call handoff_design,$(1))_$(corner).lib)
+handoff_timing_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach suffix,sdc rpt,$(HANDOFF_WORK)/$(1)/$(call handoff_design,$(1))_$(mode)_$(corner).$(suffix))))
+
+# files that the hand-off takes as they stand
+HANDOFF_INPUTS = $(foreach level,gje_bank gje_combine gje_top gje_combine_eco,\
+    $(filter-out $(ECO_TOP_DIR)/%,$(call handoff_layout,$(level)) $(call handoff_view_files,$(level)))) \
+  $(BUILD)/gje_top/eco.odb
+
+# The null-skipping top's GDS holds the ECO partition's layout in place of the
+# base partition's, around the base top's own DEF.
+ECO_TOP_GDS_INPUTS = $(TOP_DIR)/final/gje_top.def $(BUILD)/gje_bank/views/gje_bank.lef \
+  $(BUILD)/gje_combine_eco/views/gje_combine.lef $(BUILD)/gje_bank/final/gje_bank.gds \
+  $(BUILD)/gje_combine_eco/final/gje_combine.gds scripts/def2gds
+$(ECO_TOP_DIR)/gds.hash: FORCE
+	@$(call hash_stamp,$@,$(ECO_TOP_GDS_INPUTS),gje_top_eco)
+
+$(ECO_TOP_DIR)/final/gje_top.gds: $(ECO_TOP_DIR)/gds.hash
+	@mkdir -p $(ECO_TOP_DIR)/final $(ECO_TOP_DIR)/logs
+	$(PYTHON) scripts/def2gds --top gje_top --def $(TOP_DIR)/final/gje_top.def --out $@.tmp \
+	  --lyt $(LYT) $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(BUILD)/gje_bank/views/gje_bank.lef \
+	    $(BUILD)/gje_combine_eco/views/gje_combine.lef,--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	  --part $(BUILD)/gje_bank/final/gje_bank.gds --part $(BUILD)/gje_combine_eco/final/gje_combine.gds \
+	  > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -n 5 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
+	mv $@.tmp $@
+	tail -n 1 $(ECO_TOP_DIR)/logs/gds.log
+
+.PHONY: handoff-inputs
+handoff-inputs:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "missing $$file"; missing=$$((missing + 1)); }; \
+	done; \
+	if [ $$missing -gt 0 ]; then \
+	  echo "hand-off: $$missing input files missing (the null-skipping partition comes from make eco)"; exit 1; \
+	fi
 
 handoff: layout-all
-	@rm -rf $(HANDOFF); for level in $(SIGNOFF_LEVELS); do mkdir -p $(HANDOFF)/$$level; done
-	@$(foreach level,$(SIGNOFF_LEVELS),cp $(call handoff_files,$(level)) $(HANDOFF)/$(level)/ &&) true
+	@$(MAKE) --no-print-directory handoff-inputs
+	@$(MAKE) --no-print-directory handoff-eco-top-views $(ECO_TOP_DIR)/final/gje_top.gds
+	@$(MAKE) --no-print-directory handoff-timing
+	@rm -rf $(HANDOFF); missing=0; \
+	for level in $(HANDOFF_LEVELS); do mkdir -p $(HANDOFF)/$$level/timing; done; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  for file in $(call handoff_layout,$(level)) $(call handoff_view_files,$(level)) $(call handoff_timing_files,$(level)); do \
+	    if [ ! -s $$file ]; then echo "missing $$file"; missing=$$((missing + 1)); \
+	    elif [ "$${file%.rpt}" != "$$file" ]; then cp $$file $(HANDOFF)/$(level)/timing/; \
+	    else cp $$file $(HANDOFF)/$(level)/; fi; \
+	  done;) \
+	test $$missing -eq 0 || { echo "hand-off: $$missing files missing"; exit 1; }
+	@cp $(HANDOFF_WORK)/sdc_check.txt $(HANDOFF)/sdc_check.txt
+	@{ scripts/compare_revisions $(HANDOFF)/gje_top $(HANDOFF)/gje_top_eco --design gje_top && \
+	  scripts/compare_revisions $(HANDOFF)/gje_combine $(HANDOFF)/gje_combine_eco --design gje_combine; } \
+	  > $(HANDOFF)/revisions.txt || { cat $(HANDOFF)/revisions.txt; exit 1; }
+	@grep "views compared" $(HANDOFF)/revisions.txt
 	@{ echo "GJE engine hand-off views from commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	  echo "written by make handoff (mk/signoff.mk); sha256 of each file:"; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST
