@@ -8,8 +8,8 @@ them, one per DDR5-4800 channel, each between its channel's table-scan unit on
 the north long edge and its result writer on the south. The block is a strip
 892 x 178.47 um, 5.0:1. Its LEF gives the size, which is a goal of the
 sign-off. These notes say what the chip must provide at the engine's pins.
-They carry no results, and every figure that comes from a run will be given with
-the hand-off.
+Each figure below names the run that gave it. The figures marked "hand-off run"
+come from ``make handoff`` at commit 7688dd0 on the layouts of 0422e4d.
 
 Placement
 =========
@@ -29,16 +29,44 @@ It enters at the centre of the north edge. Uncertainty is 25 ps for setup and
 8 ps for hold, and the engine is signed off at SS (0.63 V, 100 C) with maximum
 RC, and at FF with minimum RC for hold.
 
-The engine's port budgets count from the mean clock arrival at its port
-registers, not from its ``clk`` pin. The chip's clock tree must therefore treat
-the engine's ``clk`` pin as a sink whose registers lie one insertion delay
-further on, and drive it that much earlier than its own flip-flops, so that the
-engine's port registers and the neighbouring blocks' registers see the same
-edge. The insertion delay comes with the engine's timing views. On the layout of
-commit 94eebab the mean clock arrival at the engine's registers is 543 ps at SS
-and 302 ps at FF after the edge at ``clk`` (the port registers lie between 517
-and 547 ps at SS and between 277 and 309 ps at FF), so the chip must deliver
-``clk`` that much ahead of its own flip-flops at each corner.
+The engine's constraints count its port budgets from the mean clock arrival at
+its registers, not from its ``clk`` pin. More exactly, they count from the clock
+arrival at one reference register, the one nearest that mean. The chip's clock
+tree must therefore treat the engine's ``clk`` pin as a sink whose registers lie
+one insertion delay further on, and drive it that much earlier than its own
+flip-flops, so that the engine's port registers and the neighbouring blocks'
+registers see the same edge.
+
+.. list-table:: Clock arrival at the engine's registers after the edge at ``clk``
+   :header-rows: 1
+
+   * - corner
+     - mean of all registers
+     - port registers
+     - reference register, early to late
+     - run
+   * - SS
+     - 543 ps
+     - 517 to 547 ps
+     - 505.5 to 581.0 ps
+     - clock report on the layouts of 94eebab; reference from the hand-off run
+   * - TT
+     - not measured
+     - not measured
+     - 360.4 to 418.5 ps
+     - hand-off run
+   * - FF
+     - 302 ps
+     - 277 to 309 ps
+     - 279.8 to 324.8 ps
+     - clock report on the layouts of 94eebab; reference from the hand-off run
+
+The early and late arrivals differ by the 5% derates on the tree. The mean of a
+reference register's early and late arrival is 543.3 ps at SS and 302.3 ps at FF
+on the hand-off run, so the chip's clock tree is asked for the same insertion
+delay whichever of the two figures it takes. The top's own trunk and the
+partitions' trees are described in the GJE engine specification, section Clock
+tree.
 
 Reset
 =====
@@ -75,11 +103,62 @@ Port budgets
      - 2.0 ns, 0 ns
      - 2.0 ns, 0 ns
 
-Every delay counts from the mean clock arrival at the engine's port registers.
+Every delay in this table counts from the reference register's clock arrival.
 Inputs are driven by a BUFx4 and outputs drive 3 fF. The engine keeps
 ``s_axis_tready`` and ``m_axis_*`` on registers with no combinational path from
 any input, and the stream rules it keeps and expects are in the GJE engine
 interface, section AXI rules.
+
+The hand-off SDC gives the same budgets as plain numbers that count from the
+clock edge at the engine's ``clk`` pin, one file per mode and corner
+(``gje_top_func_ss.sdc`` and so on), because the reference register's arrival
+differs by corner. An input's number is its budget plus the reference register's
+late arrival for setup and its early arrival for hold. An output's number is its
+budget less the early arrival for setup and less the late arrival for hold. Each
+output number also takes the clock reconvergence credit that the timer gives the
+path from its launching register, because that register and the reference
+register share part of the tree. For example, ``m_axis_tdata`` at SS in function
+mode gets 420 - 505.5 - 52.9 = -138.4 ps.
+
+.. list-table:: Port delays of the hand-off SDC in function mode (ps, from the edge at ``clk``, hand-off run)
+   :header-rows: 1
+
+   * - ports
+     - delay
+     - SS
+     - TT
+     - FF
+   * - every input (``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_en``, ``scan_in``)
+     - input max / min
+     - 911.0 / 505.5
+     - 748.5 / 360.4
+     - 654.8 / 279.8
+   * - ``m_axis_*``
+     - output max / min
+     - -138.4 / -528.1
+     - 36.5 / -395.4
+     - 122.1 / -306.7
+   * - ``s_axis_tready``
+     - output max / min
+     - -92.0 / -574.5
+     - 55.4 / -414.3
+     - 137.2 / -321.8
+   * - ``scan_out``
+     - output max / min
+     - -100.9 / -565.6
+     - 48.7 / -407.6
+     - 131.8 / -316.4
+
+In shift mode the minimum delays are the same as in function mode, and each
+maximum moves by the larger budget: inputs 2581.0, 2418.5 and 2324.8 ps at SS,
+TT and FF, and ``m_axis_*`` outputs 1441.6, 1616.5 and 1702.1 ps.
+
+``make handoff`` reads each stand-alone SDC back with the final netlist and SPEF
+and compares the worst slack of every port path with the one that the project's
+own constraints give. Every level, mode and corner of both revisions agreed
+within 0.001 ps on the hand-off run (the limit is 0.5 ps, and the comparison is
+in ``sdc_check.txt``). A stand-alone SDC with one input delay raised by 114 ps
+failed that comparison, as did one that sources the project's helper procedures.
 
 Scan
 ====
@@ -90,8 +169,28 @@ then u_combine, then u_bank0, u_bank1, u_bank2 and u_bank3, with a lock-up
 latch wherever it leaves a level. The scan flop has only an inverted output, so
 each chain inverts once per flop, and the chip's pattern tools must allow for
 each chain's parity. ``scan_en`` is 0 in function mode and 1 in shift, and also
-enables the clock gates in test, so every register shifts. Chain lengths come
-with the netlist.
+enables the clock gates in test, so every register shifts.
+
+.. list-table:: Scan chains at the top (``make own-checks`` on the layouts of 0422e4d, run 2026-12-23-signoff-strip)
+   :header-rows: 1
+
+   * - chain
+     - length (flip-flops)
+     - inverts
+   * - 0
+     - 5,383
+     - yes
+   * - 1 to 6
+     - 5,388 each
+     - no
+   * - 7
+     - 5,389
+     - yes
+
+Chain 0, for example, runs through 1,527 of the top's flip-flops, 2,223 of
+u_combine's and 408 in each bank, then one more of the top's before
+``scan_out[0]``. The chains hold 43,092 scan flip-flops in all, 12,223 of them
+the top's own. Each chain has one lock-up latch per level that it enters.
 
 Power
 =====
@@ -105,6 +204,25 @@ is split as 1.5% for the top and 1.0% for each partition. Drop in the package
 and above the bumps is the chip's. The IR analysis takes 3.5 mW per
 fakeram_256x128, 1.5 mW per fakeregfile_128x64 and 1.0 mW per
 fakeregfile_64x64, which are the specification's values and not measurements.
+
+.. list-table:: Static IR drop (run 2026-12-23-signoff-strip)
+   :header-rows: 1
+
+   * - level
+     - worst drop
+     - share
+   * - gje_top
+     - 1.55% (10.9 mV), on VDD
+     - 1.5%, missed (signoff/pending)
+   * - gje_combine
+     - 0.82% (5.7 mV)
+     - 1.0%
+   * - gje_bank
+     - 0.73% (5.1 mV)
+     - 1.0%
+
+The top's drop misses its share on one VDD rail segment under the south band's
+output stage, so the engine as handed off is not signed off on IR.
 
 Hand-off views
 ==============
@@ -142,30 +260,65 @@ timing and for reference, since their layout is already inside the top's GDS.
      - the partition's nets
      - the partition's nets
    * - SDC
-     - func and shift modes
-     - func and shift modes
-     - func and shift modes
+     - stand-alone, per mode and corner
+     - stand-alone, per mode and corner
+     - stand-alone, per mode and corner
+   * - timing reports
+     - per mode and corner
+     - per mode and corner
+     - per mode and corner
 
 ``make handoff`` builds every level to GDS and collects these views under
-``build/handoff/LEVEL/``, with the DEF beside them and a manifest that names the
-commit and the sha256 of each file. The top's views come from its ECO stage's
-database. Each Liberty file is written in a session of its own corner, from the
-SDC without ``set_driving_cell``. The SPEF is one extraction with the platform's
-rules, made by OpenROAD's extractor with the sign-off's settings
-(``flow/common/extraction.tcl``); each corner reads it with that corner's Liberty,
-as the sign-off and the flat timing do. Flat timing across the levels (``make flat-timing``) reads the
-netlists and SPEF of all three levels, each partition's under every instance of
-it. Every timing figure that rests on the SRAMs' typical-only views is an
-estimate.
+``build/handoff/LEVEL/``, with the DEF beside them, the timing reports in
+``timing/`` and one manifest that names the commit and the sha256 of each file.
+The null-skipping revision's levels stand in ``gje_combine_eco`` and
+``gje_top_eco``. The make step fails when any file is missing. The top's views
+come from its ECO stage's database. Each Liberty file is written in a session of
+its own corner, from the SDC without ``set_driving_cell``. The SPEF is one
+extraction with the platform's rules, made by OpenROAD's extractor with the
+sign-off's settings (``flow/common/extraction.tcl``), and each corner reads it
+with that corner's Liberty.
+
+The timing reports are made by the flow's timer on the final files, one per mode
+and corner (SS, TT, FF), with the project's constraints. The top is timed with
+the partitions' Liberty views, as the sign-off times it, and flat timing across
+the levels (``make flat-timing``) reads all three netlists and SPEF. The
+sign-off corners are SS for setup and FF for hold, and the TT reports are for
+reference. On the hand-off run the top's worst setup slack at SS is 0.0 ps, at
+its lock-up latches, which borrow time, and its worst hold slack at FF is
++6.0 ps. The partitions meet setup at SS by +20.6 ps (gje_bank) and +19.4 ps
+(gje_combine), and hold at FF by +7.1 ps and +1.4 ps.
+
+Figures that rest on the SRAMs are estimates, because the kit gives their
+Liberty at the typical corner only and every corner reads it with a 10% derate.
+These are every slack of a path that starts or ends at an SRAM (the reports name
+each path's ends), and the IR figures, which use the specification's SRAM power.
+The clock arrivals and the port delays above count only flip-flops and do not
+rest on the SRAMs.
 
 Null-skipping revision
 ======================
 
 The null-skipping revision is a second hand-off. It changes only u_combine, by
 at most 400 added or moved cells, and keeps the floorplan, macros, power grid
-and clock tree. Outline, pins and LEF are the same as the base revision's, so
-the chip can swap it in without a new floorplan. It comes with its own GDS,
-netlists, Liberty, SPEF and SDC. The only change seen at the ports is that
-column codes 4 to 7 skip tuples whose null flag is set (GJE engine
-specification, section Null-skipping revision). The base revision treats those
-codes as 0 to 3, so software that sends only codes 0 to 3 sees no difference.
+and clock tree. The top's netlist, DEF and SPEF are the base revision's. Its GDS
+is the base top's layout with the null-skipping partition's GDS merged in, and
+its Liberty views are written again from the base top's database with the
+null-skipping partition's timing views. The partition keeps its outline, pins
+and pin order, which its sign-off holds to the base layout.
+
+The two revisions do not differ at the engine's ports. The top's netlist and
+layout are the same files, and ``make handoff`` compares the two revisions'
+LEF pins, Liberty files and stand-alone SDC files at the top and at the
+combining partition (``revisions.txt``). That comparison must show the top's
+views as the same. The null-skipping partition's own Liberty can differ in
+its arc values where the ECO moved or resized cells near a port, which the
+partition's sign-off times. Note that the hand-off run used a copy of the base
+partition in place of the null-skipping one, because the ECO stage misses setup
+at SS (-2.29 ps, signoff/pending), so the comparison of the real revision is
+still to be run.
+
+The only change seen at the ports is that column codes 4 to 7 skip tuples whose
+null flag is set (GJE engine specification, section Null-skipping revision).
+The base revision treats those codes as 0 to 3, so software that sends only
+codes 0 to 3 sees no difference.
