@@ -142,6 +142,8 @@ foreach inst $::eco_gates {
 }
 set feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set feed_count 0
+set repeater_count 0
+set repeater_distance 100
 dict for {net_name iterms} $feeds {
   set net [$block findNet $net_name]
   set driver NULL
@@ -164,10 +166,40 @@ dict for {net_name iterms} $feeds {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   lappend ::eco_gates $buffer
+
+  # The code flops of columns 2 and 3 stand up to 180 um from their slice's gates.
+  # Such a wire reached the gates about 40 ps late with a 120 ps slope, so a feed
+  # longer than repeater_distance gets a second buffer halfway to its gates.
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $iterms]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads_x [expr {$sum_x / $count}]
+  set loads_y [expr {$sum_y / $count}]
+  set distance [expr {abs($loads_x - $driver_x) + abs($loads_y - $driver_y)}]
+  if {$distance > $repeater_distance * 1000} {
+    set repeater [odb::dbInst_create $block $feed_master eco_repeater_$feed_count]
+    set repeater_net [odb::dbNet_create $block eco_repeater_${feed_count}_net]
+    [$repeater findITerm A] connect $feed_net
+    [$repeater findITerm Y] connect $repeater_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $repeater_net
+    }
+    $repeater setLocation [expr {($driver_x + $loads_x) / 2}] [expr {($driver_y + $loads_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    lappend ::eco_gates $repeater
+    incr repeater_count
+  }
   incr feed_count
 }
 global_connect
-puts "eco feed buffers: $feed_count"
+puts "eco feed buffers: $feed_count, repeaters: $repeater_count"
 set markers [eco_place_and_route $cells $nets 1]
 extract_and_read eco_patched
 set figures [report_eco_figures patched]
