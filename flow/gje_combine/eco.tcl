@@ -122,8 +122,9 @@ set cells [eco_cells]
 set nets [eco_nets]
 set ::eco_gates {}
 set ::eco_moved_pins 0
-# The changed nets route on M2 to M4 alone, so that the grid's straps on M5 and M6,
-# and every other wire there, stay exactly as in the base layout.
+# The global route of the changed nets is held to M2 to M4. The detailed router
+# still takes long ones up to M6 (the code feeds run on M5 and M6), so the grid
+# is compared separately by make eco-grid-check.
 set_routing_layers -signal M2-M4
 global_route -start_incremental
 source $::env(ECO_PATCH)
