@@ -6,7 +6,8 @@
 #   null-skipping revision's bench runs;
 # - layout: each level at full size through detailed routing, its final netlist,
 #   parasitics and GDS (the partitions first, because the top reads their views),
-#   then equivalence of every level's final netlist with the RTL, the scan-shift
+#   then equivalence of every level's final netlist with the RTL, the null-skipping
+#   ECO on the combining partition with its own proof, the scan-shift
 #   simulation through every chain, the four-state reset simulation of the routed
 #   netlists, flat timing across the levels, the early
 #   sign-off on each placed design, the floorplan checks and sign-off slack on each
@@ -22,7 +23,7 @@ CI_LANE_rtl := \
 	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip
 CI_LANE_layout := \
 	flow-gje_bank flow-gje_combine flow-gje_top \
-	equiv-gje_bank equiv-gje_combine equiv-gje_top \
+	equiv-gje_bank equiv-gje_combine equiv-gje_top eco \
 	scan-gje_bank scan-gje_combine scan-gje_top reset-xcheck-netlist flat-timing \
 	early-gje_bank early-gje_combine early-gje_top \
 	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top \
@@ -68,11 +69,9 @@ ci-reset-xcheck-rtl:
 ci-reset-xcheck-netlist:
 	$(MAKE) --no-print-directory reset-xcheck-netlist THREADS=$(THREADS)
 
-# the null-skipping revision: its bench runs on the patched RTL and the comparison
-# with the base where no null-skipping code is used. The ECO on the routed
-# combining partition (ci-eco, with its equivalence proof and supply wiring check)
-# is not in a lane while it misses setup on the final base, which signoff/pending
-# lists.
+# the null-skipping revision: its bench runs on the patched RTL, the comparison
+# with the base where no null-skipping code is used, and the ECO on the routed
+# combining partition with its equivalence proof and supply wiring check
 .PHONY: ci-nullskip ci-eco
 ci-nullskip:
 	$(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip-compare
