@@ -156,9 +156,9 @@ run on the ECO layout.
 Grid and layers
 ---------------
 
-The frozen table can hold only layers that the router leaves alone. Although the
-changed nets route on M2 to M4, the router reroutes neighbouring nets on every
-layer up to M6. Counted from the NETS sections of the two final DEFs, 364 nets
+The frozen table can hold only layers that the router leaves alone. The global
+route of the changed nets is held to M2 to M4, but the detailed router takes long
+ones up to M6 and reroutes neighbouring nets on every layer up to M6. Counted from the NETS sections of the two final DEFs, 364 nets
 changed shapes on M6 and 511 on M5. So the table holds the layers above M6 and
 lists M1 to M6 as not held, with that reason. The supply wiring on those layers
 is compared by ``make eco-grid-check`` (``scripts/eco_grid_check``), which
@@ -210,10 +210,16 @@ On the final base
 -----------------
 
 The figures above come from a base combining partition laid out before its
-constraints gave ``vic_waiting`` the victim outputs' budget. On the final base
+constraints gave ``vic_waiting`` the victim outputs' budget. The final base
 (commit 78db76f's pins and the constraint of the next commit, signed off in run
-2026-12-23-signoff-strip) the same stage ends short of setup at SS on one
-gated merge path, ``u_slice0.merge_row[161]``:
+2026-12-23-signoff-strip) was rebuilt here from synthesis to views on 4 threads,
+and its ``route.odb`` has the same SHA-256 as the one that run signed off.
+
+The miss
+~~~~~~~~
+
+On that base the stage ended 2.29 ps short of setup at SS, on one gated merge
+path, and wrote no final files. Larger repair margins did not help:
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +232,7 @@ gated merge path, ``u_slice0.merge_row[161]``:
      - 68 / 0 / 414
      - -2.63
      - +1.71
-   * - 20 ps margin, up to six passes (kept)
+   * - 20 ps margin, up to six passes
      - 68 / 0 / 373
      - -2.29
      - +1.59
@@ -235,11 +241,155 @@ gated merge path, ``u_slice0.merge_row[161]``:
      - -8.44
      - +1.97
 
-The repair times the new wires by estimate, and on this base the gated merge
-paths came out up to 22 ps slower once routed and extracted, so a larger margin
-only resized more cells without closing the last path. The stage therefore
-fails its own rule, writes no final files, and the ECO's views, its sign-off and
-the top of the ECO revision were not run on the final base. The miss stands in
-signoff/pending (``eco_setup``), and the ECO step is kept out of the CI lanes
-until it meets timing; the null-skipping bench runs and the stream comparison
-(``make nullskip-base nullskip-eco nullskip-compare``) run in CI.
+The failing path, timed at SS on the stage's extracted route, starts at the code
+flop of column 2 in slice 0::
+
+  u_slice0.ops[8]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)          100.09   403.26 v
+  eco_feed_3/Y (BUFx6f_ASAP7_75t_SL)          26.61 fF     29.86   433.29 v
+  eco_skip_u_slice0_measure_2/A2 (OA21x2)     slew 120.35  38.81   472.10 v
+  eco_skip_u_slice0_measure_2/Y               fanout 4     51.74   523.84 v
+  ...
+  u_slice0.merge_row[161]$_DFF_P_/D                                1049.25 ^
+  slack (VIOLATED)                                                   -2.29
+
+In the base that flop drove only its scan neighbour, so placement put it with
+the other code flops of columns 2 and 3, at the north edge in slice 3's quarter
+(134, 118). The slice's gates stand at (24, 48). The feed buffer sits at the flop,
+and its wire runs 186 um on M5 and M6 to the three gates of the column. It arrives
+39 ps after the buffer with a 120 ps slope, which also slows the OA21. The repair
+can only size cells, and the estimate it times by put the path near +1 ps, so it
+stopped there. Of the 20 feeds, the code flops of columns 2 and 3 in slices 0
+and 1 (140 to 180 um from their gates) had the four lowest slacks (-2.29, +2.80,
++2.84 and +3.99 ps).
+
+The fix
+~~~~~~~
+
+A feed whose flop stands more than 100 um (Manhattan, to the middle of its gates)
+from its gates now gets a second buffer halfway there, so each half of the wire
+carries about a quarter of the RC delay and the gates see a sharp edge. Eight
+feeds qualify (columns 0 and 1 of slices 0 and 3, columns 2 and 3 of slices 0
+and 1). The repair then runs as before, with the 20 ps margin and up to six
+passes that set back moved or overgrown start cells (five were needed).
+
+.. list-table:: Worst slack of the partition (ps), from the stage's log
+   :header-rows: 1
+
+   * - figure
+     - base
+     - gates, feeds and repeaters
+     - after repair and routing, without repeaters
+     - after repair and routing, with repeaters
+   * - setup, SS
+     - 21.58
+     - -149.93
+     - -2.29
+     - 5.24
+   * - hold, SS
+     - 19.74
+     - 19.73
+     - 19.73
+     - 19.73
+   * - setup, FF
+     - 106.62
+     - 106.62
+     - 106.52
+     - 106.95
+   * - hold, FF
+     - 1.42
+     - 1.39
+     - 1.59
+     - 2.00
+
+Before the repair the repeaters start as ``BUFx4_ASAP7_75t_R``, one more RVT stage
+than before, which is why the patched layout starts worse (-149.93 against
+-116.16 ps). The repair made seven of them ``BUFx12f`` and one ``BUFx6f``, in
+SLVT.
+
+.. list-table:: Counts against the final base
+   :header-rows: 1
+
+   * - figure
+     - without repeaters (failed)
+     - with repeaters
+   * - gates (one per select net)
+     - 48
+     - 48
+   * - feed buffers
+     - 20
+     - 20
+   * - repeaters
+     - 0
+     - 8
+   * - buffers added by the repair
+     - 0
+     - 45
+   * - cells added
+     - 68
+     - 121
+   * - start cells moved
+     - 0
+     - 0
+   * - start cells resized in place (threshold only)
+     - 373
+     - 1,040 (966)
+   * - cells added plus moved, against 400
+     - 68
+     - 121
+   * - nets rerouted in the last round
+     - 1,197
+     - 2,832
+   * - router markers after the last round
+     - 0
+     - 0
+   * - SLVT instances in the final netlist (base 1,352)
+     - not written
+     - 2,152 of 62,292
+
+The repair resized nearly three times as many cells as before, mostly by
+threshold. Every one keeps its place and footprint, and the SLVT share stays near
+3.5%, but the SLVT check of the sign-off command was not run on this layout.
+
+Sign-off and checks on the final base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` wrote the final files, GDS and views. ``make eco-grid-check`` and
+``make equiv-eco`` passed::
+
+  eco_grid_check: PASS 2 special nets equal (VDD, VSS), 630178 words
+  PASS equiv gje_combine eco: exit 0, Verdict: EQUIVALENT, 16.8 s
+
+``signoff run signoff/gje_combine_eco.toml --only
+frozen,equiv,goals,placement,slack,electrical,clocks,antenna,routing -j 4``
+gave::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 43 s
+  PASS  frozen       11 of 11 items passed, 146 s
+  PASS  equiv        6 of 6 items passed, 161 s
+          note: compared only with scan_en = 0
+  PASS  electrical   13 of 13 items passed, 329 s
+  PASS  slack        36 of 36 items passed, 332 s
+          note: paths that touch fakeregfile_64x64 are estimates: the timing views are typical only
+  PASS  routing      6 of 6 items passed, 386 s
+  PASS  clocks       10 of 10 items passed, 895 s
+  PASS  goals        2 of 2 items passed, 0 s
+  figures: die_area_um2=20684 ... setup_slack_ns=0.005192 hold_slack_ns=0.002039 eco_cells_added_and_moved=121
+  SIGNOFF PARTIAL gje_combine_eco (not signed off): 8 passed; not applicable: antenna
+
+The slack check read setup +5.19 ps and hold +19.72 ps at SS, setup +108.59 ps and
+hold +2.04 ps at FF, in the functional mode. Paths that touch the register files
+rest on typical-only views and are estimates. The frozen check passed against the
+configuration's table (outline, pins, pin order, clock tree and placement, and
+V6 to M9). The kit has no antenna rules, so that check does not apply. The run
+took 15 minutes on 4 threads.
+
+Not run on the final base
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the ECO configuration was not run. Left out are the
+sign-off command's checks outside the list above (among them the gate-level
+simulation, the grid and IR checks, DRC, LVS and the SLVT share), and the top of
+the ECO revision, whose GDS still holds the base partition. The null-skipping
+bench runs and the stream comparison were not repeated here, because the RTL
+patch did not change.

@@ -247,10 +247,10 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
    * - 2026-12-23-eco
      - gje_combine (null-skipping ECO)
-     - ECO on the routed partition; sign-off frozen, equiv, goals, placement and slack on the first base
-     - first base +5.1; final base -2.29, stage failed
+     - ECO on the routed partition; on the final base sign-off frozen, equiv, goals, placement, slack, electrical, clocks and routing
+     - first base +5.1; final base -2.29 before the feed repeaters, then +5.2 (sign-off)
      - \-
-     - +3.2; final base +1.6
+     - +3.2; final base +2.0 (sign-off)
      - \-
      - 0
      - \-

@@ -23,9 +23,10 @@ against its 1.5% share, at one rail segment under the south band's output stage,
 and 24 pins of the scan enable tree and scan paths reach 348 ps of slew at SS
 against 320 ps (run 2026-12-23-signoff-strip). The engine is therefore not signed
 off. Flat timing across the levels and every own check pass. The null-skipping
-revision is built as a patch and an ECO stage and passes its bench runs and its
-equivalence proof, but on the final base its ECO misses setup by 2.3 ps at SS, so
-it is not signed off either (`signoff/pending`, run 2026-12-23-eco).
+revision is built as a patch and an ECO stage on the final base partition. It
+passes its bench runs, its equivalence proof and the sign-off checks run on it,
+but its whole sign-off and the top of that revision have not been run
+(run 2026-12-23-eco).
 
 The RTL was frozen at commit df011d4; two changes followed with their reasons,
 the operand selects kept as nets for the ECO and the crossbar revision that
@@ -60,7 +61,7 @@ estimate.
 | equivalence of every level's netlists with the RTL | proved for the synthesis and final netlists of each level, and by the sign-off's equiv and rtl checks | run 2026-12-23-signoff-strip |
 | coverage and mutants at the sign-off bars | pass at every level; survivors listed in the crossbar record | run 2026-12-23-crossbar, run 2026-12-23-signoff-strip |
 | no control output unknown after reset (four-state) | none, on the RTL and on the routed netlists | run 2026-12-23-signoff-strip |
-| null-skipping revision: ECO of at most 400 cells on the frozen combining partition | 91 cells added and none moved; proved equal to the patched RTL; placement, pins, outline, clock tree and V6 to M9 unchanged; its own sign-off checks frozen, equiv, goals, placement and slack pass; whole sign-off not run | run 2026-12-23-eco |
+| null-skipping revision: ECO of at most 400 cells on the frozen combining partition | 121 cells added and none moved on the final base; proved equal to the patched RTL; placement, pins, outline, clock tree and V6 to M9 unchanged; setup +5.2 ps at SS; its sign-off checks frozen, equiv, goals, placement, slack, electrical, clocks and routing pass; whole sign-off not run | run 2026-12-23-eco |
 
 ## Layout of the repository
 
@@ -95,8 +96,8 @@ equal to the RTL, shifts every scan chain, runs the four-state reset simulation 
 the routed netlists, times the levels flat, and runs the early sign-off, the
 floorplan checks and sign-off slack on each level. A router marker, an undecided or
 failed proof, or negative slack that `signoff/pending` does not list fails it. The
-null-skipping ECO (`make eco`, `make equiv-eco`, `make eco-grid-check`) is not in
-a lane while it misses setup on the final base.
+layout lane also runs the null-skipping ECO (`make eco`, `make equiv-eco`,
+`make eco-grid-check`).
 
     make signoff     every level to GDS, the sign-off command on each level, the own checks
     make handoff     GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF and SDC
