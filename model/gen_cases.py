@@ -450,7 +450,8 @@ def overflow(case, rng, repeats):
     Each query makes one column SUM and the others COUNT, MIN and MAX, so that
     column alone can reach the near-overflow rule. Lanes 0 to 2 stop exactly at
     the tuple that must evict, so an eviction one tuple late shows as one
-    victim fewer in their bank's summary."""
+    victim fewer in their bank's summary. A last query takes every column's
+    accumulator in every bank past 2^48."""
     for column in range(4):
         codes = [0] * 4
         codes[column] = SUM
@@ -474,6 +475,18 @@ def overflow(case, rng, repeats):
             case.tuples([(small, measure), None, (small, measure ^ 0x80000000), None])
         case.flush()
         case.drain()
+
+    # accumulators past 2^48
+    # The queries above stop each key at 2^48 - 2^16, one tuple short of the
+    # bank adder's carry into bits 63:48. Here every key gets twice as many
+    # tuples and ends at 2^49 - 2^17, so its second victim takes that carry.
+    case.column_ops([SUM] * 4)
+    keys = [make_key(9 + lane, lane, 40, 0x7A0 + lane) for lane in range(4)]
+    case.build_all(keys)
+    case.tuples([(key, 0xFFFFFFFF) for key in keys])
+    case.repeat(2 * repeats - 1)
+    case.flush()
+    case.drain()
 
 
 def build_cases(case, rng):
