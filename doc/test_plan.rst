@@ -92,8 +92,9 @@ both with random gaps).
      - Pipeline (Slice, Bank)
    * - ``+test=overflow``
      - SUM partials driven to the near-overflow rule by 65,540 beats of
-       maximum measures, and measures around the sign bit in SUM, MIN and
-       MAX.
+       maximum measures, measures around the sign bit in SUM, MIN and
+       MAX, and a last query of 131,072 beats that takes one key per bank
+       to 2^49 - 2^17 in all four columns.
      - Data semantics
    * - ``+test=build +ready=random +seed=6``
      - Build keys back to back into one set and one bank, a full set, duplicates
@@ -286,8 +287,15 @@ What a short run cannot reach
    * - 64-bit SUM or COUNT wrapping in a bank accumulator
      - It needs about 2^32 maximum measures into one key, over 10^9 beats, far
        beyond a run of under 40 seconds.
-     - The 64-bit adder's carry into bit 32 and above is reached by
+     - The 64-bit adder's carry into bit 48 is reached in every bank by
        ``+test=overflow``, and wrapping is plain modulo arithmetic.
+   * - bits 49 to 63 of a bank accumulator
+     - A key passes 2^k only after 2^(k-32) + 1 maximum measures, so every
+       further bit doubles the last query. Bit 60 needs 2^28 + 1 tuples, at
+       least 2^26 + 1 beats with all four lanes on one key. The bench runs
+       about 83,000 cycles a second, so that is about 13 minutes.
+     - None. These bits come from the same 16-bit incrementer as bit 48. A
+       stuck-at-0 fault on one of them passes every run.
    * - near overflow of a COUNT partial
      - Bits [47:32] of a count reach all ones only after 2^48 - 2^32 tuples.
      - The same rule on SUM, which ``+test=overflow`` reaches.
@@ -297,7 +305,7 @@ What a short run cannot reach
    * - wrap of the 16-bit duplicate and rejected counters
      - It needs 65,536 such keys in one setup, over 16,000 build beats, each
        waiting for its reply. All runs together must finish in about 40
-       seconds, and ``+test=overflow`` already takes 65,540 beats of that.
+       seconds, and ``+test=overflow`` already takes about 400,000 cycles of that.
      - None. The counters are plain incrementers.
    * - other settings of COLUMNS
      - The bench runs at the package's setting, which is fixed once after the
