@@ -477,9 +477,10 @@ def overflow(case, rng, repeats):
         case.drain()
 
     # accumulators past 2^48
-    # The queries above stop each key at 2^48 - 2^16, one tuple short of the
-    # bank adder's carry into bits 63:48. Here every key gets twice as many
-    # tuples and ends at 2^49 - 2^17, so its second victim takes that carry.
+    # The queries above stop the keys of lanes 0 to 2 at 2^48 - 2^16, one
+    # tuple short of the bank adder's carry into bits 63:48. Here every key
+    # gets twice as many tuples and ends at 2^49 - 2^17, so its second victim
+    # takes that carry.
     case.column_ops([SUM] * 4)
     keys = [make_key(9 + lane, lane, 40, 0x7A0 + lane) for lane in range(4)]
     case.build_all(keys)
