@@ -260,7 +260,10 @@ and the test plan says so in its section on what a short run cannot reach.
 
 The new overflow case also passed in the simulator's four-state run (``make
 sim TEST=overflow``, 399,439 cycles, 68 records checked, 0 errors). The other
-eleven runs were not repeated there, because their cases did not change.
+eleven runs were not repeated there, because their cases did not change. The
+null-skipping revision's bench passed with the new case as well (``make
+nullskip-eco``, 12 runs in 9 s, 0 failed), and ``make nullskip-compare`` found
+0 of 11 runs differing cycle for cycle from the base.
 
 The sign-off figures are the sums of the runs' wall times in the bench logs,
 without the build. The figures before come from the last sign-off bench
