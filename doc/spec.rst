@@ -865,7 +865,12 @@ grid has M1 and M2 rails, M5 straps north to south, M6 straps west to east, and
 M5 straps over every SRAM's M4 supply pins. The top adds M7 straps over
 everything at a 20 um pitch, VDD centred at x = 20k + 5 um and VSS at
 x = 20k + 15 um in the engine's coordinates, 0.544 um wide, and an M8 and M9
-mesh above.
+mesh above. A second pair of M7 straps at x = 20k + 10 (VDD) and 20k + 20 (VSS)
+halves the run along the M1 and M2 rails in the bands to 10 um. With one pair,
+the top dropped 1.55% on VDD at one rail segment under the south band's output
+stage, where a clock buffer and a row of flops draw from its middle. The second
+pair meets no partition pin, and the top's signal pins keep 1 um clear of every
+strap.
 
 A partition's supply pins are only the M6 spots where the top's M7 straps cross
 its M6 straps, at local x = 20k + 5 (VDD) and 20k + 15 (VSS). Its own IR run is

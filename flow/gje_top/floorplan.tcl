@@ -113,7 +113,7 @@ set_io_pin_constraint -region bottom:$combine_west-$combine_east \
 # Pins keep 1 um clear of the supply straps, whose via stacks at the edge rows would
 # shut an M5 pin in.
 set clear {}
-for {set x 5.0} {$x < $die_width} {set x [expr {$x + 10.0}]} {
+for {set x 5.0} {$x < $die_width} {set x [expr {$x + 5.0}]} {
   foreach edge {top bottom} {
     lappend clear -exclude $edge:[expr {$x - 1.0}]-[expr {$x + 1.0}]
   }

@@ -19,6 +19,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $pitch \
   -offset 5.0 -spacing [expr {10.0 - $strap_width}] -starts_with POWER -extend_to_boundary
+# A second pair of M7 straps, VDD at 20k + 10 and VSS at 20k + 20, halves the
+# rails' run to a strap in the bands. A rail segment 20 um long between two VDD
+# straps dropped 10.9 mV (1.55%) under the south band's output stage, where a
+# clock buffer and a row of flops draw their current from its middle. These straps
+# meet no partition pin, which lie only at 20k + 5 and 20k + 15.
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $pitch \
+  -offset 10.0 -spacing [expr {10.0 - $strap_width}] -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $pitch \
   -offset 5.0 -spacing [expr {10.0 - $mesh_width}] -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $pitch \
