@@ -14,11 +14,16 @@ $(SRAM_VIEW_DIR)/%.lib: scripts/sram_power_views mk/views.mk
 	@mkdir -p $(SRAM_VIEW_DIR)
 	python3 scripts/sram_power_views --lib $(PLATFORM_LIB_DIR)/$*.lib --out $@
 
-# Layout pictures in doc/images, from each level's final DEF (committed; this target
-# and scripts/layout_picture.tcl write them)
+# Layout pictures in doc/images, from each level's final DEF (committed; this target,
+# scripts/engine_picture and scripts/layout_picture.tcl write them)
 PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS)
 .PHONY: pictures
 pictures:
+	$(PYTHON) scripts/engine_picture --top $(BUILD)/gje_top/final/gje_top.def \
+	  --part gje_bank=$(BUILD)/gje_bank/final/gje_bank.def \
+	  --part gje_combine=$(BUILD)/gje_combine/final/gje_combine.def \
+	  $(foreach lef,$(CELL_LEFS) $(foreach m,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef),--lef $(lef)) \
+	  --out doc/images/gje_engine.png --width 1600
 	LEFS="$(PICTURE_LEFS) $(foreach m,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)" \
 	  DEF=$(BUILD)/gje_bank/final/gje_bank.def PNG=doc/images/gje_bank.png WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 1 scripts/layout_picture.tcl
