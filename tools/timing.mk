@@ -8,7 +8,7 @@ timing_libs = $(call cell_libs,$(if $(filter slow,$(1)),SS,FF)) $(TIMING_SRAM_LI
 # notes its failure in $$status, and in the result file if it wrote none. A session
 # holds one corner, because several corners in one session mix them. TIMING_SDC=FILE
 # replaces the level's constraints, to try a change or a bad input.
-timing_session = LEVEL=$(3) BUILD_DIR=$(BUILD) PARTITION_LEVELS="$(if $(filter gje_top,$(3)),$(TIMING_PARTITIONS))" TIMING_MODE=$(2) TIMING_SDC=$(TIMING_SDC) \
+timing_session = LEVEL=$(3) BUILD_DIR=$(BUILD) LEVEL_DIRS="$(FLAT_LEVEL_DIRS)" FLAT_OUT=$(FLAT_DIR) PARTITION_LEVELS="$(if $(filter gje_top,$(3)),$(TIMING_PARTITIONS))" TIMING_MODE=$(2) TIMING_SDC=$(TIMING_SDC) \
   TIMING_CORNER=$(1) TIMING_LIBS="$(call timing_libs,$(1))" \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(4) $(5) > /dev/null \
   || { status=1; test -s $(6) || echo "$(3) $(2) $(1): FAIL, no result, log $(4)" > $(6); };
@@ -18,7 +18,11 @@ timing_session = LEVEL=$(3) BUILD_DIR=$(BUILD) PARTITION_LEVELS="$(if $(filter g
 # flat timing
 # Every session runs, so that each mode and corner has its report, and the target
 # fails if any of them failed.
-FLAT_DIR = $(BUILD)/flat
+# REVISION=eco times the null-skipping revision, whose combining partition comes
+# from the ECO's folder.
+REVISION ?= base
+FLAT_LEVEL_DIRS = $(if $(filter eco,$(REVISION)),gje_combine=gje_combine_eco)
+FLAT_DIR = $(BUILD)/flat$(if $(filter eco,$(REVISION)),_eco)
 flat-timing:
 	@mkdir -p $(FLAT_DIR)/logs
 	@rm -f $(FLAT_DIR)/*.txt
