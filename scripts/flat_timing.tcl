@@ -3,6 +3,9 @@
 source scripts/load_routed.tcl
 
 set out $build/flat
+if {[info exists ::env(FLAT_OUT)] && $::env(FLAT_OUT) ne ""} {
+  set out $::env(FLAT_OUT)
+}
 file mkdir $out
 set name ${mode}_$corner
 

@@ -6,8 +6,22 @@ set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
 set load_notes {}
 
+# LEVEL_DIRS (LEVEL=FOLDER ...) takes a level's final files from another folder of
+# the build, such as the null-skipping revision's combining partition.
+set level_dirs {}
+if {[info exists ::env(LEVEL_DIRS)]} {
+  foreach entry $::env(LEVEL_DIRS) {
+    lassign [split $entry =] name folder
+    dict set level_dirs $name $folder
+  }
+}
+
 proc final_file {level suffix} {
-  set path $::build/$level/final/$level.$suffix
+  set folder $level
+  if {[dict exists $::level_dirs $level]} {
+    set folder [dict get $::level_dirs $level]
+  }
+  set path $::build/$folder/final/$level.$suffix
   if {![file exists $path]} {
     error "missing $path: run the final stage of $level first"
   }
