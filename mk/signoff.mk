@@ -1,9 +1,11 @@
 # Sign-off of every level from a clean checkout, and the hand-off views
 #
-#   make signoff    builds each level to GDS, runs the sign-off command on the bank,
-#                   the combining partition and the top (one at a time, because a
-#                   whole run needs most of the machine's memory), then the project's
-#                   own checks; it fails when any of them fails
+#   make signoff    builds each level of both revisions to GDS, runs the sign-off
+#                   command on the bank, the combining partition, the top and the
+#                   null-skipping partition and top (one at a time, because a whole
+#                   run needs most of the machine's memory), then the project's own
+#                   checks; it fails when any of them fails. SIGNOFF_FLAGS passes
+#                   --release and --record to every run.
 #   make handoff    gathers each level of both revisions (GDS, LEF, Liberty by corner,
 #                   netlist, SPEF, DEF, stand-alone SDC and timing reports by mode and
 #                   corner) under build/handoff/LEVEL/, with a manifest of sha256 sums
@@ -11,8 +13,9 @@
 # A sign-off verdict of OPEN (every miss on signoff/pending) lets make go on; FAIL
 # stops it at the end, after the other checks have run and printed.
 
-SIGNOFF_LEVELS := gje_bank gje_combine gje_top
+SIGNOFF_LEVELS := gje_bank gje_combine gje_top gje_combine_eco gje_top_eco
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: layout-all signoff handoff own-checks
@@ -24,11 +27,14 @@ layout-all: sram-views
 	$(MAKE) --no-print-directory synth floorplan place cts groute route final gds views \
 	  LEVEL=gje_combine THREADS=$(THREADS) VIEWS_SOURCE=route
 	$(MAKE) --no-print-directory top-route top-final top-gds top-views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-top THREADS=$(THREADS)
 
 # the project's own checks, beside the sign-off command
 OWN_CHECKS := scan-shift-all reset-xcheck equiv-all flat-timing \
   clock-report-gje_bank clock-report-gje_combine clock-report-gje_top \
-  floorplan-gje_bank floorplan-gje_combine floorplan-gje_top slvt
+  floorplan-gje_bank floorplan-gje_combine floorplan-gje_top slvt \
+  equiv-eco eco-grid-check flat-timing-eco nullskip
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -44,15 +50,19 @@ own-scan-shift-all: ; $(MAKE) --no-print-directory scan-shift-all
 own-reset-xcheck: ; $(MAKE) --no-print-directory reset-xcheck
 own-equiv-all: ; $(MAKE) --no-print-directory equiv-all NETLIST=final
 own-flat-timing: ; $(MAKE) --no-print-directory flat-timing
+own-flat-timing-eco: ; $(MAKE) --no-print-directory flat-timing REVISION=eco
+own-equiv-eco: ; $(MAKE) --no-print-directory equiv-eco
+own-eco-grid-check: ; $(MAKE) --no-print-directory eco-grid-check
+own-nullskip: ; $(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip-compare
 own-clock-report-%: ; $(MAKE) --no-print-directory clock-report LEVEL=$*
 own-floorplan-gje_top: ; $(MAKE) --no-print-directory top-check-floorplan
 own-floorplan-%: ; $(MAKE) --no-print-directory check-floorplan LEVEL=$*
-own-slvt: ; scripts/check_slvt $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(BUILD)/$(level)/final/$(level).def)
+own-slvt: ; scripts/check_slvt $(foreach level,gje_bank gje_combine gje_top,$(level)=$(BUILD)/$(level)/final/$(level).def)
 
 signoff: layout-all
 	@mkdir -p $(SIGNOFF_OUT); failed=0; for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level, log $(SIGNOFF_OUT)/$$level.log"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
@@ -93,6 +103,11 @@ $(ECO_TOP_DIR)/final/gje_top.gds: $(ECO_TOP_DIR)/gds.hash
 	  > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || { tail -n 5 $(ECO_TOP_DIR)/logs/gds.log; exit 1; }
 	mv $@.tmp $@
 	tail -n 1 $(ECO_TOP_DIR)/logs/gds.log
+
+# the null-skipping top: the base top's DEF streamed with the ECO partition, and its views
+.PHONY: eco-top
+eco-top: $(ECO_TOP_DIR)/final/gje_top.gds
+	@$(MAKE) --no-print-directory handoff-eco-top-views
 
 .PHONY: handoff-inputs
 handoff-inputs:

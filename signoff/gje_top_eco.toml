@@ -12,7 +12,9 @@ bank = "build/gje_bank"
 [files]
 synth = "$build/synth/gje_top.v"
 def = "$build/final/gje_top.def"
-gds = "$build/final/gje_top.gds"
+# The base top's GDS holds the base partition's layout, so this revision's GDS is
+# streamed again from the base top's DEF with the ECO partition's layout (make eco-top).
+gds = "build/gje_top_eco/final/gje_top.gds"
 
 # modes
 [[mode]]
