@@ -9,7 +9,8 @@ the north long edge and its result writer on the south. The block is a strip
 892 x 178.47 um, 5.0:1. Its LEF gives the size, which is a goal of the
 sign-off. These notes say what the chip must provide at the engine's pins.
 Each figure below names the run that gave it. The figures marked "hand-off run"
-come from ``make handoff`` at commit 7688dd0 on the layouts of 0422e4d.
+come from ``make handoff`` at commit 6199cac, on the layouts with the top's second
+strap pair and the null-skipping ECO (run 2026-12-23-top-grid-slew).
 
 Placement
 =========
@@ -46,23 +47,23 @@ registers see the same edge.
      - reference register, early to late
      - run
    * - SS
-     - 543 ps
-     - 517 to 547 ps
-     - 505.5 to 581.0 ps
-     - clock report on the layouts of 94eebab; reference from the hand-off run
+     - 547.8 ps
+     - 518.1 to 561.3 ps
+     - 509.1 to 586.4 ps
+     - clock report and hand-off run
    * - TT
      - not measured
      - not measured
-     - 360.4 to 418.5 ps
+     - 367.7 to 419.3 ps
      - hand-off run
    * - FF
-     - 302 ps
-     - 277 to 309 ps
-     - 279.8 to 324.8 ps
-     - clock report on the layouts of 94eebab; reference from the hand-off run
+     - 306.0 ps
+     - 282.3 to 330.9 ps
+     - 284.5 to 327.5 ps
+     - clock report and hand-off run
 
 The early and late arrivals differ by the 5% derates on the tree. The mean of a
-reference register's early and late arrival is 543.3 ps at SS and 302.3 ps at FF
+reference register's early and late arrival is 547.8 ps at SS and 306.0 ps at FF
 on the hand-off run, so the chip's clock tree is asked for the same insertion
 delay whichever of the two figures it takes. The top's own trunk and the
 partitions' trees are described in the GJE engine specification, section Clock
@@ -118,7 +119,8 @@ budget less the early arrival for setup and less the late arrival for hold. Each
 output number also takes the clock reconvergence credit that the timer gives the
 path from its launching register, because that register and the reference
 register share part of the tree. For example, ``m_axis_tdata`` at SS in function
-mode gets 420 - 505.5 - 52.9 = -138.4 ps.
+mode gets 420 - 509.1 - 40.6 = -129.6 ps. The credit differs by port, so each
+group below gives the range over its ports.
 
 .. list-table:: Port delays of the hand-off SDC in function mode (ps, from the edge at ``clk``, hand-off run)
    :header-rows: 1
@@ -130,28 +132,39 @@ mode gets 420 - 505.5 - 52.9 = -138.4 ps.
      - FF
    * - every input (``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_en``, ``scan_in``)
      - input max / min
-     - 911.0 / 505.5
-     - 748.5 / 360.4
-     - 654.8 / 279.8
+     - 916.4 / 509.1
+     - 749.3 / 367.7
+     - 657.5 / 284.5
    * - ``m_axis_*``
-     - output max / min
-     - -138.4 / -528.1
-     - 36.5 / -395.4
-     - 122.1 / -306.7
+     - output max
+     - -129.6 to -95.8
+     - 23.1 to 48.0
+     - 112.7 to 132.4
+   * - ``m_axis_*``
+     - output min
+     - -579.7 to -545.9
+     - -415.0 to -390.1
+     - -324.4 to -304.6
    * - ``s_axis_tready``
      - output max / min
-     - -92.0 / -574.5
-     - 55.4 / -414.3
-     - 137.2 / -321.8
+     - -95.8 / -579.7
+     - 48.0 / -415.0
+     - 132.4 / -324.4
    * - ``scan_out``
-     - output max / min
-     - -100.9 / -565.6
-     - 48.7 / -407.6
-     - 131.8 / -316.4
+     - output max
+     - -120.8 to -103.0
+     - 29.9 to 42.8
+     - 118.1 to 128.3
+   * - ``scan_out``
+     - output min
+     - -572.5 to -554.7
+     - -409.8 to -396.9
+     - -320.3 to -310.1
 
 In shift mode the minimum delays are the same as in function mode, and each
-maximum moves by the larger budget: inputs 2581.0, 2418.5 and 2324.8 ps at SS,
-TT and FF, and ``m_axis_*`` outputs 1441.6, 1616.5 and 1702.1 ps.
+maximum moves by the larger budget: inputs 2586.4, 2419.3 and 2327.5 ps at SS,
+TT and FF, and ``m_axis_*`` outputs 1450.4 to 1484.2, 1603.1 to 1628.0 and
+1692.7 to 1712.4 ps.
 
 ``make handoff`` reads each stand-alone SDC back with the final netlist and SPEF
 and compares the worst slack of every port path with the one that the project's
@@ -205,15 +218,15 @@ and above the bumps is the chip's. The IR analysis takes 3.5 mW per
 fakeram_256x128, 1.5 mW per fakeregfile_128x64 and 1.0 mW per
 fakeregfile_64x64, which are the specification's values and not measurements.
 
-.. list-table:: Static IR drop (run 2026-12-23-signoff-strip)
+.. list-table:: Static IR drop (gje_top: run 2026-12-23-top-grid-slew; partitions: run 2026-12-23-signoff-strip)
    :header-rows: 1
 
    * - level
      - worst drop
      - share
    * - gje_top
-     - 1.55% (10.9 mV), on VDD
-     - 1.5%, missed (signoff/pending)
+     - 1.09% (7.61 mV) on VDD, 1.13% (7.91 mV) on VSS
+     - 1.5%
    * - gje_combine
      - 0.82% (5.7 mV)
      - 1.0%
@@ -221,8 +234,8 @@ fakeregfile_64x64, which are the specification's values and not measurements.
      - 0.73% (5.1 mV)
      - 1.0%
 
-The top's drop misses its share on one VDD rail segment under the south band's
-output stage, so the engine as handed off is not signed off on IR.
+The top has two pairs of M7 straps, VDD at x = 20k + 5 and 20k + 10 um and VSS at
+20k + 15 and 20k + 20 um. The first pair lands on the partitions' supply pins.
 
 Hand-off views
 ==============
@@ -286,8 +299,10 @@ the levels (``make flat-timing``) reads all three netlists and SPEF. The
 sign-off corners are SS for setup and FF for hold, and the TT reports are for
 reference. On the hand-off run the top's worst setup slack at SS is 0.0 ps, at
 its lock-up latches, which borrow time, and its worst hold slack at FF is
-+6.0 ps. The partitions meet setup at SS by +20.6 ps (gje_bank) and +19.4 ps
-(gje_combine), and hold at FF by +7.1 ps and +1.4 ps.
++6.1 ps. The partitions meet setup at SS by +20.6 ps (gje_bank), +19.4 ps
+(gje_combine) and +5.2 ps (the null-skipping gje_combine), and hold at FF by
++7.1 ps, +1.4 ps and +2.0 ps. The null-skipping top reads the same as the base
+top, 0.0 ps and +6.1 ps.
 
 Figures that rest on the SRAMs are estimates, because the kit gives their
 Liberty at the typical corner only and every corner reads it with a 10% derate.
@@ -311,12 +326,14 @@ The two revisions do not differ at the engine's ports. The top's netlist and
 layout are the same files, and ``make handoff`` compares the two revisions'
 LEF pins, Liberty files and stand-alone SDC files at the top and at the
 combining partition (``revisions.txt``). That comparison must show the top's
-views as the same. The null-skipping partition's own Liberty can differ in
-its arc values where the ECO moved or resized cells near a port, which the
-partition's sign-off times. Note that the hand-off run used a copy of the base
-partition in place of the null-skipping one, because the ECO stage misses setup
-at SS (-2.29 ps, signoff/pending), so the comparison of the real revision is
-still to be run.
+views as the same. On the hand-off run the top's LEF pins (615) and its six
+stand-alone SDC files are the same in both revisions, and so are the combining
+partition's LEF pins (1,275). The Liberty files differ in their arc values at
+both levels, because the ECO resized cells near some of the partition's ports.
+The combining partition's stand-alone SDC files differ too, because the register
+nearest the mean clock arrival is another one in the ECO's layout (at SS, 305.7
+and 304.5 ps late), so every port number moves by a few ps. The top's
+netlist, DEF and SPEF are the same files in both hand-offs.
 
 The only change seen at the ports is that column codes 4 to 7 skip tuples whose
 null flag is set (GJE engine specification, section Null-skipping revision).
