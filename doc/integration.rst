@@ -52,10 +52,10 @@ registers see the same edge.
      - 509.1 to 586.4 ps
      - clock report and hand-off run
    * - TT
-     - not measured
+     - 393.4 ps
      - not measured
      - 367.7 to 419.3 ps
-     - hand-off run
+     - sign-off clocks check (run 2026-12-23-top-grid-slew) and hand-off run
    * - FF
      - 306.0 ps
      - 282.3 to 330.9 ps
