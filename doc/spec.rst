@@ -714,38 +714,39 @@ from each bank.
    * - gje_top
      - 25,000
      - 50,000
-     - 26,973
-     - 49,383
+     - 26,968
+     - 48,812
    * - gje_combine
      - 50,000
      - 100,000
-     - 44,093
+     - 44,077
      - 62,171
    * - gje_bank (each of four)
      - 18,000
      - 36,000
-     - 13,779
+     - 13,746
      - 18,948
    * - engine
      - 147,000
      - 294,000
-     - 126,182
-     - 187,346
+     - 125,029
+     - 186,775
 
 The measured columns come from the synthesis and the routed layouts that the
-sign-off runs of 2026-12-23-signoff-strip judged (crossbar revision, 5:1 strip). ``scripts/check_slvt`` counts the
+sign-off runs of release 1.0 judged (run 2026-12-23-release-1.0, base revision,
+5:1 strip with the top's second strap pair). ``scripts/check_slvt`` counts the
 routed cells without taps, fillers and decaps. The top's count includes the port
 buffers of 2026-12-22-input-budget and the hold buffers that its ECO stage
 inserts (2026-12-23-top-hold-at-eco). The planned sizes are the limits that
 sign-off holds synthesis to (synthesized cells at most 1.5 times the planned size).
 
-Four columns are kept. Synthesis gives 126,000 cells and the layouts about
-185,000 placed cells, against the requirements' estimate of 270,000 and the
+Four columns are kept. Synthesis gives 125,000 cells and the layouts about
+187,000 placed cells, against the requirements' estimate of 270,000 and the
 plan's 220,000. The difference is storage that the plan counted higher than the
 RTL needs: a bank has 3,271 flops and 10,500 other cells rather than 18,000 in
 all, and the combining partition's victim queues, tuple FIFOs and pipelines
 come to 17,785 flops. The specification's planned size is therefore about
-185,000 placed cells at four columns, and the design is neither padded nor cut
+187,000 placed cells at four columns, and the design is neither padded nor cut
 to reach the earlier figure.
 
 Floorplan

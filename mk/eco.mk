@@ -26,3 +26,10 @@ eco-tree:
 eco-grid-check:
 	python3 scripts/eco_grid_check $(BUILD)/gje_combine/final/gje_combine.def \
 	  $(BUILD)/gje_combine_eco/final/gje_combine.def
+
+# The null-skipping top's GDS against the base top's: every cell but the combining
+# partition (and library cells placed only inside it) must be the same
+.PHONY: eco-top-check
+eco-top-check:
+	$(PYTHON) scripts/compare_gds_cells $(BUILD)/gje_top/final/gje_top.gds \
+	  $(BUILD)/gje_top_eco/final/gje_top.gds --differs gje_combine

@@ -34,7 +34,7 @@ layout-all: sram-views
 OWN_CHECKS := scan-shift-all reset-xcheck equiv-all flat-timing \
   clock-report-gje_bank clock-report-gje_combine clock-report-gje_top \
   floorplan-gje_bank floorplan-gje_combine floorplan-gje_top slvt \
-  equiv-eco eco-grid-check flat-timing-eco nullskip
+  equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -53,6 +53,7 @@ own-flat-timing: ; $(MAKE) --no-print-directory flat-timing
 own-flat-timing-eco: ; $(MAKE) --no-print-directory flat-timing REVISION=eco
 own-equiv-eco: ; $(MAKE) --no-print-directory equiv-eco
 own-eco-grid-check: ; $(MAKE) --no-print-directory eco-grid-check
+own-eco-top-check: ; $(MAKE) --no-print-directory eco-top-check
 own-nullskip: ; $(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip-compare
 own-clock-report-%: ; $(MAKE) --no-print-directory clock-report LEVEL=$*
 own-floorplan-gje_top: ; $(MAKE) --no-print-directory top-check-floorplan

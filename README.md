@@ -12,21 +12,22 @@ top level with the stream stages, the crossbar and the bands, in a 5:1 strip of
 revision, an ECO on the combining partition, maps column-operation codes 4 to 7 to
 SUM, COUNT, MIN and MAX that skip null tuples.
 
+![The whole engine from every level's final layout: the top's cells (orange), the partitions' cells (light blue) and their 148 SRAMs (dark blue)](doc/images/gje_engine.png)
+
+Both revisions are laid out at full size to GDS on the 5:1 strip and signed off.
+One `make signoff` from a clean checkout with an empty build folder built every
+level of both revisions and ran the sign-off command on each: gje_bank,
+gje_combine and gje_top end in SIGNOFF PASS, and so do the null-skipping
+revision's partition and top, gje_combine_eco and gje_top_eco (run
+2026-12-23-release-1.0, commit 6199cac). Nothing stands in `signoff/pending`.
+Flat timing across the levels of both revisions and every own check pass. The
+null-skipping revision is an ECO of 121 added cells, none moved, on the frozen
+combining partition, proved equal to the patched RTL; the banks' and the top's
+netlist, DEF and SPEF are the base's files. Release 1.0 is recorded in
+`runs/2026-12-23-release-1.0.rst`, which also lists the sign-off runs with the
+release bars and what was not run.
+
 ![Top level, routed: the partition row between the north and south bands](doc/images/gje_top.png)
-
-![The north band's centre over u_combine, with its signal and clock wires (x 356 to 536 um, y 88 to 178 um)](doc/images/gje_top_centre.png)
-
-Every level is laid out at full size to GDS for the crossbar revision on a 5:1
-strip. gje_bank and gje_combine end in SIGNOFF PASS; gje_top passes every check
-but two, which stand in `signoff/pending`: its static IR drop on VDD is 1.55%
-against its 1.5% share, at one rail segment under the south band's output stage,
-and 24 pins of the scan enable tree and scan paths reach 348 ps of slew at SS
-against 320 ps (run 2026-12-23-signoff-strip). The engine is therefore not signed
-off. Flat timing across the levels and every own check pass. The null-skipping
-revision is built as a patch and an ECO stage on the final base partition. It
-passes its bench runs, its equivalence proof and the sign-off checks run on it,
-but its whole sign-off and the top of that revision have not been run
-(run 2026-12-23-eco).
 
 The RTL was frozen at commit df011d4; two changes followed with their reasons,
 the operand selects kept as nets for the ECO and the crossbar revision that
@@ -35,33 +36,34 @@ specification, section RTL freeze).
 
 ## Targets and measured results
 
-Figures of the whole sign-off runs of each level (run 2026-12-23-signoff-strip)
-unless the row names another run. The layouts are made from commit 94eebab;
-timing that touches an SRAM rests on the SRAMs' typical-only views and is an
-estimate.
+Figures of the whole sign-off runs of release 1.0 (run 2026-12-23-release-1.0,
+`make signoff` at commit 6199cac from a clean checkout) unless the row names
+another run. Timing that touches an SRAM rests on the SRAMs' typical-only views
+and is an estimate.
 
 | target (specification) | measured | run (its record is in `runs/`) |
 |---|---|---|
-| sign-off (the installed command, every check, both modes, SS, TT and FF) | gje_bank SIGNOFF PASS, gje_combine SIGNOFF PASS, gje_top SIGNOFF OPEN (ir and electrical in `signoff/pending`) | run 2026-12-23-signoff-strip |
-| core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty | gje_bank +20.7 ps, gje_combine +20.8 ps, gje_top 0.0 ps at lock-up latches, which borrow, and +14.8 ps at the worst flip-flop across the levels (flat timing) | run 2026-12-23-signoff-strip |
-| hold at SS, TT and FF with 8 ps uncertainty | gje_bank +6.0 ps, gje_combine +1.5 ps, gje_top +6.0 ps | run 2026-12-23-signoff-strip |
-| timing across the levels (flat, final netlists and SPEF) | met in both modes at SS and FF: setup +0.0 ps at lock-up latches (which borrow) and +14.8 ps at a flip-flop, hold +1.4 ps at FF | run 2026-12-23-signoff-strip |
-| scan shift 100 MHz | shift mode met at every level; every chain shifts in simulation (8 per level, top chains through all partitions) | run 2026-12-23-signoff-strip |
-| static IR drop within 2.5% per rail (1.5% top, 1.0% per partition) | gje_bank 0.73%, gje_combine 0.82%, gje_top 1.55% on VDD, over its 1.5% share (open in `signoff/pending`), at the specification's SRAM power | run 2026-12-23-signoff-strip |
-| SLVT at most 25% of cells | 6.9% gje_bank, 2.2% gje_combine, 4.3% gje_top, 4.7% over the engine (`scripts/check_slvt`) | run 2026-12-23-signoff-strip |
+| sign-off (the installed command, every check, both modes, SS, TT and FF) | base: gje_bank, gje_combine and gje_top SIGNOFF PASS; null-skipping: gje_combine_eco and gje_top_eco SIGNOFF PASS | run 2026-12-23-release-1.0 |
+| core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty | gje_bank +20.7 ps, gje_combine +20.8 ps, gje_combine_eco +5.2 ps, gje_top 0.0 ps at lock-up latches, which borrow, and +9.2 ps at the worst flip-flop across the levels (flat timing; +5.3 ps for the null-skipping revision) | run 2026-12-23-release-1.0 |
+| hold at SS, TT and FF with 8 ps uncertainty | gje_bank +6.0 ps, gje_combine +1.5 ps, gje_combine_eco +2.0 ps, gje_top +6.1 ps | run 2026-12-23-release-1.0 |
+| timing across the levels (flat, final netlists and SPEF) | met in both modes at SS and FF for both revisions: setup 0.0 ps at lock-up latches (which borrow), +9.2 ps (base) and +5.3 ps (null-skipping) at a flip-flop, hold +1.4 and +2.0 ps at FF | run 2026-12-23-release-1.0 |
+| scan shift 100 MHz | shift mode met at every level; every chain shifts in simulation (8 per level, top chains through all partitions) | run 2026-12-23-release-1.0 |
+| static IR drop within 2.5% per rail (1.5% top, 1.0% per partition) | gje_bank 0.73%, gje_combine 0.82%, gje_combine_eco 0.82%, gje_top 1.09% on VDD and 1.13% on VSS, at the specification's SRAM power | run 2026-12-23-release-1.0 |
+| SLVT at most 25% of cells | 6.9% gje_bank, 2.2% gje_combine, 4.3% gje_top, 4.7% over the engine (`scripts/check_slvt`) | run 2026-12-23-release-1.0 |
 | starting utilization 62% per partition | 62.12% gje_bank, 62.34% gje_combine (`make check-floorplan`) | run 2026-12-22-input-budget |
 | 5:1 strip, partition channels at most 12 um | 892 x 178.47 um, 5.0:1 (goal 4.95 to 5.05), 159,195 um2 (goal at most 170,274); channels 8 and 9 um | run 2026-12-23-strip |
-| partitions route to M6, top to M7 | routed with no router marker at every level; sign-off routing, DRC and LVS pass | run 2026-12-23-signoff-strip |
+| partitions route to M6, top to M7 | routed with no router marker at every level; sign-off routing, DRC and LVS pass | run 2026-12-23-release-1.0 |
 | SRAM clock pins ahead of the registers that feed them, by about 40 ps | every SRAM ahead of all its feeding registers; 47 of 49 lead their mean by 30 to 50 ps, two bank SRAMs by 23.8 and 51.2 ps | run 2026-12-23-sram-clock-lead |
 | 4 tuples per cycle while misses spread (sustained workload; every tuple a miss with the victims of each beat on four banks) | 4.000 and 4.000 at 4, 3 and 2 columns | run 2026-12-23-crossbar |
 | never below 1 tuple per cycle (all misses to one bank) | 1.036 | run 2026-12-23-crossbar |
 | all misses spread uniformly (at least 3.0) | 3.063 | run 2026-12-23-crossbar |
 | 148 SRAM macros | 148 (16 in u_combine, 33 in each bank) | run 2026-12-22-gje_bank-place, run 2026-12-22-gje_combine-place |
-| about 270,000 placed cells | 187,346 standard cells without taps and fill; the specification's size is corrected | the specification, section Sizing |
-| equivalence of every level's netlists with the RTL | proved for the synthesis and final netlists of each level, and by the sign-off's equiv and rtl checks | run 2026-12-23-signoff-strip |
-| coverage and mutants at the sign-off bars | pass at every level; survivors listed in the crossbar record | run 2026-12-23-crossbar, run 2026-12-23-signoff-strip |
-| no control output unknown after reset (four-state) | none, on the RTL and on the routed netlists | run 2026-12-23-signoff-strip |
-| null-skipping revision: ECO of at most 400 cells on the frozen combining partition | 121 cells added and none moved on the final base; proved equal to the patched RTL; placement, pins, outline, clock tree and V6 to M9 unchanged; setup +5.2 ps at SS; its sign-off checks frozen, equiv, goals, placement, slack, electrical, clocks and routing pass; whole sign-off not run | run 2026-12-23-eco |
+| about 270,000 placed cells | 186,775 standard cells without taps and fill (48,812 top, 62,171 u_combine, 18,948 each bank); the specification's size is corrected | the specification, section Sizing |
+| equivalence of every level's netlists with the RTL | proved for the synthesis and final netlists of each level, and by the sign-off's equiv and rtl checks; the ECO netlist proved equal to the patched RTL | run 2026-12-23-release-1.0 |
+| coverage and mutants at the sign-off bars | pass at every level of both revisions; four survivors listed with their reasons | run 2026-12-23-release-1.0, run 2026-12-23-coverage-mutants |
+| no control output unknown after reset (four-state) | none, on the RTL and on the routed netlists | run 2026-12-23-release-1.0 |
+| null-skipping revision: ECO of at most 400 cells on the frozen combining partition | 121 cells added and none moved; proved equal to the patched RTL; placement, pins, outline, clock tree and V6 to M9 unchanged, the supply wiring unchanged; its cases pass and the base's twelve runs keep their output streams cycle for cycle | run 2026-12-23-eco, run 2026-12-23-release-1.0 |
+| hand-off views of both revisions | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF, stand-alone SDC and timing reports per mode and corner, with a manifest; the stand-alone SDC agrees with the project's within 0.001 ps on every port path | `make handoff`, run 2026-12-23-release-1.0 |
 
 ## Layout of the repository
 
@@ -99,9 +101,16 @@ failed proof, or negative slack that `signoff/pending` does not list fails it. T
 layout lane also runs the null-skipping ECO (`make eco`, `make equiv-eco`,
 `make eco-grid-check`).
 
-    make signoff     every level to GDS, the sign-off command on each level, the own checks
-    make handoff     GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF and SDC
-                     of each level under build/handoff/, with a manifest
+    make signoff     every level of both revisions to GDS, the sign-off command on each
+                     (SIGNOFF_FLAGS=--record writes runs/signoff.csv; a later run with
+                     --release compares with it), the own checks
+    make handoff     GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF,
+                     stand-alone SDC and timing reports per mode and corner of each level
+                     of both revisions under build/handoff/, with a manifest
+    make eco-top     the null-skipping top's GDS (the base top with the ECO partition)
+                     and its views
+    make flat-timing REVISION=eco
+                     flat timing of the null-skipping revision
     make sram-views  the SRAM views that sign-off reads (kit timing, the specification's power)
     make pictures    the layout pictures in doc/images, generated from each level's final DEF
     make eco         the null-skipping revision: the RTL patch in eco/ on a copy of rtl/,
