@@ -184,7 +184,7 @@ each chain inverts once per flop, and the chip's pattern tools must allow for
 each chain's parity. ``scan_en`` is 0 in function mode and 1 in shift, and also
 enables the clock gates in test, so every register shifts.
 
-.. list-table:: Scan chains at the top (``make own-checks`` on the layouts of 0422e4d, run 2026-12-23-signoff-strip)
+.. list-table:: Scan chains at the top (own checks of release 1.0, run 2026-12-23-release-1.0)
    :header-rows: 1
 
    * - chain

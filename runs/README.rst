@@ -263,6 +263,24 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
      - 0
      - \-
+   * - 2026-12-23-top-grid-slew
+     - gje_top
+     - second M7 strap pair, shift-slew sizing and port margins in the ECO; whole sign-off
+     - sign-off 0.0 (latches borrow); flat +9.2 at a flip-flop
+     - 0
+     - sign-off +6.1; flat +1.4; IR 1.09% / 1.13%
+     - \-
+     - 0
+     - \-
+   * - 2026-12-23-release-1.0
+     - all five configurations of both revisions
+     - make signoff from a clean checkout; sign-off with --record at every level, own checks, release runs
+     - sign-off +20.7, +20.8, 0.0 (latches), +5.2 (gje_combine_eco); flat +9.2 and +5.3 at a flip-flop
+     - 0
+     - sign-off +6.0, +1.5, +6.1, +2.0; flat +1.4 and +2.0
+     - \-
+     - 0
+     - \-
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions and, for the crossbar

@@ -37,6 +37,26 @@ gje_combine,setup_slack_ns,0.020846
 gje_combine,synth_cells,44077
 gje_combine,timed_endpoints,75508
 gje_combine,wire_length_um,406384
+gje_combine_eco,bench_cycles,4738
+gje_combine_eco,bench_timed_end_ns,2653.1
+gje_combine_eco,bench_timed_start_ns,947.1
+gje_combine_eco,bench_tuples_per_cycle,4
+gje_combine_eco,bench_tuples_per_cycle_all_miss,3.063
+gje_combine_eco,bench_tuples_per_cycle_miss_spread,4
+gje_combine_eco,bench_tuples_per_cycle_one_bank,1.036
+gje_combine_eco,cell_area_um2,10042.4
+gje_combine_eco,core_area_um2,20105.2
+gje_combine_eco,die_area_um2,20684.2
+gje_combine_eco,eco_cells_added_and_moved,121
+gje_combine_eco,excepted_endpoints,0
+gje_combine_eco,exceptions,1
+gje_combine_eco,hold_slack_ns,0.002039
+gje_combine_eco,period_ns,0.833
+gje_combine_eco,power_mw,29.6622
+gje_combine_eco,setup_slack_ns,0.005192
+gje_combine_eco,synth_cells,44148
+gje_combine_eco,timed_endpoints,75508
+gje_combine_eco,wire_length_um,408917
 gje_top,bench_cycles,4738
 gje_top,bench_timed_end_ns,2653.1
 gje_top,bench_timed_start_ns,947.1
@@ -44,16 +64,36 @@ gje_top,bench_tuples_per_cycle,4
 gje_top,bench_tuples_per_cycle_all_miss,3.063
 gje_top,bench_tuples_per_cycle_miss_spread,4
 gje_top,bench_tuples_per_cycle_one_bank,1.036
-gje_top,cell_area_um2,7430.3
+gje_top,cell_area_um2,7326.76
 gje_top,core_area_um2,159190
 gje_top,die_area_um2,159195
 gje_top,die_aspect,4.99804
 gje_top,excepted_endpoints,0
 gje_top,exceptions,1
-gje_top,hold_slack_ns,0.006024
+gje_top,hold_slack_ns,0.006078
 gje_top,period_ns,0.833
-gje_top,power_mw,266.722
+gje_top,power_mw,266.81
 gje_top,setup_slack_ns,0
 gje_top,synth_cells,26968
 gje_top,timed_endpoints,52278
-gje_top,wire_length_um,871827
+gje_top,wire_length_um,885832
+gje_top_eco,bench_cycles,4738
+gje_top_eco,bench_timed_end_ns,2653.1
+gje_top_eco,bench_timed_start_ns,947.1
+gje_top_eco,bench_tuples_per_cycle,4
+gje_top_eco,bench_tuples_per_cycle_all_miss,3.063
+gje_top_eco,bench_tuples_per_cycle_miss_spread,4
+gje_top_eco,bench_tuples_per_cycle_one_bank,1.036
+gje_top_eco,cell_area_um2,7326.76
+gje_top_eco,core_area_um2,159190
+gje_top_eco,die_area_um2,159195
+gje_top_eco,die_aspect,4.99804
+gje_top_eco,excepted_endpoints,0
+gje_top_eco,exceptions,1
+gje_top_eco,hold_slack_ns,0.006078
+gje_top_eco,period_ns,0.833
+gje_top_eco,power_mw,266.846
+gje_top_eco,setup_slack_ns,0
+gje_top_eco,synth_cells,26968
+gje_top_eco,timed_endpoints,52278
+gje_top_eco,wire_length_um,885832

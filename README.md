@@ -27,6 +27,12 @@ netlist, DEF and SPEF are the base's files. Release 1.0 is recorded in
 `runs/2026-12-23-release-1.0.rst`, which also lists the sign-off runs with the
 release bars and what was not run.
 
+Still open: the drc check judges only the windows that the sign-off command draws
+at the top (324 of 1,620), SRAM timing and power are estimates from
+typical-only views and the specification's figures, and four mutants survive
+with their reasons (run 2026-12-23-coverage-mutants), among them bank SUM bit 60,
+which only a run of about 2^26 beats reaches.
+
 ![Top level, routed: the partition row between the north and south bands](doc/images/gje_top.png)
 
 The RTL was frozen at commit df011d4; two changes followed with their reasons,
@@ -49,7 +55,7 @@ and is an estimate.
 | timing across the levels (flat, final netlists and SPEF) | met in both modes at SS and FF for both revisions: setup 0.0 ps at lock-up latches (which borrow), +9.2 ps (base) and +5.3 ps (null-skipping) at a flip-flop, hold +1.4 and +2.0 ps at FF | run 2026-12-23-release-1.0 |
 | scan shift 100 MHz | shift mode met at every level; every chain shifts in simulation (8 per level, top chains through all partitions) | run 2026-12-23-release-1.0 |
 | static IR drop within 2.5% per rail (1.5% top, 1.0% per partition) | gje_bank 0.73%, gje_combine 0.82%, gje_combine_eco 0.82%, gje_top 1.09% on VDD and 1.13% on VSS, at the specification's SRAM power | run 2026-12-23-release-1.0 |
-| SLVT at most 25% of cells | 6.9% gje_bank, 2.2% gje_combine, 4.3% gje_top, 4.7% over the engine (`scripts/check_slvt`) | run 2026-12-23-release-1.0 |
+| SLVT at most 25% of cells | 6.9% gje_bank, 2.2% gje_combine, 4.4% gje_top, 4.7% over the engine of 186,775 cells (`scripts/check_slvt`) | run 2026-12-23-release-1.0 |
 | starting utilization 62% per partition | 62.12% gje_bank, 62.34% gje_combine (`make check-floorplan`) | run 2026-12-22-input-budget |
 | 5:1 strip, partition channels at most 12 um | 892 x 178.47 um, 5.0:1 (goal 4.95 to 5.05), 159,195 um2 (goal at most 170,274); channels 8 and 9 um | run 2026-12-23-strip |
 | partitions route to M6, top to M7 | routed with no router marker at every level; sign-off routing, DRC and LVS pass | run 2026-12-23-release-1.0 |
