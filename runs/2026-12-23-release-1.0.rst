@@ -159,7 +159,10 @@ their Liberty files differ in arc values.
 Runs with the release bars
 --------------------------
 
-RELEASE_RUNS
+After the make run, each configuration was run again in the same clone with
+``signoff run signoff/LEVEL.toml --release -j 12``, one at a time, in the order
+gje_bank, gje_combine, gje_combine_eco, gje_top, gje_top_eco. A configuration
+with no verdict below had not finished when this record was written.
 
 Continuous integration
 ----------------------
