@@ -161,8 +161,17 @@ Runs with the release bars
 
 After the make run, each configuration was run again in the same clone with
 ``signoff run signoff/LEVEL.toml --release -j 12``, one at a time, in the order
-gje_bank, gje_combine, gje_combine_eco, gje_top, gje_top_eco. A configuration
-with no verdict below had not finished when this record was written.
+gje_bank, gje_combine, gje_combine_eco, gje_top, gje_top_eco. Each compares its
+figures with the record (its record check now passes rather than standing as
+not applicable)::
+
+  SIGNOFF PASS gje_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_combine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_combine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A configuration with no verdict here had not finished when this record was
+written.
 
 Continuous integration
 ----------------------
