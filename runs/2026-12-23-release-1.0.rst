@@ -1,5 +1,5 @@
 Release 1.0: both revisions from a clean checkout
-================================================
+=================================================
 
 Release 1.0 is the base revision (gje_bank, gje_combine, gje_top) and the
 null-skipping revision (gje_combine_eco, gje_top_eco) of commit 6199cac. Its

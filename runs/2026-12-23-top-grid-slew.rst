@@ -1,5 +1,5 @@
 Top level: second strap pair, shift slew and port margins
-========================================================
+=========================================================
 
 The whole sign-off of the 5:1 strip (2026-12-23-signoff-strip) left gje_top
 OPEN on two items: a static drop of 1.55% on VDD against the top's 1.5% share,
