@@ -169,9 +169,10 @@ not applicable)::
   SIGNOFF PASS gje_combine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS gje_combine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS gje_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS gje_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-A configuration with no verdict here had not finished when this record was
-written.
+They ran from 21:13 to 22:32. Release 1.0 passes the release bars at every level
+of both revisions.
 
 Continuous integration
 ----------------------

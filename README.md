@@ -24,8 +24,9 @@ Flat timing across the levels of both revisions and every own check pass. The
 null-skipping revision is an ECO of 121 added cells, none moved, on the frozen
 combining partition, proved equal to the patched RTL; the banks' and the top's
 netlist, DEF and SPEF are the base's files. Release 1.0 is recorded in
-`runs/2026-12-23-release-1.0.rst`, which also lists the sign-off runs with the
-release bars and what was not run.
+`runs/2026-12-23-release-1.0.rst`: every configuration also passes the sign-off
+command's release bars (`--release`, against the recorded figures), and the
+record lists what was not run.
 
 Still open: the drc check judges only the windows that the sign-off command draws
 at the top (324 of 1,620), SRAM timing and power are estimates from
