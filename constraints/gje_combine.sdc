@@ -6,7 +6,15 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set period [dict get {func 833 shift 10000} $mode]
+# The speed grade sets the functional period: 833 ps for DDR5-4800 (1.2 GHz) and
+# 714 ps for DDR5-5600 (1.4 GHz). Shift stays at 100 MHz in both.
+set grade 4800
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+set period [dict get [dict get {4800 {func 833 shift 10000} 5600 {func 714 shift 10000}} $grade] $mode]
 
 # clk
 create_clock -name clk -period $period [get_ports clk]

@@ -6,7 +6,15 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set period [dict get {func 833 shift 10000} $mode]
+# The speed grade sets the functional period: 833 ps for DDR5-4800 (1.2 GHz) and
+# 714 ps for DDR5-5600 (1.4 GHz). Shift stays at 100 MHz in both.
+set grade 4800
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
+set period [dict get [dict get {4800 {func 833 shift 10000} 5600 {func 714 shift 10000}} $grade] $mode]
 
 # clk
 create_clock -name clk -period $period [get_ports clk]
@@ -34,7 +42,10 @@ if {![info exists ::views_without_driver] || !$::views_without_driver} {
 set_load 3.0 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. In shift mode the
-# ports get 2 ns outside, which the 10 ns period leaves ample room for.
+# ports get 2 ns outside, which the 10 ns period leaves ample room for. Both speed
+# grades give the outside the same 330 ps and 420 ps: a faster clock does not shorten
+# the neighbours' clock-to-output or the wires to the engine, so at 714 ps the
+# engine's own share is smaller.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_outside [dict get {func 330 shift 2000} $mode]

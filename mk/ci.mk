@@ -59,7 +59,7 @@ ci-lane:
 # lock, design, bench, coverage and mutants on the RTL
 .PHONY: ci-bench-% ci-reset-xcheck-rtl ci-reset-xcheck-netlist
 ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff/$*-bench
 
 # The routed netlists' run is in the layout lane, after the top's final netlist,
 # which the RTL lane would otherwise race.
@@ -105,12 +105,12 @@ ci-flat-timing:
 .PHONY: ci-early-%
 ci-early-%:
 	test -f $(BUILD)/$*/place.def
-	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --early $(BUILD)/$*/place.def -j $(THREADS) --out $(CI_OUT)/signoff/$*-early
 
 # slack on each routed level
 .PHONY: ci-slack-%
 ci-slack-%:
-	signoff run signoff/$*.toml --only slack -j $(THREADS) --out $(CI_OUT)/signoff/$*-slack
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --only slack -j $(THREADS) --out $(CI_OUT)/signoff/$*-slack
 
 # floorplan and scan targets on each placed design
 .PHONY: ci-floorplan-% ci-floorplan-gje_top

@@ -1,11 +1,13 @@
 # Sign-off of every level from a clean checkout, and the hand-off views
 #
-#   make signoff    builds each level of both revisions to GDS, runs the sign-off
+#   make signoff    builds each level of both revisions of the speed grade (GRADE=4800,
+#                   the default, or GRADE=5600) to GDS, runs the sign-off
 #                   command on the bank, the combining partition, the top and the
 #                   null-skipping partition and top (one at a time, because a whole
 #                   run needs most of the machine's memory), then the project's own
 #                   checks; it fails when any of them fails. SIGNOFF_FLAGS passes
-#                   --release and --record to every run.
+#                   --release and --record to every run. The grade's configurations
+#                   are signoff/LEVEL.toml at 4800 and signoff/LEVEL_5600.toml at 5600.
 #   make handoff    gathers each level of both revisions (GDS, LEF, Liberty by corner,
 #                   netlist, SPEF, DEF, stand-alone SDC and timing reports by mode and
 #                   corner) under build/handoff/LEVEL/, with a manifest of sha256 sums
@@ -62,8 +64,9 @@ own-slvt: ; scripts/check_slvt $(foreach level,gje_bank gje_combine gje_top,$(le
 
 signoff: layout-all
 	@mkdir -p $(SIGNOFF_OUT); failed=0; for level in $(SIGNOFF_LEVELS); do \
-	  echo "sign-off of $$level, log $(SIGNOFF_OUT)/$$level.log"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  config=$$level$(GRADE_SUFFIX); \
+	  echo "sign-off of $$config, log $(SIGNOFF_OUT)/$$config.log"; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$config.log 2>&1 || failed=$$((failed + 1)); \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \

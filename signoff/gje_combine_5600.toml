@@ -1,0 +1,63 @@
+# Combining partition (u_combine), DDR5-5600 grade (1.4 GHz)
+include = "signoff/gje_combine_5600.limits.toml"
+design = "designs/gje_combine_5600.json"
+patience = 3
+
+[vars]
+build = "build/5600/gje_combine"
+
+[files]
+synth = "$build/synth/gje_combine.v"
+def = "$build/final/gje_combine.def"
+gds = "$build/final/gje_combine.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gje_combine.sdc"]
+vars = { GRADE = "5600" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gje_combine.sdc"]
+vars = { GRADE = "5600" }
+
+# Inputs come from a top flop through its band stage and get 70% outside, at least
+# 20 ps; outputs get 60% outside because the port register and port buffer need
+# about 150 ps at SS. The specification's Clocking section derives both.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.499]
+output_ns = [0.0, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# memories
+# Their Liberty is a run-time copy (make sram-views) with the kit's timing and no
+# power of its own, because the limits add the specification's power per SRAM
+# (power.macro_mw) to what Liberty gives.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+lib = "build/5600/macros/fakeregfile_64x64.lib"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
+
+# null-skipping revision
+# Every lane's null flag and bit 2 of each column code reach each slice's merge unit
+# unread, for the null-skipping revision. They pass through kept flops on the way,
+# so the netlist reads every one of these ports and no unread input is listed.
