@@ -1,6 +1,6 @@
 # The integration test (make ci), which CI runs on a clean clone
 #
-# Two lanes run side by side, each step after the one before it in its lane:
+# Three lanes run side by side, each step after the one before it in its lane:
 # - rtl: per level the lock, the design, the bench, coverage and mutants (sign-off
 #   command), then the four-state reset simulation of the RTL and the
 #   null-skipping revision's bench runs;
@@ -11,13 +11,16 @@
 #   simulation through every chain, the four-state reset simulation of the routed
 #   netlists, flat timing across the levels, the early
 #   sign-off on each placed design, the floorplan checks and sign-off slack on each
-#   routed level.
+#   routed level;
+# - layout-5600: the same layout steps for the DDR5-5600 grade (GRADE=5600, in
+#   build/5600). The RTL and testbench are the same at both grades, so the RTL lane
+#   runs once.
 # A step fails on a router marker (the routing stage stops), on negative slack that
 # signoff/pending doesn't list, and on a failed or undecided equivalence proof.
 
 CI_START ?= $(shell date +%s)
 CI_OUT := $(BUILD)/ci
-CI_VIEWS_SOURCE ?= route
+CI_VIEWS_SOURCE ?= fix
 
 CI_LANE_rtl := \
 	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip
@@ -30,22 +33,25 @@ CI_LANE_layout := \
 	slack-gje_bank slack-gje_combine slack-gje_top
 
 .PHONY: ci ci-lane
-# The SRAM views that sign-off reads are made first, for both lanes.
+# The SRAM views that sign-off reads are made first, for every lane and both grades.
 ci: sram-views
+	@$(MAKE) --no-print-directory sram-views GRADE=5600
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/lane-*.txt; \
 	$(MAKE) --no-print-directory ci-lane LANE=rtl CI_START=$(CI_START) > $(CI_OUT)/lane-rtl.txt 2>&1 & rtl=$$!; \
 	$(MAKE) --no-print-directory ci-lane LANE=layout CI_START=$(CI_START) > $(CI_OUT)/lane-layout.txt 2>&1 & layout=$$!; \
-	wait $$rtl; wait $$layout; \
+	$(MAKE) --no-print-directory ci-lane LANE=layout GRADE=5600 CI_START=$(CI_START) > $(CI_OUT)/lane-layout-5600.txt 2>&1 & layout5600=$$!; \
+	wait $$rtl; wait $$layout; wait $$layout5600; \
 	cat $(CI_OUT)/lane-rtl.txt $(CI_OUT)/lane-layout.txt; \
+	sed 's/^\(PASS\|FAIL\) \([^ ]*\)/\1 \2 (5600)/' $(CI_OUT)/lane-layout-5600.txt; \
 	passed=$$(grep -c '^PASS ' $(CI_OUT)/lane-*.txt | awk -F: '{s += $$2} END {print s}'); \
 	failed=$$(grep -c '^FAIL ' $(CI_OUT)/lane-*.txt | awk -F: '{s += $$2} END {print s}'); \
-	steps=$$(echo $(CI_LANE_rtl) $(CI_LANE_layout) | wc -w); \
+	steps=$$(echo $(CI_LANE_rtl) $(CI_LANE_layout) $(CI_LANE_layout) | wc -w); \
 	echo "CI took $$(( ($$(date +%s) - $(CI_START)) / 60 )) minutes"; \
 	echo "$$passed passed, $$failed failed, of $$steps steps"; \
 	test $$failed -eq 0 && test $$passed -eq $$steps
 
 ci-lane:
-	@for step in $(CI_LANE_$(LANE)); do \
+	@mkdir -p $(CI_OUT); for step in $(CI_LANE_$(LANE)); do \
 		begin=$$(date +%s); \
 		if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
 			verdict=PASS; \
@@ -82,7 +88,7 @@ ci-eco:
 # flows at full size through detailed routing, with the final files
 .PHONY: ci-flow-gje_bank ci-flow-gje_combine ci-flow-gje_top
 ci-flow-gje_bank ci-flow-gje_combine:
-	$(MAKE) --no-print-directory synth floorplan place cts groute route final gds views \
+	$(MAKE) --no-print-directory synth floorplan place cts groute route fix final gds views \
 	  LEVEL=$(patsubst ci-flow-%,%,$@) THREADS=$(THREADS) VIEWS_SOURCE=$(CI_VIEWS_SOURCE)
 
 ci-flow-gje_top:

@@ -24,10 +24,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # every level to GDS, with the views that the top and chip integration read
 layout-all: sram-views
-	$(MAKE) --no-print-directory synth floorplan place cts groute route final gds views \
-	  LEVEL=gje_bank THREADS=$(THREADS) VIEWS_SOURCE=route
-	$(MAKE) --no-print-directory synth floorplan place cts groute route final gds views \
-	  LEVEL=gje_combine THREADS=$(THREADS) VIEWS_SOURCE=route
+	$(MAKE) --no-print-directory synth floorplan place cts groute route fix final gds views \
+	  LEVEL=gje_bank THREADS=$(THREADS) VIEWS_SOURCE=fix
+	$(MAKE) --no-print-directory synth floorplan place cts groute route fix final gds views \
+	  LEVEL=gje_combine THREADS=$(THREADS) VIEWS_SOURCE=fix
 	$(MAKE) --no-print-directory top-route top-final top-gds top-views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco-top THREADS=$(THREADS)
@@ -60,7 +60,11 @@ own-nullskip: ; $(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip
 own-clock-report-%: ; $(MAKE) --no-print-directory clock-report LEVEL=$*
 own-floorplan-gje_top: ; $(MAKE) --no-print-directory top-check-floorplan
 own-floorplan-%: ; $(MAKE) --no-print-directory check-floorplan LEVEL=$*
-own-slvt: ; scripts/check_slvt $(foreach level,gje_bank gje_combine gje_top,$(level)=$(BUILD)/$(level)/final/$(level).def)
+# SLVT share of each revision: the base, and the null-skipping revision with its ECO partition
+own-slvt:
+	scripts/check_slvt $(foreach level,gje_bank gje_combine gje_top,$(level)=$(BUILD)/$(level)/final/$(level).def)
+	scripts/check_slvt gje_bank=$(BUILD)/gje_bank/final/gje_bank.def \
+	  gje_combine_eco=$(BUILD)/gje_combine_eco/final/gje_combine.def gje_top=$(BUILD)/gje_top/final/gje_top.def
 
 signoff: layout-all
 	@mkdir -p $(SIGNOFF_OUT); failed=0; for level in $(SIGNOFF_LEVELS); do \

@@ -5,7 +5,7 @@
 # Make reads this include before top.mk, so the names of targets and prerequisites
 # cannot use TOP_DIR; recipes can.
 ECO_DIR := $(BUILD)/gje_top
-TOP_STAGE_eco := flow/gje_top/eco.tcl flow/common/eco.tcl flow/gje_top/libraries.tcl \
+TOP_STAGE_eco := flow/gje_top/eco.tcl flow/common/eco.tcl flow/common/grade.tcl flow/gje_top/libraries.tcl \
   flow/common/extraction.tcl flow/common/extract.tcl
 
 $(ECO_DIR)/eco.hash: FORCE $(ECO_DIR)/route.odb

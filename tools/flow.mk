@@ -61,17 +61,18 @@ EXTRACTION := flow/common/extraction.tcl flow/common/extract.tcl
 LAYOUT_COMMON := flow/common/settings.tcl flow/$(LEVEL)/config.tcl $(SDC_FILE) /opt/signoff/sdc.tcl
 
 # scripts that each stage sources
-STAGE_floorplan := flow/common/floorplan.tcl flow/common/macros.tcl flow/common/power_grid.tcl \
+STAGE_floorplan := flow/common/floorplan.tcl flow/common/grade.tcl flow/common/macros.tcl flow/common/power_grid.tcl \
   flow/common/scan_swap.tcl flow/$(LEVEL)/macros.tcl
 STAGE_place := flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/macros.tcl flow/$(LEVEL)/pins.tcl
 STAGE_cts := flow/common/cts.tcl flow/common/sram_clocks.tcl
 STAGE_groute := flow/common/groute.tcl flow/common/vt_recovery.tcl
 STAGE_route := flow/common/route.tcl $(EXTRACTION)
+STAGE_fix := flow/common/fix.tcl flow/common/eco.tcl $(EXTRACTION)
 run_stage = mkdir -p $(LEVEL_DIR)/logs && \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LEVEL_DIR)/logs/$(1).log flow/common/$(1).tcl \
   > /dev/null
 
-.PHONY: synth floorplan place cts groute route final gds views check-floorplan clean-level FORCE
+.PHONY: synth floorplan place cts groute route fix final gds views check-floorplan clean-level FORCE
 FORCE:
 
 # layouts that the GDS streaming reads
@@ -116,6 +117,7 @@ $(eval $(call layout_stage,place,$(LEVEL_DIR)/floorplan.odb))
 $(eval $(call layout_stage,cts,$(LEVEL_DIR)/place.odb))
 $(eval $(call layout_stage,groute,$(LEVEL_DIR)/cts.odb))
 $(eval $(call layout_stage,route,$(LEVEL_DIR)/groute.odb))
+$(eval $(call layout_stage,fix,$(LEVEL_DIR)/route.odb))
 
 # The previous stage is made first, so that its database exists when it is hashed.
 $(LEVEL_DIR)/floorplan.hash: $(SYNTH_NETLIST)
@@ -123,9 +125,11 @@ $(LEVEL_DIR)/place.hash: $(LEVEL_DIR)/floorplan.odb
 $(LEVEL_DIR)/cts.hash: $(LEVEL_DIR)/place.odb
 $(LEVEL_DIR)/groute.hash: $(LEVEL_DIR)/cts.odb
 $(LEVEL_DIR)/route.hash: $(LEVEL_DIR)/groute.odb
+$(LEVEL_DIR)/fix.hash: $(LEVEL_DIR)/route.odb
 
-# final netlist, DEF and parasitics, from the last saved database
-FINAL_SOURCE ?= route
+# final netlist, DEF and parasitics, from the last saved database (the fix stage's,
+# which is the routed one where no slack was negative)
+FINAL_SOURCE ?= fix
 $(LEVEL_DIR)/final.hash: FORCE $(LEVEL_DIR)/$(FINAL_SOURCE).odb
 	@$(call hash_stamp,$@,$(LEVEL_DIR)/$(FINAL_SOURCE).odb flow/common/final.tcl $(EXTRACTION),$(LEVEL) $(FINAL_SOURCE))
 

@@ -44,13 +44,14 @@ $(ECO_NETLIST): $(ECO_OUT)/synth.hash
 
 # patch, checked by simulation against the patched netlist
 $(ECO_OUT)/patch.hash: FORCE eco-base $(ECO_NETLIST)
-	@$(call hash_stamp,$@,$(ECO_BASE)/final/gje_combine.v $(ECO_NETLIST) scripts/eco_patch,gje_combine)
+	@$(call hash_stamp,$@,$(ECO_BASE)/final/gje_combine.v $(ECO_BASE)/synth/gje_combine.v $(ECO_NETLIST) scripts/eco_patch,gje_combine)
 
 $(ECO_PATCH): $(ECO_OUT)/patch.hash
 	@echo "gje_combine eco: patch, report $(ECO_OUT)/reports/patch.rpt"
 	@mkdir -p $(ECO_OUT)/reports
 	@rm -f $@
-	@python3 scripts/eco_patch --base $(ECO_BASE)/final/gje_combine.v --changed $(ECO_NETLIST) \
+	@python3 scripts/eco_patch --base $(ECO_BASE)/final/gje_combine.v --synth $(ECO_BASE)/synth/gje_combine.v \
+	  --changed $(ECO_NETLIST) \
 	  $(foreach lib,$(call cell_libs,SS) $(ECO_MACRO_LIBS),--lib $(lib)) \
 	  --out $@ --report $(ECO_OUT)/reports/patch.rpt > $(ECO_OUT)/reports/patch.log 2>&1 \
 	  || { cat $(ECO_OUT)/reports/patch.log; exit 1; }
@@ -62,7 +63,7 @@ ECO_STAGE := flow/gje_combine/eco.tcl flow/common/eco.tcl flow/common/settings.t
   $(ECO_SDC) /opt/signoff/sdc.tcl $(EXTRACTION)
 
 $(ECO_OUT)/route.hash: FORCE $(ECO_PATCH)
-	@$(call hash_stamp,$@,$(ECO_BASE)/route.odb $(ECO_PATCH) $(ECO_STAGE),gje_combine $(THREADS) $(DONT_USE))
+	@$(call hash_stamp,$@,$(ECO_BASE)/fix.odb $(ECO_PATCH) $(ECO_STAGE),gje_combine $(THREADS) $(DONT_USE))
 
 $(ECO_OUT)/route.odb: $(ECO_OUT)/route.hash
 	@echo "gje_combine eco: layout, log $(ECO_OUT)/logs/eco.log"

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/common/extraction.tcl
 
 read_libraries
-read_db $::env(ECO_BASE_DIR)/route.odb
+read_db $::env(ECO_BASE_DIR)/fix.odb
 set ::clock_tree_built 1
 read_constraints
 set_layout_defaults
