@@ -44,15 +44,20 @@ if {![info exists ::views_without_driver] || !$::views_without_driver} {
 set_load 3.0 $outputs
 
 # Port budgets count from the mean clock arrival at the registers: 70% of the period
-# outside for inputs and 60% for outputs. At 80% an input register kept 167 ps, which
+# outside for inputs (65% at the DDR5-5600 grade) and 60% for outputs. At 80% an input register kept 167 ps, which
 # the uncertainty, the derate on the tree and a scan flop's setup at SS used up, so
 # every input missed by about 20 ps after routing. The minimum outside is 20 ps,
 # below the clock-to-output of the top's flops and latches at FF, because every
 # input is driven by one of them; with 0 the hold delay at FF took the same 20 ps.
 # Flat timing across the levels checks both ends of each path.
+# The time inside an input path (port buffer and wire, the scan flop's setup, the
+# uncertainty and the derate on the tree) does not shrink with the clock, so the
+# DDR5-5600 grade keeps the 250 ps inside that 70% of 833 ps leaves: 65% of 714 ps
+# outside. At 70% the bank's victim inputs had no setup left at SS after routing
+# and no room for the hold delay that the same inputs need at SS.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_outside [expr {0.7 * $period}]
+set input_outside [expr {[dict get {4800 0.7 5600 0.65} $grade] * $period}]
 set input_outside_min 20
 set output_outside [expr {0.6 * $period}]
 

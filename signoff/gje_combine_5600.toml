@@ -22,13 +22,15 @@ name = "shift"
 sdc = ["constraints/gje_combine.sdc"]
 vars = { GRADE = "5600" }
 
-# Inputs come from a top flop through its band stage and get 70% outside, at least
-# 20 ps; outputs get 60% outside because the port register and port buffer need
-# about 150 ps at SS. The specification's Clocking section derives both.
+# Inputs come from a top flop through its band stage and get 65% outside (464 ps),
+# at least 20 ps, which leaves them the 250 ps inside that they have at the 4800
+# grade; outputs get 60% outside because the port register and port buffer need
+# about 150 ps at SS. The specification's sections Clocking and Speed grades derive
+# both.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.499]
+input_ns = [0.02, 0.464]
 output_ns = [0.0, 0.428]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0

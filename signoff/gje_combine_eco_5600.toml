@@ -44,7 +44,7 @@ vars = { GRADE = "5600" }
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.499]
+input_ns = [0.02, 0.464]
 output_ns = [0.0, 0.428]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0

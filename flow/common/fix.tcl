@@ -64,7 +64,9 @@ set cells [eco_cells]
 set nets [eco_nets]
 global_route -start_incremental
 set_port_buffers_held 1
-repair_timing -hold -hold_margin 3 -skip_cell_moves
+# The margin covers the estimate of the new cells' wires against the extraction:
+# with 3 ps the bank's victim inputs came out 6 ps short at SS in sign-off.
+repair_timing -hold -hold_margin 10 -skip_cell_moves
 set_port_buffers_held 0
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_cell_moves
 lassign [eco_cell_changes $cells] added resized removed

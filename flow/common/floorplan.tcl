@@ -9,6 +9,25 @@ read_verilog $level_dir/synth/$level.v
 link_design $level
 read_constraints
 
+# The null-skipping ECO gates each slice's column selects (u_sliceN.u_operand.select_*),
+# so their drivers are held through every repair of the base layout. At the 5600
+# grade the repair after the clock tree remapped one column's select decode, which
+# left that select on no net of its own (flow/common/grade.tcl).
+source $flow_dir/common/grade.tcl
+if {$level eq "gje_combine" && [grade_setting hold_select_drivers]} {
+  set held 0
+  foreach net [get_nets -quiet u_slice*.u_operand.select_*] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set_dont_touch [get_cells -of_objects $pin]
+      incr held
+    }
+  }
+  puts "select drivers held: $held"
+  if {$held != 48} {
+    error "expected 48 select drivers in $level, found $held"
+  }
+}
+
 # outline
 set core_area [list $core_margin_x $core_margin_y \
   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]

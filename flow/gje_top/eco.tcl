@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/gje_top/libraries.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/grade.tcl
 source $::env(FLOW_DIR)/common/extraction.tcl
 read_db $::env(LEVEL_DIR)/route.odb
 
@@ -149,7 +150,7 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 # Ends that the repair leaves under the margin (RSZ-0064) get a delay cell in front
 # of the pin itself, so that the driver's other loads keep their timing. An end is
-# padded only where setup at SS has room for several such cells.
+# padded only where setup at SS keeps the grade's room (flow/common/grade.tcl).
 # Paths from the input ports and to the output ports keep 25 ps: flat timing across
 # the levels counts their budgets from the mean clock arrival over every register of
 # the engine, which lay up to 24 ps from the top's own mean on the strip. An output
@@ -173,7 +174,7 @@ proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
           continue
         }
         set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
-        if {$setup > 100.0} {
+        if {$setup > [grade_setting top_pad_setup_room]} {
           lappend ends $pin
         }
       }

@@ -1,6 +1,7 @@
 # Top level placement with the partitions as fixed blocks, then repair and a global route
 
 source $::env(FLOW_DIR)/gje_top/libraries.tcl
+source $::env(FLOW_DIR)/common/grade.tcl
 read_db $::env(LEVEL_DIR)/floorplan.odb
 
 set ::SIGNOFF_MODE func
@@ -34,9 +35,15 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# setup repair with ideal clocks
+# setup repair with ideal clocks, with the grade's margin for the derates on the tree
+# (flow/common/grade.tcl)
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+set place_setup_margin [grade_setting top_place_setup_margin]
+if {$place_setup_margin > 0} {
+  repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
+} else {
+  repair_timing -setup -skip_pin_swap
+}
 detailed_placement
 improve_placement
 check_placement -verbose
