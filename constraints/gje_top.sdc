@@ -70,3 +70,15 @@ set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 set stream_out [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$outside -max $output_outside $stream_out
 set_output_delay {*}$outside -min 0 $stream_out
+
+# Scan data into the partitions in function mode, at the DDR5-5600 grade
+# With scan_en held at 0, each partition's scan_in reaches only the SI pin of its
+# chain's first scan flop, whose scan enable is scan_en, so no register samples it;
+# at-speed capture runs with scan_en at 0 too. Shift mode checks these paths at
+# 10 ns. The own check scan-inputs (scripts/check_scan_inputs) proves both facts on
+# every partition's final netlist. At 714 ps the hop from u_combine into u_bank0,
+# some 400 um through a lock-up latch, missed setup by 25 ps in this mode. The 4800
+# grade keeps release 1.0's constraints, under which these paths meet setup.
+if {$mode eq "func" && $grade == 5600} {
+  set_false_path -setup -through [get_pins {u_combine/scan_in[*] u_bank*/scan_in[*]}]
+}

@@ -104,6 +104,9 @@ Top ports
 
 Port timing (330 ps in, 420 ps out, from the mean clock arrival at the port
 registers) is given in the GJE engine specification, section Clocking and modes.
+It is the same at both speed grades, 833 ps (4800) and 714 ps (5600); inside the
+engine an input then has 359 ps and an output 269 ps at 714 ps (specification,
+section Speed grades).
 
 Packets
 =======

@@ -88,7 +88,7 @@ sits behind a wrapper (``gje_sram_*``) and every clock gate behind
 Pipeline
 ========
 
-All cycle numbers below are at 833 ps. SRAM figures rest on the kit's
+All cycle numbers below are at 833 ps, the 4800 grade (see Speed grades). SRAM figures rest on the kit's
 typical-only views and are estimates (see Memories).
 
 Slice
@@ -576,6 +576,95 @@ and the flat timing across the levels checks both ends of every path. Every part
 feeds one with at most a gate or two between, and every handshake that crosses
 a level is grant-based or credit-based. No ready signal crosses a level
 combinationally.
+
+Speed grades
+============
+
+The engine comes in two speed grades of the same RTL on the same outline, so that
+either drops into the chip's engine slot. One 256-bit beat per cycle is the full
+rate of the channel that the engine serves, so the clock follows the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - channel rate
+     - beats per second
+     - ``clk`` in func
+     - shift
+   * - 4800 (release 1.0)
+     - 4800 MT/s x 8 bytes = 38.4 GB/s
+     - 38.4 GB/s / 32 bytes = 1.2 G
+     - 833 ps (1.2 GHz)
+     - 10 ns
+   * - 5600
+     - 5600 MT/s x 8 bytes = 44.8 GB/s
+     - 44.8 GB/s / 32 bytes = 1.4 G
+     - 714 ps (1.4 GHz; 1 / 1.4 GHz = 714.3 ps)
+     - 10 ns
+
+Everything else in the section Clocking and modes holds at both grades: 25 ps
+of setup and 8 ps of hold uncertainty, 5% derates and 10% on the typical-only
+SRAM views, setup at SS and hold at SS, TT and FF, scan shift at 100 MHz.
+
+Port budgets. The engine's ports keep 330 ps of input delay and 420 ps of
+output delay at both grades. They stand for the neighbours' clock-to-output and
+the wires between them and the engine, which a faster clock does not shorten, so
+the outside keeps its time and the engine's share shrinks. Inside the engine an
+input has 714 - 330 - 25 = 359 ps to reach its first register at the 5600 grade
+(478 ps at 4800), and an output 714 - 420 - 25 = 269 ps from its register's
+clock to the pin (388 ps at 4800).
+
+Partition ports. The time inside a partition's input path (port buffer and
+wire, a scan flop's setup at SS, the uncertainty and about 25 ps of derate on the
+tree) does not shrink with the clock either. At 4800, 70% of the period outside
+leaves 250 ps inside. The 5600 grade keeps those 250 ps: 65% of 714 ps (464 ps)
+outside, at least 20 ps. At 70% the bank's victim inputs kept no setup at SS after
+routing, and no room for the hold delay that the same inputs need at SS, where
+the registers that they feed are clocked up to 60 ps after the mean. Outputs keep
+60% outside (428 ps), which leaves 286 ps for a port register and port buffer
+that take about 150 ps. The top's band paths into the partitions get the 464 ps,
+and flat timing across the levels checks both ends.
+
+SRAM power. An SRAM's power for the IR analysis is mostly switching power, so it
+scales with the clock: 3.5 x 1.4 / 1.2 = 4.08 mW per fakeram_256x128,
+1.5 x 1.4 / 1.2 = 1.75 mW per fakeregfile_128x64 and 1.0 x 1.4 / 1.2 = 1.17 mW
+per fakeregfile_64x64, that is 18.7 mW in u_combine and 4.08 + 32 x 1.75 =
+60.1 mW in each bank. The IR shares stay 1.5% for the top and 1.0% for each
+partition. Scaling alone takes the combining partition's drop of 0.82% at 4800 to
+about 0.82 x 1.4 / 1.2 = 0.96%, so its IR is checked on the grade's first layout,
+and its grid is strengthened only where that check needs it.
+
+SLVT. SLVT cells stay at most 25% of the cells of each level, in each revision.
+The null-skipping ECO resizes cells of the combining partition, so the base
+leaves it room, and the SLVT share is checked on the ECO revision's final layout
+as well as the base's, at both grades.
+
+Outline. The 5600 grade keeps the 4800 grade's strip of 892 x 178.47 um, its pins
+and its bump lattice, so the top's die-area and aspect goals are those of release
+1.0. Each partition starts at the specification's 62% utilization with the 5600
+grade's cells. A partition may grow into its channel inside the strip (channels
+of at most 12 um, origins on the 20 um strap grid) if the grade's cells need more
+room, and the grade's partition limits carry no die-area goal for that reason.
+
+Throughput. The RTL and its cycles are the same at both grades, so the
+throughput in tuples per cycle is the same: 4.0 on the workload and while misses
+spread, and never below 1. In tuples per second the 5600 grade gives 5.6 G
+against 4.8 G.
+
+The null-skipping ECO is laid at each grade on that grade's routed combining
+partition, with at most 400 cells added or moved and its frozen table taken from
+that grade's base. At 5600 the base keeps at least 20 ps of setup at SS on the
+paths that the ECO lengthens: those from the column code flops and the S1 operand
+flops through each slice's operand selects into its merge.
+
+The grade is chosen with ``make GRADE=5600``; the 4800 grade is the default and
+keeps release 1.0's targets and files. Each grade builds in its own folder and
+has its own sign-off configurations (``gje_bank_5600`` and so on), whose limits
+the 5600 grade's locked limits give. The layout flow takes a few settings by
+grade, each for a cause that the 5600 grade's first layout showed; at 4800 they
+keep release 1.0's values, so that its layouts stay the same byte for byte (run
+record "DDR5-5600 grade").
 
 Throughput
 ==========

@@ -26,7 +26,7 @@ CI_LANE_rtl := \
 	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip
 CI_LANE_layout := \
 	flow-gje_bank flow-gje_combine flow-gje_top \
-	equiv-gje_bank equiv-gje_combine equiv-gje_top eco \
+	equiv-gje_bank equiv-gje_combine equiv-gje_top eco scan-inputs \
 	scan-gje_bank scan-gje_combine scan-gje_top reset-xcheck-netlist flat-timing \
 	early-gje_bank early-gje_combine early-gje_top \
 	floorplan-gje_bank floorplan-gje_combine floorplan-gje_top \
@@ -81,6 +81,11 @@ ci-reset-xcheck-netlist:
 .PHONY: ci-nullskip ci-eco
 ci-nullskip:
 	$(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip-compare
+
+# scan inputs of the partitions reach only SI pins under scan_en (the top's false path)
+.PHONY: ci-scan-inputs
+ci-scan-inputs:
+	$(MAKE) --no-print-directory own-scan-inputs
 
 ci-eco:
 	$(MAKE) --no-print-directory eco equiv-eco eco-grid-check THREADS=$(THREADS)

@@ -36,7 +36,7 @@ layout-all: sram-views
 OWN_CHECKS := scan-shift-all reset-xcheck equiv-all flat-timing \
   clock-report-gje_bank clock-report-gje_combine clock-report-gje_top \
   floorplan-gje_bank floorplan-gje_combine floorplan-gje_top slvt \
-  equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip
+  equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip scan-inputs
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -48,6 +48,10 @@ own-checks:
 	done; test $$failed -eq 0
 
 .PHONY: own-scan-shift-all own-reset-xcheck own-equiv-all own-flat-timing own-slvt
+# the proof behind the top's function-mode false path through the partitions' scan_in
+# pins: each reaches only SI pins of scan flops whose SE is scan_en
+own-scan-inputs: ; scripts/check_scan_inputs $(BUILD)/gje_bank/final/gje_bank.v \
+  $(BUILD)/gje_combine/final/gje_combine.v $(BUILD)/gje_combine_eco/final/gje_combine.v
 own-scan-shift-all: ; $(MAKE) --no-print-directory scan-shift-all
 own-reset-xcheck: ; $(MAKE) --no-print-directory reset-xcheck
 own-equiv-all: ; $(MAKE) --no-print-directory equiv-all NETLIST=final

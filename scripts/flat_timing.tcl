@@ -74,12 +74,18 @@ foreach side {max min} {
   }
 }
 
-# Negative slack fails unless signoff/pending lists a flat_timing row.
+# Negative slack fails unless signoff/pending lists a flat_timing row: flat_timing
+# for either grade, flat_timing_5600 for the DDR5-5600 grade alone.
+set grade 4800
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+}
 set pending {}
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]
   foreach line [split [read $file] \n] {
-    if {[regexp {^(flat_timing\S*)} $line -> key]} {
+    if {[regexp {^(flat_timing(_\d+)?)(\s|:|$)} $line -> key suffix] &&
+        ($suffix eq "" || $suffix eq "_$grade")} {
       lappend pending $key
     }
   }

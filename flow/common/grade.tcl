@@ -9,9 +9,25 @@
 #   clocks part near the root, such as those from a band's result buffer to the
 #   output stage. At 714 ps those paths missed by up to 68 ps after the tree, so the
 #   placement repair keeps that much in hand.
+# - top_repair_margin: the top's setup repair after the tree and at global route
+#   keeps this much in hand, for what detailed routing and the hold pads take; at
+#   714 ps the crossbar matcher's grant paths and port paths came out of routing
+#   20 ps short with none.
 # - top_pad_setup_room: a hold pad goes onto an end of the top only where setup at SS
 #   keeps this much; at 714 ps the port paths of the output stage have less than the
-#   100 ps that 833 ps left them, and a pad of about 30 ps still fits in 50.
+#   100 ps that 833 ps left them, and a pad of about 30 ps at SS still fits in 50.
+# - top_small_pad_setup_room: below that room and above this one, the pad is a
+#   small buffer of about 15 ps at SS instead (none at 4800).
+# - top_pad_at_port: an end that misses hold with no setup room at all gets its pad
+#   on the input port where the failing hold path starts, if that port keeps room.
+# - exit_lockup_at_port: each scan chain leaves u_bank3 through a lock-up latch and a
+#   flop at the scan_out port, some 400 um away. With the latch beside u_bank3's pin,
+#   the wire lies in the half cycle after the latch opens, which missed by 75 ps at
+#   714 ps after the tree; beside the port flop the wire lies ahead of the latch.
+# - eco_feeds_at_selects: the S1 null flop and the code bit 2 flops of each slice,
+#   which only the null-skipping ECO reads, are placed at the select cells that the
+#   ECO gates (flow/gje_combine/eco_feeds.tcl); at 714 ps the patched merge paths
+#   missed by 180 ps with those flops where the placer had left them.
 # - hold_select_drivers: the combining partition's select decode cells, which the
 #   null-skipping ECO gates, are held through every repair; at 714 ps the repair
 #   after the clock tree remapped one of them.
@@ -21,8 +37,8 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade $::env(GRADE)
 }
 set grade_settings {
-  4800 {top_place_setup_margin 0 top_pad_setup_room 100 hold_select_drivers 0}
-  5600 {top_place_setup_margin 60 top_pad_setup_room 50 hold_select_drivers 1}
+  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0}
+  5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1}
 }
 if {![dict exists $grade_settings $grade]} {
   error "GRADE is 4800 or 5600, not $grade"

@@ -9,14 +9,25 @@ set_layout_defaults
 
 # first placement, for the chain order and the pins
 global_placement -skip_io -density $place_density
+# flops that only the null-skipping ECO reads go to the cells that it gates, by the
+# grade's setting, and stay there through the timed placement
+source $flow_dir/common/grade.tcl
+set eco_feeds {}
+if {$level eq "gje_combine" && [grade_setting eco_feeds_at_selects]} {
+  source $flow_dir/gje_combine/eco_feeds.tcl
+}
 source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/common/macros.tcl
 source $flow_dir/$level/pins.tcl
 
 # placement
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $eco_feeds {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 report_stage place_global
+
 
 # repair
 # Port buffers are a strong LVT cell, because repair keeps the port buffers as they

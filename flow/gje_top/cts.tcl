@@ -1,6 +1,7 @@
 # Top level clock tree, with the partitions' insertion delay from their views, and repair
 
 source $::env(FLOW_DIR)/gje_top/libraries.tcl
+source $::env(FLOW_DIR)/common/grade.tcl
 read_db $::env(LEVEL_DIR)/place.odb
 
 set ::SIGNOFF_MODE func
@@ -28,7 +29,13 @@ estimate_parasitics -placement
 # repair
 # Setup only. The placement estimate reads the top's long clock wires late, so hold
 # is left to the ECO stage, which times the routed top on extracted wires.
-repair_timing -setup -skip_pin_swap
+# with the grade's margin (flow/common/grade.tcl)
+set repair_margin [grade_setting top_repair_margin]
+if {$repair_margin > 0} {
+  repair_timing -setup -skip_pin_swap -setup_margin $repair_margin
+} else {
+  repair_timing -setup -skip_pin_swap
+}
 detailed_placement
 check_placement -verbose
 

@@ -83,12 +83,14 @@ proc shift_slew_drivers {limit} {
   return [lsort -unique $drivers]
 }
 
-# Two steps up each drive ladder, in the same threshold flavour
+# Two steps up each drive ladder, in the same threshold flavour. A hold buffer that
+# the repair put into a tree steps up to a plain buffer.
 proc size_up {instance} {
   set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
     {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+    {HB1xp67 HB2xp67 BUFx4 BUFx6f}
   }
   set master [get_property [get_cells $instance] ref_name]
   if {![regexp {^(.*)_ASAP7_75t_(\w+)$} $master -> base flavour]} {
@@ -142,6 +144,51 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$sized} break
 }
 set_port_budgets 25
+# The repair sizes logic, but leaves registers and clock gates as they are. Where
+# setup at SS is negative, the flop that starts the path and a clock gate whose
+# enable ends it take the SLVT flavour of the same cell, in place: a flop of the
+# crossbar matcher took 115 ps from clock to output in LVT, and a clock gate's
+# enable needed 94 ps of setup in LVT at SS (a DC gate; ICGx5 needs 40 in SLVT).
+# A layout with no negative setup is left as it is.
+proc fast_registers_on_failing_paths {} {
+  set swapped 0
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path slack] >= 0} continue
+    set cells {}
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port] == 0} {
+      lappend cells [get_cells -of_objects $start]
+    }
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] == 0} {
+      set cell [get_cells -of_objects $end]
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        lappend cells $cell
+      }
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set master [get_property $cell ref_name]
+      if {[string first / $name] >= 0} continue
+      # The DC clock gates, which the tree's sizing picks for their drive, need about
+      # 60 to 70 ps of enable setup at SS in SLVT, and ICGx5 about 40.
+      if {[regexp {^ICG\w*DC_ASAP7_75t_(R|L|SL)$} $master]} {
+        replace_cell $name ICGx5_ASAP7_75t_SL
+        incr swapped
+        continue
+      }
+      if {![regexp {^((SDFH|DFFHQN|ICG)\w*)_ASAP7_75t_(R|L)$} $master -> base]} continue
+      replace_cell $name ${base}_ASAP7_75t_SL
+      incr swapped
+    }
+  }
+  return $swapped
+}
+puts "eco registers to SLVT on failing paths: [fast_registers_on_failing_paths]"
 repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
 # The stage extracts as sign-off does. Hold then reads the same in both to 0.1 ps,
 # and up to 1.3 ps better here at a port's register, so 3 ps covers what is left.
@@ -159,6 +206,8 @@ set pad_cell HB1xp67_ASAP7_75t_R
 set port_hold_margin 25
 proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
   set padded 0
+  set cells [dict create]
+  set port_pads {}
   for {set round 1} {$round <= 3} {incr round} {
     set ends {}
     foreach corner {fast slow} {
@@ -176,17 +225,48 @@ proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
         set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
         if {$setup > [grade_setting top_pad_setup_room]} {
           lappend ends $pin
+          dict set cells [get_full_name $pin] $pad_cell
+        } elseif {$setup > [grade_setting top_small_pad_setup_room]} {
+          # a buffer of about half the delay where a whole pad would not fit
+          lappend ends $pin
+          dict set cells [get_full_name $pin] BUFx2_ASAP7_75t_R
+        } elseif {[grade_setting top_pad_at_port]} {
+          # An end without setup room whose hold path starts at an input port gets
+          # the pad on that port's net instead, where the port's own paths keep the
+          # room: the lane presence bits, an AND of eight tkeep bits each, miss hold
+          # from one bit and setup from another.
+          set start [get_property $path startpoint]
+          if {[get_property $start is_port] && [get_full_name $start] ne "clk"} {
+            set port_setup [get_property [lindex [find_timing_paths -from $start -path_delay max -corner slow] 0] slack]
+            if {$port_setup > [grade_setting top_pad_setup_room] && [get_property $path slack] < 0} {
+              set port_name [get_full_name $start]
+              if {![dict exists $cells port:$port_name]} {
+                dict set cells port:$port_name 1
+                lappend port_pads $port_name
+              }
+            }
+          }
         }
       }
     }
+    foreach port_name $port_pads {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_ports $port_name]]] \
+        -buffer_name hold_pad -net_name hold_pad
+      incr padded
+    }
+    if {[llength $port_pads]} {
+      puts "eco hold pads at input ports, round $round: [llength $port_pads]"
+    }
+    set port_pads {}
     if {![llength $ends]} break
     foreach pin $ends {
+      set cell [dict get $cells [get_full_name $pin]]
       set port [get_ports -quiet [get_full_name $pin]]
       if {$port ne ""} {
-        insert_buffer -buffer_cell $pad_cell -net [get_full_name [get_nets -of_objects $port]] \
+        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $port]] \
           -buffer_name hold_pad -net_name hold_pad
       } else {
-        insert_buffer -buffer_cell $pad_cell -load_pins [get_full_name $pin] \
+        insert_buffer -buffer_cell $cell -load_pins [get_full_name $pin] \
           -buffer_name hold_pad -net_name hold_pad
       }
       incr padded
@@ -241,7 +321,8 @@ set after [report_eco_figures after]
 # The incremental route can move a padded scan input back under its margin (a
 # result buffer's scan inputs went from +7.6 to -5.7 ps in one layout), so hold is
 # padded once more on the routed wires and the new cells routed.
-if {[dict get $after fast min] < $hold_margin || [dict get $after slow min] < $hold_margin} {
+proc hold_round {label} {
+  global hold_margin port_hold_margin pad_cell drc_report fillers extracted
   remove_fillers
   set cells [eco_cells]
   set nets [eco_nets]
@@ -254,7 +335,125 @@ if {[dict get $after fast min] < $hold_margin || [dict get $after slow min] < $h
   }
   check_placement -verbose
   set cleared [eco_clear_changed_wires $nets]
-  puts "eco second round: $cleared wires taken out for routing again"
+  puts "eco $label: $cleared wires taken out for routing again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  write_def $extracted/eco_after.def
+  extract_def $extracted/eco_after.def $extracted/eco_after.spef
+  read_spef $extracted/eco_after.spef
+  return [report_eco_figures after]
+}
+if {[dict get $after fast min] < $hold_margin || [dict get $after slow min] < $hold_margin} {
+  set after [hold_round "second round"]
+}
+
+# Setup rounds on the routed wires, while setup at SS is negative: the registers on
+# the failing paths take the SLVT flavour or, once SLVT, the next size, the repair
+# sizes the logic with the port budgets of the first round, and hold is padded
+# again. A layout with no negative setup after the first round has none.
+proc size_up_register {name} {
+  set master [get_property [get_cells $name] ref_name]
+  if {![regexp {^(SDFH|DFFHQN)x(\d)_ASAP7_75t_SL$} $master -> base size]} {
+    return 0
+  }
+  set next [dict get {1 2 2 3 3 4 4 4} $size]
+  if {$next == $size || [get_lib_cells -quiet */${base}x${next}_ASAP7_75t_SL] eq ""} {
+    return 0
+  }
+  replace_cell $name ${base}x${next}_ASAP7_75t_SL
+  return 1
+}
+# A clock gate whose enable misses setup, most often one fed from a port, stands
+# high in the tree, some 200 ps ahead of the flops that it gates, and needs up to
+# 94 ps of setup at SS. Where the paths that start at its flops keep enough setup,
+# its clock takes one buffer (useful skew): the enable gains the buffer's delay,
+# and so do the gated flops' inputs, while the paths from them lose it.
+proc gated_flops {icg} {
+  set flops {}
+  set nets [list [[[ord::get_db_block] findInst $icg] findITerm GCLK]]
+  set nets [list [[lindex $nets 0] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops [$inst getName]
+      }
+    }
+  }
+  return $flops
+}
+proc lag_failing_clock_gates {} {
+  set lagged 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set end [get_property $path endpoint]
+    if {$slack >= 0 || [get_property $end is_port]} continue
+    set cell [get_cells -of_objects $end]
+    if {![string match ICG* [get_property $cell ref_name]]} continue
+    set icg [get_full_name $cell]
+    set flops [gated_flops $icg]
+    if {![llength $flops]} continue
+    set from [find_timing_paths -from [get_cells $flops] -path_delay max -corner slow]
+    set room [expr {[llength $from] ? [get_property [lindex $from 0] slack] : 1e9}]
+    # the buffer's delay at SS is about 25 ps; the paths from the flops keep 15 more
+    if {$room < 40.0} {
+      puts "eco clock gate $icg: enable [format %.1f $slack] ps, paths from its flops keep [format %.1f $room] ps, left as it is"
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $icg/CLK \
+      -buffer_name clock_lag -net_name clock_lag
+    puts "eco clock gate $icg: enable [format %.1f $slack] ps, one clock buffer ahead of it ([llength $flops] flops keep [format %.1f $room] ps)"
+    incr lagged
+  }
+  return $lagged
+}
+
+for {set round 1} {$round <= 3 && [dict get $after slow max] < 0} {incr round} {
+  remove_fillers
+  set cells [eco_cells]
+  set nets [eco_nets]
+  global_route -start_incremental
+  set_port_budgets 25
+  set upsized 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path slack] >= 0} continue
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port] == 0} {
+      set name [get_full_name [get_cells -of_objects $start]]
+      if {[string first / $name] < 0} {
+        incr upsized [size_up_register $name]
+      }
+    }
+  }
+  set swapped [fast_registers_on_failing_paths]
+  set lagged [lag_failing_clock_gates]
+  repair_timing -setup -skip_pin_swap -skip_cell_moves
+  set_port_budgets 0
+  pad_hold_ends $hold_margin $port_hold_margin $pad_cell
+  lassign [eco_cell_changes $cells] added resized removed
+  puts "eco setup round $round: $swapped registers to SLVT, $upsized sized up, $lagged clock gates lagged, $added cells added, $resized resized"
+  set locked [eco_lock_unchanged $cells]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set cleared [eco_clear_changed_wires $nets]
   global_route -end_incremental
   detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   filler_placement $fillers
@@ -265,6 +464,13 @@ if {[dict get $after fast min] < $hold_margin || [dict get $after slow min] < $h
   read_spef $extracted/eco_after.spef
   set after [report_eco_figures after]
 }
+
+# The setup rounds pad hold only for the ends that they see; what their routes
+# leave under the margin gets one more round of pads.
+if {$round > 1 && ([dict get $after fast min] < $hold_margin || [dict get $after slow min] < $hold_margin)} {
+  set after [hold_round "hold round after the setup rounds"]
+}
+
 report_tns
 report_tns -min
 report_design_area

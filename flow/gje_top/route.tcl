@@ -1,6 +1,7 @@
 # Top level routing: global route with setup repair on its wires, then detailed route and fill
 
 source $::env(FLOW_DIR)/gje_top/libraries.tcl
+source $::env(FLOW_DIR)/common/grade.tcl
 source $::env(FLOW_DIR)/common/extraction.tcl
 read_db $::env(LEVEL_DIR)/cts.odb
 
@@ -21,7 +22,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $::env(LEVEL_DIR)/reports/route_congestion.rpt
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap
+# with the grade's margin (flow/common/grade.tcl)
+set repair_margin [grade_setting top_repair_margin]
+if {$repair_margin > 0} {
+  repair_timing -setup -skip_pin_swap -setup_margin $repair_margin
+} else {
+  repair_timing -setup -skip_pin_swap
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

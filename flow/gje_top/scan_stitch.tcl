@@ -11,6 +11,7 @@
 # cover. So each chain ends in a lock-up latch and one more flop of the top, placed
 # at the port. That flop inverts too, and adds one bit to every chain.
 
+source $::env(FLOW_DIR)/common/grade.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -121,11 +122,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$stage findITerm CLK] connect $clock_net
   [$stage findITerm D] connect $bank_net
   set latch [lockup_before [$stage findITerm D] "scan_lockup_out_$chain"]
-  set box [$bank_out getBBox]
-  $latch setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+  set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  if {[grade_setting exit_lockup_at_port]} {
+    # The latch stands beside its output flop at the port, so that the long wire
+    # from u_bank3 lies ahead of the latch, where the whole cycle and the latch's
+    # borrowing cover it, and the half cycle after the latch opens has a short wire.
+    $latch setLocation [$port_box xMin] [expr {[$port_box yMax] + 4 * $dbu}]
+  } else {
+    set box [$bank_out getBBox]
+    $latch setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+  }
   lappend ::lockup_places $latch [$latch getLocation]
-  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-  $stage setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+  $stage setLocation [$port_box xMin] [expr {[$port_box yMax] + 2 * $dbu}]
   $stage setPlacementStatus PLACED
   incr latches
 
