@@ -72,7 +72,7 @@ own-slvt:
 
 signoff: layout-all
 	@mkdir -p $(SIGNOFF_OUT); failed=0; for level in $(SIGNOFF_LEVELS); do \
-	  config=$$level$(GRADE_SUFFIX); \
+	  config=$${level}$(GRADE_SUFFIX); \
 	  echo "sign-off of $$config, log $(SIGNOFF_OUT)/$$config.log"; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$config.log 2>&1 || failed=$$((failed + 1)); \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \

@@ -18,6 +18,12 @@
 #   100 ps that 833 ps left them, and a pad of about 30 ps at SS still fits in 50.
 # - top_small_pad_setup_room: below that room and above this one, the pad is a
 #   small buffer of about 15 ps at SS instead (none at 4800).
+# - top_fast_registers: the top's ECO gives the registers and clock gates on
+#   failing paths the SLVT flavour before its first repair, with the port budgets
+#   of that repair (none at 4800, where those budgets alone would make it act).
+# - top_size_hold_buffers: a hold buffer that drives a shift-mode slew over the limit
+#   steps up to a plain buffer; at 714 ps one stood in the scan enable tree at 325
+#   ps (at 4800 none is sized, as in release 1.0).
 # - top_pad_at_port: an end that misses hold with no setup room at all gets its pad
 #   on the input port where the failing hold path starts, if that port keeps room.
 # - exit_lockup_at_port: each scan chain leaves u_bank3 through a lock-up latch and a
@@ -37,8 +43,8 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade $::env(GRADE)
 }
 set grade_settings {
-  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0}
-  5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1}
+  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0}
+  5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 top_fast_registers 1 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1}
 }
 if {![dict exists $grade_settings $grade]} {
   error "GRADE is 4800 or 5600, not $grade"

@@ -84,7 +84,7 @@ proc shift_slew_drivers {limit} {
 }
 
 # Two steps up each drive ladder, in the same threshold flavour. A hold buffer that
-# the repair put into a tree steps up to a plain buffer.
+# the repair put into a tree steps up to a plain buffer, by the grade's setting.
 proc size_up {instance} {
   set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -95,6 +95,9 @@ proc size_up {instance} {
   set master [get_property [get_cells $instance] ref_name]
   if {![regexp {^(.*)_ASAP7_75t_(\w+)$} $master -> base flavour]} {
     return 0
+  }
+  if {![grade_setting top_size_hold_buffers]} {
+    set ladders [lrange $ladders 0 end-1]
   }
   foreach ladder $ladders {
     set index [lsearch -exact $ladder $base]
@@ -188,7 +191,10 @@ proc fast_registers_on_failing_paths {} {
   }
   return $swapped
 }
-puts "eco registers to SLVT on failing paths: [fast_registers_on_failing_paths]"
+# At 4800 the first round runs as in release 1.0, without this step.
+if {[grade_setting top_fast_registers]} {
+  puts "eco registers to SLVT on failing paths: [fast_registers_on_failing_paths]"
+}
 repair_timing -setup -skip_pin_swap -skip_cell_moves -few_cells
 # The stage extracts as sign-off does. Hold then reads the same in both to 0.1 ps,
 # and up to 1.3 ps better here at a port's register, so 3 ps covers what is left.
