@@ -17,7 +17,9 @@ set ::views_without_driver 1
 set ::clock_tree_built [expr {$source ne "place"}]
 read_constraints
 set_layout_defaults
-if {$source eq "route"} {
+# A routed database (route, or the fix stage's, which is route.odb where nothing
+# needed a fix) is timed on its extraction, as sign-off times it.
+if {$source in {route fix}} {
   set def $level_dir/extraction/views_$corner.def
   file mkdir $level_dir/extraction
   write_def $def
