@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each finding came with a case that fails. A
 second pass over the fixed plan found six more cases (SR-1 to SR-6). The rules
 that fix them now stand in the GJE engine specification and the GJE engine
-interface. The table keeps the failing case, its severity, the fix and the test
+interface. The DDR5-5600 grade's plan and locked limits came with five findings of
+their own (G-1 to G-5, last in the table). The table keeps the failing case, its severity, the fix and the test
 or run that covers it.
 
 Bench runs are named by their plus-arguments, exactly as the design's list of
@@ -307,3 +308,28 @@ cases below were found and are settled as shown.
      - low
      - The specification states both, each with its source.
      - the specification, section Throughput
+   * - G-1
+     - The combining partition starts at 62.27% of a 20,105 um2 core; a 714 ps synthesis that grows its cells by 1.7% would leave the 62 +/- 1% window, and the partition die-area goal left no room to hold 62%.
+     - high
+     - The grade's partition limits carry no die-area goal and a partition may widen into its channel; the top's strip stays. At 714 ps the cells did not grow: gje_bank starts at 62.20% and gje_combine at 62.24% of the same cores, so no outline moved at either grade.
+     - floorplan checks of each level at the grade (own checks floorplan-*); run 2026-12-24-ddr5-5600
+   * - G-2
+     - An ECO at 5600 on a base that spends its SLVT on the merge paths would have neither slack nor SLVT room, and the SLVT check never read the ECO's layout.
+     - medium
+     - The base keeps +50 ps at SS from the column code flops and +48 ps from the S1 operand flops into the merges; the ECO's feed flops stand at the select cells from the first placement; the SLVT check reads both revisions at both grades. The ECO at 5600 closed at +21.2 ps with 141 cells added, 0 moved and 259 resized.
+     - run 2026-12-24-ddr5-5600; own check slvt of both revisions
+   * - G-3
+     - Port budgets scaled with the period (283 / 360 ps) would have assumed that the neighbours' clock-to-output and wires shrink with the clock.
+     - medium
+     - The requirements' 330 / 420 ps stand at 714 ps in the constraints and the locked limits; the engine's share is 359 ps in and 269 ps out. The input stage's head register misses setup from the s_axis ports by up to 7.9 ps at that budget (pending).
+     - sign-off slack of gje_top_5600; flat timing (run 2026-12-24-ddr5-5600)
+   * - G-4
+     - Scaling the combining partition's 0.82% drop by 1.4 / 1.2 gives about 0.96% against its 1.0% share.
+     - medium
+     - IR is checked by sign-off at each level of the grade with the scaled SRAM power; the 1.5 / 1.0% split stays.
+     - sign-off ir at each level of the grade (run 2026-12-24-ddr5-5600)
+   * - G-5
+     - Two layout lanes could push CI from 30 to 45 minutes.
+     - low
+     - CI runs the RTL lane once and a layout lane per grade side by side; the RTL-side runs are not repeated per grade.
+     - CI run time in the run table

@@ -632,8 +632,14 @@ scales with the clock: 3.5 x 1.4 / 1.2 = 4.08 mW per fakeram_256x128,
 per fakeregfile_64x64, that is 18.7 mW in u_combine and 4.08 + 32 x 1.75 =
 60.1 mW in each bank. The IR shares stay 1.5% for the top and 1.0% for each
 partition. Scaling alone takes the combining partition's drop of 0.82% at 4800 to
-about 0.82 x 1.4 / 1.2 = 0.96%, so its IR is checked on the grade's first layout,
-and its grid is strengthened only where that check needs it.
+about 0.82 x 1.4 / 1.2 = 0.96%. On the grade's first routed layouts with the 4800
+grid, the bank dropped 1.24% of VDD at its root clock buffer and the combining
+partition 1.03% of VDD and 1.37% of VSS at an SRAM clock buffer, where the clock's
+power, which also grows with the clock, adds to the SRAMs'. At the 5600 grade both
+partitions therefore have their M5 and M6 straps every 2.7 um instead of 5.4 um,
+which halves the runs along the rails and straps to each cell (section Power
+plan); the top's grid and the partitions' supply pins under the top's M7 straps
+are those of the 4800 grade.
 
 SLVT. SLVT cells stay at most 25% of the cells of each level, in each revision.
 The null-skipping ECO resizes cells of the combining partition, so the base
@@ -961,6 +967,9 @@ the top dropped 1.55% on VDD at one rail segment under the south band's output
 stage, where a clock buffer and a row of flops draw from its middle. The second
 pair meets no partition pin, and the top's signal pins keep 1 um clear of every
 strap.
+
+At the DDR5-5600 grade each partition's M5 and M6 straps stand every 2.7 um
+(section Speed grades); every other figure of the grid is the same.
 
 A partition's supply pins are only the M6 spots where the top's M7 straps cross
 its M6 straps, at local x = 20k + 5 (VDD) and 20k + 15 (VSS). Its own IR run is

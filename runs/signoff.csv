@@ -18,6 +18,25 @@ gje_bank,setup_slack_ns,0.020706
 gje_bank,synth_cells,13746
 gje_bank,timed_endpoints,19138
 gje_bank,wire_length_um,243611
+gje_bank_5600,bench_cycles,4738
+gje_bank_5600,bench_timed_end_ns,2274.1
+gje_bank_5600,bench_timed_start_ns,811.8
+gje_bank_5600,bench_tuples_per_cycle,4
+gje_bank_5600,bench_tuples_per_cycle_all_miss,3.063
+gje_bank_5600,bench_tuples_per_cycle_miss_spread,4
+gje_bank_5600,bench_tuples_per_cycle_one_bank,1.036
+gje_bank_5600,cell_area_um2,2515.76
+gje_bank_5600,core_area_um2,20227.1
+gje_bank_5600,die_area_um2,20805.1
+gje_bank_5600,excepted_endpoints,0
+gje_bank_5600,exceptions,1
+gje_bank_5600,hold_slack_ns,0.012757
+gje_bank_5600,period_ns,0.714
+gje_bank_5600,power_mw,67.773
+gje_bank_5600,setup_slack_ns,0.003451
+gje_bank_5600,synth_cells,13330
+gje_bank_5600,timed_endpoints,19138
+gje_bank_5600,wire_length_um,247085
 gje_combine,bench_cycles,4738
 gje_combine,bench_timed_end_ns,2653.1
 gje_combine,bench_timed_start_ns,947.1
@@ -37,6 +56,25 @@ gje_combine,setup_slack_ns,0.020846
 gje_combine,synth_cells,44077
 gje_combine,timed_endpoints,75508
 gje_combine,wire_length_um,406384
+gje_combine_5600,bench_cycles,4738
+gje_combine_5600,bench_timed_end_ns,2274.1
+gje_combine_5600,bench_timed_start_ns,811.8
+gje_combine_5600,bench_tuples_per_cycle,4
+gje_combine_5600,bench_tuples_per_cycle_all_miss,3.063
+gje_combine_5600,bench_tuples_per_cycle_miss_spread,4
+gje_combine_5600,bench_tuples_per_cycle_one_bank,1.036
+gje_combine_5600,cell_area_um2,10039.8
+gje_combine_5600,core_area_um2,20105.2
+gje_combine_5600,die_area_um2,20684.2
+gje_combine_5600,excepted_endpoints,0
+gje_combine_5600,exceptions,1
+gje_combine_5600,hold_slack_ns,0.002959
+gje_combine_5600,period_ns,0.714
+gje_combine_5600,power_mw,35.4142
+gje_combine_5600,setup_slack_ns,0.028736
+gje_combine_5600,synth_cells,43838
+gje_combine_5600,timed_endpoints,75508
+gje_combine_5600,wire_length_um,402447
 gje_combine_eco,bench_cycles,4738
 gje_combine_eco,bench_timed_end_ns,2653.1
 gje_combine_eco,bench_timed_start_ns,947.1

@@ -34,6 +34,9 @@
 #   which only the null-skipping ECO reads, are placed at the select cells that the
 #   ECO gates (flow/gje_combine/eco_feeds.tcl); at 714 ps the patched merge paths
 #   missed by 180 ps with those flops where the placer had left them.
+# - partition_dense_straps: each partition's M5 and M6 straps every 2.7 um instead of
+#   5.4 (flow/gje_bank/config.tcl, flow/gje_combine/config.tcl); at 714 ps the bank's
+#   drop reached 1.24% of VDD and the combining partition's 1.37% of VSS.
 # - hold_select_drivers: the combining partition's select decode cells, which the
 #   null-skipping ECO gates, are held through every repair; at 714 ps the repair
 #   after the clock tree remapped one of them.
@@ -43,8 +46,8 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade $::env(GRADE)
 }
 set grade_settings {
-  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0}
-  5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 top_fast_registers 1 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1}
+  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0 partition_dense_straps 0}
+  5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 top_fast_registers 1 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1 partition_dense_straps 1}
 }
 if {![dict exists $grade_settings $grade]} {
   error "GRADE is 4800 or 5600, not $grade"

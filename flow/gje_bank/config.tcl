@@ -25,6 +25,14 @@ set pin_edges {
 # their VSS current from the supply pins 10 um east, which binds the bank's drop
 # (runs/2026-12-23-signoff.rst).
 set m6_strap_pitch 5.4
+# At the DDR5-5600 grade the bank's clock power rises with the clock, and its drop
+# reached 1.24% of VDD at the root clock buffer with straps every 5.4 um; M5 and M6
+# straps every 2.7 um halve the rail and strap runs (flow/common/grade.tcl).
+source $::env(FLOW_DIR)/common/grade.tcl
+if {[grade_setting partition_dense_straps]} {
+  set m5_strap_pitch 2.7
+  set m6_strap_pitch 2.7
+}
 
 # placement
 set place_density 0.72

@@ -23,6 +23,15 @@ set pin_edges {
 # M6 straps of each rail every 5.4 um; the combining partition's drop stays within
 # its 1.0% share with them (runs/2026-12-23-signoff.rst).
 set m6_strap_pitch 5.4
+# At the DDR5-5600 grade the SRAM power and the clock power rise with the clock, and
+# the drop reached 1.03% of VDD and 1.37% of VSS at an SRAM clock buffer with straps
+# every 5.4 um; M5 and M6 straps every 2.7 um halve the rail and strap runs
+# (flow/common/grade.tcl).
+source $::env(FLOW_DIR)/common/grade.tcl
+if {[grade_setting partition_dense_straps]} {
+  set m5_strap_pitch 2.7
+  set m6_strap_pitch 2.7
+}
 
 # placement
 set place_density 0.72

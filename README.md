@@ -1,8 +1,8 @@
 # GJE hash groupjoin engine
 
 The GJE engine computes a hash groupjoin with eager pre-aggregation for an analytics
-accelerator, one engine per DDR5-4800 channel. It takes four tuples (32-bit key, 32-bit
-measure, null flag) per 256-bit beat at 1.2 GHz, combines them in four direct-mapped
+accelerator, one engine per DDR memory channel. It takes four tuples (32-bit key, 32-bit
+measure, null flag) per 256-bit beat, one beat per cycle, combines them in four direct-mapped
 slices of 64 partials, sends evicted partials over a crossbar to four join banks of
 1,024 dimension keys each, and drains SUM, COUNT, MIN or MAX per column for every
 built key. It is built in ASAP7 as a two-level layout: a combining partition
@@ -11,6 +11,13 @@ top level with the stream stages, the crossbar and the bands, in a 5:1 strip of
 892 x 178.47 um. At four columns the engine holds 148 SRAM macros. A null-skipping
 revision, an ECO on the combining partition, maps column-operation codes 4 to 7 to
 SUM, COUNT, MIN and MAX that skip null tuples.
+
+The engine comes in two speed grades of the same RTL on the same strip, so that either
+drops into the chip's engine slot: the DDR5-4800 grade at 1.2 GHz (833 ps, release 1.0,
+the default) and the DDR5-5600 grade at 1.4 GHz (714 ps, `GRADE=5600`, built in
+`build/5600`). The port budgets (330 ps in, 420 ps out), the uncertainty, the derates,
+the outline, the pins and the bumps are the same at both; the specification's section
+Speed grades derives what differs.
 
 ![The whole engine from every level's final layout: the top's cells (orange), the partitions' cells (light blue) and their 148 SRAMs (dark blue)](doc/images/gje_engine.png)
 
@@ -41,12 +48,49 @@ the operand selects kept as nets for the ECO and the crossbar revision that
 brings all-miss throughput from 2.331 to 3.063 tuples per cycle (the
 specification, section RTL freeze).
 
+## The DDR5-5600 grade
+
+Both revisions of the 5600 grade are laid out at full size on the same 892 x 178.47 um
+strip with the same RTL (run 2026-12-24-ddr5-5600). The partitions start at 62.20%
+(gje_bank) and 62.24% (gje_combine) of the 4800 grade's cores, so no outline moved.
+The grade's layout settings, each with the cause that the first layout at 714 ps
+showed, are in `flow/common/grade.tcl`; at 4800 they keep release 1.0's values, and
+the 4800 layouts rebuilt from this work are release 1.0's byte for byte (sha256 in the
+run record). Sign-off figures of the 5600 grade are in the run record and below;
+SIGNOFF5600_STATUS
+
+Open at 5600: flat timing across the levels, an own check, counts the top's port
+budgets from the mean clock arrival over every register of the engine and misses
+there (outputs by up to 51.0 ps at SS, inputs into the input stage's head register by
+up to 16.9 ps of hold at FF), while the top's own sign-off passes; it stands in
+`signoff/pending` as `flat_timing_5600`. The 4800 grade was not signed off again in
+this work: its layouts equal release 1.0's, whose verdicts stand. The runs with the
+release bars, the hand-off views of the 5600 grade (`make handoff GRADE=5600`) and
+its power and IR figures in the integration notes are not run yet.
+
 ## Targets and measured results
 
 Figures of the whole sign-off runs of release 1.0 (run 2026-12-23-release-1.0,
 `make signoff` at commit 6199cac from a clean checkout) unless the row names
 another run. Timing that touches an SRAM rests on the SRAMs' typical-only views
 and is an estimate.
+
+The 5600 grade's figures, beside the table of release 1.0 below:
+
+| target (specification) | DDR5-4800, release 1.0 (commit 6199cac) | DDR5-5600 (commit COMMIT5600) | run |
+|---|---|---|---|
+| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | SIGNOFF5600_VERDICTS | run 2026-12-23-release-1.0, run 2026-12-24-ddr5-5600 |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: SETUP5600 | as above |
+| hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | HOLD5600 | as above |
+| flat timing across the levels | met, both revisions | open: top port paths against the engine-wide mean (pending flat_timing_5600); every path between and inside levels met | run 2026-12-24-ddr5-5600 |
+| null-skipping ECO: at most 400 cells added or moved, base keeps 20 ps on the lengthened paths | 121 added, 0 moved; +5.2 ps after 966 threshold swaps | 141 added, 0 moved, 259 resized; base +50 ps on the operand-select paths; ECO +21.2 ps setup, +3.0 ps hold (flow) | run 2026-12-24-ddr5-5600 |
+| SLVT at most 25% of cells in each revision | 6.9% gje_bank, 2.2% gje_combine, 4.4% gje_top; engine 4.7% (base), 5.1% (null-skipping) | base 12.0% gje_bank, 11.8% gje_combine, 7.0% gje_top, 10.7% engine; null-skipping 12.3% gje_combine_eco, 10.9% engine | own check slvt |
+| IR drop (1.5% top, 1.0% per partition), SRAM power scaled to the clock | 0.73 / 0.82 / 1.09-1.13% | IR5600 | as above |
+| power at the sustained workload | 58.0 mW bank, 29.6 mW combine, 266.8 mW engine | POWER5600 | as above |
+| starting utilization 62% per partition, the 4800 strip | 62.12%, 62.34%; 892 x 178.47 um | 62.20%, 62.24%; the same strip, pins and bumps | run 2026-12-24-ddr5-5600 |
+| throughput in tuples per cycle | 4.000 workload and miss spread, 1.036 one bank | the same RTL and cycles: 4.000, 4.000, 1.036 (5.6 G tuples per second) | run 2026-12-23-crossbar |
+
+Release 1.0's full table:
 
 | target (specification) | measured | run (its record is in `runs/`) |
 |---|---|---|
@@ -96,7 +140,8 @@ The test command, which CI runs from a clean clone, is
 
     make ci
 
-It runs two lanes side by side. The RTL lane runs, per level, the sign-off
+It runs three lanes side by side: the RTL lane and a layout lane for each speed
+grade (the RTL and testbench are the same at both, so the RTL lane runs once). The RTL lane runs, per level, the sign-off
 command's lock, design, bench, coverage and mutant checks, then the four-state reset
 simulation of the RTL and the null-skipping revision's bench runs with their
 comparison against the base. The layout lane lays out every level at full size
@@ -109,6 +154,7 @@ layout lane also runs the null-skipping ECO (`make eco`, `make equiv-eco`,
 `make eco-grid-check`).
 
     make signoff     every level of both revisions to GDS, the sign-off command on each
+                     (GRADE=5600 for the DDR5-5600 grade, whose files are in build/5600)
                      (SIGNOFF_FLAGS=--record writes runs/signoff.csv; a later run with
                      --release compares with it), the own checks
     make handoff     GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF,
