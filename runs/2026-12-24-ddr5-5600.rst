@@ -166,23 +166,22 @@ again, and the 5600 top was laid out anew against the true views.
 What is left
 ------------
 
-With the partitions' views timed on their extraction, the 5600 top's own
-sign-off slack passes: setup 0.0 ps at the lock-up latches (which borrow) and
-positive at every flip-flop, hold +3.0 ps. Flat timing across the levels,
-the project's own check, counts the top's port budgets from the mean clock
-arrival over every register of the engine, partition flops included, and not
-from the top's own registers. At 714 ps the two references lie further apart
-than the 25 ps that the top's repair keeps for it: the ``m_axis_tdata``
-outputs miss setup at SS by up to 51.0 ps (291 ends) and input-port paths into
-the input stage's head register miss hold at FF by up to 16.9 ps (143 ends);
-every path between levels and inside the partitions meets timing flat.
-flat_timing_5600 stands in signoff/pending with these figures. The earlier
-attempts on the input stage's ends, on the views timed on placement estimates,
-were: SLVT and sizing of the registers and clock gate on failing paths (the
-gate's enable from -22.5 to -5.6 ps), hold pads sized to each end's setup room
-(hold -1.4 ps with whole pads; setup -14.7 ps with pads at 40 ps of room; -1.5
-and -10.6 ps with small buffers), and useful skew on the clock gate (blocked:
-the paths from its flops kept 7.5 ps).
+On the final 5600 layouts (dense partition straps, partition views on their
+extraction) the top's own repair ends with setup 0.0 ps at the lock-up latches
+and positive at every flip-flop, and hold +8.2 ps at FF. Flat timing across the
+levels, the project's own check, counts the top's port budgets from the mean
+clock arrival over every register of the engine, partition flops included, and
+not over the top's own registers. Flat setup meets everywhere (+0.3 ps at the
+worst flip-flop at SS), every path between and inside the levels meets hold,
+and only the ``m_axis_tdata`` outputs miss hold against that reference: by up
+to 13.9 ps at SS (35 ends) and 8.7 ps at FF (168 ends). At 4800 the top's repair
+keeps 25 ps of port margin for that reference; at 714 ps the references lie
+further apart. flat_timing_5600 stands in signoff/pending with these figures.
+On the earlier layouts, whose partition views were timed on placement
+estimates, three attempts on the input stage's ends (SLVT and sizing of the
+registers and clock gate on failing paths, hold pads sized to each end's setup
+room, useful skew on the clock gate) moved a miss of up to 7.9 ps between
+setup and hold of the same ends; with the true views those ends meet.
 
 The 4800 grade
 --------------

@@ -25,18 +25,18 @@ gje_bank_5600,bench_tuples_per_cycle,4
 gje_bank_5600,bench_tuples_per_cycle_all_miss,3.063
 gje_bank_5600,bench_tuples_per_cycle_miss_spread,4
 gje_bank_5600,bench_tuples_per_cycle_one_bank,1.036
-gje_bank_5600,cell_area_um2,2515.76
+gje_bank_5600,cell_area_um2,2508.27
 gje_bank_5600,core_area_um2,20227.1
 gje_bank_5600,die_area_um2,20805.1
 gje_bank_5600,excepted_endpoints,0
 gje_bank_5600,exceptions,1
-gje_bank_5600,hold_slack_ns,0.012757
+gje_bank_5600,hold_slack_ns,0.010738
 gje_bank_5600,period_ns,0.714
-gje_bank_5600,power_mw,67.773
-gje_bank_5600,setup_slack_ns,0.003451
+gje_bank_5600,power_mw,68.1373
+gje_bank_5600,setup_slack_ns,0.003197
 gje_bank_5600,synth_cells,13330
 gje_bank_5600,timed_endpoints,19138
-gje_bank_5600,wire_length_um,247085
+gje_bank_5600,wire_length_um,250230
 gje_combine,bench_cycles,4738
 gje_combine,bench_timed_end_ns,2653.1
 gje_combine,bench_timed_start_ns,947.1
@@ -63,18 +63,18 @@ gje_combine_5600,bench_tuples_per_cycle,4
 gje_combine_5600,bench_tuples_per_cycle_all_miss,3.063
 gje_combine_5600,bench_tuples_per_cycle_miss_spread,4
 gje_combine_5600,bench_tuples_per_cycle_one_bank,1.036
-gje_combine_5600,cell_area_um2,10039.8
+gje_combine_5600,cell_area_um2,10038.6
 gje_combine_5600,core_area_um2,20105.2
 gje_combine_5600,die_area_um2,20684.2
 gje_combine_5600,excepted_endpoints,0
 gje_combine_5600,exceptions,1
-gje_combine_5600,hold_slack_ns,0.002959
+gje_combine_5600,hold_slack_ns,0.003311
 gje_combine_5600,period_ns,0.714
-gje_combine_5600,power_mw,35.4142
-gje_combine_5600,setup_slack_ns,0.028736
+gje_combine_5600,power_mw,36.1643
+gje_combine_5600,setup_slack_ns,0.017618
 gje_combine_5600,synth_cells,43838
 gje_combine_5600,timed_endpoints,75508
-gje_combine_5600,wire_length_um,402447
+gje_combine_5600,wire_length_um,406205
 gje_combine_eco,bench_cycles,4738
 gje_combine_eco,bench_timed_end_ns,2653.1
 gje_combine_eco,bench_timed_start_ns,947.1

@@ -60,13 +60,15 @@ run record). Sign-off figures of the 5600 grade are in the run record and below;
 SIGNOFF5600_STATUS
 
 Open at 5600: flat timing across the levels, an own check, counts the top's port
-budgets from the mean clock arrival over every register of the engine and misses
-there (outputs by up to 51.0 ps at SS, inputs into the input stage's head register by
-up to 16.9 ps of hold at FF), while the top's own sign-off passes; it stands in
-`signoff/pending` as `flat_timing_5600`. The 4800 grade was not signed off again in
-this work: its layouts equal release 1.0's, whose verdicts stand. The runs with the
-release bars, the hand-off views of the 5600 grade (`make handoff GRADE=5600`) and
-its power and IR figures in the integration notes are not run yet.
+budgets from the mean clock arrival over every register of the engine; against that
+reference the `m_axis_tdata` outputs miss hold by up to 13.9 ps at SS and 8.7 ps at FF,
+while setup meets everywhere and every path between and inside the levels meets
+(`flat_timing_5600` in `signoff/pending`). Sign-off of the null-skipping revision at 5600
+(gje_combine_eco_5600, gje_top_eco_5600), the runs with the release bars, `make signoff`
+from a clean checkout for each grade, and the hand-off views of the 5600 grade
+(`make handoff GRADE=5600`) with the grade's clock arrival in the integration notes are
+not run yet. The 4800 grade was not signed off again: its layouts equal release 1.0's,
+whose verdicts stand.
 
 ## Targets and measured results
 
@@ -82,7 +84,7 @@ The 5600 grade's figures, beside the table of release 1.0 below:
 | sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | SIGNOFF5600_VERDICTS | run 2026-12-23-release-1.0, run 2026-12-24-ddr5-5600 |
 | core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: SETUP5600 | as above |
 | hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | HOLD5600 | as above |
-| flat timing across the levels | met, both revisions | open: top port paths against the engine-wide mean (pending flat_timing_5600); every path between and inside levels met | run 2026-12-24-ddr5-5600 |
+| flat timing across the levels | met, both revisions | setup met (+0.3 ps at SS); m_axis_tdata outputs miss hold by up to 13.9 ps against the engine-wide mean (pending flat_timing_5600); every path between and inside the levels met | run 2026-12-24-ddr5-5600 |
 | null-skipping ECO: at most 400 cells added or moved, base keeps 20 ps on the lengthened paths | 121 added, 0 moved; +5.2 ps after 966 threshold swaps | 141 added, 0 moved, 259 resized; base +50 ps on the operand-select paths; ECO +21.2 ps setup, +3.0 ps hold (flow) | run 2026-12-24-ddr5-5600 |
 | SLVT at most 25% of cells in each revision | 6.9% gje_bank, 2.2% gje_combine, 4.4% gje_top; engine 4.7% (base), 5.1% (null-skipping) | base 12.0% gje_bank, 11.8% gje_combine, 7.0% gje_top, 10.7% engine; null-skipping 12.3% gje_combine_eco, 10.9% engine | own check slvt |
 | IR drop (1.5% top, 1.0% per partition), SRAM power scaled to the clock | 0.73 / 0.82 / 1.09-1.13% | IR5600 | as above |
