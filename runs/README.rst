@@ -281,6 +281,24 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
      - 0
      - \-
+   * - 2026-12-24-ddr5-5600
+     - all levels, DDR5-5600 grade (714 ps), first layout with release 1.0's scripts
+     - routed; top through its ECO stage
+     - gje_bank -0.8, gje_combine +7.3, gje_top -15.6 (flat, 63 ends), null-skipping ECO -42.8
+     - gje_top -306 (flat)
+     - gje_bank -12.1 at SS; gje_top -40.7 at SS (flat)
+     - \-
+     - 0
+     - \-
+   * - 2026-12-24-ddr5-5600
+     - all levels, DDR5-5600 grade, final layouts
+     - sign-off with --record: gje_bank_5600 and gje_combine_5600 SIGNOFF PASS; own checks; flat timing
+     - sign-off +3.2 (gje_bank), +17.6 (gje_combine); top 0.0 at latches in its ECO stage; flat +0.3 at a flip-flop; ECO +17.4 (flow)
+     - 0
+     - sign-off +10.7, +3.3; flat: m_axis_tdata outputs -13.9 at SS against the engine-wide mean (pending)
+     - \-
+     - 0
+     - \-
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions and, for the crossbar
