@@ -183,6 +183,65 @@ registers and clock gate on failing paths, hold pads sized to each end's setup
 room, useful skew on the clock gate) moved a miss of up to 7.9 ps between
 setup and hold of the same ends; with the true views those ends meet.
 
+Sign-off of the final 5600 layouts
+----------------------------------
+
+Layouts of commit 6c13216 (``GRADE=5600 make layout-all THREADS=4``), each
+configuration run alone with ``signoff run signoff/NAME.toml -j 8`` or ``-j 10``
+and ``--record``, one after the other, while CI rehearsals ran beside them::
+
+  SIGNOFF PASS gje_bank_5600: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS gje_combine_5600: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS gje_top_5600: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures at 714 ps (ps for slack; setup at SS, hold at the worst corner)
+   :header-rows: 1
+
+   * - level
+     - setup
+     - hold
+     - IR drop
+     - power
+   * - gje_bank_5600
+     - +3.2
+     - +10.7
+     - 0.54%
+     - 68.1 mW (60.1 mW of it the SRAMs)
+   * - gje_combine_5600
+     - +17.6
+     - +3.3
+     - 0.67%
+     - 36.2 mW (18.8 mW the SRAMs)
+   * - gje_top_5600
+     - 0.0 at the lock-up latches, which borrow
+     - +8.2
+     - 1.13%
+     - 315.1 mW, the engine at the sustained workload
+
+gje_top_5600 also gives the strip's goals (159,195 um2, 4.998:1), throughput
+4.000 on the workload and while misses spread and 1.036 on one bank, and a mean
+clock arrival of 529.0 ps. The earlier sign-off runs on the layouts before the
+denser straps gave gje_bank_5600 and gje_combine_5600 SIGNOFF FAIL on ir alone
+(1.24% and 1.37%).
+
+Own checks at 5600 (``GRADE=5600 make own-checks``): all pass, flat timing of both
+revisions as OPEN under flat_timing_5600 (null-skipping revision: hold -11.2 ps
+at SS and -8.2 ps at FF on the same outputs, setup met). SLVT: 12.0% gje_bank,
+11.8% gje_combine, 7.0% gje_top, 10.7% over the engine; null-skipping revision
+12.3% gje_combine_eco, 10.9% over the engine.
+
+The null-skipping ECO on the final base: patched -77.1 ps, repaired +17.4 ps setup
+and +3.3 ps hold in its stage, 119 cells added, 0 moved, 462 resized; proved
+equal to the patched RTL (own check equiv-eco); supply wiring equal to the
+base's, and the null-skipping top's GDS equal to the base top's in 364 cells
+but the combining partition. The final base keeps +28.5 ps at SS from the column
+code flops and +33.7 ps from the S1 operand flops into the merges, measured by a
+timing session on the final netlist and SPEF (not an own check).
+
+Not run in this work: gje_top_eco_5600's sign-off, the runs with the release
+bars, ``make signoff`` from a clean checkout at either grade, the sign-off of the
+4800 grade (its layouts equal release 1.0's), and ``make handoff GRADE=5600``.
+
 The 4800 grade
 --------------
 

@@ -57,7 +57,7 @@ The grade's layout settings, each with the cause that the first layout at 714 ps
 showed, are in `flow/common/grade.tcl`; at 4800 they keep release 1.0's values, and
 the 4800 layouts rebuilt from this work are release 1.0's byte for byte (sha256 in the
 run record). Sign-off figures of the 5600 grade are in the run record and below;
-SIGNOFF5600_STATUS
+the base's three levels give SIGNOFF PASS (gje_bank_5600 27 checks, gje_combine_5600 27, gje_top_5600 29; run with `--record`, layouts of commit 6c13216), and every own check passes at 5600, flat timing with its pending row.
 
 Open at 5600: flat timing across the levels, an own check, counts the top's port
 budgets from the mean clock arrival over every register of the engine; against that
@@ -79,16 +79,16 @@ and is an estimate.
 
 The 5600 grade's figures, beside the table of release 1.0 below:
 
-| target (specification) | DDR5-4800, release 1.0 (commit 6199cac) | DDR5-5600 (commit COMMIT5600) | run |
+| target (specification) | DDR5-4800, release 1.0 (commit 6199cac) | DDR5-5600 (commit 6c13216) | run |
 |---|---|---|---|
-| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | SIGNOFF5600_VERDICTS | run 2026-12-23-release-1.0, run 2026-12-24-ddr5-5600 |
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: SETUP5600 | as above |
-| hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | HOLD5600 | as above |
+| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | gje_bank_5600, gje_combine_5600 and gje_top_5600 SIGNOFF PASS; gje_combine_eco_5600 ECO5600_VERDICT; gje_top_eco_5600 not run yet | run 2026-12-23-release-1.0, run 2026-12-24-ddr5-5600 |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: gje_bank +3.2, gje_combine +17.6, gje_top 0.0 at lock-up latches (flow: positive at every flip-flop); null-skipping ECO +17.4 in its stage | as above |
+| hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | gje_bank +10.7, gje_combine +3.3, gje_top +8.2 ps | as above |
 | flat timing across the levels | met, both revisions | setup met (+0.3 ps at SS); m_axis_tdata outputs miss hold by up to 13.9 ps against the engine-wide mean (pending flat_timing_5600); every path between and inside the levels met | run 2026-12-24-ddr5-5600 |
-| null-skipping ECO: at most 400 cells added or moved, base keeps 20 ps on the lengthened paths | 121 added, 0 moved; +5.2 ps after 966 threshold swaps | 141 added, 0 moved, 259 resized; base +50 ps on the operand-select paths; ECO +21.2 ps setup, +3.0 ps hold (flow) | run 2026-12-24-ddr5-5600 |
+| null-skipping ECO: at most 400 cells added or moved, base keeps 20 ps on the lengthened paths | 121 added, 0 moved; +5.2 ps after 966 threshold swaps | 119 added, 0 moved, 462 resized; patched -77.1 ps, repaired +17.4 ps setup and +3.3 ps hold (flow); the final base keeps +28.5 ps at SS from the column code flops and +33.7 ps from the S1 operand flops into the merges (a timing query on the final netlist and SPEF, not an own check); proved equal to the patched RTL (own check equiv-eco) | run 2026-12-24-ddr5-5600 |
 | SLVT at most 25% of cells in each revision | 6.9% gje_bank, 2.2% gje_combine, 4.4% gje_top; engine 4.7% (base), 5.1% (null-skipping) | base 12.0% gje_bank, 11.8% gje_combine, 7.0% gje_top, 10.7% engine; null-skipping 12.3% gje_combine_eco, 10.9% engine | own check slvt |
-| IR drop (1.5% top, 1.0% per partition), SRAM power scaled to the clock | 0.73 / 0.82 / 1.09-1.13% | IR5600 | as above |
-| power at the sustained workload | 58.0 mW bank, 29.6 mW combine, 266.8 mW engine | POWER5600 | as above |
+| IR drop (1.5% top, 1.0% per partition), SRAM power scaled to the clock | 0.73 / 0.82 / 1.09-1.13% | gje_bank 0.54%, gje_combine 0.67% (M5 and M6 straps every 2.7 um at 5600), gje_top 1.13% | as above |
+| power at the sustained workload | 58.0 mW bank, 29.6 mW combine, 266.8 mW engine | 68.1 mW bank, 36.2 mW combine, 315.1 mW engine | as above |
 | starting utilization 62% per partition, the 4800 strip | 62.12%, 62.34%; 892 x 178.47 um | 62.20%, 62.24%; the same strip, pins and bumps | run 2026-12-24-ddr5-5600 |
 | throughput in tuples per cycle | 4.000 workload and miss spread, 1.036 one bank | the same RTL and cycles: 4.000, 4.000, 1.036 (5.6 G tuples per second) | run 2026-12-23-crossbar |
 
