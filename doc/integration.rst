@@ -339,3 +339,25 @@ The only change seen at the ports is that column codes 4 to 7 skip tuples whose
 null flag is set (GJE engine specification, section Null-skipping revision).
 The base revision treats those codes as 0 to 3, so software that sends only
 codes 0 to 3 sees no difference.
+
+DDR5-5600 grade
+===============
+
+The DDR5-5600 grade (``GRADE=5600``) drops into the same slot: the same 892 x
+178.47 um strip, pins, pin order and bump lattice as the 4800 grade, with ``clk``
+at 714 ps in function mode and 10 ns in shift mode (GJE engine specification,
+section Speed grades). What changes for integration:
+
+- Port budgets stay 330 ps in and 420 ps out from the mean clock arrival at the
+  port registers, so the neighbours keep their time; inside the engine an input
+  has 359 ps and an output 269 ps.
+- Clock arrival: the sign-off of the grade's top gives a mean clock arrival of
+  529.0 ps at the registers (run 2026-12-24-ddr5-5600), which the chip's tree
+  delivers early, as at 4800. The arrival by corner and the port delays per corner
+  come from ``make handoff GRADE=5600``, which has not been run yet.
+- IR shares stay 1.5% for the top and 1.0% for each partition, with the SRAM power
+  scaled to the clock (4.08, 1.75 and 1.17 mW); sign-off gave 1.13% at the top,
+  0.54% in the bank and 0.67% in the combining partition, whose M5 and M6 straps
+  stand every 2.7 um at this grade.
+- Engine power at the sustained workload: 315.1 mW (sign-off of gje_top_5600).
+
