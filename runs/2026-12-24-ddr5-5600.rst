@@ -193,6 +193,7 @@ and ``--record``, one after the other, while CI rehearsals ran beside them::
   SIGNOFF PASS gje_bank_5600: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
   SIGNOFF PASS gje_combine_5600: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
   SIGNOFF PASS gje_top_5600: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS gje_combine_eco_5600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table:: Sign-off figures at 714 ps (ps for slack; setup at SS, hold at the worst corner)
    :header-rows: 1
@@ -237,6 +238,13 @@ base's, and the null-skipping top's GDS equal to the base top's in 364 cells
 but the combining partition. The final base keeps +28.5 ps at SS from the column
 code flops and +33.7 ps from the S1 operand flops into the merges, measured by a
 timing session on the final netlist and SPEF (not an own check).
+
+gje_combine_eco_5600 gives +17.6 ps setup, +3.3 ps hold, IR 0.67% and 119 cells
+added and moved against its limit of 400.
+
+CI rehearsals on clean clones: 49 of 49 steps passed at commit 2c71d56 (45
+minutes) and at commit 642b5cb (43 minutes), each while sign-off runs shared the
+machine.
 
 Not run in this work: gje_top_eco_5600's sign-off, the runs with the release
 bars, ``make signoff`` from a clean checkout at either grade, the sign-off of the

@@ -95,6 +95,26 @@ gje_combine_eco,setup_slack_ns,0.005192
 gje_combine_eco,synth_cells,44148
 gje_combine_eco,timed_endpoints,75508
 gje_combine_eco,wire_length_um,408917
+gje_combine_eco_5600,bench_cycles,4738
+gje_combine_eco_5600,bench_timed_end_ns,2274.1
+gje_combine_eco_5600,bench_timed_start_ns,811.8
+gje_combine_eco_5600,bench_tuples_per_cycle,4
+gje_combine_eco_5600,bench_tuples_per_cycle_all_miss,3.063
+gje_combine_eco_5600,bench_tuples_per_cycle_miss_spread,4
+gje_combine_eco_5600,bench_tuples_per_cycle_one_bank,1.036
+gje_combine_eco_5600,cell_area_um2,10049.7
+gje_combine_eco_5600,core_area_um2,20105.2
+gje_combine_eco_5600,die_area_um2,20684.2
+gje_combine_eco_5600,eco_cells_added_and_moved,119
+gje_combine_eco_5600,excepted_endpoints,0
+gje_combine_eco_5600,exceptions,1
+gje_combine_eco_5600,hold_slack_ns,0.003311
+gje_combine_eco_5600,period_ns,0.714
+gje_combine_eco_5600,power_mw,36.1809
+gje_combine_eco_5600,setup_slack_ns,0.017606
+gje_combine_eco_5600,synth_cells,44088
+gje_combine_eco_5600,timed_endpoints,75508
+gje_combine_eco_5600,wire_length_um,406880
 gje_top,bench_cycles,4738
 gje_top,bench_timed_end_ns,2653.1
 gje_top,bench_timed_start_ns,947.1

@@ -63,8 +63,8 @@ Open at 5600: flat timing across the levels, an own check, counts the top's port
 budgets from the mean clock arrival over every register of the engine; against that
 reference the `m_axis_tdata` outputs miss hold by up to 13.9 ps at SS and 8.7 ps at FF,
 while setup meets everywhere and every path between and inside the levels meets
-(`flat_timing_5600` in `signoff/pending`). Sign-off of the null-skipping revision at 5600
-(gje_combine_eco_5600, gje_top_eco_5600), the runs with the release bars, `make signoff`
+(`flat_timing_5600` in `signoff/pending`). Sign-off of the null-skipping top at 5600
+(gje_top_eco_5600; gje_combine_eco_5600 passes), the runs with the release bars, `make signoff`
 from a clean checkout for each grade, and the hand-off views of the 5600 grade
 (`make handoff GRADE=5600`) with the grade's clock arrival in the integration notes are
 not run yet. The 4800 grade was not signed off again: its layouts equal release 1.0's,
@@ -81,7 +81,7 @@ The 5600 grade's figures, beside the table of release 1.0 below:
 
 | target (specification) | DDR5-4800, release 1.0 (commit 6199cac) | DDR5-5600 (commit 6c13216) | run |
 |---|---|---|---|
-| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | gje_bank_5600, gje_combine_5600 and gje_top_5600 SIGNOFF PASS; gje_combine_eco_5600 ECO5600_VERDICT; gje_top_eco_5600 not run yet | run 2026-12-23-release-1.0, run 2026-12-24-ddr5-5600 |
+| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | gje_bank_5600, gje_combine_5600 and gje_top_5600 SIGNOFF PASS; gje_combine_eco_5600 SIGNOFF PASS (29 checks, +17.6 / +3.3 ps, 119 cells added and moved); gje_top_eco_5600 not run yet | run 2026-12-23-release-1.0, run 2026-12-24-ddr5-5600 |
 | core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: gje_bank +3.2, gje_combine +17.6, gje_top 0.0 at lock-up latches (flow: positive at every flip-flop); null-skipping ECO +17.4 in its stage | as above |
 | hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | gje_bank +10.7, gje_combine +3.3, gje_top +8.2 ps | as above |
 | flat timing across the levels | met, both revisions | setup met (+0.3 ps at SS); m_axis_tdata outputs miss hold by up to 13.9 ps against the engine-wide mean (pending flat_timing_5600); every path between and inside the levels met | run 2026-12-24-ddr5-5600 |
