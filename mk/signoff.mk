@@ -75,7 +75,7 @@ signoff: layout-all
 	  config=$${level}$(GRADE_SUFFIX); \
 	  echo "sign-off of $$config, log $(SIGNOFF_OUT)/$$config.log"; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$config.log 2>&1 || failed=$$((failed + 1)); \
-	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$config.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	test $$failed -eq 0

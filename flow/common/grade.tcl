@@ -40,14 +40,20 @@
 # - hold_select_drivers: the combining partition's select decode cells, which the
 #   null-skipping ECO gates, are held through every repair; at 714 ps the repair
 #   after the clock tree remapped one of them.
+# - top_output_hold_margin: hold margin in ps that the top's ECO keeps on the paths
+#   to the output ports. Flat timing across the levels counts the port budgets from
+#   the mean clock arrival over every register of the engine, which lay up to 24 ps
+#   from the top's own mean at 833 ps, and 34 ps at FF and 67 ps at SS from it on the
+#   first 714 ps layout, where the m_axis_tdata outputs then missed hold by up to
+#   13.9 ps at SS and 8.7 ps at FF in flat timing.
 
 set grade 4800
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade $::env(GRADE)
 }
 set grade_settings {
-  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0 partition_dense_straps 0}
-  5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 top_fast_registers 1 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1 partition_dense_straps 1}
+  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0 partition_dense_straps 0 top_output_hold_margin 25}
+  5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 top_fast_registers 1 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1 partition_dense_straps 1 top_output_hold_margin 45}
 }
 if {![dict exists $grade_settings $grade]} {
   error "GRADE is 4800 or 5600, not $grade"

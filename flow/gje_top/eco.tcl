@@ -204,13 +204,15 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 # Ends that the repair leaves under the margin (RSZ-0064) get a delay cell in front
 # of the pin itself, so that the driver's other loads keep their timing. An end is
 # padded only where setup at SS keeps the grade's room (flow/common/grade.tcl).
-# Paths from the input ports and to the output ports keep 25 ps: flat timing across
-# the levels counts their budgets from the mean clock arrival over every register of
-# the engine, which lay up to 24 ps from the top's own mean on the strip. An output
-# port gets its delay cell behind the driver of its net.
+# Paths from the input ports keep 25 ps, and those to the output ports the grade's
+# margin (flow/common/grade.tcl): flat timing across the levels counts their budgets
+# from the mean clock arrival over every register of the engine, which lay up to
+# 24 ps from the top's own mean on the strip at 833 ps and up to 67 ps at 714 ps. An
+# output port gets its delay cell behind the driver of its net.
 set pad_cell HB1xp67_ASAP7_75t_R
 set port_hold_margin 25
 proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
+  set output_hold_margin [grade_setting top_output_hold_margin]
   set padded 0
   set cells [dict create]
   set port_pads {}
@@ -222,7 +224,7 @@ proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
       lappend paths {*}[find_timing_paths -from [all_inputs] -path_delay min -corner $corner \
                           -group_path_count 2000 -endpoint_path_count 1 -slack_max $port_hold_margin]
       lappend paths {*}[find_timing_paths -to [all_outputs] -path_delay min -corner $corner \
-                          -group_path_count 2000 -endpoint_path_count 1 -slack_max $port_hold_margin]
+                          -group_path_count 2000 -endpoint_path_count 1 -slack_max $output_hold_margin]
       foreach path $paths {
         set pin [get_property $path endpoint]
         if {[get_full_name $pin] in [lmap end $ends {get_full_name $end}]} {

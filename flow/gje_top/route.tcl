@@ -54,12 +54,14 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-file mkdir $::env(LEVEL_DIR)/final
+# The routed DEF stays beside its parasitics: final/ holds the ECO stage's files
+# alone, which are not rewritten when the ECO's database comes out the same.
+file mkdir $::env(LEVEL_DIR)/extraction
 write_db $::env(LEVEL_DIR)/route.odb
-write_def $::env(LEVEL_DIR)/final/gje_top.def
+write_def $::env(LEVEL_DIR)/extraction/route.def
 
 # figures
-extract_def $::env(LEVEL_DIR)/final/gje_top.def $::env(LEVEL_DIR)/extraction/route.spef
+extract_def $::env(LEVEL_DIR)/extraction/route.def $::env(LEVEL_DIR)/extraction/route.spef
 read_spef $::env(LEVEL_DIR)/extraction/route.spef
 report_worst_slack -max
 report_tns
