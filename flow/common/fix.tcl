@@ -54,6 +54,9 @@ set before [fix_figures before]
 
 if {![fix_needed $before]} {
   file copy -force $level_dir/route.odb $level_dir/fix.odb
+  # the copy keeps route.odb's date, older than this stage's stamp; give it this
+  # run's date, or every make would run the stage again
+  file mtime $level_dir/fix.odb [clock seconds]
   puts "fix: no negative slack; fix.odb is route.odb unchanged"
   report_stage fix
   exit 0
