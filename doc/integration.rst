@@ -351,10 +351,17 @@ section Speed grades). What changes for integration:
 - Port budgets stay 330 ps in and 420 ps out from the mean clock arrival at the
   port registers, so the neighbours keep their time; inside the engine an input
   has 359 ps and an output 269 ps.
-- Clock arrival: the sign-off of the grade's top gives a mean clock arrival of
-  529.0 ps at the registers (run 2026-12-24-ddr5-5600), which the chip's tree
-  delivers early, as at 4800. The arrival by corner and the port delays per corner
-  come from ``make handoff GRADE=5600``, which has not been run yet.
+- Clock arrival: the sign-off of the grade's top (layouts of commit 467f0af, run
+  2026-12-24-release-1.1) gives a mean clock arrival at the registers of 529.1 ps at
+  SS, 377.0 ps at TT and 291.6 ps at FF, the same in both modes, which the chip's
+  tree delivers early, as at 4800. The stand-alone SDC files and timing reports
+  per mode and corner come from ``make handoff GRADE=5600`` under
+  ``build/5600/handoff``; each stand-alone SDC agrees with the project's
+  constraints within 0.001 ps on every port path (run 2026-12-24-release-1.1).
+- Hold at the output ports: the top keeps 45 ps of hold on its paths to the
+  output ports at this grade (25 ps at 4800), so that flat timing across the
+  levels, which counts the budgets from the mean over every register of the
+  engine, also meets (+3.3 ps at FF).
 - IR shares stay 1.5% for the top and 1.0% for each partition, with the SRAM power
   scaled to the clock (4.08, 1.75 and 1.17 mW); sign-off gave 1.13% at the top,
   0.54% in the bank and 0.67% in the combining partition, whose M5 and M6 straps

@@ -138,7 +138,9 @@ project needs its own scripts for a shift simulation through each of the eight
 chains at every level, allowing for the inverting scan flops (GJE engine
 specification, section Scan), a short four-state simulation in which no control
 output is unknown after reset, and flat timing across the hierarchy. These
-scripts are planned and have not run yet.
+are the own checks scan-shift-all, reset-xcheck and flat-timing of ``make
+own-checks``, which ``make signoff`` runs at each grade; CI's layout lane runs the
+shift per level, the four-state run of the routed netlists and flat timing.
 
 Null-skipping revision
 ======================

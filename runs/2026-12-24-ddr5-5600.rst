@@ -246,9 +246,11 @@ CI rehearsals on clean clones: 49 of 49 steps passed at commit 2c71d56 (45
 minutes) and at commit 642b5cb (43 minutes), each while sign-off runs shared the
 machine.
 
-Not run in this work: gje_top_eco_5600's sign-off, the runs with the release
-bars, ``make signoff`` from a clean checkout at either grade, the sign-off of the
-4800 grade (its layouts equal release 1.0's), and ``make handoff GRADE=5600``.
+Not run on the layouts of commit 6c13216: gje_top_eco_5600's sign-off, the runs
+with the release bars, ``make signoff`` from a clean checkout at either grade, the
+sign-off of the 4800 grade (its layouts equal release 1.0's), and ``make handoff
+GRADE=5600``. They ran on the layouts of commit 467f0af and are recorded in
+2026-12-24-release-1.1.
 
 The 4800 grade
 --------------
@@ -273,3 +275,31 @@ repair set off, and the sizing of a hold buffer in the scan enable tree. The
 apply at 5600 only), but their files changed, so release 1.0's sign-off
 verdicts rest on these equal layouts; the sign-off command was not run again
 on the 4800 grade in this work.
+
+Output hold against the engine-wide mean
+----------------------------------------
+
+Commit 467f0af. On the final layouts above, flat timing missed hold only at the
+``m_axis_tdata`` outputs. The top's ECO kept 25 ps of hold on the port paths,
+measured against the top's own mean clock arrival; flat timing counts the same
+budgets from the mean over every register of the engine, which lay 33.6 ps
+later at FF and 67.1 ps later at SS (``m_axis_tdata[103]``: +24.9 ps at FF in
+the top's frame, -8.7 ps in flat timing; ``m_axis_tdata[224]``: +53.2 ps and
+-13.9 ps at SS). Those outputs keep 57.8 ps or more of setup at SS, so the fix
+is a wider hold margin on the output paths alone: ``top_output_hold_margin`` in
+``flow/common/grade.tcl`` is 45 ps at 5600 and 25 ps at 4800, as before. The
+top's ECO then placed 529 hold pads (100 before) and ended with setup 0.0 ps at
+the lock-up latches and hold +19.0 ps at SS and +5.9 ps at FF in its stage.
+
+Flat timing (own check, ``GRADE=5600 make flat-timing``, both revisions): setup
+0.0 ps at the lock-up latches and +2.4 ps at the worst flip-flop at SS, hold
++3.3 ps at FF and +16.1 ps at SS, in both modes; the null-skipping revision gives
+the same figures. flat_timing_5600 left signoff/pending, which is now empty.
+
+The same commit moves the routed top's DEF out of ``final/``. The route stage
+wrote it there, and when the ECO stage's database came out the same as before,
+the final stage was not redone and ``final/`` kept the route's DEF: the 4800
+top's DEF read 862b25f262a5 instead of 20eb955a212a after the route stage was
+redone. The partitions and all other stages are unchanged; the 4800 layouts,
+rebuilt from this commit in a clean clone, are release 1.0's byte for byte again
+(the eight sha256 prefixes above).

@@ -299,6 +299,24 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
      - 0
      - \-
+   * - 2026-12-24-ddr5-5600
+     - gje_top, DDR5-5600 grade
+     - 45 ps hold margin on the paths to the output ports in the top's ECO stage (commit 467f0af); flat timing of both revisions
+     - flat 0.0 at the latches, +2.4 at a flip-flop
+     - 0
+     - ECO stage +5.9 (FF), +19.0 (SS); flat +3.3 (FF), +16.1 (SS); pending empty
+     - \-
+     - 0
+     - \-
+   * - 2026-12-24-release-1.1
+     - all five configurations of both grades
+     - make signoff GRADE=5600 with --record from a clean checkout of 467f0af, own checks, hand-off; 4800 layouts equal release 1.0's, own checks; runs with the release bars
+     - sign-off at 5600 +3.2, +17.6, 0.0 (latches), +17.6 (gje_combine_eco)
+     - 0
+     - sign-off at 5600 +10.7, +3.3, +5.9, +3.3
+     - \-
+     - 0
+     - \-
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions and, for the crossbar

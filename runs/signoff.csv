@@ -142,19 +142,19 @@ gje_top_5600,bench_tuples_per_cycle,4
 gje_top_5600,bench_tuples_per_cycle_all_miss,3.063
 gje_top_5600,bench_tuples_per_cycle_miss_spread,4
 gje_top_5600,bench_tuples_per_cycle_one_bank,1.036
-gje_top_5600,cell_area_um2,8151.27
+gje_top_5600,cell_area_um2,8176.51
 gje_top_5600,core_area_um2,159190
 gje_top_5600,die_area_um2,159195
 gje_top_5600,die_aspect,4.99804
 gje_top_5600,excepted_endpoints,40
 gje_top_5600,exceptions,2
-gje_top_5600,hold_slack_ns,0.008209
+gje_top_5600,hold_slack_ns,0.005914
 gje_top_5600,period_ns,0.714
-gje_top_5600,power_mw,315.097
+gje_top_5600,power_mw,315.1
 gje_top_5600,setup_slack_ns,0
 gje_top_5600,synth_cells,26810
 gje_top_5600,timed_endpoints,52238
-gje_top_5600,wire_length_um,898684
+gje_top_5600,wire_length_um,898778
 gje_top_eco,bench_cycles,4738
 gje_top_eco,bench_timed_end_ns,2653.1
 gje_top_eco,bench_timed_start_ns,947.1
@@ -175,3 +175,23 @@ gje_top_eco,setup_slack_ns,0
 gje_top_eco,synth_cells,26968
 gje_top_eco,timed_endpoints,52278
 gje_top_eco,wire_length_um,885832
+gje_top_eco_5600,bench_cycles,4738
+gje_top_eco_5600,bench_timed_end_ns,2274.1
+gje_top_eco_5600,bench_timed_start_ns,811.8
+gje_top_eco_5600,bench_tuples_per_cycle,4
+gje_top_eco_5600,bench_tuples_per_cycle_all_miss,3.063
+gje_top_eco_5600,bench_tuples_per_cycle_miss_spread,4
+gje_top_eco_5600,bench_tuples_per_cycle_one_bank,1.036
+gje_top_eco_5600,cell_area_um2,8176.51
+gje_top_eco_5600,core_area_um2,159190
+gje_top_eco_5600,die_area_um2,159195
+gje_top_eco_5600,die_aspect,4.99804
+gje_top_eco_5600,excepted_endpoints,40
+gje_top_eco_5600,exceptions,2
+gje_top_eco_5600,hold_slack_ns,0.005914
+gje_top_eco_5600,period_ns,0.714
+gje_top_eco_5600,power_mw,315.117
+gje_top_eco_5600,setup_slack_ns,0
+gje_top_eco_5600,synth_cells,26810
+gje_top_eco_5600,timed_endpoints,52238
+gje_top_eco_5600,wire_length_um,898778

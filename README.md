@@ -21,8 +21,9 @@ Speed grades derives what differs.
 
 ![The whole engine from every level's final layout: the top's cells (orange), the partitions' cells (light blue) and their 148 SRAMs (dark blue)](doc/images/gje_engine.png)
 
-Both revisions are laid out at full size to GDS on the 5:1 strip and signed off.
-One `make signoff` from a clean checkout with an empty build folder built every
+Both revisions of both grades are laid out at full size to GDS on the 5:1 strip
+and signed off; release 1.1 holds both grades (section The DDR5-5600 grade). At the
+DDR5-4800 grade, one `make signoff` from a clean checkout with an empty build folder built every
 level of both revisions and ran the sign-off command on each: gje_bank,
 gje_combine and gje_top end in SIGNOFF PASS, and so do the null-skipping
 revision's partition and top, gje_combine_eco and gje_top_eco (run
@@ -54,45 +55,54 @@ Both revisions of the 5600 grade are laid out at full size on the same 892 x 178
 strip with the same RTL (run 2026-12-24-ddr5-5600). The partitions start at 62.20%
 (gje_bank) and 62.24% (gje_combine) of the 4800 grade's cores, so no outline moved.
 The grade's layout settings, each with the cause that the first layout at 714 ps
-showed, are in `flow/common/grade.tcl`; at 4800 they keep release 1.0's values, and
-the 4800 layouts rebuilt from this work are release 1.0's byte for byte (sha256 in the
-run record). Sign-off figures of the 5600 grade are in the run record and below;
-the base's three levels give SIGNOFF PASS (gje_bank_5600 27 checks, gje_combine_5600 27, gje_top_5600 29; run with `--record`, layouts of commit 6c13216), and every own check passes at 5600, flat timing with its pending row.
+showed, are in `flow/common/grade.tcl`; at 4800 they keep release 1.0's values.
 
-Open at 5600: flat timing across the levels, an own check, counts the top's port
-budgets from the mean clock arrival over every register of the engine; against that
-reference the `m_axis_tdata` outputs miss hold by up to 13.9 ps at SS and 8.7 ps at FF,
-while setup meets everywhere and every path between and inside the levels meets
-(`flat_timing_5600` in `signoff/pending`). Sign-off of the null-skipping top at 5600
-(gje_top_eco_5600; gje_combine_eco_5600 passes), the runs with the release bars, `make signoff`
-from a clean checkout for each grade, and the hand-off views of the 5600 grade
-(`make handoff GRADE=5600`) with the grade's clock arrival in the integration notes are
-not run yet. The 4800 grade was not signed off again: its layouts equal release 1.0's,
-whose verdicts stand.
+Release 1.1 holds both grades from one commit, 467f0af (run
+2026-12-24-release-1.1). `make signoff GRADE=5600 SIGNOFF_FLAGS=--record` from a
+fresh clone with an empty build folder built every level of both revisions and
+gave SIGNOFF PASS for all five configurations of the grade (gje_bank_5600 27
+checks, gje_combine_5600 27, gje_top_5600 29, gje_combine_eco_5600 29,
+gje_top_eco_5600 29), and every own check passed, flat timing of both revisions
+among them. The 4800 layouts built from the same commit in a second fresh clone
+are release 1.0's byte for byte, and every own check passes on them.
+Each of the five configurations of the 5600 grade then passed the sign-off command's release bars (`--release`, against that record). `make handoff GRADE=5600` gave both revisions' views of the
+grade with a manifest; the integration notes give the grade's clock arrival by
+corner, port budgets and IR shares. Nothing stands in `signoff/pending`. The
+commit after 467f0af that changes a script, 2358ba6, only dates the fix stage's
+unchanged copy of the routed database, so that a second make runs nothing; the
+layouts are the same files.
+
+Open at 5600: the bank keeps only +3.2 ps of setup at SS; the rest is as at 4800
+(the drc windows, the SRAM estimates, the four mutant survivors).
 
 ## Targets and measured results
 
-Figures of the whole sign-off runs of release 1.0 (run 2026-12-23-release-1.0,
-`make signoff` at commit 6199cac from a clean checkout) unless the row names
-another run. Timing that touches an SRAM rests on the SRAMs' typical-only views
-and is an estimate.
+Timing that touches an SRAM rests on the SRAMs' typical-only views and is an
+estimate, at both grades.
 
-The 5600 grade's figures, beside the table of release 1.0 below:
+The figures of both grades side by side. The 4800 column is release 1.0's
+(commit 6199cac); the 4800 layouts of commit 467f0af are the same files byte for
+byte. The 5600 column comes from the layouts of commit 467f0af and the sign-off
+and own checks of run 2026-12-24-release-1.1.
 
-| target (specification) | DDR5-4800, release 1.0 (commit 6199cac) | DDR5-5600 (commit 6c13216) | run |
+| target (specification) | DDR5-4800, release 1.0 (commit 6199cac) | DDR5-5600, release 1.1 (commit 467f0af) | run |
 |---|---|---|---|
-| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | gje_bank_5600, gje_combine_5600 and gje_top_5600 SIGNOFF PASS; gje_combine_eco_5600 SIGNOFF PASS (29 checks, +17.6 / +3.3 ps, 119 cells added and moved); gje_top_eco_5600 not run yet | run 2026-12-23-release-1.0, run 2026-12-24-ddr5-5600 |
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: gje_bank +3.2, gje_combine +17.6, gje_top 0.0 at lock-up latches (flow: positive at every flip-flop); null-skipping ECO +17.4 in its stage | as above |
-| hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | gje_bank +10.7, gje_combine +3.3, gje_top +8.2 ps | as above |
-| flat timing across the levels | met, both revisions | setup met (+0.3 ps at SS); m_axis_tdata outputs miss hold by up to 13.9 ps against the engine-wide mean (pending flat_timing_5600); every path between and inside the levels met | run 2026-12-24-ddr5-5600 |
-| null-skipping ECO: at most 400 cells added or moved, base keeps 20 ps on the lengthened paths | 121 added, 0 moved; +5.2 ps after 966 threshold swaps | 119 added, 0 moved, 462 resized; patched -77.1 ps, repaired +17.4 ps setup and +3.3 ps hold (flow); the final base keeps +28.5 ps at SS from the column code flops and +33.7 ps from the S1 operand flops into the merges (a timing query on the final netlist and SPEF, not an own check); proved equal to the patched RTL (own check equiv-eco) | run 2026-12-24-ddr5-5600 |
-| SLVT at most 25% of cells in each revision | 6.9% gje_bank, 2.2% gje_combine, 4.4% gje_top; engine 4.7% (base), 5.1% (null-skipping) | base 12.0% gje_bank, 11.8% gje_combine, 7.0% gje_top, 10.7% engine; null-skipping 12.3% gje_combine_eco, 10.9% engine | own check slvt |
+| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | all five configurations SIGNOFF PASS: gje_bank_5600, gje_combine_5600, gje_top_5600, gje_combine_eco_5600, gje_top_eco_5600 | run 2026-12-23-release-1.0, run 2026-12-24-release-1.1 |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: gje_bank +3.2, gje_combine +17.6, gje_combine_eco +17.6, gje_top 0.0 at lock-up latches, which borrow | as above |
+| hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | gje_bank +10.7, gje_combine +3.3, gje_combine_eco +3.3, gje_top +5.9 ps (at FF; +19.0 ps at SS) | as above |
+| flat timing across the levels (own check) | met, both revisions: +9.2 and +5.3 ps at a flip-flop, hold +1.4 and +2.0 ps | met, both revisions: 0.0 ps at the lock-up latches, +2.4 ps at the worst flip-flop at SS, hold +3.3 ps at FF and +16.1 ps at SS | as above |
+| null-skipping ECO: at most 400 cells added or moved, base keeps 20 ps on the lengthened paths | 121 added, 0 moved; +5.2 ps after 966 threshold swaps | 119 added, 0 moved, 462 resized; patched -77.1 ps, repaired +17.4 ps setup and +3.3 ps hold in its stage; the base keeps +28.5 ps at SS from the column code flops and +33.7 ps from the S1 operand flops into the merges (a timing query on the final netlist and SPEF, run 2026-12-24-ddr5-5600, not an own check); proved equal to the patched RTL (own check equiv-eco) | run 2026-12-24-ddr5-5600, run 2026-12-24-release-1.1 |
+| SLVT at most 25% of cells in each revision | 6.9% gje_bank, 2.2% gje_combine, 4.4% gje_top; engine 4.7% (base), 5.1% (null-skipping) | base 10.4% gje_bank, 11.3% gje_combine, 12.3% gje_top, 11.3% over the engine; null-skipping 12.0% gje_combine_eco, 11.5% over the engine | own check slvt |
 | IR drop (1.5% top, 1.0% per partition), SRAM power scaled to the clock | 0.73 / 0.82 / 1.09-1.13% | gje_bank 0.54%, gje_combine 0.67% (M5 and M6 straps every 2.7 um at 5600), gje_top 1.13% | as above |
-| power at the sustained workload | 58.0 mW bank, 29.6 mW combine, 266.8 mW engine | 68.1 mW bank, 36.2 mW combine, 315.1 mW engine | as above |
-| starting utilization 62% per partition, the 4800 strip | 62.12%, 62.34%; 892 x 178.47 um | 62.20%, 62.24%; the same strip, pins and bumps | run 2026-12-24-ddr5-5600 |
+| power at the sustained workload | 58.0 mW bank, 29.6 mW combine, 266.8 mW engine | 68.1 mW bank, 36.2 mW combine, 315.1 mW engine (both revisions) | as above |
+| placed cells | 18,948 bank, 62,171 combine, 48,812 top; 186,775 over the engine | 19,494 bank, 61,956 combine (62,075 null-skipping), 61,349 top; 201,281 over the engine | as above |
+| starting utilization 62% per partition, the 4800 strip | 62.12%, 62.34%; 892 x 178.47 um | 62.20%, 62.24%; the same strip (159,195 um2, 4.998:1), pins and bumps | run 2026-12-24-ddr5-5600 |
 | throughput in tuples per cycle | 4.000 workload and miss spread, 1.036 one bank | the same RTL and cycles: 4.000, 4.000, 1.036 (5.6 G tuples per second) | run 2026-12-23-crossbar |
+| clock arrival at the registers (mean, func mode) | 547.8 ps SS, 306.0 ps FF | 529.1 ps SS, 377.0 ps TT, 291.6 ps FF | run 2026-12-24-release-1.1 |
 
-Release 1.0's full table:
+Release 1.0's full table, from the whole sign-off runs of release 1.0 (run
+2026-12-23-release-1.0, `make signoff` at commit 6199cac from a clean checkout)
+unless the row names another run:
 
 | target (specification) | measured | run (its record is in `runs/`) |
 |---|---|---|
@@ -161,7 +171,8 @@ layout lane also runs the null-skipping ECO (`make eco`, `make equiv-eco`,
                      --release compares with it), the own checks
     make handoff     GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF,
                      stand-alone SDC and timing reports per mode and corner of each level
-                     of both revisions under build/handoff/, with a manifest
+                     of both revisions under build/handoff/ (build/5600/handoff/ with
+                     GRADE=5600), with a manifest
     make eco-top     the null-skipping top's GDS (the base top with the ECO partition)
                      and its views
     make flat-timing REVISION=eco
