@@ -190,7 +190,7 @@ then every own check again::
 
   make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=12 THREADS=4
 
-@RELEASE4800@
+This run started at 17:55; its verdicts are not in this record yet.
 
 Hand-off of the DDR5-5600 grade
 -------------------------------
