@@ -190,7 +190,19 @@ then every own check again::
 
   make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=12 THREADS=4
 
-This run started at 17:55; its verdicts are not in this record yet.
+It ran from 17:55 to 19:17: the layout step found every level built (it ran the
+partitions' fix stages again with the same result, the fault that commit 2358ba6
+removes), the five sign-off runs took 75 minutes and the own checks 6::
+
+  SIGNOFF PASS gje_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_combine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS gje_combine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and all 17 own checks passed again. The 4800 grade passes the release bars at
+every level of both revisions from commit 467f0af, with the same check counts as
+release 1.0's runs with the release bars.
 
 Hand-off of the DDR5-5600 grade
 -------------------------------
@@ -226,8 +238,8 @@ Not checked
 
 * The 4800 grade's ``--record`` runs were not repeated; its record is release
   1.0's, on byte-equal layouts.
-* The own checks ran in the record run of each grade, not again after the
-  release runs (the files did not change between them).
+* The 5600 own checks ran in the record run, not again after the runs with the
+  release bars (the files did not change between them).
 * The drc check runs the deck on the windows that the command draws at each top
   (324 of 1,620); the other windows were not checked.
 * Timing and power of the SRAMs rest on their typical-only views and the

@@ -57,14 +57,16 @@ strip with the same RTL (run 2026-12-24-ddr5-5600). The partitions start at 62.2
 The grade's layout settings, each with the cause that the first layout at 714 ps
 showed, are in `flow/common/grade.tcl`; at 4800 they keep release 1.0's values.
 
-Release 1.1 holds both grades from one commit, 467f0af (run
-2026-12-24-release-1.1). `make signoff GRADE=5600 SIGNOFF_FLAGS=--record` from a
+Release 1.1 holds both grades from one commit, 467f0af, and is recorded in
+`runs/2026-12-24-release-1.1.rst`. `make signoff GRADE=5600 SIGNOFF_FLAGS=--record` from a
 fresh clone with an empty build folder built every level of both revisions and
 gave SIGNOFF PASS for all five configurations of the grade (gje_bank_5600 27
 checks, gje_combine_5600 27, gje_top_5600 29, gje_combine_eco_5600 29,
 gje_top_eco_5600 29), and every own check passed, flat timing of both revisions
 among them. The 4800 layouts built from the same commit in a second fresh clone
-are release 1.0's byte for byte, and every own check passes on them.
+are release 1.0's byte for byte; there, `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS for all five 4800 configurations against release 1.0's record,
+and every own check passed.
 Each of the five configurations of the 5600 grade then passed the sign-off command's release bars (`--release`, against that record). `make handoff GRADE=5600` gave both revisions' views of the
 grade with a manifest; the integration notes give the grade's clock arrival by
 corner, port budgets and IR shares. Nothing stands in `signoff/pending`. The
@@ -87,7 +89,7 @@ and own checks of run 2026-12-24-release-1.1.
 
 | target (specification) | DDR5-4800, release 1.0 (commit 6199cac) | DDR5-5600, release 1.1 (commit 467f0af) | run |
 |---|---|---|---|
-| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS | all five configurations SIGNOFF PASS: gje_bank_5600, gje_combine_5600, gje_top_5600, gje_combine_eco_5600, gje_top_eco_5600 | run 2026-12-23-release-1.0, run 2026-12-24-release-1.1 |
+| sign-off, every check, both modes, SS, TT and FF | all five configurations SIGNOFF PASS; again with the release bars at commit 467f0af (run 2026-12-24-release-1.1) | all five configurations SIGNOFF PASS: gje_bank_5600, gje_combine_5600, gje_top_5600, gje_combine_eco_5600, gje_top_eco_5600 | run 2026-12-23-release-1.0, run 2026-12-24-release-1.1 |
 | core clock, setup at SS with 5% OCV and 25 ps uncertainty | 833 ps: gje_bank +20.7, gje_combine +20.8, gje_combine_eco +5.2, gje_top 0.0 at lock-up latches | 714 ps: gje_bank +3.2, gje_combine +17.6, gje_combine_eco +17.6, gje_top 0.0 at lock-up latches, which borrow | as above |
 | hold at SS, TT and FF | gje_bank +6.0, gje_combine +1.5, gje_combine_eco +2.0, gje_top +6.1 ps | gje_bank +10.7, gje_combine +3.3, gje_combine_eco +3.3, gje_top +5.9 ps (at FF; +19.0 ps at SS) | as above |
 | flat timing across the levels (own check) | met, both revisions: +9.2 and +5.3 ps at a flip-flop, hold +1.4 and +2.0 ps | met, both revisions: 0.0 ps at the lock-up latches, +2.4 ps at the worst flip-flop at SS, hold +3.3 ps at FF and +16.1 ps at SS | as above |
