@@ -64,7 +64,7 @@ LAYOUT_COMMON := flow/common/settings.tcl flow/$(LEVEL)/config.tcl $(SDC_FILE) /
 STAGE_floorplan := flow/common/floorplan.tcl flow/common/grade.tcl flow/common/macros.tcl flow/common/power_grid.tcl \
   flow/common/scan_swap.tcl flow/$(LEVEL)/macros.tcl
 STAGE_place := flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/macros.tcl flow/$(LEVEL)/pins.tcl \
-  flow/common/grade.tcl $(wildcard flow/$(LEVEL)/eco_feeds.tcl)
+  flow/common/grade.tcl flow/common/spares.tcl $(wildcard flow/$(LEVEL)/eco_feeds.tcl flow/$(LEVEL)/nullskip_spares.tcl)
 STAGE_cts := flow/common/cts.tcl flow/common/sram_clocks.tcl
 STAGE_groute := flow/common/groute.tcl flow/common/vt_recovery.tcl
 STAGE_route := flow/common/route.tcl $(EXTRACTION)

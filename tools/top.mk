@@ -41,7 +41,8 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.hash
 # scripts that each stage sources
 TOP_STAGE_floorplan := flow/gje_top/floorplan.tcl flow/gje_top/libraries.tcl flow/gje_top/power_grid.tcl \
   flow/common/scan_swap.tcl
-TOP_STAGE_place := flow/gje_top/place.tcl flow/gje_top/libraries.tcl flow/gje_top/scan_stitch.tcl flow/common/grade.tcl
+TOP_STAGE_place := flow/gje_top/place.tcl flow/gje_top/libraries.tcl flow/gje_top/scan_stitch.tcl flow/common/grade.tcl \
+  flow/common/spares.tcl
 TOP_STAGE_cts := flow/gje_top/cts.tcl flow/gje_top/libraries.tcl flow/common/grade.tcl
 TOP_STAGE_route := flow/gje_top/route.tcl flow/gje_top/libraries.tcl flow/common/grade.tcl $(EXTRACTION)
 
