@@ -27,9 +27,12 @@ eco-grid-check:
 	python3 scripts/eco_grid_check $(BUILD)/gje_combine/final/gje_combine.def \
 	  $(BUILD)/gje_combine_eco/final/gje_combine.def
 
-# The null-skipping top's GDS against the base top's: every cell but the combining
-# partition (and library cells placed only inside it) must be the same
+# The null-skipping revision's GDS against the base's, at the partition and at the
+# top: every cell is the same, and the combining partition differs only on M1 to M9
+# and their vias, so that both revisions share one set of base masks
 .PHONY: eco-top-check
 eco-top-check:
+	$(PYTHON) scripts/compare_gds_cells $(BUILD)/gje_combine/final/gje_combine.gds \
+	  $(BUILD)/gje_combine_eco/final/gje_combine.gds --metal-only gje_combine
 	$(PYTHON) scripts/compare_gds_cells $(BUILD)/gje_top/final/gje_top.gds \
-	  $(BUILD)/gje_top_eco/final/gje_top.gds --differs gje_combine
+	  $(BUILD)/gje_top_eco/final/gje_top.gds --metal-only gje_combine

@@ -13,15 +13,14 @@ synth = "$build/synth/gje_combine.v"
 def = "$build/final/gje_combine.def"
 gds = "$build/final/gje_combine.gds"
 
-# The ECO adds cells, and the repair sizes some start cells in place; no start
-# cell moves. The signal layers M1 to M6 and the vias between them are not held:
-# the router reroutes nets next to the changed ones on every layer up to M6, also
-# where the changed nets themselves route on M2 to M4 (run record "Null-skipping
-# ECO of the combining partition"). The supply wiring on those layers is compared
-# by make eco-grid-check. The layers above M6 carry no partition wiring and are held.
+# The ECO is a metal-only change of the base: its gates are spares that the base
+# already holds, so the cells, their places and the fill are the base's, and so are
+# the layers below M1. The router may reroute signal nets beside the changed ones on
+# M1 to M6; the supply wiring there is compared by make eco-grid-check. The layers
+# above M6 carry no partition wiring and are held.
 [frozen]
 start = "$base/final/gje_combine.def"
-keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
+keep = ["outline", "pins", "pin_order", "clock_tree", "placement", "base_layers"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[goal]]
@@ -68,4 +67,4 @@ lib = "build/5600/macros/fakeregfile_64x64.lib"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan of the base layout and the chains are stitched by location after its placement; the ECO adds no flop"
+reason = "scan flops, spare flops included, are swapped in or placed in the base layout and stitched by location after its placement; the ECO adds no flop"

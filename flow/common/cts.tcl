@@ -1,6 +1,7 @@
 # Clock tree, SRAM clocks, and timing repair behind the tree
 
 source $::env(FLOW_DIR)/common/settings.tcl
+set ::keep_patch_margin 1
 
 read_libraries
 read_db $level_dir/place.odb

@@ -11,6 +11,7 @@
 # negative slack is passed on unchanged, byte for byte.
 
 source $::env(FLOW_DIR)/common/settings.tcl
+set ::keep_patch_margin 1
 source $::env(FLOW_DIR)/common/extraction.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 

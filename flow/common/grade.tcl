@@ -1,8 +1,9 @@
 # Settings that differ by speed grade (GRADE=4800 or 5600, from make)
 #
-# The 4800 grade keeps the settings of release 1.0, so that its layouts stay the same
-# byte for byte. The 5600 grade's settings answer what its first layout showed (run
-# record "DDR5-5600 grade"):
+# The 4800 grade kept the settings of release 1.0 until release 1.2, whose spares
+# change every layout; the two null-skipping settings below now hold at both
+# grades. The 5600 grade's settings answer what its first layout showed (run record
+# "DDR5-5600 grade"):
 # - top_place_setup_margin: the top's repair at placement runs on ideal clocks, but
 #   the top's flops are clocked about 600 ps after clk at SS, to match the
 #   partitions' flops, and the 5% derates then cost up to 60 ps on paths whose
@@ -33,13 +34,16 @@
 # - eco_feeds_at_selects: the S1 null flop and the code bit 2 flops of each slice,
 #   which only the null-skipping ECO reads, are placed at the select cells that the
 #   ECO gates (flow/gje_combine/eco_feeds.tcl); at 714 ps the patched merge paths
-#   missed by 180 ps with those flops where the placer had left them.
+#   missed by 180 ps with those flops where the placer had left them. From release
+#   1.2 both grades do so, since the null-skipping revision is a metal-only change
+#   whose spares stand beside the same select cells.
 # - partition_dense_straps: each partition's M5 and M6 straps every 2.7 um instead of
 #   5.4 (flow/gje_bank/config.tcl, flow/gje_combine/config.tcl); at 714 ps the bank's
 #   drop reached 1.24% of VDD and the combining partition's 1.37% of VSS.
 # - hold_select_drivers: the combining partition's select decode cells, which the
 #   null-skipping ECO gates, are held through every repair; at 714 ps the repair
-#   after the clock tree remapped one of them.
+#   after the clock tree remapped one of them. From release 1.2 at both grades, for
+#   the spare gates that stand beside them.
 # - top_output_hold_margin: hold margin in ps that the top's ECO keeps on the paths
 #   to the output ports. Flat timing across the levels counts the port budgets from
 #   the mean clock arrival over every register of the engine, which lay up to 24 ps
@@ -52,7 +56,7 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade $::env(GRADE)
 }
 set grade_settings {
-  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 0 exit_lockup_at_port 0 eco_feeds_at_selects 0 partition_dense_straps 0 top_output_hold_margin 25}
+  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 1 exit_lockup_at_port 0 eco_feeds_at_selects 1 partition_dense_straps 0 top_output_hold_margin 25}
   5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 top_fast_registers 1 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1 partition_dense_straps 1 top_output_hold_margin 45}
 }
 if {![dict exists $grade_settings $grade]} {

@@ -1,6 +1,7 @@
 # Global routing and repair on routed estimates
 
 source $::env(FLOW_DIR)/common/settings.tcl
+set ::keep_patch_margin 1
 
 read_libraries
 read_db $level_dir/cts.odb

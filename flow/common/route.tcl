@@ -1,6 +1,7 @@
 # Detailed routing
 
 source $::env(FLOW_DIR)/common/settings.tcl
+set ::keep_patch_margin 1
 source $::env(FLOW_DIR)/common/extraction.tcl
 
 read_libraries

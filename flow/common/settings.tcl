@@ -25,9 +25,17 @@ proc read_technology {} {
 }
 
 # The SDC names its mode, and the flow times the functional one.
+# The layout stages of the combining partition after its placement also keep the
+# null-skipping patch's measured cost on the selects that it gates
+# (flow/gje_combine/nullskip_spares.tcl); views and the ECO read the SDC alone.
 proc read_constraints {{mode func}} {
   set ::SIGNOFF_MODE $mode
   read_sdc $::env(SDC_FILE)
+  set margins $::level_dir/nullskip_margin.tcl
+  if {[info exists ::keep_patch_margin] && $::keep_patch_margin && [file exists $margins]} {
+    source $margins
+    puts "null-skipping patch margin kept ($margins)"
+  }
 }
 
 # wires and cells

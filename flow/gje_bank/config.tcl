@@ -41,3 +41,15 @@ set place_density 0.72
 set max_routing_layer M6
 set scan_chains 8
 set utilization_target 62.0
+
+# spares (flow/common/spares.tcl)
+# Every register lies within 20 um of a whole cluster. A cluster takes about 1.9 um of
+# that reach and legalization up to 2 more, which leaves 16 um from its centre.
+set spare_reach 20.0
+# The channels between the SRAM stacks are 8.1 um wide inside the halos, so a register
+# at a channel's wall lies 4 um across from its column of clusters, and 12 um along
+# it is left: a cluster every 24 um.
+set spare_channel_pitch 24.0
+# The strips north and south of the stacks (7.6 and 8.5 um) get one row each; a
+# cluster every 24 um along it leaves 12 um along and 4 um across.
+set spare_pitch 24.0

@@ -40,3 +40,16 @@ set place_density 0.72
 set max_routing_layer M6
 set scan_chains 8
 set utilization_target 62.0
+
+# spares (flow/common/spares.tcl)
+# Every register lies within 20 um of a whole cluster. A cluster takes about 1.9 um of
+# that reach and legalization up to 2 more, which leaves 16 um from its centre.
+set spare_reach 20.0
+# The channels between the register files are 9.8 and 11.4 um wide inside the halos,
+# so a register at the wider channel's wall lies 5.7 um across from its column of
+# clusters, and 10.3 um along it is left: a cluster every 20 um.
+set spare_channel_pitch 20.0
+# The open half north of the register files is 60 um tall: rows of clusters every
+# 24 um along, staggered, put the outer rows 4 um in from its edges and the others
+# 20 um apart.
+set spare_pitch 24.0

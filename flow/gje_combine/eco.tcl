@@ -1,4 +1,4 @@
-# Null-skipping ECO on the routed combining partition
+# Null-skipping ECO on the routed combining partition, in metal only
 
 source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
@@ -54,263 +54,134 @@ proc eco_find {kind name} {
   error "eco: no [string tolower $kind] $name"
 }
 
-# One gate of the patch: its inputs on existing nets, its output on a new net that
-# takes over the given load pins. It is placed at the middle of those loads, and
-# the legalizer moves it to the nearest free site.
+# One gate of the patch, laid on the spare that stands for it beside its select
+# (flow/gje_combine/nullskip_spares.tcl): its inputs leave their tie for the
+# patch's nets, and its output takes over the given load pins on a new net.
 proc eco_gate {name master_name pins output loads} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco: no master $master_name"
+  if {![regsub {^eco_skip_} $name spare_nullskip_ spare_name]} {
+    error "eco: gate $name has no spare"
   }
-  set inst [odb::dbInst_create $block $master $name]
-  dict for {pin net_name} $pins {
-    [$inst findITerm $pin] connect [eco_find Net $net_name]
+  set spare [eco_find Inst $spare_name]
+  regsub {_ASAP7_75t_.*$} $master_name {} function
+  if {![string match ${function}_ASAP7_75t_* [[$spare getMaster] getName]]} {
+    error "eco: spare $spare_name is [[$spare getMaster] getName], not a $function"
   }
+  eco_spare_connect $spare $pins
   set net [odb::dbNet_create $block $output]
-  [$inst findITerm Y] connect $net
-  set sum_x 0
-  set sum_y 0
+  [$spare findITerm Y] connect $net
   foreach load $loads {
     lassign $load load_name pin
-    set load_inst [eco_find Inst $load_name]
-    set iterm [$load_inst findITerm $pin]
-    $iterm disconnect
-    $iterm connect $net
-    set box [$load_inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr ::eco_moved_pins
+    eco_move_pin [[eco_find Inst $load_name] findITerm $pin] $net
   }
-  set count [llength $loads]
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $inst setPlacementStatus PLACED
-  lappend ::eco_gates $inst
+  $spare setDoNotTouch 1
+  lappend ::eco_used $spare
 }
 
-# Legal places for new cells alone, then a route of the nets whose pins changed.
-# Every start cell is locked, resized or not, so none moves.
-proc eco_place_and_route {start nets round} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Inputs of a spare from its tie to the given nets; the spare and its tie net are
+# dont_touch, which is lifted for the change and set again by the caller.
+proc eco_spare_connect {spare pins} {
+  $spare setDoNotTouch 0
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      $net setDoNotTouch 0
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  dict for {pin net_name} $pins {
+    set iterm [$spare findITerm $pin]
+    $iterm disconnect
+    $iterm connect [eco_find Net $net_name]
   }
-  check_placement -verbose
-  set cleared [eco_clear_changed_wires $nets]
-  puts "eco round $round: $cleared wires taken out for routing again"
-  global_route -end_incremental
-  set drc_report $::reports/eco_drc_$round.rpt
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::max_routing_layer \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M3 -verbose 1
-  return [eco_router_markers $drc_report]
+}
+
+proc eco_move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  incr ::eco_moved_pins
 }
 
 # timing as routed
 extract_and_read eco_before
 report_eco_figures before
 
-# patch
-remove_fillers
+# patch on the spares
+# Nothing is added, moved, removed or resized, and the fill stays: only the changed
+# nets lose their wires and are routed again.
 set cells [eco_cells]
 set nets [eco_nets]
-set ::eco_gates {}
+set ::eco_used {}
 set ::eco_moved_pins 0
-# The global route of the changed nets is held to M2 to M4. The detailed router
-# still takes long ones up to M6 (the code feeds run on M5 and M6), so the grid
-# is compared separately by make eco-grid-check.
-set_routing_layers -signal M2-M4
 global_route -start_incremental
 source $::env(ECO_PATCH)
-puts "eco patch: [llength $::eco_gates] gates, $::eco_moved_pins load pins moved to gated nets"
+puts "eco patch: [llength $::eco_used] gates on spares, $::eco_moved_pins load pins moved to gated nets"
 
-# feed buffers
-# The null and code flops drove only their scan neighbour before, and they stand
-# away from the operand logic. Each now feeds its gates through a buffer placed
-# at the flop, which then drives a short wire instead of some 20 fF.
-set feeds [dict create]
-foreach inst $::eco_gates {
-  foreach pin {A1 A2} {
-    set iterm [$inst findITerm $pin]
-    dict lappend feeds [[$iterm getNet] getName] $iterm
-  }
-}
-set feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set feed_count 0
-set repeater_count 0
-set repeater_distance 100
-dict for {net_name iterms} $feeds {
-  set net [$block findNet $net_name]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# Each slice's null flop feeds twelve gates across four columns, through the spare
+# buffer beside it.
+set feeds 0
+foreach feed [$block getInsts] {
+  if {![regexp {^spare_nullskip_(u_slice\d+)_feed$} [$feed getName] -> slice]} continue
+  set null_net [[eco_find Inst "$slice.s1_null\$_DFF_P_"] findITerm QN]
+  set null_net [$null_net getNet]
+  set gate_pins {}
+  foreach iterm [$null_net getITerms] {
+    if {[lsearch -exact $::eco_used [$iterm getInst]] >= 0} {
+      lappend gate_pins $iterm
     }
   }
-  if {$driver eq "NULL"} {
-    error "eco: net $net_name has no driver"
+  if {[llength $gate_pins] == 0} {
+    error "eco: no gate of $slice reads its null flop"
   }
-  set buffer [odb::dbInst_create $block $feed_master eco_feed_$feed_count]
-  set feed_net [odb::dbNet_create $block eco_feed_${feed_count}_net]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $feed_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $feed_net
+  eco_spare_connect $feed [list A [$null_net getName]]
+  set feed_net [odb::dbNet_create $block "eco_feed_${slice}_net"]
+  [$feed findITerm Y] connect $feed_net
+  foreach iterm $gate_pins {
+    eco_move_pin $iterm $feed_net
   }
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend ::eco_gates $buffer
-
-  # The code flops of columns 2 and 3 stand up to 180 um from their slice's gates.
-  # Such a wire reached the gates about 40 ps late with a 120 ps slope, so a feed
-  # longer than repeater_distance gets a second buffer halfway to its gates.
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set count [llength $iterms]
-  lassign [$driver getLocation] driver_x driver_y
-  set loads_x [expr {$sum_x / $count}]
-  set loads_y [expr {$sum_y / $count}]
-  set distance [expr {abs($loads_x - $driver_x) + abs($loads_y - $driver_y)}]
-  if {$distance > $repeater_distance * 1000} {
-    set repeater [odb::dbInst_create $block $feed_master eco_repeater_$feed_count]
-    set repeater_net [odb::dbNet_create $block eco_repeater_${feed_count}_net]
-    [$repeater findITerm A] connect $feed_net
-    [$repeater findITerm Y] connect $repeater_net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $repeater_net
-    }
-    $repeater setLocation [expr {($driver_x + $loads_x) / 2}] [expr {($driver_y + $loads_y) / 2}]
-    $repeater setPlacementStatus PLACED
-    lappend ::eco_gates $repeater
-    incr repeater_count
-  }
-  incr feed_count
+  $feed setDoNotTouch 1
+  lappend ::eco_used $feed
+  incr feeds
 }
-global_connect
-puts "eco feed buffers: $feed_count, repeaters: $repeater_count"
-set markers [eco_place_and_route $cells $nets 1]
+puts "eco feed buffers on spares: $feeds"
+
+set cleared [eco_clear_changed_wires $nets]
+set new_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+    incr new_nets
+  }
+}
+puts "eco nets routed again: $cleared changed and $new_nets new"
+global_route -end_incremental
+set drc_report $reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::max_routing_layer \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M3 -verbose 1
+set markers [eco_router_markers $drc_report]
 extract_and_read eco_patched
 set figures [report_eco_figures patched]
-
-# size and buffer
-# Only the new cells, the nets on their pins, the other cells on those nets and
-# the cells on failing paths may change, so every other cell and net is held
-# while the repair runs.
-# The repair times the new wires by estimate, which read 10 to 22 ps better than
-# the extracted route on the gated merge paths, so setup is repaired with a margin.
-# Each pass that gives start cells their size back is followed by another, up to
-# six. A margin of 30 ps moved cells and ended worse (-8.4 ps at SS).
-set setup_margin 20
-set hold_margin 3
-set failing 0
-dict for {corner sides} $figures {
-  dict for {side slack} $sides {
-    if {$slack < 0} {
-      set failing 1
-    }
-  }
-}
-if {$failing} {
-  set free_cells $::eco_gates
-  set free_nets {}
-  foreach inst $::eco_gates {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set pin [[$iterm getMTerm] getName]
-      lappend free_nets $net
-      foreach other [$net getITerms] {
-        lappend free_cells [$other getInst]
-      }
-    }
-  }
-  set free_cells [lsort -unique $free_cells]
-  set free_nets [lsort -unique $free_nets]
-  set repaired_nets [eco_nets]
-  set held_sizes {}
-  global_route -start_incremental
-  for {set pass 1} {$pass <= 6} {incr pass} {
-    # Cells on the failing paths may be sized too, in place only, because the
-    # cells on the new nets alone could not bring back the last few ps.
-    set margin_ns [expr {$setup_margin * 1e-12}]
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $margin_ns -corner slow] {
-      foreach pin [[$path_end path] pins] {
-        set inst [$pin instance]
-        if {$inst ne "NULL" && $inst ne ""} {
-          lappend free_cells [sta::sta_to_db_inst $inst]
-        }
-      }
-    }
-    set free_cells [lsort -unique $free_cells]
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact -sorted $free_cells $inst] < 0 || [lsearch -exact $held_sizes $inst] >= 0} {
-        $inst setDoNotTouch 1
-      }
-    }
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [lsearch -exact -sorted $free_nets $net] < 0} {
-        $net setDoNotTouch 1
-      }
-    }
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-    foreach inst [$block getInsts] {
-      $inst setDoNotTouch 0
-    }
-    foreach net [$block getNets] {
-      $net setDoNotTouch 0
-    }
-
-    # A start cell that the repair moved, or grew past its neighbours, gets its
-    # place and size back and is held in the next pass.
-    set reverted [eco_keep_resized_in_place $cells]
-    puts "eco repair pass $pass: [llength $reverted] start cells moved back or given their size back"
-    if {[llength $reverted] == 0} break
-    lappend held_sizes {*}$reverted
-  }
-  set markers [eco_place_and_route $cells $repaired_nets 2]
-  extract_and_read eco_repaired
-  set figures [report_eco_figures repaired]
-}
 
 # counts against the base
 lassign [eco_cell_changes $cells] added resized removed
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
+  if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
     incr moved
     puts "eco moved: $name [[$inst getMaster] getName] from [lindex [dict get $cells $name] 1] to [$inst getLocation]"
   }
 }
 puts "eco cells: $added added, $moved moved, $resized resized, $removed removed"
-puts "eco cells added and moved: [expr {$added + $moved}]"
-
-# fill
-set fillers {}
-foreach flavour {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
+puts "eco spares used: [llength $::eco_used]"
+set report [open $reports/eco_spares.rpt w]
+foreach inst $::eco_used {
+  lassign [$inst getLocation] x y
+  puts $report [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
+close $report
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
@@ -327,7 +198,10 @@ dict for {corner sides} $figures {
 }
 puts "router violations: $markers"
 if {$markers > 0} {
-  lappend faults "the router left $markers violations, listed in reports/eco_drc_*.rpt"
+  lappend faults "the router left $markers violations, listed in reports/eco_drc.rpt"
+}
+if {$added + $moved + $resized + $removed > 0} {
+  lappend faults "the change is not in metal only: $added added, $moved moved, $resized resized, $removed removed"
 }
 if {[llength $faults] > 0} {
   write_db $level_dir/eco_failed.odb

@@ -21,6 +21,22 @@ buffer_ports -inputs
 # group of cells near the partition pins that it serves. The chains are stitched
 # by the places of a first pass, and the timed pass goes on from there.
 global_placement -density 0.6 -random_seed 1
+
+# spares, legal and FIXED before the chains are stitched (flow/common/spares.tcl)
+source $::env(FLOW_DIR)/common/spares.tcl
+# Every register of the top lies within 30 um of a whole cluster, which leaves 26 um
+# from its centre once the cluster's size and legalization are allowed for.
+set spare_reach 30.0
+# The bands are 26.46 and 31.05 um tall. Two staggered rows in each stand 8 um in
+# from the band's edges, so a cluster every 36 um along a row leaves a register at
+# the edge 8 um across and 18 um along from the nearest.
+set spare_pitch 36.0
+# The channels between the partitions are 8 and 9 um wide: a register at a wall lies
+# 4.5 um across from the channel's column, and 21.5 um along is left.
+set spare_channel_pitch 40.0
+set spares [spares_insert $spare_reach $spare_pitch $spare_channel_pitch 0.0]
+spares_fix $spares
+
 source $::env(FLOW_DIR)/gje_top/scan_stitch.tcl
 global_placement -timing_driven -density 0.6 -random_seed 1 -incremental
 lockups_back_to_pins
