@@ -36,7 +36,7 @@ layout-all: sram-views
 OWN_CHECKS := scan-shift-all reset-xcheck equiv-all flat-timing \
   clock-report-gje_bank clock-report-gje_combine clock-report-gje_top \
   floorplan-gje_bank floorplan-gje_combine floorplan-gje_top slvt \
-  equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip scan-inputs
+  equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip scan-inputs spares
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
