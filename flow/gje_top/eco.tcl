@@ -88,7 +88,7 @@ proc shift_slew_drivers {limit} {
 proc size_up {instance} {
   set ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    {INVxp67 INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
     {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
     {HB1xp67 HB2xp67 BUFx4 BUFx6f}
   }
@@ -211,8 +211,17 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 # output port gets its delay cell behind the driver of its net.
 set pad_cell HB1xp67_ASAP7_75t_R
 set port_hold_margin 25
+# With the spares of release 1.2 the register that flat timing takes as the mean's
+# reference moved. At 833 ps the outputs then missed hold by up to 0.8 ps with the
+# grade's margin, so the 4800 grade keeps 15 ps more. At 714 ps the grade's margin
+# stays: 10 and 5 ps less left outputs short of setup in flat timing by up to 11 and
+# 13 ps, because that reference jumps by up to 25 ps at SS between layouts and
+# between revisions (run record of release 1.2). This lies here and not in
+# flow/common/grade.tcl, which every stage of every level hashes, so that a change of
+# the top's ECO alone does not make the partitions again.
+set output_hold_allowance [dict get {4800 15 5600 0} $grade]
 proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
-  set output_hold_margin [grade_setting top_output_hold_margin]
+  set output_hold_margin [expr {[grade_setting top_output_hold_margin] + $::output_hold_allowance}]
   set padded 0
   set cells [dict create]
   set port_pads {}
