@@ -40,3 +40,13 @@ spares-pictures:
 	  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,doc/images/gje_combine_spares.png,900)
 	$(call spares_picture,$(BUILD)/gje_top/final/gje_top.def,$(CELL_LEFS) $(PARTITION_LEFS),\
 	  doc/images/gje_top_spares.png,1400)
+
+# every spare of both revisions' levels with function, master and place, for the
+# run record (committed there, written by this target and scripts/list_spares)
+SPARES_LIST ?= $(BUILD)/spares.csv
+.PHONY: spares-list
+spares-list:
+	python3 scripts/list_spares gje_bank=$(BUILD)/gje_bank/final/gje_bank.def \
+	  gje_combine=$(BUILD)/gje_combine/final/gje_combine.def \
+	  gje_combine_eco=$(BUILD)/gje_combine_eco/final/gje_combine.def \
+	  gje_top=$(BUILD)/gje_top/final/gje_top.def > $(SPARES_LIST)
