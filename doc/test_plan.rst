@@ -139,8 +139,10 @@ chains at every level, allowing for the inverting scan flops (GJE engine
 specification, section Scan), a short four-state simulation in which no control
 output is unknown after reset, and flat timing across the hierarchy. These
 are the own checks scan-shift-all, reset-xcheck and flat-timing of ``make
-own-checks``, which ``make signoff`` runs at each grade; CI's layout lane runs the
-shift per level, the four-state run of the routed netlists and flat timing.
+own-checks``, which ``make signoff`` runs at each grade; CI runs the shift per
+level, the four-state run of the routed netlists and flat timing at each grade.
+The spare flip-flops of release 1.2 are chain members like any other scan flop, so
+the shift runs through them, and the own check spares reports them apart.
 
 Null-skipping revision
 ======================
