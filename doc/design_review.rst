@@ -6,9 +6,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each finding came with a case that fails. A
 second pass over the fixed plan found six more cases (SR-1 to SR-6). The rules
 that fix them now stand in the GJE engine specification and the GJE engine
-interface. The DDR5-5600 grade's plan and locked limits came with five findings of
-their own (G-1 to G-5, last in the table). The table keeps the failing case, its severity, the fix and the test
-or run that covers it.
+interface. Later changes to the architecture were reviewed the same way, each
+with a table of its own below: the crossbar revision (CR-1 to CR-6), the DDR5-5600
+grade (G-1 to G-5) and the spare cells of release 1.2 (S-1 to S-5). Each table
+keeps the failing case, its severity, the fix and the test or run that covers
+it.
 
 Bench runs are named by their plus-arguments, exactly as the design's list of
 runs gives them, and layout runs by their record in runs/. A run marked planned
@@ -188,7 +190,10 @@ assertions named below are in the RTL and are checked in every bench run.
      - ``+test=overflow`` (MIN of 0xFFFFFFFF and 0), ``+test=phases
        +ready=stretch +seed=7`` (neutral values of keys no tuple reached),
        ``+test=nulls +ready=random +seed=10`` (codes 4 to 7 in the base
-       revision); the null-skipping revision's runs (planned)
+       revision); the null-skipping revision's runs ``+test=nullskip
+       +ready=random +seed=21``, ``+test=nullskip_overflow`` and
+       ``+test=nullskip_random +ready=mixed +seed=23`` (own check nullskip,
+       run 2026-12-23-release-1.0)
    * - SR-4
      - With the stall decided at the input stage, a lane could keep only as many
        tuples in flight as its two victim-queue places allowed, against a credit
@@ -308,21 +313,38 @@ cases below were found and are settled as shown.
      - low
      - The specification states both, each with its source.
      - the specification, section Throughput
+
+DDR5-5600 grade
+===============
+
+The grade's targets and locked limits (1.4 GHz on the same strip) were reviewed
+before they were filed, against the requirements, the specification as built, the
+release figures and the grade's plan and limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
    * - G-1
      - The combining partition starts at 62.27% of a 20,105 um2 core; a 714 ps synthesis that grows its cells by 1.7% would leave the 62 +/- 1% window, and the partition die-area goal left no room to hold 62%.
      - high
      - The grade's partition limits carry no die-area goal and a partition may widen into its channel; the top's strip stays. At 714 ps the cells did not grow: gje_bank starts at 62.20% and gje_combine at 62.24% of the same cores, so no outline moved at either grade.
-     - floorplan checks of each level at the grade (own checks floorplan-*); run 2026-12-24-ddr5-5600
+     - floorplan checks of each level at the grade (own checks ``floorplan-*``); run 2026-12-24-ddr5-5600
    * - G-2
      - An ECO at 5600 on a base that spends its SLVT on the merge paths would have neither slack nor SLVT room, and the SLVT check never read the ECO's layout.
      - medium
-     - The base keeps +50 ps at SS from the column code flops and +48 ps from the S1 operand flops into the merges; the ECO's feed flops stand at the select cells from the first placement; the SLVT check reads both revisions at both grades. The ECO at 5600 closed at +21.2 ps with 141 cells added, 0 moved and 259 resized.
-     - run 2026-12-24-ddr5-5600; own check slvt of both revisions
+     - The ECO's feed flops stand at the select cells from the first placement, and the SLVT check reads both revisions at both grades. The final 5600 base keeps +28.5 ps at SS from the column code flops and +33.7 ps from the S1 operand flops into the merges (a timing session, not an own check), and the ECO closed at +17.4 ps setup and +3.3 ps hold in its stage with 119 cells added, 0 moved and 462 resized.
+     - run 2026-12-24-ddr5-5600; own check slvt of both revisions (run 2026-12-24-release-1.1)
    * - G-3
      - Port budgets scaled with the period (283 / 360 ps) would have assumed that the neighbours' clock-to-output and wires shrink with the clock.
      - medium
-     - The requirements' 330 / 420 ps stand at 714 ps in the constraints and the locked limits; the engine's share is 359 ps in and 269 ps out. The input stage's head register misses setup from the s_axis ports by up to 7.9 ps at that budget (pending).
-     - sign-off slack of gje_top_5600; flat timing (run 2026-12-24-ddr5-5600)
+     - The requirements' 330 / 420 ps stand at 714 ps in the constraints and the locked limits; the engine's share is 359 ps in and 269 ps out. The input stage's head register first missed setup from the s_axis ports by up to 7.9 ps at that budget; gje_top_5600 passed its sign-off on the final layouts, and nothing stands in pending.
+     - sign-off slack of gje_top_5600 and flat timing (runs 2026-12-24-ddr5-5600 and 2026-12-24-release-1.1)
    * - G-4
      - Scaling the combining partition's 0.82% drop by 1.4 / 1.2 gives about 0.96% against its 1.0% share.
      - medium
@@ -333,3 +355,94 @@ cases below were found and are settled as shown.
      - low
      - CI runs the RTL lane once and a layout lane per grade side by side; the RTL-side runs are not repeated per grade.
      - CI run time in the run table
+
+Spare cells and one set of base masks
+=====================================
+
+The plan's spare cells for release 1.2 were reviewed before they were filed,
+against the requirements, the plan, the project as built and the sign-off
+command's help. The first draft added general spares only and froze
+the base layers of the three base levels. The fixes below stand in the GJE
+engine specification, section Spare cells and the metal-only revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S-1
+     - Spare scan flops with SE tied low and on no chain fail the project's
+       scan tracer ("not driven by scan_en", "scan flops on no chain") and its
+       floorplan check ("scan flops off the chains") at every level, in CI and
+       in make signoff. A change that used one would also have to restitch a
+       chain in metal.
+     - high
+     - Spare flops go in before the scan stitch and are stitched like any scan
+       flop (SE on ``scan_en``, SI from the chain), with D tied low and the
+       clock pin on the tree. They are FIXED but not dont_touch, because the
+       tree builder stops on a dont_touch sink.
+     - scan tracer and scan-shift bench on every level with spares, and the
+       floorplan checks (run 2026-12-24-release-1.2)
+   * - S-2
+     - The spares could not carry the change they were sized by. The
+       null-skipping ECO used 48 OA21 gates, none of them in the cluster, and
+       up to 73 buffers, and it closed only by resizing 462 to 1,040 cells, 966
+       of them threshold swaps at 4800. The frozen check with base_layers fails
+       on any resize, so the same change in metal only would not close.
+     - high
+     - 48 OA21 SLVT spares stand beside the select decode cells, with a
+       BUFx4f SLVT spare beside each slice's S1 null flop. The feed flops stand
+       at the selects at both grades. AO21, OA21 and a stronger buffer join the
+       general cluster. A trial patch at placement measures the patch's cost per
+       select, and the base keeps that cost plus 20 ps on the paths through the
+       select's driver, so that the patched layout closes by routing alone.
+     - the metal-only null-skipping ECO at each grade: no cell added, moved,
+       removed or resized, the frozen check with base_layers and placement, and
+       setup and hold at sign-off (run 2026-12-24-release-1.2)
+   * - S-3
+     - Only the base levels were to be frozen. The null-skipping revision's
+       combining partition (119 or 121 cells added, 462 or 1,040 resized) has
+       other base masks, so the two revisions that ship needed two mask sets,
+       a late change on that revision would fail base_layers before it began,
+       and an approval of null skipping after the masks were made would need new
+       base masks.
+     - high
+     - The null-skipping revision becomes a metal-only change of the base, so
+       both revisions share one set of base masks per grade. Its final files
+       are recorded with the base's at the freeze.
+     - gje_combine_eco and gje_combine_eco_5600 signed off with base_layers and
+       placement kept against the base, and the sha256 of both revisions' files
+       in the release record (run 2026-12-24-release-1.2)
+   * - S-4
+     - 70 to 90 clusters along the top's 892 um bands (31.05 and 26.46 um
+       tall) leave registers at a band's edge about 26.5 um from the nearest
+       cluster, against the plan's 20 um. In a bank, a lattice not aligned to
+       the 8.1 um channels between SRAM stacks misses whole channels. A
+       percentage of cells could not give both.
+     - medium
+     - Reach is the design figure, 20 um in the partitions and 30 um at the
+       top. Each level's places, pitch and count follow from its geometry,
+       found by query, and the reach achieved is reported.
+     - the own spares check per level (reach, count by function, share of
+       cells) and the floorplan checks (run 2026-12-24-release-1.2)
+   * - S-5
+     - The 5600 work guarded the 4800 grade by release 1.0's sha256. Spares
+       change those bytes by design, so the guard would fail and "buildable as
+       released" could not hold on the main line.
+     - medium
+     - Release 1.2's sha256 replace release 1.0's and 1.1's as the reference.
+       Earlier releases stay buildable from their own commits.
+     - release record of 1.2 with both grades' sha256, and a second clean
+       rebuild that gives the same files (run 2026-12-24-release-1.2)
+
+The same review corrected four facts of the plan. ASAP7 draws a gate layer, not
+poly, and each cell draws its pins and wiring on M1, so a metal-only change may use
+M1 to M9 and their vias but no layer below M1. The sign-off command's base_layers
+check compares cells, places and fill, not mask shapes. Chip integration cannot
+use the engine's spares, which lie inside its abstract, so they are the block
+owner's. The sign-off command's cell figures count every instance, so only the
+project's own counts list spares apart.

@@ -314,12 +314,13 @@ rest on the SRAMs.
 Null-skipping revision
 ======================
 
-The null-skipping revision is a second hand-off. It changes only u_combine, by
-at most 400 added or moved cells, and keeps the floorplan, macros, power grid
-and clock tree. The top's netlist, DEF and SPEF are the base revision's. Its GDS
-is the base top's layout with the null-skipping partition's GDS merged in, and
-its Liberty views are written again from the base top's database with the
-null-skipping partition's timing views. The partition keeps its outline, pins
+The null-skipping revision is a second hand-off. It changes only u_combine and
+keeps the floorplan, macros, power grid and clock tree. Up to release 1.1 it
+added cells (at most 400 added or moved), and from release 1.2 it changes metal
+only (section Spare cells). The top's netlist, DEF and SPEF are the base
+revision's. Its GDS is the base top's layout with the null-skipping partition's
+GDS merged in, and its Liberty views are written again from the base top's
+database with the null-skipping partition's timing views. The partition keeps its outline, pins
 and pin order, which its sign-off holds to the base layout.
 
 The two revisions do not differ at the engine's ports. The top's netlist and
@@ -339,6 +340,27 @@ The only change seen at the ports is that column codes 4 to 7 skip tuples whose
 null flag is set (GJE engine specification, section Null-skipping revision).
 The base revision treats those codes as 0 to 3, so software that sends only
 codes 0 to 3 sees no difference.
+
+Spare cells
+===========
+
+From release 1.2 the engine carries spare cells for the block owner's metal-only
+changes. Every level holds clusters of 18 LVT cells (inverters, two buffers,
+NAND, NOR, AOI22, OAI22, AO21, OA21, XOR2 and a scan flop, with tie cells of their
+own), and u_combine also holds 52 SLVT spares beside the cells that the
+null-skipping change connects. That is
+6,728 spare cells in all at either grade (864 in each of the four banks, 1,148 in u_combine and 2,124 in the top), 368 of them scan flops. The
+spares lie inside the engine's abstract, so chip integration cannot reach them. A
+change that uses them is made by the block owner and handed over as a new
+revision of the engine. The spare flops sit on the scan chains, so each chain is
+longer than the release 1.0 figures in section Scan
+(at release 1.2, 5,429 to 5,435 flops a chain at the top, 43,460 scan flops in all, 368 of them spares; own check scan-shift-all, run 2026-12-24-release-1.2). The spares are in the
+hand-off netlist and in the sign-off command's cell figures.
+
+Both revisions share one set of base masks per grade. The null-skipping revision
+differs from the base only in the wiring of u_combine on M1 and above, with the
+same cells in the same places (GJE engine specification, section Spare cells and
+the metal-only revision).
 
 DDR5-5600 grade
 ===============

@@ -641,10 +641,11 @@ which halves the runs along the rails and straps to each cell (section Power
 plan); the top's grid and the partitions' supply pins under the top's M7 straps
 are those of the 4800 grade.
 
-SLVT. SLVT cells stay at most 25% of the cells of each level, in each revision.
-The null-skipping ECO resizes cells of the combining partition, so the base
-leaves it room, and the SLVT share is checked on the ECO revision's final layout
-as well as the base's, at both grades.
+SLVT. SLVT cells stay at most 25% of the cells of each level, in each revision,
+and the share is checked on both revisions' final layouts at both grades. Up to
+release 1.1 the null-skipping ECO resized cells of the combining partition, and
+the base had to leave it room. From release 1.2 the ECO changes metal only, so
+the two revisions hold the same cells and the same SLVT share.
 
 Outline. The 5600 grade keeps the 4800 grade's strip of 892 x 178.47 um, its pins
 and its bump lattice, so the top's die-area and aspect goals are those of release
@@ -659,18 +660,24 @@ spread, and never below 1. In tuples per second the 5600 grade gives 5.6 G
 against 4.8 G.
 
 The null-skipping ECO is laid at each grade on that grade's routed combining
-partition, with at most 400 cells added or moved and its frozen table taken from
-that grade's base. At 5600 the base keeps at least 20 ps of setup at SS on the
-paths that the ECO lengthens: those from the column code flops and the S1 operand
-flops through each slice's operand selects into its merge.
+partition, with its frozen table taken from that grade's base. In release 1.1 the
+5600 base kept at least 20 ps of setup at SS on the paths that the ECO lengthens
+(those from the column code flops and the S1 operand flops through each slice's
+operand selects into its merge). From release 1.2 the base of both grades keeps
+the measured cost of the patch plus 20 ps on those paths instead (section Spare
+cells and the metal-only revision).
 
-The grade is chosen with ``make GRADE=5600``; the 4800 grade is the default and
-keeps release 1.0's targets and files. Each grade builds in its own folder and
-has its own sign-off configurations (``gje_bank_5600`` and so on), whose limits
-the 5600 grade's locked limits give. The layout flow takes a few settings by
-grade, each for a cause that the 5600 grade's first layout showed; at 4800 they
-keep release 1.0's values, so that its layouts stay the same byte for byte (run
-record "DDR5-5600 grade").
+The grade is chosen with ``make GRADE=5600``. The 4800 grade is the default and
+keeps release 1.0's targets. Each grade builds in its own folder and has its own
+sign-off configurations (``gje_bank_5600`` and so on), whose limits the 5600
+grade's locked limits give. The layout flow takes a few settings by grade, each
+for a cause that the 5600 grade's first layout showed (run record "DDR5-5600
+grade"). Through release 1.1 the 4800 grade kept release 1.0's values, so that
+its layouts stayed the same byte for byte. Release 1.2 changes every layout of
+both grades with its spares, and two of those settings now hold at both grades:
+the null-skipping feed flops placed at the select cells, and the select decode
+cells held through every repair. Release 1.2's files are the reference from then
+on (section Spare cells and the metal-only revision, Freeze).
 
 Throughput
 ==========
@@ -834,6 +841,10 @@ routed cells without taps, fillers and decaps. The top's count includes the port
 buffers of 2026-12-22-input-budget and the hold buffers that its ECO stage
 inserts (2026-12-23-top-hold-at-eco). The planned sizes are the limits that
 sign-off holds synthesis to (synthesized cells at most 1.5 times the planned size).
+From release 1.2 every level also holds spare cells (section Spare cells and the
+metal-only revision). The project's own counts list them apart, so that the
+figures here stay comparable across releases, while the sign-off command's cell
+figures count every instance, spares included.
 
 Four columns are kept. Synthesis gives 125,000 cells and the layouts about
 187,000 placed cells, against the requirements' estimate of 270,000 and the
@@ -858,7 +869,9 @@ carries the result buses to the output arbiter at the centre.
 
 Partition areas. Utilization counts standard cells, taps and macros over the
 core, as the sign-off command's figure does, at the start of placement after
-scan insertion. It is 62% in each partition. With 0.09 um2 for a logic cell and
+scan insertion. It is 62% in each partition. The spare cells go in after that
+point, so they do not enter the 62%, and the final utilization with them is
+reported beside it. With 0.09 um2 for a logic cell and
 0.36 um2 for a scan flop, the estimates give about 7,200 um2 of cells in
 u_combine and 2,700 um2 in a bank. Macros add 16 x 234.1 = 3,745 um2 and
 1,404.5 + 32 x 280.9 = 10,393 um2.
@@ -1052,6 +1065,8 @@ ASAP7's scan flop has only an inverted output, so every flop on a chain inverts,
 and a chain of n flops delivers its input inverted when n is odd. The shift
 simulation allows for that parity in every chain. ``scan_en`` is the clock
 gates' test enable, so gated registers shift, and it gets its own buffer tree.
+The spare flip-flops of every level are placed before the stitch and join the
+chains like any other scan flop (section Spare cells and the metal-only revision).
 
 RTL freeze
 ==========
@@ -1139,8 +1154,10 @@ Because zero is the neutral value of every operation and MIN is kept as the MAX
 of complements, a null in a null-skipping column needs only a zero operand. The
 change is to gate the three per-column selects (measure, complemented measure,
 one) with the registered null flag and code bit 2, and the same gated operand
-serves both the merge on a hit and the fresh partial on allocation. That is
-about 30 gates and one flip-flop per slice (the null flag registered into S1).
+serves both the merge on a hit and the fresh partial on allocation. That is one
+OA21 gate per select, 12 per slice and 48 in all. The flip-flop that registers the
+null flag into S1 (``s1_null``) is already in the base revision, kept by name
+although the base does not read it, so the change adds no flip-flop.
 With a MIN starting at all ones, a null would need a per-code constant, and the
 fresh partial and build values would depend on the code.
 
@@ -1149,9 +1166,308 @@ bits to each slice's merge unit, and the combining partition's sign-off lists
 those unread inputs with that reason. Banks decode only two code bits, because
 the partials that reach them are the same in both revisions.
 
-The revision is an ECO on the frozen combining partition. Floorplan, macros,
-power grid and clock tree stay as they are, at most 400 cells are added or
-moved, the banks and the top are untouched, and new flip-flops join existing
-clock leaf nets and scan chains. The combining partition's tree therefore keeps
-its leaf nets below their fanout limit, and each slice region keeps free area
-near its merge unit.
+The revision is an ECO on the frozen combining partition, and from release 1.2 it
+changes metal only. Its 48 gates and the buffers for its null feeds are spare
+cells that the base already holds beside the cells that they connect to (next
+section). Floorplan, macros, power grid, clock tree, scan chains, every cell and
+every place stay as they are, so the requirements' bar of at most 400 cells added
+or moved is met with none, and the banks and the top are untouched. Up to release
+1.1 the ECO added cells: 121 added and 1,040 resized at 4800 (run
+2026-12-23-eco), and 119 added and 462 resized at 5600 (run 2026-12-24-ddr5-5600).
+
+Spare cells and the metal-only revision
+=======================================
+
+Once a layout's base layers have gone to the mask shop, a functional change can
+only reconnect cells that are already placed, in metal. From release 1.2 every
+level of both grades carries spare cells for such changes, and the null-skipping
+revision is made that way. The two revisions then share one set of base masks
+per grade, and an approval of null skipping after the base masks are made needs
+new metal masks only. Up to release 1.1 the null-skipping revision added and
+resized cells (section Null-skipping revision), so each revision needed base
+masks of its own.
+
+Base layers
+-----------
+
+For ASAP7 the base layers are everything below M1: wells, fins, active area,
+gate, implants, the local interconnect and V0. Every ASAP7 cell draws its pins
+and its own wiring on M1, so a metal-only change may use M1 to M9 and V1 to V8,
+with the same cells in the same places. The sign-off command holds a change to
+that rule when its frozen check keeps ``base_layers``. That item compares the
+cells, their places and the fill with the start layout, not the mask shapes.
+
+General spares
+--------------
+
+Spares are placed in clusters. Every cluster holds the same 18 cells, all LVT:
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cells
+     - master
+     - inputs held
+   * - 2 inverters
+     - INVx2
+     - low
+   * - buffer for about 100 um of wire
+     - BUFx4f
+     - low
+   * - stronger buffer
+     - BUFx12f
+     - low
+   * - 2 NAND2
+     - NAND2x1
+     - high
+   * - 2 NOR2
+     - NOR2x1
+     - low
+   * - NAND3
+     - NAND3x1
+     - high
+   * - NOR3
+     - NOR3x1
+     - low
+   * - AOI22
+     - AOI22x1
+     - high
+   * - OAI22
+     - OAI22x1
+     - low
+   * - AO21
+     - AO21x1
+     - high
+   * - OA21
+     - OA21x2
+     - low
+   * - XOR2
+     - XOR2x1
+     - low
+   * - scan flip-flop
+     - SDFHx1
+     - D low, SE on ``scan_en``, SI on its chain, CLK on the clock tree
+   * - tie-high and tie-low
+     - TIEHIx1, TIELOx1
+     - (hold the inputs of this cluster only)
+
+The masters carry the kit's LVT suffix (``_ASAP7_75t_L``). The mix covers what a
+late fix usually needs: an inversion, a buffer on a long or loaded net, two- and
+three-input logic, a mux-like AND-OR, a compare bit and a register. The AO21, the
+OA21 and the second, stronger buffer are there because the one change we know of
+needs exactly those shapes (one OA21 per select and a buffer for a feed of twelve
+loads). A cluster without them could not have carried it. LVT is fast enough for a
+fix at 714 ps and adds nothing to the SLVT share. Each cluster has tie cells of
+its own, so that a change which uses some of its cells never rewires another
+cluster. The combinational outputs are left open. The spare instances are named
+``spare_cNNN_FUNCTION`` (``spare_c012_nand2_0``, ``spare_c012_tiehi``), and the
+run record of release 1.2 lists each level's spares with function, master and
+location.
+
+Reach
+-----
+
+The number of clusters follows from reach, not from a share of cells. Every
+register of a partition must lie within 20 um (Manhattan) of every cell of some
+cluster, and every register of the top within 30 um. A cluster laid in four rows
+reaches about 1.9 um from its centre, and legalization may move a cell by up to
+about 2 um, so a cluster's centre must lie within about 16 um of each register in
+a partition and 26 um at the top.
+
+Each level's places are found by query from its own geometry. Columns of
+clusters stand at the middle of each channel between macros (or between a macro
+and the core edge) narrower than twice the reach. Staggered rows stand in every
+band that no macro crosses, the odd rows shifted by half a pitch, so that a point
+midway between two rows is at most a quarter pitch along from a cluster. A place
+that these still leave out of reach gets a cluster of its own at the nearest free
+spot, worst place first. Each pitch is one setting, with its reason, in the
+level's settings.
+
+.. list-table:: Spare places by level
+   :header-rows: 1
+
+   * - level
+     - channels between macros
+     - bands free of macros
+   * - gje_bank
+     - 8.1 um wide between the SRAM stacks. A register at a wall is 4 um across
+       from the column, which leaves 12 um along it, so a cluster every 24 um.
+     - the strips north and south of the stacks (7.6 and 8.5 um), one row each,
+       a cluster every 24 um
+   * - gje_combine
+     - 9.8 and 11.4 um wide between the register files. In the wider one a
+       register at a wall is 5.7 um across, which leaves 10.3 um along, so a
+       cluster every 20 um.
+     - the open half north of the register files, 60 um tall: staggered rows
+       every 24 um along, the outer rows 4 um in from its edges and the others
+       20 um apart
+   * - gje_top
+     - 8 and 9 um wide between the partitions. A register at a wall is 4.5 um
+       across, which leaves 21.5 um along, so a cluster every 40 um.
+     - the bands of 26.46 and 31.05 um, two staggered rows each, 8 um in from
+       the band's edges. A register at an edge is 8 um across, which leaves 18 um
+       along, so a cluster every 36 um.
+
+The spare report of each level gives the clusters by kind of place, the cells by
+function, their share of the level's cells and the reach achieved:
+
+.. list-table:: Spares at release 1.2
+   :header-rows: 1
+
+   * - level
+     - clusters, 4800 / 5600
+     - worst reach achieved, 4800 / 5600
+     - share of cells, 4800
+   * - gje_bank (each of four)
+     - 48 / 48 (864 cells)
+     - 17.1 / 18.4 um
+     - 4.3%
+   * - gje_combine
+     - 58 / 58 (1,044 cells), and 104 null-skipping cells
+     - 18.1 / 17.5 um
+     - 1.8%
+   * - gje_top
+     - 118 / 118 (2,124 cells)
+     - 25.5 / 25.3 um
+     - 4.4%
+
+Insertion
+---------
+
+Spares go in after the first global placement, which gives the logic its
+places, and before the scan stitch and the clock tree. They are placed by the
+rules above, legalized with the other cells and then FIXED. The combinational
+spares, the tie cells and their tie nets are dont_touch, so that no repair sizes,
+buffers or removes them. The spare flip-flops are FIXED but not dont_touch,
+because the clock tree builder stops on a dont_touch sink. The timed placement,
+the repairs, the tree and the router then work around the spares.
+
+The starting utilization (section Floorplan) is measured before the spares and
+stays 62%. The final utilization with the spares is
+64.8% and 71.0% at 4800, 64.9% and 70.0% at 5600 (cells, taps and macros over the core after the fix stage, counted as the floorplan stage counts them; the spares alone take 0.54% and 0.69% of the core).
+
+Spare flip-flops and scan
+-------------------------
+
+A spare flip-flop is an ordinary scan flop. It is placed before the stitch, so
+the stitch takes it into a chain by location like any other: SE on ``scan_en``,
+SI from the chain and its output to the next flop. Its D is tied low and its clock
+pin is a sink of the level's clock tree. The project's scan tracer counts it as a
+chain member and the scan-shift bench shifts through it. A change that uses it
+connects D and reads its output, and leaves the chain and the tree as they are.
+Each chain grows by the spare flops that it passes
+(at release 1.2, 5,429 to 5,435 flops a chain at the top, 43,460 scan flops in all, 368 of them spares; own check scan-shift-all, run 2026-12-24-release-1.2).
+
+Spares for null skipping
+------------------------
+
+The null-skipping change gates each of a slice's twelve selects (measure,
+complement and one, for four columns) with one OA21: select AND (NOT null OR NOT
+code bit 2), fed from the inverted outputs of the S1 null flop and of the
+column's code bit 2 flop. A metal-only change needs those gates in place, and
+close to the cells that they connect to. The combining partition therefore also
+holds these spares:
+
+.. list-table:: Null-skipping spares in gje_combine
+   :header-rows: 1
+
+   * - spare
+     - master
+     - count
+     - placed
+   * - ``spare_nullskip_u_sliceS_KIND_C``
+     - OA21x2 SLVT
+     - 48 (3 selects x 4 columns x 4 slices)
+     - beside the select decode cell that drives the select it will gate
+   * - ``spare_nullskip_u_sliceS_feed``
+     - BUFx4f SLVT
+     - 4 (one per slice)
+     - beside the slice's S1 null flop, which feeds twelve gates across four
+       columns
+
+Each has a tie-low cell of its own (TIELOx1) that holds its inputs, so these are
+52 spares and 52 tie cells. They are SLVT because they lie on the merge paths, the partition's longest.
+The S1 null flop and the code bit 2 flops, which only the null-skipping revision
+reads, are moved to their select cells after the first placement and made strong
+SLVT scan flops (SDFHx3), and the select decode cells are dont_touch and held
+through the timed placement. Up to release 1.1 this was done at 5600 only. It now
+applies at both grades, so that every spare stays beside its select.
+
+A metal-only patch can size and buffer nothing, so the base must already keep
+the time that the patch adds. After the placement's timing repair a trial patch
+connects the spares exactly as the change will, reads the worst setup slack at
+each gated select with and without the patch, and is then taken out again. For
+each select the base keeps that cost plus 20 ps for routing on every path through
+the select's driver. The 20 ps come from release 1.1's ECO, whose gated merge
+paths read 10 to 22 ps better by placement estimate than on the extracted route.
+The flow writes the margin as a ``set_max_delay`` of the period less the cost
+less 20 ps through each driver (``nullskip_margin.tcl`` in the level's build
+folder, with each select's cost beside it), and only the layout stages after
+placement read it: the clock tree, global routing, routing and the fix stage.
+For example, a select whose trial costs 30 ps holds the paths through its driver
+to 833 - 30 - 20 = 783 ps at 4800. The views and the sign-off read the SDC alone,
+so the margin tightens the layout and changes no constraint that the design is
+signed off with. The trial's cost was at most 22.2 ps at 4800 and 28.8 ps at
+5600 for the worst select, and the routed base keeps +17.6 ps (4800) and +14.6 ps
+(5600) of setup at SS over the whole partition with those margins (run
+2026-12-24-release-1.2).
+
+The metal-only ECO
+------------------
+
+The null-skipping ECO stage reads the base's routed database after its fix
+stage. The patch finder gives the 48 gates, and each is mapped onto its OA21
+spare by name. The gate's inputs leave their tie for the null feed, the code bit 2
+flop's output and the select, and its output takes over the loads of the select
+that the change gates (loads that decode another select stay on the ungated
+net). Each
+slice's null flop drives its twelve gates through its spare buffer. Only the
+changed nets lose their wiring and are routed again. No cell is added, moved,
+removed or resized, the fill stays as it is, and the stage fails otherwise.
+
+The ECO's sign-off keeps outline, pins, pin order, clock tree, placement and
+``base_layers`` against the base's final DEF, holds V6 to M9 as in the base, and
+proves the netlist equal to the patched RTL. The router may move neighbouring
+signal wires on M1 to M6, which a metal change allows, and ``make
+eco-grid-check`` compares the supply wiring on those layers with the base's.
+
+.. list-table:: The metal-only ECO at release 1.2 (run 2026-12-24-release-1.2)
+   :header-rows: 1
+
+   * - grade
+     - spares used
+     - cells added, moved, resized, removed
+     - nets routed again (sign-off's figure)
+     - setup at SS, hold at FF (sign-off), base and null-skipping
+   * - 4800
+     - 48 OA21, 4 buffers
+     - 0, 0, 0, 0
+     - 185
+     - +17.7 / +17.6 ps, +4.5 / +4.5 ps
+   * - 5600
+     - 48 OA21, 4 buffers
+     - 0, 0, 0, 0
+     - 184
+     - +16.1 / +14.9 ps, +4.5 / +4.5 ps
+
+Both grades closed in metal only at the first attempt, so neither keeps release
+1.1's cell-adding ECO.
+
+If a grade cannot close in metal only after three well-founded attempts, that
+grade keeps release 1.1's cell-adding ECO, and the miss stands in
+``signoff/pending`` with its figures and cause.
+
+Spares belong to the block owner. They lie inside the engine's abstract, and chip
+integration cannot reach them (GJE engine integration notes, section Spare
+cells).
+
+Freeze
+------
+
+At release 1.2 the final DEF and GDS of every level at each grade, of both
+revisions, are recorded by sha256 in the release record, and a second rebuild
+from a clean checkout of the release's commit must give the same files. These
+replace release 1.0's and 1.1's files as the reference for every byte-for-byte
+guard. Earlier releases stay buildable from their own commits. From then on, a
+commit that changes the cells or the places of a frozen level gives its reason,
+which must come from a report, a review or a failing test.

@@ -180,6 +180,108 @@ Continuous integration
 ``.ci/run`` on a clean clone of commit 6199cac with an empty home folder passed
 26 of 26 steps in 36 minutes, while other runs shared the machine.
 
+README table at release 1.0
+---------------------------
+
+This table of targets and measured results stood in the README at release 1.0.
+Its figures come from the whole sign-off runs of this release (``make signoff``
+at commit 6199cac from a clean checkout) unless the row names another run.
+
+.. list-table:: Targets and measured results at release 1.0
+   :header-rows: 1
+
+   * - target (specification)
+     - measured
+     - run
+   * - sign-off (the installed command, every check, both modes, SS, TT and FF)
+     - base: gje_bank, gje_combine and gje_top SIGNOFF PASS; null-skipping:
+       gje_combine_eco and gje_top_eco SIGNOFF PASS
+     - run 2026-12-23-release-1.0
+   * - core clock 833 ps, setup at SS with 5% OCV and 25 ps uncertainty
+     - gje_bank +20.7 ps, gje_combine +20.8 ps, gje_combine_eco +5.2 ps, gje_top
+       0.0 ps at lock-up latches, which borrow, and +9.2 ps at the worst
+       flip-flop across the levels (flat timing; +5.3 ps for the null-skipping
+       revision)
+     - run 2026-12-23-release-1.0
+   * - hold at SS, TT and FF with 8 ps uncertainty
+     - gje_bank +6.0 ps, gje_combine +1.5 ps, gje_combine_eco +2.0 ps, gje_top
+       +6.1 ps
+     - run 2026-12-23-release-1.0
+   * - timing across the levels (flat, final netlists and SPEF)
+     - met in both modes at SS and FF for both revisions: setup 0.0 ps at
+       lock-up latches (which borrow), +9.2 ps (base) and +5.3 ps
+       (null-skipping) at a flip-flop, hold +1.4 and +2.0 ps at FF
+     - run 2026-12-23-release-1.0
+   * - scan shift 100 MHz
+     - shift mode met at every level; every chain shifts in simulation (8 per
+       level, top chains through all partitions)
+     - run 2026-12-23-release-1.0
+   * - static IR drop within 2.5% per rail (1.5% top, 1.0% per partition)
+     - gje_bank 0.73%, gje_combine 0.82%, gje_combine_eco 0.82%, gje_top 1.09%
+       on VDD and 1.13% on VSS, at the specification's SRAM power
+     - run 2026-12-23-release-1.0
+   * - SLVT at most 25% of cells
+     - 6.9% gje_bank, 2.2% gje_combine, 4.4% gje_top, 4.7% over the engine of
+       186,775 cells (``scripts/check_slvt``)
+     - run 2026-12-23-release-1.0
+   * - starting utilization 62% per partition
+     - 62.12% gje_bank, 62.34% gje_combine (``make check-floorplan``)
+     - run 2026-12-22-input-budget
+   * - 5:1 strip, partition channels at most 12 um
+     - 892 x 178.47 um, 5.0:1 (goal 4.95 to 5.05), 159,195 um2 (goal at most
+       170,274); channels 8 and 9 um
+     - run 2026-12-23-strip
+   * - partitions route to M6, top to M7
+     - routed with no router marker at every level; sign-off routing, DRC and
+       LVS pass
+     - run 2026-12-23-release-1.0
+   * - SRAM clock pins ahead of the registers that feed them, by about 40 ps
+     - every SRAM ahead of all its feeding registers; 47 of 49 lead their mean
+       by 30 to 50 ps, two bank SRAMs by 23.8 and 51.2 ps
+     - run 2026-12-23-sram-clock-lead
+   * - 4 tuples per cycle while misses spread (sustained workload; every tuple a
+       miss with the victims of each beat on four banks)
+     - 4.000 and 4.000 at 4, 3 and 2 columns
+     - run 2026-12-23-crossbar
+   * - never below 1 tuple per cycle (all misses to one bank)
+     - 1.036
+     - run 2026-12-23-crossbar
+   * - all misses spread uniformly (at least 3.0)
+     - 3.063
+     - run 2026-12-23-crossbar
+   * - 148 SRAM macros
+     - 148 (16 in u_combine, 33 in each bank)
+     - run 2026-12-22-gje_bank-place, run 2026-12-22-gje_combine-place
+   * - about 270,000 placed cells
+     - 186,775 standard cells without taps and fill (48,812 top, 62,171
+       u_combine, 18,948 each bank); the specification's size is corrected
+     - the specification, section Sizing
+   * - equivalence of every level's netlists with the RTL
+     - proved for the synthesis and final netlists of each level, and by the
+       sign-off's equiv and rtl checks; the ECO netlist proved equal to the
+       patched RTL
+     - run 2026-12-23-release-1.0
+   * - coverage and mutants at the sign-off bars
+     - pass at every level of both revisions; four survivors listed with their
+       reasons
+     - run 2026-12-23-release-1.0, run 2026-12-23-coverage-mutants
+   * - no control output unknown after reset (four-state)
+     - none, on the RTL and on the routed netlists
+     - run 2026-12-23-release-1.0
+   * - null-skipping revision: ECO of at most 400 cells on the frozen combining
+       partition
+     - 121 cells added and none moved; proved equal to the patched RTL;
+       placement, pins, outline, clock tree and V6 to M9 unchanged, the supply
+       wiring unchanged; its cases pass and the base's twelve runs keep their
+       output streams cycle for cycle
+     - run 2026-12-23-eco, run 2026-12-23-release-1.0
+   * - hand-off views of both revisions
+     - GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, DEF, stand-alone
+       SDC and timing reports per mode and corner, with a manifest; the
+       stand-alone SDC agrees with the project's within 0.001 ps on every port
+       path
+     - ``make handoff``, run 2026-12-23-release-1.0
+
 Not checked
 -----------
 
