@@ -65,7 +65,10 @@ registers see the same edge.
 The early and late arrivals differ by the 5% derates on the tree. The mean of a
 reference register's early and late arrival is 547.8 ps at SS and 306.0 ps at FF
 on the hand-off run, so the chip's clock tree is asked for the same insertion
-delay whichever of the two figures it takes. The top's own trunk and the
+delay whichever of the two figures it takes. The table is release 1.0's. With the
+spares of release 1.2 the mean of all registers is 549.4 ps at SS, 390.5 ps at TT
+and 301.9 ps at FF (sign-off of gje_top, run 2026-12-24-release-1.2); the port and
+reference columns were not measured again. The top's own trunk and the
 partitions' trees are described in the GJE engine specification, section Clock
 tree.
 
@@ -234,6 +237,9 @@ fakeregfile_64x64, which are the specification's values and not measurements.
      - 0.73% (5.1 mV)
      - 1.0%
 
+At release 1.2, with the spares, sign-off gives 1.04% at the top, 0.84% in the
+combining partition and 0.68% in the bank at 4800 (run 2026-12-24-release-1.2).
+
 The top has two pairs of M7 straps, VDD at x = 20k + 5 and 20k + 10 um and VSS at
 20k + 15 and 20k + 20 um. The first pair lands on the partitions' supply pins.
 
@@ -330,10 +336,14 @@ combining partition (``revisions.txt``). That comparison must show the top's
 views as the same. On the hand-off run the top's LEF pins (615) and its six
 stand-alone SDC files are the same in both revisions, and so are the combining
 partition's LEF pins (1,275). The Liberty files differ in their arc values at
-both levels, because the ECO resized cells near some of the partition's ports.
-The combining partition's stand-alone SDC files differ too, because the register
-nearest the mean clock arrival is another one in the ECO's layout (at SS, 305.7
-and 304.5 ps late), so every port number moves by a few ps. The top's
+both levels. Up to release 1.1 that was because the ECO resized cells near some
+of the partition's ports; from release 1.2 the ECO changes metal only, and the arcs
+move with the nets that it routes again and their neighbours. The combining
+partition's stand-alone SDC files differ too, because the register nearest the
+mean clock arrival can be another one in the ECO's layout, so every port number
+moves by a few ps. At release 1.2 (``make handoff GRADE=5600``) the top's LEF pins,
+slow Liberty and six SDC files are the same in both revisions, and its fast and
+typical Liberty differ in arc values. The top's
 netlist, DEF and SPEF are the same files in both hand-offs.
 
 The only change seen at the ports is that column codes 4 to 7 skip tuples whose
@@ -373,20 +383,24 @@ section Speed grades). What changes for integration:
 - Port budgets stay 330 ps in and 420 ps out from the mean clock arrival at the
   port registers, so the neighbours keep their time; inside the engine an input
   has 359 ps and an output 269 ps.
-- Clock arrival: the sign-off of the grade's top (layouts of commit 467f0af, run
-  2026-12-24-release-1.1) gives a mean clock arrival at the registers of 529.1 ps at
-  SS, 377.0 ps at TT and 291.6 ps at FF, the same in both modes, which the chip's
-  tree delivers early, as at 4800. The stand-alone SDC files and timing reports
-  per mode and corner come from ``make handoff GRADE=5600`` under
-  ``build/5600/handoff``; each stand-alone SDC agrees with the project's
-  constraints within 0.001 ps on every port path (run 2026-12-24-release-1.1).
+- Clock arrival: the sign-off of the grade's top (release 1.2, run
+  2026-12-24-release-1.2) gives a mean clock arrival at the registers of 555.4 ps
+  at SS, 401.6 ps at TT and 313.1 ps at FF, the same in both modes, which the
+  chip's tree delivers early, as at 4800 (549.4, 390.5 and 301.9 ps there at
+  release 1.2). The stand-alone SDC files and timing reports per mode and corner
+  come from ``make handoff GRADE=5600`` under ``build/5600/handoff``; each
+  stand-alone SDC agrees with the project's constraints within 0.001 ps on every
+  port path (run 2026-12-24-release-1.2).
 - Hold at the output ports: the top keeps 45 ps of hold on its paths to the
-  output ports at this grade (25 ps at 4800), so that flat timing across the
-  levels, which counts the budgets from the mean over every register of the
-  engine, also meets (+3.3 ps at FF).
+  output ports at this grade (40 ps at 4800 from release 1.2), so that flat timing
+  across the levels, which counts the budgets from the register nearest the mean
+  over every register of the engine, also meets in the base (+3.0 ps at FF). In
+  the null-skipping revision that register is another one, and one output misses
+  setup by 4.6 ps at SS in flat timing (signoff/pending, flat_timing_eco_5600).
 - IR shares stay 1.5% for the top and 1.0% for each partition, with the SRAM power
-  scaled to the clock (4.08, 1.75 and 1.17 mW); sign-off gave 1.13% at the top,
-  0.54% in the bank and 0.67% in the combining partition, whose M5 and M6 straps
-  stand every 2.7 um at this grade.
-- Engine power at the sustained workload: 315.1 mW (sign-off of gje_top_5600).
+  scaled to the clock (4.08, 1.75 and 1.17 mW); sign-off gave 1.19% at the top,
+  0.60% in the bank and 0.52% in the combining partition at release 1.2, whose M5
+  and M6 straps stand every 2.7 um at this grade.
+- Engine power at the sustained workload: 314.9 mW (sign-off of gje_top_5600,
+  release 1.2).
 
