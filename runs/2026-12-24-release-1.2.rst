@@ -313,9 +313,10 @@ CI
 ``.ci/run`` on a clean clone of ce4fe99 with an empty HOME: 51 of 51 steps passed
 in 24 minutes, with three sign-off runs and a top ECO running beside it (load up
 to 47 on 15 cores). Steps now start as soon as the files that they read exist; the
-longest chain was the 5600 combining partition, the 5600 top and its slack. An
-idle machine was not available, so the 30-minute aim is met beside load and not
-measured alone.
+longest chain was the 5600 combining partition, the 5600 top and its slack. A
+second rehearsal on a clean clone of a99fcdb, with no other run on the machine:
+51 of 51 steps in 18 minutes (``CI took 18 minutes``), against the 30-minute aim,
+and its 16 layout files again equal the list above.
 
 Hand-off
 --------
@@ -334,7 +335,7 @@ Not done or open
 * The release runs (``make signoff SIGNOFF_FLAGS=--release`` per grade from a
   clean checkout) were not run: each takes about two hours, and they did not fit
   after the record runs. The second clean rebuild of the layouts is the CI
-  rehearsal's.
+  rehearsals' (twice, both equal).
 * Flat timing of the null-skipping revision at 5600 misses setup by 4.6 ps at one
   output (pending row flat_timing_eco_5600).
 * As before: drc judges only the windows that the sign-off command draws at each

@@ -319,7 +319,7 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
    * - 2026-12-24-release-1.2
      - every level of both grades and revisions
-     - spares in every level, null-skipping ECO in metal only (0 cells added, moved, resized or removed), sign-off with --record; CI 51 of 51 in 24 minutes beside sign-off runs, layouts rebuilt byte for byte from a clean clone
+     - spares in every level, null-skipping ECO in metal only (0 cells added, moved, resized or removed), sign-off with --record; CI 51 of 51 in 24 minutes beside sign-off runs and 18 minutes alone, layouts rebuilt byte for byte from a clean clone
      - sign-off 4800 +18.7, +17.7, 0.0 (latches), +17.6 (gje_combine_eco); 5600 +14.8, +16.1, 0.0 (latches), +14.9
      - 0
      - sign-off 4800 +8.0, +4.5, +4.6; 5600 +7.9, +4.5, +3.0; flat 5600 null-skipping -4.6 ps setup at one output (pending)
