@@ -20,7 +20,7 @@ module gje_combine
   output logic [LANES-1:0]                    sts_active,
   output logic [LANES-1:0]                    sts_queued,
   output logic [LANES*BANKS-1:0]              vic_request,
-  output logic [2*LANES*BANKS-1:0]            vic_waiting,
+  output logic [WAITING_WIDTH*LANES*BANKS-1:0] vic_waiting,
   input  logic [LANES*BANKS-1:0]              vic_grant,
   output logic [LANES-1:0]                    vic_valid,
   output logic [LANES*VICTIM_WIDTH-1:0]       vic_data
@@ -51,7 +51,7 @@ module gje_combine
     .sts_active(sts_active[0]),
     .sts_queued(sts_queued[0]),
     .vic_request(vic_request[0*BANKS +: BANKS]),
-    .vic_waiting(vic_waiting[0*2*BANKS +: 2*BANKS]),
+    .vic_waiting(vic_waiting[0*WAITING_WIDTH*BANKS +: WAITING_WIDTH*BANKS]),
     .vic_grant(vic_grant[0*BANKS +: BANKS]),
     .vic_valid(vic_valid[0]),
     .vic_data(vic_data[0*VICTIM_WIDTH +: VICTIM_WIDTH])
@@ -72,7 +72,7 @@ module gje_combine
     .sts_active(sts_active[1]),
     .sts_queued(sts_queued[1]),
     .vic_request(vic_request[1*BANKS +: BANKS]),
-    .vic_waiting(vic_waiting[1*2*BANKS +: 2*BANKS]),
+    .vic_waiting(vic_waiting[1*WAITING_WIDTH*BANKS +: WAITING_WIDTH*BANKS]),
     .vic_grant(vic_grant[1*BANKS +: BANKS]),
     .vic_valid(vic_valid[1]),
     .vic_data(vic_data[1*VICTIM_WIDTH +: VICTIM_WIDTH])
@@ -93,7 +93,7 @@ module gje_combine
     .sts_active(sts_active[2]),
     .sts_queued(sts_queued[2]),
     .vic_request(vic_request[2*BANKS +: BANKS]),
-    .vic_waiting(vic_waiting[2*2*BANKS +: 2*BANKS]),
+    .vic_waiting(vic_waiting[2*WAITING_WIDTH*BANKS +: WAITING_WIDTH*BANKS]),
     .vic_grant(vic_grant[2*BANKS +: BANKS]),
     .vic_valid(vic_valid[2]),
     .vic_data(vic_data[2*VICTIM_WIDTH +: VICTIM_WIDTH])
@@ -114,7 +114,7 @@ module gje_combine
     .sts_active(sts_active[3]),
     .sts_queued(sts_queued[3]),
     .vic_request(vic_request[3*BANKS +: BANKS]),
-    .vic_waiting(vic_waiting[3*2*BANKS +: 2*BANKS]),
+    .vic_waiting(vic_waiting[3*WAITING_WIDTH*BANKS +: WAITING_WIDTH*BANKS]),
     .vic_grant(vic_grant[3*BANKS +: BANKS]),
     .vic_valid(vic_valid[3]),
     .vic_data(vic_data[3*VICTIM_WIDTH +: VICTIM_WIDTH])

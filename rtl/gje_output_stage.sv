@@ -18,7 +18,7 @@ module gje_output_stage
   input  logic [RECORD_WIDTH-1:0] record,
   output logic                    space,
 
-  output logic [RESULT_WIDTH-1:0] m_axis_tdata,
+  output logic [RESULT_PORT_WIDTH-1:0] m_axis_tdata,
   output logic [3:0]              m_axis_tuser,
   output logic                    m_axis_tlast,
   output logic                    m_axis_tvalid,
@@ -147,7 +147,7 @@ module gje_output_stage
     .q(out_record)
   );
 
-  assign m_axis_tdata = out_record[RESULT_WIDTH-1:0];
+  assign m_axis_tdata = RESULT_PORT_WIDTH'(out_record[RESULT_WIDTH-1:0]);
   assign m_axis_tuser = out_record[RESULT_WIDTH +: 4];
   assign m_axis_tlast = out_record[RESULT_WIDTH+4];
 

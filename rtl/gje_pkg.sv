@@ -17,7 +17,9 @@ package gje_pkg;
   localparam int SLICE_INDEX_WIDTH = 6;
   localparam int PARTIAL_WIDTH = 48;
   localparam int VICTIM_WIDTH = KEY_WIDTH + COLUMNS * PARTIAL_WIDTH;
-  localparam int VICTIM_QUEUE_DEPTH = 3;
+  localparam int VICTIM_QUEUE_DEPTH = 4;
+  // level bits that a slice shows beside each request bit
+  localparam int WAITING_WIDTH = VICTIM_QUEUE_DEPTH - 1;
 
   // join bank
   localparam int BANK_SETS = 256;
@@ -26,6 +28,8 @@ package gje_pkg;
   localparam int BANK_SLOTS = BANK_SETS * BANK_WAYS;
   localparam int ACCUMULATOR_WIDTH = 64;
   localparam int RESULT_WIDTH = KEY_WIDTH + COLUMNS * ACCUMULATOR_WIDTH;
+  // m_axis_tdata keeps four columns at every COLUMNS
+  localparam int RESULT_PORT_WIDTH = KEY_WIDTH + 4 * ACCUMULATOR_WIDTH;
 
   // credits and fixed latencies
   localparam int LANE_CREDITS = 8;

@@ -22,7 +22,7 @@ module gje_slice
   output logic                         sts_active,
   output logic                         sts_queued,
   output logic [BANKS-1:0]             vic_request,
-  output logic [2*BANKS-1:0]           vic_waiting,
+  output logic [WAITING_WIDTH*BANKS-1:0] vic_waiting,
   input  logic [BANKS-1:0]             vic_grant,
   output logic                         vic_valid,
   output logic [VICTIM_WIDTH-1:0]      vic_data
@@ -501,7 +501,7 @@ module gje_slice
   assign vic_request = queue_occupied;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_waiting
-    assign vic_waiting[2*b +: 2] = queue_level[b][2:1];
+    assign vic_waiting[WAITING_WIDTH*b +: WAITING_WIDTH] = queue_level[b][VICTIM_QUEUE_DEPTH-1:1];
   end
 
   // boundary victim register

@@ -15,7 +15,7 @@ module gje_top
   input  logic                    s_axis_tvalid,
   output logic                    s_axis_tready,
 
-  output logic [RESULT_WIDTH-1:0] m_axis_tdata,
+  output logic [RESULT_PORT_WIDTH-1:0] m_axis_tdata,
   output logic [3:0]              m_axis_tuser,
   output logic                    m_axis_tlast,
   output logic                    m_axis_tvalid,
@@ -154,7 +154,7 @@ module gje_top
 
   // combining partition
   logic [LANES*BANKS-1:0]        vic_request;
-  logic [2*LANES*BANKS-1:0]      vic_waiting;
+  logic [WAITING_WIDTH*LANES*BANKS-1:0] vic_waiting;
   logic [LANES*BANKS-1:0]        vic_grant;
   logic [LANES-1:0]              vic_valid;
   logic [LANES*VICTIM_WIDTH-1:0] vic_data;

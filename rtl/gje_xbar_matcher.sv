@@ -10,7 +10,7 @@ module gje_xbar_matcher
   input  logic                   clk,
   input  logic                   reset,
   input  logic [LANES*BANKS-1:0]   vic_request,
-  input  logic [2*LANES*BANKS-1:0] vic_waiting,
+  input  logic [WAITING_WIDTH*LANES*BANKS-1:0] vic_waiting,
   output logic [LANES*BANKS-1:0]   vic_grant
 );
 
@@ -30,7 +30,7 @@ module gje_xbar_matcher
   assign checks_off = reset || !reset_seen;
 
   logic [LANES*BANKS-1:0] request_q;
-  logic [2*LANES*BANKS-1:0] waiting_q;
+  logic [WAITING_WIDTH*LANES*BANKS-1:0] waiting_q;
   logic [LANES*BANKS-1:0] grant_last;
   logic [LANES*BANKS-1:0] grant_before_last;
   logic [LANES*BANKS-1:0] eligible;
@@ -70,17 +70,19 @@ module gje_xbar_matcher
   end
 
   // eligibility
-  // vic_waiting holds two bits per pair (at least two victims, three victims),
+  // vic_waiting holds a thermometer per pair (at least two victims, three, four),
   // beside the request bit for at least one. A match sees the level of the cycle
   // before, which still counts the victims of the grants in vic_grant, grant_last
-  // and grant_before_last.
+  // and grant_before_last. With four places a pair with all three in flight is
+  // granted again while its level reads four, so one slice can feed one bank in
+  // every cycle.
   always_comb begin
     for (int p = 0; p < LANES*BANKS; p++) begin
       case ({1'b0, vic_grant[p]} + {1'b0, grant_last[p]} + {1'b0, grant_before_last[p]})
         2'd0: eligible[p] = request_q[p];
-        2'd1: eligible[p] = waiting_q[2*p];
-        2'd2: eligible[p] = waiting_q[2*p+1];
-        default: eligible[p] = 1'b0;
+        2'd1: eligible[p] = waiting_q[WAITING_WIDTH*p];
+        2'd2: eligible[p] = waiting_q[WAITING_WIDTH*p+1];
+        default: eligible[p] = waiting_q[WAITING_WIDTH*p+2];
       endcase
     end
   end
@@ -199,10 +201,10 @@ module gje_xbar_matcher
   // on the match itself, because $past of these nets read one cycle late in the
   // bench's Verilator build.
   for (genvar p = 0; p < LANES*BANKS; p++) begin : g_level_check
-    logic [1:0] level_seen;
-    logic [1:0] in_flight;
-    assign level_seen = 2'(request_q[p]) + 2'(waiting_q[2*p]) + 2'(waiting_q[2*p+1]);
-    assign in_flight = 2'(vic_grant[p]) + 2'(grant_last[p]) + 2'(grant_before_last[p]);
+    logic [2:0] level_seen;
+    logic [2:0] in_flight;
+    assign level_seen = 3'(request_q[p]) + 3'($countones(waiting_q[WAITING_WIDTH*p +: WAITING_WIDTH]));
+    assign in_flight = 3'(vic_grant[p]) + 3'(grant_last[p]) + 3'(grant_before_last[p]);
     a_level_covers: assert property (@(posedge clk) disable iff (checks_off) accept[p] |-> level_seen > in_flight);
   end
 
