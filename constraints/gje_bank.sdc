@@ -24,8 +24,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Scan enable is held by mode: low for function and at-speed capture, high for shift.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Scan enable is held low for function and at-speed capture. Shift mode leaves it
+# free, so that it is timed as an input at the shift period within its budget, which
+# also times its fall after the last shift edge, ahead of the first capture edge.
+# Timing views leave it free in func mode too, so that they carry its arcs.
+if {$mode eq "func" && !([info exists ::views_scan_enable] && $::views_scan_enable)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # derates
 set_timing_derate -early 0.95

@@ -12,8 +12,9 @@ set source $::env(VIEWS_SOURCE)
 read_db $level_dir/$source.odb
 
 # The views' SDC leaves out set_driving_cell, because the model would count the driver
-# of the clock port into every arc.
+# of the clock port into every arc, and leaves scan_en free, so that its arcs are kept.
 set ::views_without_driver 1
+set ::views_scan_enable 1
 set ::clock_tree_built [expr {$source ne "place"}]
 read_constraints
 set_layout_defaults

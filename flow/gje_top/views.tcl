@@ -13,6 +13,7 @@ read_db $::env(LEVEL_DIR)/$::env(VIEWS_SOURCE).odb
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 set ::views_without_driver 1
+set ::views_scan_enable 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set def $::env(LEVEL_DIR)/extraction/views_$corner.def
