@@ -17,9 +17,13 @@ package gje_pkg;
   localparam int SLICE_INDEX_WIDTH = 6;
   localparam int PARTIAL_WIDTH = 48;
   localparam int VICTIM_WIDTH = KEY_WIDTH + COLUMNS * PARTIAL_WIDTH;
-  localparam int VICTIM_QUEUE_DEPTH = 4;
-  // level bits that a slice shows beside each request bit
-  localparam int WAITING_WIDTH = VICTIM_QUEUE_DEPTH - 1;
+  // A place turns over in five cycles at best, so a queue of five can take a
+  // victim in every cycle. The store keeps the twelve places of three per bank.
+  localparam int VICTIM_QUEUE_DEPTH = 5;
+  localparam int VICTIM_STORE_PLACES = 12;
+  // level bits beside each request bit (at least two, three and four victims):
+  // the matcher never has more than three grants in flight
+  localparam int WAITING_WIDTH = 3;
 
   // join bank
   localparam int BANK_SETS = 256;

@@ -3,8 +3,8 @@
 // would evict to has room, then reads the entry. S1 merges the tuple into the
 // entry or replaces it, and S2 writes the row back, with a row that has not yet
 // reached the SRAM taken from S2 or from the cycle after the write. Evicted
-// partials wait in a queue per bank until the top grants them, and a flush
-// walks all 64 entries into the queues.
+// partials wait in a queue per bank, in a store that the four queues share, until
+// the top grants them, and a flush walks all 64 entries into the queues.
 module gje_slice
   import gje_pkg::*;
 (
@@ -139,7 +139,9 @@ module gje_slice
   logic [BANKS-1:0] queue_last_free;
   logic [BANKS-1:0] queue_full;
   logic [VICTIM_QUEUE_DEPTH-1:0] queue_level [BANKS];
-  logic [ROW_WIDTH-1:0] queue_head [BANKS];
+  logic [ROW_WIDTH-1:0] granted_head;
+  logic place_free;
+  logic take_place;
 
   // issue rule
   logic [BANKS-1:0] bank_blocked;
@@ -152,10 +154,10 @@ module gje_slice
   logic [INDEX_WIDTH-1:0] read_index;
   logic read_enable;
 
-  // A queue counts as full when every slot holds a victim, or when one slot is
-  // left and the operation in S1 holds a reservation on it, unless the queue pops
-  // in this cycle.
-  assign bank_blocked = ~grant & (queue_full | (queue_last_free & s1_reserve));
+  // A queue counts as full when it holds its limit of victims, or when one is left
+  // and the operation in S1 holds a reservation on it, unless the queue pops in
+  // this cycle. Every bank is blocked while the store has no free place.
+  assign bank_blocked = {BANKS{!place_free}} | (~grant & (queue_full | (queue_last_free & s1_reserve)));
 
   assign walk_valid = entry_valid[walk_index];
   assign walk_bank = entry_bank[walk_index];
@@ -167,6 +169,7 @@ module gje_slice
   assign issue_walk = walking && walk_valid && !bank_blocked[walk_bank];
   assign walk_step = walking && (!walk_valid || !bank_blocked[walk_bank]);
   assign issue = issue_tuple || issue_walk;
+  assign take_place = issue_walk || (issue_tuple && s0_may_evict);
   assign read_index = walking ? walk_index : s0_index;
   assign read_enable = (issue_tuple && s0_entry_valid) || issue_walk;
 
@@ -481,44 +484,35 @@ module gje_slice
 
   assign evict = s1_walk || !take_merged;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    gje_slice_queue u_queue (
-      .clk(clk),
-      .reset_n(reset_n),
-      .scan_en(scan_en),
-      .load(s1_reserve[b]),
-      .push(s1_reserve[b] && evict),
-      .load_data(stored_row),
-      .pop(grant[b]),
-      .head_data(queue_head[b]),
-      .occupied(queue_occupied[b]),
-      .level(queue_level[b]),
-      .last_free(queue_last_free[b]),
-      .full(queue_full[b])
-    );
-  end
+  gje_slice_queue u_queue (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .take(take_place),
+    .load(s1_reserve),
+    .push(s1_reserve & {BANKS{evict}}),
+    .load_data(stored_row),
+    .pop(grant),
+    .pop_data(granted_head),
+    .place_free(place_free),
+    .occupied(queue_occupied),
+    .level(queue_level),
+    .last_free(queue_last_free),
+    .full(queue_full)
+  );
 
   assign vic_request = queue_occupied;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_waiting
-    assign vic_waiting[WAITING_WIDTH*b +: WAITING_WIDTH] = queue_level[b][VICTIM_QUEUE_DEPTH-1:1];
+    assign vic_waiting[WAITING_WIDTH*b +: WAITING_WIDTH] = queue_level[b][WAITING_WIDTH:1];
   end
 
   // boundary victim register
   // The grant port is registered before it selects a queue head, because the
   // 224-bit select does not fit in the part of the period that an input has
   // inside the partition. The victim therefore leaves two cycles after the
-  // grant reaches the pin. The register takes the AND-OR of the heads in every
+  // grant reaches the pin. The register takes the AND-OR of the places in every
   // cycle and holds zero while no grant comes.
-  logic [ROW_WIDTH-1:0] granted_head;
-
-  always_comb begin
-    granted_head = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      granted_head = granted_head | ({ROW_WIDTH{grant[b]}} & queue_head[b]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     vic_data <= granted_head;
   end

@@ -73,9 +73,9 @@ module gje_xbar_matcher
   // vic_waiting holds a thermometer per pair (at least two victims, three, four),
   // beside the request bit for at least one. A match sees the level of the cycle
   // before, which still counts the victims of the grants in vic_grant, grant_last
-  // and grant_before_last. With four places a pair with all three in flight is
-  // granted again while its level reads four, so one slice can feed one bank in
-  // every cycle.
+  // and grant_before_last. A queue holds up to five victims, so a pair with all
+  // three in flight is granted again while its level reads four, and one slice
+  // can feed one bank in every cycle.
   always_comb begin
     for (int p = 0; p < LANES*BANKS; p++) begin
       case ({1'b0, vic_grant[p]} + {1'b0, grant_last[p]} + {1'b0, grant_before_last[p]})
