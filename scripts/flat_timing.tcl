@@ -74,6 +74,29 @@ foreach side {max min} {
   }
 }
 
+# scan_en is timed in shift mode, into every scan flop's SE pin and every clock
+# gate's test enable, so it must start constrained setup and hold paths there.
+set scan_enable_note ""
+if {$mode eq "shift"} {
+  foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    set worst ""
+    set ends 0
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+                    -group_path_count 10000000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      incr ends
+    }
+    if {$worst eq ""} {
+      error "no constrained $check path from scan_en in mode $mode"
+    }
+    append scan_enable_note [format "  scan_en %s %s ps (%d ends)" $check [ps $worst] $ends]
+  }
+}
+
 # Negative slack fails unless signoff/pending lists a flat_timing row: flat_timing
 # for either grade, flat_timing_5600 for the DDR5-5600 grade alone.
 set grade 4800
@@ -99,9 +122,9 @@ set verdict PASS
 if {$setup_failing + $hold_failing > 0} {
   set verdict [expr {$pending eq "" ? "FAIL" : "OPEN (pending [join $pending ,])"}]
 }
-set line [format "flat %-5s %-4s setup %s ps (%s without latches, TNS %s, %d ends)  hold %s ps (TNS %s, %d ends)  %s" \
+set line [format "flat %-5s %-4s setup %s ps (%s without latches, TNS %s, %d ends)  hold %s ps (TNS %s, %d ends)%s  %s" \
   $mode $corner [ps $setup_worst] [ps [dict get $flop_summary setup]] [ps $setup_tns] $setup_failing \
-  [ps $hold_worst] [ps $hold_tns] $hold_failing $verdict]
+  [ps $hold_worst] [ps $hold_tns] $hold_failing $scan_enable_note $verdict]
 
 # report
 set report [open $out/$name.rpt w]

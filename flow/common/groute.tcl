@@ -16,8 +16,8 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
 global_route -congestion_report_file $level_dir/reports/groute_congestion.rpt
 
 estimate_parasitics -global_routing
-# scan_en is held by case analysis in both modes, which hides its slew from the timer,
-# yet it switches in test. Its tree is repaired with the case analysis lifted.
+# The flow times function mode, whose case analysis on scan_en hides its slew from
+# the timer, yet it switches in test. Its tree is repaired with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
 read_constraints

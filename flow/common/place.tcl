@@ -52,8 +52,8 @@ report_stage place_global
 # Port buffers are a strong LVT cell, because repair keeps the port buffers as they
 # are, and the default smallest buffer is a weak delay cell here.
 buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
-# scan_en is held by case analysis in both modes, which hides its slew from the timer,
-# yet it switches in test. Its tree is repaired with the case analysis lifted.
+# The flow times function mode, whose case analysis on scan_en hides its slew from
+# the timer, yet it switches in test. Its tree is repaired with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
 read_constraints
