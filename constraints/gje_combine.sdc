@@ -68,7 +68,10 @@ set output_outside [expr {0.6 * $period}]
 
 # reset and scan
 set_input_delay {*}$outside -max $input_outside [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min $input_outside_min [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min $input_outside_min [get_ports {rst_n scan_in*}]
+# scan_en comes from the top's buffer tree, not from a register, so its minimum
+# outside is 0 and the partition closes the hold of its own scan enable tree.
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max $output_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -16,7 +16,7 @@ for {set slice 0} {$slice < 4} {incr slice} {
     [bus_bits lane_measure [expr {32 * $slice}] 32] \
     [bus_bits lane_valid $slice 1] [bus_bits lane_null $slice 1] [bus_bits lane_credit $slice 1] \
     [bus_bits sts_active $slice 1] [bus_bits sts_queued $slice 1] \
-    [bus_bits vic_request [expr {4 * $slice}] 4] [bus_bits vic_waiting [expr {8 * $slice}] 8] \
+    [bus_bits vic_request [expr {4 * $slice}] 4] [bus_bits vic_waiting [expr {12 * $slice}] 12] \
     [bus_bits vic_grant [expr {4 * $slice}] 4] \
     [bus_bits vic_valid $slice 1] [bus_bits vic_data [expr {224 * $slice}] 224]]
   pins_over top $names $extent
