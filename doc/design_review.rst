@@ -262,13 +262,14 @@ cases below were found and are settled as shown.
    * - CR-1
      - The proposed issue rule kept a term for a reservation in S1 on a full
        queue that pops. S0 issues only when level + reservation - pop is at
-       most 2, so one cycle later a queue with a reservation holds at most two
-       victims, and the term can never be true. A mutant that removed it could
-       not be killed.
+       most VICTIM_QUEUE_DEPTH - 1 (four), so one cycle later a queue with a
+       reservation holds at most four victims and is not full, and the term can
+       never be true. A mutant that removed it could not be killed.
      - low
-     - The rule is the old one gated by the pop: ``~grant & (full |
-       (s1_reserve & last_free))``. An assertion (``a_reserve_not_full``)
-       checks that S1 never reserves on a full queue.
+     - The queue's part of the rule is the old one gated by the pop: ``~grant &
+       (full | (s1_reserve & last_free))``. The victim store adds a wait while
+       it has no free place, which a pop does not lift. An assertion
+       (``a_reserve_not_full``) checks that S1 never reserves on a full queue.
      - every bench run (the assertion), ``+test=all_miss``
    * - CR-2
      - The stated timing fallback, registering the count of grants in flight a
@@ -301,18 +302,23 @@ cases below were found and are settled as shown.
        and the ECO are laid out and signed off again.
      - run 2026-12-23-crossbar
    * - CR-5
-     - The workload's new reference cycle (4339) comes from the RTL itself,
-       since the model has no cycles, so it catches later changes, not errors.
+     - The workload's reference cycle in its case (4339) comes from the RTL
+       itself, since the model has no cycles, so it catches later changes, not
+       errors.
      - low
-     - The generator says that the figure is a regression value.
+     - The generator says that the figure is a regression value. The RTL of
+       commit 82f0a77 takes the last record in cycle 4330, and the locked case
+       still holds 4339, so the check fails and stands in ``signoff/pending``.
      - ``+test=workload``
    * - CR-6
      - "The derivation allows close to 3.1" overstated it: the turnover alone
-       bounds the rate at about 3.8, and the drop to 3.1 comes from the wait
-       for grants, a result of the cycle model.
+       bounded the rate at about 3.8, and the rest of the drop came from the
+       wait for grants, which no derivation gave.
      - low
-     - The specification states both, each with its source.
-     - the specification, section Throughput
+     - The specification derives what the turnover and the queue depth allow
+       and gives the measured all_miss figure beside it, with the run that
+       made it.
+     - the specification, section Throughput; ``+test=all_miss``
 
 DDR5-5600 grade
 ===============

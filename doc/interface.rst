@@ -326,6 +326,7 @@ the order in which partials of one key reach a slot never changes a result.
        in the lowest free ways in lane order, which fixes their slot order.
    * - a key for a full set
      - Rejected and counted, nothing changes. The reply counts it as rejected.
+       A key that is already present is a duplicate instead.
    * - a duplicate key (in one beat or a later one)
      - The later one in lane and packet order is the duplicate. Nothing changes,
        it is counted, and the key appears once in the drain.
@@ -371,6 +372,9 @@ The engine keeps these:
   the record is taken. Reset is the only exception.
 * ``s_axis_tready`` is driven from a register and never depends combinationally
   on ``s_axis_tvalid`` or any other input. It may be low in any cycle.
+* ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tdata``
+  are driven from the output register. At COLUMNS below 4 the bits of
+  ``m_axis_tdata`` for columns at or above COLUMNS are tied low instead.
 * In reset, meaning every cycle after an edge at which ``rst_n`` was sampled low
   and until that reset ends, ``s_axis_tready`` and ``m_axis_tvalid`` are low.
   ``s_axis_tready`` stays low for at least four cycles after the top's reset
@@ -414,7 +418,8 @@ decimals, truncated, never rounded up.
        bank 0
      - at least 1.0
    * - tuples_per_cycle_all_miss
-     - every key distinct, banks as the hash gives them
+     - every key distinct, banks as the hash gives them. The slices may hold
+       valid partials when the probe starts, as after earlier traffic.
      - at least 3.0
    * - tuples_per_cycle_miss_spread
      - every tuple evicts a valid partial, and the four victims of each beat
@@ -447,9 +452,11 @@ Partition ports
 ===============
 
 Every partition output port is driven directly by a flip-flop. Every input port
-feeds a flip-flop with at most a gate or two between. Pulses are one cycle wide.
-In packed vectors, element k of width W lies at [W k + W - 1 : W k]. Partitions
-have no parameters.
+but ``clk`` and ``scan_en`` feeds a flip-flop with at most a gate or two
+between. Pulses are one cycle wide. In packed vectors, element k of width W
+lies at [W k + W - 1 : W k]. Partitions have no parameters. Widths are given at
+four columns, and ``vic_data`` and ``res_data`` follow COLUMNS (VICTIM_WIDTH
+and RESULT_WIDTH bits per slice or bank).
 
 gje_combine (u_combine)
 -----------------------
@@ -517,17 +524,18 @@ gje_combine (u_combine)
    * - ``sts_queued``
      - out
      - 4
-     - slice i has a victim in a queue or in its boundary register
+     - slice i has a victim in a queue or in its boundary register, or a
+       place reserved in S1
    * - ``vic_request``
      - out
      - 16
      - bit 4s+b: slice s has a victim for bank b
    * - ``vic_waiting``
      - out
-     - 32
-     - bits [8s+2b+1:8s+2b]: the level of slice s's queue for bank b beyond
-       the first victim; bit 8s+2b is high with at least two victims, bit
-       8s+2b+1 with three
+     - 48
+     - bits [12s+3b+2:12s+3b]: the level of slice s's queue for bank b beyond
+       the first victim. Bit 12s+3b is high with at least two victims,
+       12s+3b+1 with three and 12s+3b+2 with four
    * - ``vic_grant``
      - in
      - 16
@@ -627,9 +635,10 @@ boundary register. ``vic_request`` and ``vic_waiting`` come from the queue's
 level flops and show a pop one cycle after it. The top may therefore grant
 (s, b) in consecutive cycles, but never more often than the level it last saw
 allows: with n grants of (s, b) among the three before the current match (that
-match's own register and the two before it), it grants again only if the level
-was above n. The slice may issue a tuple into a queue that pops in the same
-cycle. The top steers the victim in cycle t + 2 to the bank it granted.
+match's own register and the two before it, so n is 0 to 3), it grants again
+only if the level was above n. The slice may issue a tuple into a queue that
+pops in the same cycle. The top steers the victim in cycle t + 2 to the bank it
+granted.
 
 Builds. The top sends build keys to a bank only while it holds that bank's
 build credits, at most one key per cycle per bank. Builds and victims never

@@ -7,8 +7,8 @@ upstream table-scan unit sends tuples of a 32-bit key and a 32-bit measure,
 four per beat. For every dimension key that was built into its hash table, the
 engine keeps the SUM, COUNT, MIN or MAX of the measures of the tuples with that
 key, one operation per column. A drain then streams every built key with its
-aggregates to the result writer. Tuples whose key was never built are dropped
-and counted.
+aggregates to the result writer. The victims of a key that was never built
+(partials that the slices evict) are dropped and counted.
 
 The chip carries eight engines, one per DDR5-4800 channel. One 256-bit beat per
 cycle at 1.2 GHz is 32 bytes x 1.2 GHz = 38.4 GB/s, which is the channel's
@@ -52,7 +52,7 @@ and (7, 0xFFFFFFFF), then a flush and a drain. The drain gives:
      - 3
      - 0xFFFFFFFF
 
-Key 12 was not built, so its tuple is dropped and counted in its bank's summary.
+Key 12 was not built, so its victim is dropped and counted in its bank's summary.
 Keys 7 and 9 both hash to bank 0, key 9 to set 32 (slot 128) and key 7 to set
 224 (slot 896), so key 9 leaves first, because a bank reads out in slot order.
 The SUM of key 7 shows that measures are unsigned and that sums carry into 64
@@ -109,9 +109,8 @@ entry's stored key in flip-flops, so validity never depends on SRAM contents.
    * - S0
      - The tuple is registered and its key hashed. Its set index goes to the
        four read ports at once if the tuple cannot make a victim. Otherwise it
-       waits until the victim queue of its potential victim bank has a free
-       place, counting the place reserved by the tuple ahead of it in S1 and
-       the place that a pop frees in this cycle.
+       waits until the slice's victim store has a free place and the queue of
+       its potential victim bank has room (see below).
    * - S1
      - SRAM data arrives (240 ps, estimate). The stored key is compared. The
        merge units compute both outcomes in parallel, the tuple merged into the
@@ -131,14 +130,30 @@ is the first timing risk.
 A miss on a valid entry displaces the stored partial as a victim, and the tuple
 takes the entry with its fresh partial. A miss on an invalid entry makes no
 victim. A hit that would bring a SUM or COUNT partial near overflow also makes a
-victim (see Data semantics). Each slice has one victim queue per bank, of
-VICTIM_QUEUE_DEPTH (3) entries, so a victim for an idle bank never waits behind
-one for a busy bank.
+victim (see Data semantics). Each slice has one victim queue per bank, so a
+victim for an idle bank never waits behind one for a busy bank.
+
+The four queues of a slice keep their victims in one store of
+VICTIM_STORE_PLACES (12) places of 224 bits. Each queue keeps the order of up
+to VICTIM_QUEUE_DEPTH (5) places as a ring of place numbers with a head and a
+tail pointer, and its level as a five-bit thermometer, so that the request and
+level bits come from flops. A place goes through these steps:
+
+1. An operation that may evict (a tuple that reserves, see below, or a flush
+   step on a valid entry) takes the lowest free place as it issues from S0.
+2. S1 loads the stored partial into that place whether or not it evicts. With a
+   victim the place joins the tail of its bank's queue. Without one it is free
+   again in the next cycle.
+3. The slice's registered grant pops the oldest place of the queue into the
+   boundary victim register, and the place is free again in the next cycle.
+
+The places are shared, so a burst of victims for one bank can take more than
+its even share of three, up to the five that its queue can order.
 
 The potential victim bank of a tuple is known before the SRAM read, from the
 entry's bank flops, with the tuple in S1 forwarded for the same index. This lets
 the stall happen in S0, inside the slice, instead of at the input stage. A tuple
-in S0 reserves a place in that queue as it issues, and only if it can make a
+in S0 reserves a place for that bank as it issues, and only if it can make a
 victim:
 
 * A tuple whose entry is invalid makes no victim and reserves nothing.
@@ -155,14 +170,17 @@ hit after it at the earliest. The watch is registered and can lag the partial th
 repeated key meets by two merges, so it is always set before a repeated key can
 evict. An RTL assertion checks that every victim has a reserved place.
 
-A queue counts as full when every place holds a victim, or when one place is
-left and the tuple in S1 holds a reservation on it, unless the queue pops in
-this cycle (its grant register is set). Then S1 never holds a reservation on a
-full queue, which an RTL assertion checks. A run of one key therefore
-merges one tuple per cycle whatever its bank's queue holds, and only the first
-tuple of the run may wait. For example, a run of key 7 behind a miss that sent
-a victim to bank 0 waits at most at its first tuple, even while bank 0's queue
-of that slice is full.
+An operation that may evict waits in S0 while the store has no free place, or
+while its bank's queue holds five victims, or four with S1 holding a
+reservation for that bank. The two queue conditions lapse when that queue pops
+in this cycle (its grant register is set), because the pop makes room for the
+push from S1. The store condition does not, because a popped place is free only
+in the next cycle. S1 therefore never holds a reservation on a full queue, and
+the places taken are always those in S1 and in the queues, which RTL assertions
+check. A run of one key merges one tuple per cycle whatever its bank's queue
+holds, and only the first tuple of the run may wait. For example, a run of key
+7 behind a miss that sent a victim to bank 0 waits at most at its first tuple,
+even while bank 0's queue of that slice is full.
 
 The FIFO absorbs the credit round trip. The input stage holds LANE_CREDITS
 credits per lane and spends one for each present lane of a beat it accepts. The
@@ -177,9 +195,9 @@ full.
 Crossbar
 --------
 
-Each slice posts one request bit per bank, high while that queue holds a
-victim, and two more bits per bank (``vic_waiting``), high with at least two
-and with three victims, all from the queue's level flops. Every cycle the top's
+Each slice posts one request bit per bank, high while that queue holds a victim,
+and three more bits per bank (``vic_waiting``), high with at least two, three
+and four victims, all from the queue's level flops. Every cycle the top's
 matcher pairs slices with banks in two round-robin passes: each bank offers its
 grant to one eligible slice, each slice accepts one offer, and a second pass
 does the same among the banks and slices that the first left unmatched. The
@@ -187,15 +205,16 @@ accepted grants are registered. A slice registers its grant at the pin in cycle
 t, pops that queue in cycle t + 1 and drives the victim from a boundary register
 in cycle t + 2. That is the cycle in which the victim leaves its slice. The
 grant is registered before it selects a queue head because the 224-bit select
-does not fit in the 250 ps that a partition input has inside the partition
-(see Clocking).
+does not fit in the 250 ps that a partition input has inside the partition (see
+Clocking).
 
 The top registers the level bits again before the match, so a match in cycle m
 sees the level of cycle m - 1, which still counts the victims of the grants in
 the match's own grant register and the two before it. A pair is therefore
-eligible only while that level exceeds its grants in flight (0, 1 or 2). A
-queue with three victims can be granted in three cycles in a row, and a bank
-can take one victim in every cycle.
+eligible only while that level exceeds its grants in flight (0 to 3). A pair
+with three grants in flight stays eligible at a level of four, so a slice that
+sends every victim to one bank can be granted in every cycle, and a bank can
+take one victim in every cycle.
 
 The top remembers which bank it granted and steers the victim into that bank's
 crossbar register. Two register stages then carry each bank's 224-bit victim bus
@@ -288,13 +307,15 @@ Output
 ------
 
 Each bank's drain reader walks its 1,024 slots in order and emits every built
-key with its aggregates (32 + 4 x 64 = 288 bits), then one bank summary. It
-issues a slot read only while it holds a result credit. Two register stages
-carry each bank's result bus along the south band into a result buffer of
+key with its aggregates (32 + 4 x 64 = 288 bits at four columns), then one bank
+summary. It issues a slot read only while it holds a result credit. Two register
+stages carry each bank's result bus along the south band into a result buffer of
 RESULT_CREDITS (4) places per bank at the top. A round-robin arbiter takes
 records from the four buffers and from the reply queue, and an output register
-drives ``m_axis_*``. The order of results between banks is free, and within a
-bank it is slot order.
+drives ``m_axis_*``. ``m_axis_tdata`` is RESULT_PORT_WIDTH (288) bits at
+every column count, and columns at or above COLUMNS read zero. Below four
+columns those bits are tied low, not registered. The order of results between
+banks is free, and within a bank it is slot order.
 
 Memories
 ========
@@ -424,8 +445,8 @@ Setup. The engine is in setup after reset and after every drain, with an empty
 table and empty slices. Column-operation packets are accepted while no build
 key has been accepted since the last drain or reset, and get an out-of-phase
 reply otherwise, with no change. A build beat sends its keys one per cycle, in
-lane order, to their banks. Its reply is sent once every key of the beat has an
-outcome, and the input stage takes no further beat until then.
+lane order, to their banks. Its reply is queued once every key of the beat has
+an outcome, and the input stage takes no further beat until then.
 
 Probe. The first tuple beat ends setup. The input stage holds it until every
 bank has reported the outcome of every build key sent to it, and then the phase
@@ -433,10 +454,11 @@ is probe. A column-operation or build packet in probe gets an out-of-phase reply
 and changes nothing.
 
 Flush. A flush is accepted in any phase and is a barrier. No later beat is
-accepted until every slice has emptied its FIFO and pipeline, visited all 64
-entries and put every valid partial into its victim queues. The flush reply then
-follows, and the phase does not change. Victims may still wait in the queues when
-the next beat is taken. They count, because the drain waits for them.
+accepted until every slice has emptied its FIFO and pipeline and visited all 64
+entries. The walk puts every valid partial into its victim queues and leaves
+every entry invalid. The flush reply then follows, and the phase does not
+change. Victims may still wait in the queues when the next beat is taken. They
+count, because the drain waits for them.
 
 Drain. A drain is accepted in any phase and is a barrier. The input stage stops
 taking beats and waits until every bank has the outcome of every build key,
@@ -530,11 +552,11 @@ Clocking and modes
      - purpose
    * - func
      - 833 ps (1.2 GHz)
-     - 0
+     - 0, held by case analysis
      - function and at-speed capture
    * - shift
      - 10 ns (100 MHz)
-     - 1
+     - 1 while shifting, timed as an input
      - scan shift
 
 There is one clock and no asynchronous clock. Uncertainty is 25 ps for setup and
@@ -569,13 +591,26 @@ derate on a tree of 250 to 330 ps, 40 to 75 ps of scan-flop setup at SS, and the
 port buffer and wire. At first the plan gave inputs 80% outside (167 ps inside),
 and both partitions then missed setup at their input registers by about 20 ps
 after routing. The minimum outside is 20 ps rather than 0 because every
-partition input is driven by a flip-flop or lock-up latch of the top, whose
-clock-to-output at FF is larger. With 0 the hold delay at FF took another 20 ps
-from the same window. The top sees the partitions through their timing views,
-and the flat timing across the levels checks both ends of every path. Every partition port is driven by a flip-flop or
-feeds one with at most a gate or two between, and every handshake that crosses
-a level is grant-based or credit-based. No ready signal crosses a level
-combinationally.
+partition input but ``scan_en`` is driven by a flip-flop or lock-up latch of
+the top, whose clock-to-output at FF is larger. With 0 the hold delay at FF took
+another 20 ps from the same window. The top sees the partitions through their
+timing views, and the flat timing across the levels checks both ends of every
+path. Every partition port but ``clk`` and ``scan_en`` is driven by a
+flip-flop or feeds one with at most a gate or two between, and every handshake
+that crosses a level is grant-based or credit-based. No ready signal crosses a
+level combinationally.
+
+Scan enable. Function mode holds ``scan_en`` at 0 by case analysis at every
+level. Shift mode leaves it free, so it is timed as an input at the shift
+period, setup at SS and hold at FF, into every scan flop's SE pin and every
+clock gate's test enable. At the top its budget is the shift budget of every
+port, 2.0 ns at most and 0 at least outside. A partition gives it the usual
+input share of the period with a minimum of 0 ps outside, because the top
+drives it from a buffer tree and not from a register. The partitions' timing
+views and the top's hand-off Liberty are written with ``scan_en`` free, so that
+they carry its arcs. The first capture edge must follow the last shift edge by
+at least one shift period (10 ns), which is the time in which ``scan_en`` is
+timed to fall.
 
 Speed grades
 ============
@@ -654,10 +689,10 @@ grade's cells. A partition may grow into its channel inside the strip (channels
 of at most 12 um, origins on the 20 um strap grid) if the grade's cells need more
 room, and the grade's partition limits carry no die-area goal for that reason.
 
-Throughput. The RTL and its cycles are the same at both grades, so the
-throughput in tuples per cycle is the same: 4.0 on the workload and while misses
-spread, and never below 1. In tuples per second the 5600 grade gives 5.6 G
-against 4.8 G.
+Throughput. The RTL and its cycles are the same at both grades, so every bench
+figure in tuples per cycle is the same (section Throughput). At 4.0 tuples per
+cycle, on the workload and in the miss-spread order, the 5600 grade takes 5.6 G
+tuples per second against 4.8 G.
 
 The null-skipping ECO is laid at each grade on that grade's routed combining
 partition, with its frozen table taken from that grade's base. In release 1.1 the
@@ -682,120 +717,85 @@ on (section Spare cells and the metal-only revision, Freeze).
 Throughput
 ==========
 
-The engine takes four tuples per cycle, one full beat, at any column count,
-while misses spread over the banks. It never falls below one tuple per cycle,
-even with every victim aimed at one bank. The bench figures tuples_per_cycle,
-tuples_per_cycle_one_bank, tuples_per_cycle_all_miss and
-tuples_per_cycle_miss_spread and the sustained workload are defined in the GJE
-engine interface, section Throughput figures.
+The engine takes four tuples per cycle, one full beat, at any column count, on
+the sustained workload and while misses spread evenly over the banks. It never
+falls below one tuple per cycle, even with every victim aimed at one bank. The
+bench figures and the sustained workload are defined in the GJE engine
+interface, section Throughput figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - specified
+     - measured
    * - tuples_per_cycle (sustained workload)
      - 4.0
+     - 4.000
    * - tuples_per_cycle_one_bank
      - at least 1.0
+     - 1.037
    * - tuples_per_cycle_miss_spread (every tuple a miss, the four victims of
        a beat to four banks, rotating)
      - 4.0
+     - 4.000
    * - tuples_per_cycle_all_miss (victims uniform over the banks)
      - at least 3.0
+     - 3.439
+
+The measured column comes from the twelve bench runs in Verilator that
+``scripts/column_figures 4`` makes on a clean copy of commit 6caebee (the RTL of
+commit 82f0a77), the same runs as ``make verilate-all``. The same copy gives
+the same four figures at two and three columns (``scripts/column_figures 2``
+and ``3``). The workload run prints its figure but fails the bench's check of
+the cycle of its last record. The RTL takes that record in cycle 4330, and the
+locked case still holds the reference cycle 4339, which ``signoff/pending``
+lists.
 
 With every tuple a miss, every tuple makes a victim, so the rate is the number
-of victims the crossbar moves per cycle, and each bank takes at most one, so four
-is the ceiling.
+of victims that the crossbar moves per cycle. Each bank takes at most one, so
+four is the ceiling.
 
-A queue place turns over in five cycles at best. A tuple issued from S0 in cycle
-i reserves its place and S1 pushes the victim at the end of cycle i + 1. The
-level shows it in cycle i + 2, the top's register in cycle i + 3, where the match
-runs, the grant register in i + 4 and the slice's grant register in i + 5, when
-the queue pops and S0 may issue into the freed place. With three places per
-queue an in-order slice stalls, even with an ideal match and no wait for a
-grant, when three of its last four victims went to the bank of the current one:
-4 x (4 x (1/4)^3 x 3/4 + (1/4)^4) x 1/4 = 13/256, 5.1% of cycles, which bounds the
-rate at about 4 x (1 - 0.051) = 3.8. Waiting for a grant lengthens the turnover.
+Turnover. A place is held for five cycles at best. An operation issued from S0
+in cycle i takes its place, and S1 pushes the victim at the end of cycle i + 1.
+The level shows it in cycle i + 2 and the top's register in cycle i + 3, where
+the match runs. The grant register follows in i + 4 and the slice's grant
+register in i + 5, when the queue pops. The place is free again in cycle i + 6.
 
-The first revision lost far more than that. In the all_miss run (counters of the
-Verilator run over its 3,513-cycle window) a bank was granted in only 56% of
-cycles. It stood idle in 29% because the single pass offered it to a slice that
-accepted another bank, and in 12% because a granted pair was masked for three
-cycles: the top then saw the level only as one request bit, so a queue could be
-granted at most once every four cycles, exactly the rate at which a uniform hash
-at four tuples per cycle fills it (4/16). S0 waited for a full queue in 24% of
-slice-cycles, and the input stage waited for lane credits in 42% of cycles, which
-gave 2.331 tuples per cycle.
+Queue depth. Take a slice that sends a victim to one bank in every cycle. When
+the victim of cycle i pops in cycle i + 5, the queue holds it and the victims
+of cycles i + 1 to i + 3, and S1 holds the reservation of cycle i + 4. S0 may
+issue because the queue pops, so five places per queue let one slice feed one
+bank in every cycle. With four, S0 would wait in one cycle of five, and a lane
+that receives a tuple in every cycle never wins such a cycle back.
 
-The level bits remove the mask, the second pass fills most declined banks, and
-counting this cycle's pop gives back one cycle of the turnover. A cycle model of
-the credits, S0, the queues and the matcher (``model/xbar_model.py``) reproduces
-the first revision's window exactly (3,513 cycles) and gives:
+Matcher levels. A match sees the level of the cycle before, which does not yet
+show the pops of its last three grants. To grant the same pair in every cycle
+it must see a level of four with three grants in flight, so each slice shows
+three level bits beside its request bit. A bit for five victims would change
+no match, because at most three grants are in flight.
 
-.. list-table:: all_miss by the cycle model (tuples per cycle)
-   :header-rows: 1
+Store size. At one victim per cycle without any wait for a grant, a slice holds
+five places (one in S1, four in queues). The store's twelve places leave seven
+more for victims that wait for a grant, in whichever queues they are. In the
+all-miss probe the victims' banks are random, so several slices often want one
+bank in the same cycle while another bank has no victim waiting. Victims then wait and hold their places
+longer, and S0 waits when its store has no free place or its queue is full, so
+the all_miss figure stays below 4.0.
 
-   * - change
-     - all_miss
-   * - none (first revision)
-     - 2.332
-   * - second pass only
-     - 2.424
-   * - level bits only
-     - 2.602
-   * - level bits and second pass
-     - 2.947
-   * - both, and S0 counts the pop (this revision)
-     - 3.062
-   * - this revision with four passes
-     - 3.066
-   * - this revision with a fourth place per queue
-     - 3.285
-
-More passes add almost nothing, so the limit of this revision is the five-cycle
-turnover with the grant wait at banks loaded to about 77%, near 3.1 by the
-model. A fourth place per queue would cost 16 x 224 flip-flops in u_combine for
-another 0.2. Over eight other uniform streams of 2,048 beats the model gives 3.035
-to 3.083. The miss_spread probe sends each slice's victims to the four banks in
-turn, which the matcher serves with no stall, so it runs at 4.0, but an evenly
-spread order that does not rotate (a random permutation of the banks in every
-beat) runs at about 3.3 by the model (the GJE engine test plan lists such
-orders).
+The miss-spread probe sends each slice's victims to the four banks in turn, so
+each queue takes one victim in four cycles and every bank one victim per beat
+from a different slice. The matcher serves that order with no conflict. The
+GJE engine test plan, section Victim orders outside the miss-spread figure,
+gives the other even orders that were measured, from one bank per slice to a
+random permutation in every beat.
 
 The sustained workload makes a victim for about one tuple in six, about 0.7
-victims per cycle at full rate, well under that capacity, so it must run at
-4.0. A run of one key merges one tuple per cycle whatever its bank's queue
-holds, and only a tuple that can make a victim waits for a place. With every
-victim for one bank, that bank takes one per cycle from the slices in turn,
-which gives the floor of one tuple per cycle.
-
-Measured in the Verilator runs of the testbench (``make verilate-all``, and
-``make column-figures COLUMN_COUNT=N`` for other column counts):
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - workload
-     - all_miss
-     - one_bank
-     - miss_spread
-   * - grant used at the pin, two places per queue
-     - 4.000
-     - 2.292
-     - 1.035
-     - not run
-   * - grant registered at the pin, three places
-     - 4.000
-     - 2.331
-     - 1.036
-     - 4.000
-   * - level bits, two passes, S0 counts the pop (this revision)
-     - 4.000
-     - 3.063
-     - 1.036
-     - 4.000
+victims per cycle at full rate, well under the four that the crossbar moves, so
+it must run at 4.0. A run of one key merges one tuple per cycle whatever its
+bank's queue holds, and only a tuple that can make a victim waits for a
+place. With every victim for one bank, that bank takes one per cycle from the
+slices in turn, which gives the floor of one tuple per cycle.
 
 Sizing
 ======
@@ -846,12 +846,17 @@ metal-only revision). The project's own counts list them apart, so that the
 figures here stay comparable across releases, while the sign-off command's cell
 figures count every instance, spares included.
 
-Four columns are kept. Synthesis gives 125,000 cells and the layouts about
-187,000 placed cells, against the requirements' estimate of 270,000 and the
-plan's 220,000. The difference is storage that the plan counted higher than the
-RTL needs: a bank has 3,271 flops and 10,500 other cells rather than 18,000 in
-all, and the combining partition's victim queues, tuple FIFOs and pipelines
-come to 17,785 flops. The specification's planned size is therefore about
+The table has not been measured again on the RTL of commit 82f0a77, except
+that synthesis gives gje_combine 46,200 cells, 18,233 of them registers, in
+11,272.3 um2. Each slice's store of twelve 224-bit places holds 2,688 of those
+registers, 10,752 in the partition.
+
+Four columns are kept. Synthesis gives about 125,000 cells and the layouts
+about 187,000 placed cells, against the requirements' estimate of 270,000 and
+the plan's 220,000. The difference is storage that the plan counted higher than
+the RTL needs: a bank has 3,271 flops and 10,500 other cells rather than 18,000
+in all, and the combining partition's victim stores, tuple FIFOs and pipelines
+come to 18,233 flops. The specification's planned size is therefore about
 187,000 placed cells at four columns, and the design is neither padded nor cut
 to reach the earlier figure.
 
@@ -1064,7 +1069,8 @@ levels' trees are balanced only to their mean.
 ASAP7's scan flop has only an inverted output, so every flop on a chain inverts,
 and a chain of n flops delivers its input inverted when n is odd. The shift
 simulation allows for that parity in every chain. ``scan_en`` is the clock
-gates' test enable, so gated registers shift, and it gets its own buffer tree.
+gates' test enable, so gated registers shift, and it gets its own buffer tree,
+which shift mode times (section Clocking and modes).
 The spare flip-flops of every level are placed before the stitch and join the
 chains like any other scan flop (section Spare cells and the metal-only revision).
 
@@ -1081,23 +1087,32 @@ review or a failing test, and is compared cycle for cycle with its predecessor
 over the testbench (``scripts/compare_streams``); coverage and mutants run in
 CI on every change.
 
-Two changes followed the freeze. The slice's operand selects are kept as nets
-through synthesis (commit 1ca9e08), so that the null-skipping ECO gates each
-with one cell; it changes no logic (0 of 12 runs differ). The crossbar change
-(queue level posted, grants in flight counted, second match pass, S0 counting
-the pop of its cycle, commit 6c37c08) replaces the base revision, because the
-all_miss figure was below the 3.0 stated here. It cannot match its predecessor
-cycle for cycle, because victims leave sooner (the workload's last record moves
-from cycle 4371 to 4339). It is compared instead by the records of each output
-stream in content and order (``scripts/compare_streams --records``). Every level
-is laid out and signed off again on it, and the null-skipping ECO is redone on
-the new base.
+Three changes followed the freeze. The slice's operand selects are kept as
+nets through synthesis (commit 1ca9e08), so that the null-skipping ECO gates
+each with one cell; it changes no logic (0 of 12 runs differ). The crossbar
+change (queue level posted, grants in flight counted, second match pass, S0
+counting the pop of its cycle, commit 6c37c08) replaces the base revision,
+because the all_miss figure was below the 3.0 stated here. It cannot match its
+predecessor cycle for cycle, because victims leave sooner, so it is compared by
+the records of each output stream in content and order
+(``scripts/compare_streams --records``). Every level is laid out and signed off again on it, and the
+null-skipping ECO is redone on the new base.
+
+The victim queues then change (commits 8fc1c1a and 82f0a77), because a slice
+that sent several victims to one bank within the five-cycle turnover left S0
+waiting for a queue place. The change brings the victim store and the five-deep
+queues (section Slice), three level bits per queue (section Crossbar) and
+``m_axis_tdata`` at 288 bits at every column count, which adds no logic at four
+columns. Every bench run's records still match the reference model's, but
+victims leave sooner again. The workload's last record is taken in cycle 4330,
+while the locked case still holds the reference cycle 4339, so the workload run
+fails that one check, which ``signoff/pending`` lists.
 
 The floorplan gives these outlines. Their areas stand as sign-off goals
 (``die_area_um2``) in each level's limits, and the top's aspect ratio as the
 goal ``die_aspect`` (4.95 to 5.05):
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outlines
    :header-rows: 1
 
    * - level
@@ -1109,14 +1124,21 @@ goal ``die_aspect`` (4.95 to 5.05):
      - 170.27 x 118.80 um
      - x = 0, 180, 540 and 720 um; y = 26.46 um
    * - gje_combine (u_combine)
-     - 171 x 120.96 um
-     - 169.27 x 118.80 um
+     - 175 x 120.96 um
+     - 173.27 x 118.80 um
      - x = 360 um; y = 26.46 um
    * - gje_top
      - 892 x 178.47 um (5.0:1); 892 x 190.89 um (4.67:1) until the bands
        were sized by their cuts (see Floorplan)
      - the die less the rows' margin
      - the engine's origin
+
+u_combine is 175 um wide, 180 - 5 on the lattice, so that with its victim
+stores it starts placement at 62.31% at the 4800 grade and 62.39% at the 5600
+grade (floorplan stage of commit 9fce438). The channel east of it is then 5 um
+and the others 8 um, and the strip is unchanged. Its die area of 21,168 um2
+exceeds the 4800 grade's goal for gje_combine of 20,685 um2, which is listed as
+pending. The 5600 grade's partition limits carry no die-area goal.
 
 Null-skipping revision
 ======================

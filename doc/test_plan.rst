@@ -50,6 +50,10 @@ These hold in every case of every run.
    * - no FIFO overflow or underflow, credits within their bounds, no victim
        steered during a build, by assertions in the RTL
      - GJE engine interface, section Handshakes between levels
+   * - every taken place of a victim store is in S1 or in a queue, no free
+       place is loaded, no victim queue overflows or underflows, and S1 never
+       holds a reservation on a full queue, by assertions in the RTL
+     - GJE engine specification, section Slice
    * - a watchdog stops a run with no transfer for 40,000 cycles
      - a hang is a failure, never a pass
 
@@ -250,10 +254,16 @@ runs the first two targets in the four-state simulator instead of Verilator.
 Victim orders outside the miss-spread figure
 ============================================
 
-The miss-spread figure holds only for the rotating order that defines it. We
-changed the order in the case generator on scratch copies of the checkout and
-ran each with ``scripts/column_figures 4 --root COPY`` (Verilator, the RTL of
-this revision). The case was otherwise the same.
+The miss-spread figure is defined for one rotating order. To see whether it
+holds for others, we changed the victim order of the miss_spread generator in
+``model/gen_cases.py`` on scratch copies of commit 6caebee (the RTL of commit
+82f0a77), one order per copy, and ran each with ``scripts/column_figures 4
+--root COPY`` (Verilator). The case was otherwise the same, and the generator's
+own check confirmed that every timed tuple evicts into the planned bank. The
+random permutations were drawn from a generator of their own, with seeds 1 to
+12. In every copy the other runs passed, except that the workload run failed
+its check of the cycle of its last record (GJE engine specification, section
+Throughput).
 
 .. list-table::
    :header-rows: 1
@@ -266,18 +276,20 @@ this revision). The case was otherwise the same.
      - 4.000
    * - (i + t div 2) mod 4
      - 4.000
-   * - a random permutation of the four banks in every beat
-     - 2.281
    * - (i + 2 t) mod 4, two banks per slice
-     - 2.009
+     - 4.000
+   * - a random permutation of the four banks in every beat, 12 seeds
+     - 4.000 for every seed
    * - i, one bank per slice
-     - 1.005
+     - 4.000
 
-Every row sends exactly one victim to each bank in every beat. The rate falls
-when a slice sends victims to one of its queues more often than about once in
-four beats, because a queue is granted at most once every three cycles and a
-victim stays in it for at least four. A random order does that in bursts that
-the queue's three places do not absorb. These orders have no bench run.
+Every row sends exactly one victim to each bank in every beat, so at 4.0 every
+bank takes a victim in every cycle. With lane i always on bank i, each slice
+feeds one bank in every cycle, which five places per queue allow (GJE engine
+specification, section Throughput). In the other orders a victim that waits
+for a grant holds its place a little longer, and the twelve places of each
+store were enough in every order measured. These orders have no bench run, and
+an order outside this table has not been measured.
 
 What a short run cannot reach
 =============================
@@ -327,5 +339,6 @@ A full table (1,024 keys in every bank, four in every set) can be reached in
 a short run, but no case builds one yet, so the drain of a full table with the
 output stalled is not tested. It is listed here as a gap to close.
 
-No figure stands in this document. The throughput figures, coverage and mutant
-results come from the runs above and are recorded with the run that made them.
+No other figure stands in this document. The throughput figures, coverage and
+mutant results come from the runs above and are recorded with the run that made
+them.

@@ -53,7 +53,7 @@ project's own counts (the SLVT check and the spare report) list the spares apart
 | 5:1 strip, channels at most 12 um | 892 x 178.47 um, 4.998:1, channels 8 and 9 um | the same strip, pins and bumps |
 | about 270,000 placed cells | 195,191 (6,728 of them spares): bank 20,246, combine 65,381, top 48,826 | 194,755 (6,728 spares): bank 19,926, combine 63,289, top 51,762 |
 | power at the sustained workload | 270.7 mW | 314.9 mW |
-| throughput in tuples per cycle | 4.000 workload and miss spread, 3.063 all miss, 1.036 one bank | the same RTL and cycles |
+| throughput in tuples per cycle | 4.000 workload and miss spread, 3.439 all miss, 1.037 one bank (bench in Verilator, RTL of 82f0a77) | the same RTL and cycles |
 
 Slack is in ps. The engine's spares are 864 in each bank, 1,148 in the combining
 partition (52 of them for null skipping) and 2,124 in the top; pictures of each
