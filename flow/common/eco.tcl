@@ -172,3 +172,32 @@ proc eco_keep_resized_in_place {before} {
   }
   return [lsort -unique [concat $moved_back $reverted]]
 }
+
+# Shift mode times scan_en, whose tree must not reach a flop before that flop's
+# clock. Each scan enable end under the margin at either corner gets a delay cell in
+# front of its pin, in up to three rounds. The caller reads the shift-mode
+# constraints first, with scan_en free, so that no function-mode path is touched.
+proc pad_scan_enable_hold {margin} {
+  set padded 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends {}
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+      }
+    }
+    set ends [lsort -unique $ends]
+    if {![llength $ends]} {
+      break
+    }
+    foreach pin $ends {
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name scan_enable_pad -net_name scan_enable_pad
+    }
+    incr padded [llength $ends]
+    puts "scan_en hold pads, round $round: [llength $ends] ends"
+  }
+  puts "scan_en hold pads: $padded"
+  return $padded
+}

@@ -1,6 +1,7 @@
 # Global routing and repair on routed estimates
 
 source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 set ::keep_patch_margin 1
 
 read_libraries
@@ -31,6 +32,11 @@ set_port_buffers_held 1
 # A margin of 5 ps covers the estimate's gap to sign-off's extraction, which left a
 # scan path of the combining partition 0.2 ps short at FF with no margin.
 repair_timing -hold -hold_margin 5
+# Shift mode times scan_en, whose tree must not reach a flop before its clock.
+read_constraints shift
+unset_case_analysis [get_ports scan_en]
+pad_scan_enable_hold 5
+read_constraints
 set_port_buffers_held 0
 detailed_placement
 check_placement -verbose

@@ -51,10 +51,11 @@ report_stage place_global
 # repair
 # Port buffers are a strong LVT cell, because repair keeps the port buffers as they
 # are, and the default smallest buffer is a weak delay cell here.
-buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
-# The flow times function mode, whose case analysis on scan_en hides its slew from
-# the timer, yet it switches in test. Its tree is repaired with the case analysis lifted.
+# The flow times function mode, whose case analysis on scan_en hides the port from
+# buffer_ports and its slew from the timer, yet it switches in test. It gets its
+# port buffer and its tree is repaired with the case analysis lifted.
 unset_case_analysis [get_ports scan_en]
+buffer_ports -buffer_cell BUFx4f_ASAP7_75t_L
 repair_design -case_ports
 read_constraints
 detailed_placement

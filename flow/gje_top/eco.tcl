@@ -294,6 +294,16 @@ proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
   return $padded
 }
 pad_hold_ends $hold_margin $port_hold_margin $pad_cell
+# Shift mode times scan_en, whose hold ends are padded with the shift-mode
+# constraints read alone (flow/common/eco.tcl). The function-mode constraints and
+# the port budgets of the repair then come back.
+set ::SIGNOFF_MODE shift
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+pad_scan_enable_hold $hold_margin
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC_FILE)
+set_port_budgets 25
 lassign [eco_cell_changes $cells] added resized removed
 puts "eco cells: $added added, $resized resized, $removed removed"
 

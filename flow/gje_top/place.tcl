@@ -14,7 +14,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Every input gets a buffer of its own, so that no port drives logic straight.
+# buffer_ports passes by an input under case analysis, so scan_en's is lifted here.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs
+set_case_analysis 0 [get_ports scan_en]
 
 # global placement
 # The bands hold little logic for their area, so a moderate density keeps each
