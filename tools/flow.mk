@@ -66,7 +66,7 @@ STAGE_floorplan := flow/common/floorplan.tcl flow/common/grade.tcl flow/common/m
 STAGE_place := flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/macros.tcl flow/$(LEVEL)/pins.tcl \
   flow/common/grade.tcl flow/common/spares.tcl $(wildcard flow/$(LEVEL)/eco_feeds.tcl flow/$(LEVEL)/nullskip_spares.tcl)
 STAGE_cts := flow/common/cts.tcl flow/common/sram_clocks.tcl
-STAGE_groute := flow/common/groute.tcl flow/common/vt_recovery.tcl
+STAGE_groute := flow/common/groute.tcl flow/common/vt_recovery.tcl flow/common/eco.tcl
 STAGE_route := flow/common/route.tcl $(EXTRACTION)
 STAGE_fix := flow/common/fix.tcl flow/common/eco.tcl $(EXTRACTION)
 run_stage = mkdir -p $(LEVEL_DIR)/logs && \
