@@ -2,7 +2,8 @@
 #
 # The 4800 grade kept the settings of release 1.0 until release 1.2, whose spares
 # change every layout; the two null-skipping settings below now hold at both
-# grades. The 5600 grade's settings answer what its first layout showed (run record
+# grades, and from release 1.3 the sizing of hold buffers in the scan enable tree
+# too. The 5600 grade's settings answer what its first layout showed (run record
 # "DDR5-5600 grade"):
 # - top_place_setup_margin: the top's repair at placement runs on ideal clocks, but
 #   the top's flops are clocked about 600 ps after clk at SS, to match the
@@ -24,7 +25,8 @@
 #   of that repair (none at 4800, where those budgets alone would make it act).
 # - top_size_hold_buffers: a hold buffer that drives a shift-mode slew over the limit
 #   steps up to a plain buffer; at 714 ps one stood in the scan enable tree at 325
-#   ps (at 4800 none is sized, as in release 1.0).
+#   ps. From release 1.3, whose scan_en has a port buffer at the top, two stood
+#   there at 359 and 346 ps at 833 ps too, so both grades size them.
 # - top_pad_at_port: an end that misses hold with no setup room at all gets its pad
 #   on the input port where the failing hold path starts, if that port keeps room.
 # - exit_lockup_at_port: each scan chain leaves u_bank3 through a lock-up latch and a
@@ -56,7 +58,7 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade $::env(GRADE)
 }
 set grade_settings {
-  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 0 hold_select_drivers 1 exit_lockup_at_port 0 eco_feeds_at_selects 1 partition_dense_straps 0 top_output_hold_margin 25}
+  4800 {top_place_setup_margin 0 top_repair_margin 0 top_pad_setup_room 100 top_small_pad_setup_room 1e9 top_pad_at_port 0 top_fast_registers 0 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 0 eco_feeds_at_selects 1 partition_dense_straps 0 top_output_hold_margin 25}
   5600 {top_place_setup_margin 60 top_repair_margin 20 top_pad_setup_room 50 top_small_pad_setup_room 35 top_pad_at_port 1 top_fast_registers 1 top_size_hold_buffers 1 hold_select_drivers 1 exit_lockup_at_port 1 eco_feeds_at_selects 1 partition_dense_straps 1 top_output_hold_margin 45}
 }
 if {![dict exists $grade_settings $grade]} {
