@@ -291,6 +291,103 @@ for a grant holds its place a little longer, and the twelve places of each
 store were enough in every order measured. These orders have no bench run, and
 an order outside this table has not been measured.
 
+Victim bursts
+=============
+
+A victim queue place turns over in five cycles at best (GJE engine
+specification, section Throughput). When one slice sends several victims to one
+bank within a few cycles, S0 waits for a place, and a lane whose input has a
+tuple in every cycle never wins those cycles back. Such bursts are rare in a
+uniform stream, so the figures of ``workload`` and ``all_miss`` hide them. Three
+cases replay streams in which they happen. Each keeps every rule of its probe
+(GJE engine interface, section Throughput figures) and ends with a flush and a
+drain whose records are checked. Each comes from a fixed stream seed
+(``STREAM_SEEDS`` in ``model/gen_cases.py``), found by a search over streams of
+its definition for one that ran below its bar with three places per queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - probe and stream
+     - bar
+     - figure
+   * - ``all_miss_burst``
+     - The all-miss probe from empty slices, built as ``all_miss`` is: 2,048
+       timed beats of distinct keys, uniform over slice index, bank and set,
+       256 of them built. Stream seed 1275.
+     - at least 3.0
+     - 3.364
+   * - ``all_miss_full_burst``
+     - The all-miss probe from full slices. 64 untimed beats of other distinct
+       keys first fill all 64 entries of every slice, which the generator
+       checks in the model, so every timed tuple evicts a valid partial. 256
+       keys of the whole run are built. Stream seed 161.
+     - at least 3.0
+     - 3.287
+   * - ``workload_burst``
+     - The sustained workload as the interface defines it, with another
+       stream. Stream seed 854.
+     - 4.0
+     - 4.000
+
+The figures are those of ``make probes`` in Verilator on the RTL of commit
+82f0a77. The bench prints a ``FIGURE`` line only for the four figures of the
+interface, so ``scripts/probe_figures`` works from the line ``gje_tb: N timed
+tuples from cycle A to B`` of each run and gives N / (B - A + 1), truncated to
+three decimals as the bench does. A case passes when its run ends in ``BENCH
+PASS`` with no error and its figure reaches the bar. The script also reads the
+case's stimulus, and fails when the probe has fewer than 2,048 timed beats, when
+a timed beat lacks a lane, carries a null flag or waits an idle cycle, when an
+untimed word lies between timed beats, or when the case holds ``m_axis_tready``
+low anywhere. The timed tuples, beats taken and records checked in the log must
+equal those of the case, and every line of the log must be one that the script
+knows. ``make probes-broken`` breaks a copy of a passing log or stimulus in six
+ways (the log cut after three lines, the window line removed or garbled, the
+verdict removed or turned into ``BENCH FAIL``, one idle cycle before the first
+timed beat) and passes only when the script fails on each.
+
+Result port at two columns
+--------------------------
+
+``m_axis_tdata`` is 288 bits at every column count, and columns at or above
+COLUMNS read zero (GJE engine interface, sections Top ports and Result). In
+Verilator a narrower port leaves the upper bits of the bench's 288-bit net at
+zero and passes, so ``make probes-columns`` copies the RTL, sets COLUMNS = 2 in
+the copy's package, writes that count's cases with the generator, and builds
+the testbench with ``tb/gje_port_widths.sv``. That module is bound into
+``gje_top`` and stops the run at time zero when ``s_axis_tdata``,
+``s_axis_tkeep``, ``s_axis_tuser``, ``m_axis_tdata`` or ``m_axis_tuser``
+differs from the interface's width. The target then runs every bench run of the
+design in the copy except ``+test=workload``, whose fixed last-record cycle
+depends on the RTL's timing (see below). With the 160-bit port of COLUMNS = 2
+every run stopped with ``m_axis_tdata is 160 bits, the interface gives 288``.
+
+::
+
+    make probes [SIM_ROOT=CHECKOUT]          the burst cases, each held to its bar
+    make probes-broken                       the figure check on broken inputs
+    make probes-columns [SIM_ROOT=CHECKOUT]  the testbench at COLUMNS = 2
+
+CI and ``make signoff`` run all three. The burst cases are not in the design's
+list of bench runs, which already holds the twelve that sign-off takes. Each case
+holds one stream, so an RTL that stalls on other bursts can still pass all
+three. The probes and the width check run in Verilator only, and COLUMNS = 3 is
+not checked.
+
+The workload's last record
+--------------------------
+
+The locked workload case fixes the cycle in which its last record is taken at
+4339. With the victim store the flush walk waits less for queue places and the
+record is taken in cycle 4330, so the workload run fails that check while every
+record and its figure (4.000) are right. signoff/pending lists it. Because the
+run fails, sign-off cannot take the workload's activity for power and IR drop
+from it, nor run coverage, mutants or the netlist runs with it passing.
+``workload_activity`` is the workload's stream beat for beat, with the same
+records and no fixed cycle, and gives sign-off the activity for power and IR
+drop.
+
 What a short run cannot reach
 =============================
 

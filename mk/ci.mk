@@ -3,8 +3,8 @@
 # The RTL steps run once and the layout steps at each grade (GRADE=5600 in
 # build/5600), each as soon as the steps that write its inputs have ended:
 # - RTL: per level the lock, the design, the bench, coverage and mutants (sign-off
-#   command), the four-state reset simulation of the RTL and the null-skipping
-#   revision's bench runs;
+#   command), the four-state reset simulation of the RTL, the null-skipping
+#   revision's bench runs, the victim-burst probes and the testbench at COLUMNS = 2;
 # - layout: each level at full size through detailed routing with its final
 #   netlist, parasitics and GDS, the top after both partitions because it reads
 #   their views; a level's early sign-off, and a partition's floorplan check, once
@@ -22,7 +22,7 @@ CI_OUT := $(BUILD)/ci
 CI_VIEWS_SOURCE ?= fix
 
 CI_STEPS_rtl := \
-	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip
+	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip probes probes-columns
 CI_STEPS_layout := \
 	flow-gje_bank flow-gje_combine flow-gje_top \
 	equiv-gje_bank equiv-gje_combine equiv-gje_top eco scan-inputs \
@@ -131,6 +131,15 @@ ci-reset-xcheck-netlist:
 .PHONY: ci-nullskip ci-eco
 ci-nullskip:
 	$(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip-compare
+
+# the victim-burst probes held to their figures (with the check seen failing on
+# broken logs), and the testbench at COLUMNS = 2 with the top's port widths checked
+.PHONY: ci-probes ci-probes-columns
+ci-probes:
+	$(MAKE) --no-print-directory probes probes-broken
+
+ci-probes-columns:
+	$(MAKE) --no-print-directory probes-columns
 
 # scan inputs of the partitions reach only SI pins under scan_en (the top's false path)
 .PHONY: ci-scan-inputs

@@ -36,7 +36,8 @@ layout-all: sram-views
 OWN_CHECKS := scan-shift-all reset-xcheck equiv-all flat-timing \
   clock-report-gje_bank clock-report-gje_combine clock-report-gje_top \
   floorplan-gje_bank floorplan-gje_combine floorplan-gje_top slvt \
-  equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip scan-inputs spares
+  equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip scan-inputs spares \
+  probes probes-columns
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -53,6 +54,8 @@ own-checks:
 own-scan-inputs: ; scripts/check_scan_inputs $(BUILD)/gje_bank/final/gje_bank.v \
   $(BUILD)/gje_combine/final/gje_combine.v $(BUILD)/gje_combine_eco/final/gje_combine.v
 own-scan-shift-all: ; $(MAKE) --no-print-directory scan-shift-all
+own-probes: ; $(MAKE) --no-print-directory probes probes-broken
+own-probes-columns: ; $(MAKE) --no-print-directory probes-columns
 own-reset-xcheck: ; $(MAKE) --no-print-directory reset-xcheck
 own-equiv-all: ; $(MAKE) --no-print-directory equiv-all NETLIST=final
 own-flat-timing: ; $(MAKE) --no-print-directory flat-timing

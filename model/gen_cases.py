@@ -45,6 +45,24 @@ REFERENCE_LAST_RECORD = {
     "workload": 4339,
 }
 
+# The burst cases keep every rule of their probes, but their streams were picked
+# by a seed search on the testbench. In each, one slice sends victims to one bank
+# faster than a queue of three places turns over, so with three places (commit
+# 2d9a2a2) S0 waited and the figure fell below the specification's. The seeds
+# stay fixed whatever --seed says.
+STREAM_SEEDS = {
+    "all_miss_burst": 1275,
+    "all_miss_full_burst": 161,
+    "workload_burst": 854,
+}
+
+# workload_activity is the workload's stream, beat for beat, without the cycle of
+# its last record. Sign-off takes the activity for power and IR drop from it, because
+# the workload run fails while its fixed cycle differs from the RTL's.
+SAME_STREAM = {
+    "workload_activity": "workload",
+}
+
 
 def package_columns(root):
     text = open(os.path.join(root, "rtl", "gje_pkg.sv")).read()
@@ -367,6 +385,39 @@ def miss_spread(case, rng, beats):
             if not held.valid[index] or held.key[index] == key or bank_of(held.key[index]) != banks[lane]:
                 raise SystemExit("gen_cases: miss_spread lane %d would not evict into bank %d"
                                  % (lane, banks[lane]))
+        case.tuples([(key, rng.getrandbits(32)) for key in keys], timed=True)
+    case.flush()
+    case.drain()
+
+
+def all_miss_full(case, rng, beats):
+    """The all-miss probe with every slice entry holding a partial when it starts.
+
+    64 beats that are not timed fill all 64 entries of every slice with keys
+    that the probe never sends again, so every timed tuple evicts from its first
+    beat on."""
+    case.column_ops([SUM, COUNT, MAX, MIN])
+    seen = set()
+
+    def fresh_key(index):
+        while True:
+            key = make_key(index, rng.randrange(4), rng.randrange(256), rng.getrandbits(16))
+            if key not in seen:
+                seen.add(key)
+                return key
+
+    orders = [rng.sample(range(64), 64) for _ in range(4)]
+    warm_up = [[fresh_key(orders[lane][step]) for lane in range(4)] for step in range(64)]
+    probe = [[fresh_key(rng.randrange(64)) for _ in range(4)] for _ in range(beats)]
+    everything = [key for keys in warm_up + probe for key in keys]
+    case.build_all(rng.sample(everything, 256))
+    for keys in warm_up:
+        case.tuples([(key, rng.getrandbits(32)) for key in keys])
+
+    for lane, held in enumerate(case.engines[model.BASE].slices):
+        if not all(held.valid):
+            raise SystemExit("gen_cases: all_miss_full leaves an entry of slice %d empty" % lane)
+    for keys in probe:
         case.tuples([(key, rng.getrandbits(32)) for key in keys], timed=True)
     case.flush()
     case.drain()
@@ -911,6 +962,9 @@ def main():
     parser.add_argument("--workload-beats", type=int, default=2048)
     parser.add_argument("--miss-beats", type=int, default=2048)
     parser.add_argument("--overflow-repeats", type=int, default=65536)
+    parser.add_argument("--only", action="append", metavar="NAME", help="write only this case (repeatable)")
+    parser.add_argument("--stream-seed", action="append", default=[], metavar="NAME=SEED",
+                        help="another stream for a burst case")
     args = parser.parse_args()
     columns = package_columns(root)
     os.makedirs(args.out, exist_ok=True)
@@ -931,9 +985,30 @@ def main():
         ("nullskip", nullskip),
         ("nullskip_overflow", lambda c, r: nullskip_overflow(c, r, args.overflow_repeats)),
         ("nullskip_random", nullskip_random),
+        ("all_miss_burst", lambda c, r: all_miss(c, r, args.miss_beats, False)),
+        ("all_miss_full_burst", lambda c, r: all_miss_full(c, r, args.miss_beats)),
+        ("workload_burst", lambda c, r: workload(c, r, args.workload_beats)),
+        ("workload_activity", lambda c, r: workload(c, r, args.workload_beats)),
     ]
+    numbers = {name: number for number, (name, _) in enumerate(cases)}
+
+    seeds = dict(STREAM_SEEDS)
+    for item in args.stream_seed:
+        name, _, seed = item.partition("=")
+        if name not in seeds or not seed.isdigit():
+            raise SystemExit("gen_cases: --stream-seed takes NAME=SEED with NAME one of " + ", ".join(seeds))
+        seeds[name] = int(seed)
+    unknown = set(args.only or []) - {name for name, _ in cases}
+    if unknown:
+        raise SystemExit("gen_cases: no case " + ", ".join(sorted(unknown)))
+
     for number, (name, write_case) in enumerate(cases):
-        rng = random.Random(args.seed * 100 + number)
+        if args.only and name not in args.only:
+            continue
+        if name in seeds:
+            rng = random.Random(seeds[name])
+        else:
+            rng = random.Random(args.seed * 100 + numbers[SAME_STREAM.get(name, name)])
         case = Case(name, columns)
         write_case(case, rng)
         if name.startswith("nullskip") and not case.differs():
