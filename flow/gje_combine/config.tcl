@@ -26,13 +26,11 @@ set pin_edges {
 set m6_strap_pitch 5.4
 # At the DDR5-5600 grade the SRAM power and the clock power rise with the clock, and
 # the drop reached 1.03% of VDD and 1.37% of VSS at an SRAM clock buffer with straps
-# every 5.4 um; M5 and M6 straps every 2.7 um halve the rail and strap runs
-# (flow/common/grade.tcl).
-source $::env(FLOW_DIR)/common/grade.tcl
-if {[grade_setting partition_dense_straps]} {
-  set m5_strap_pitch 2.7
-  set m6_strap_pitch 2.7
-}
+# every 5.4 um; M5 and M6 straps every 2.7 um halve the rail and strap runs. With the
+# victim stores the drop at 833 ps reached 1.20% of VDD at the north end of a slice's
+# channel between its register files, so the partition takes them at both grades.
+set m5_strap_pitch 2.7
+set m6_strap_pitch 2.7
 
 # placement
 set place_density 0.72

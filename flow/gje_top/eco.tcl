@@ -295,12 +295,14 @@ proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
 }
 pad_hold_ends $hold_margin $port_hold_margin $pad_cell
 # Shift mode times scan_en, whose hold ends are padded with the shift-mode
-# constraints read alone (flow/common/eco.tcl). The function-mode constraints and
-# the port budgets of the repair then come back.
+# constraints read alone (flow/common/eco.tcl). They are input port paths, so they
+# keep the ports' margin: with 3 ps one missed by 1.6 ps at SS in flat timing, whose
+# reference register lies elsewhere. The function-mode constraints and the port
+# budgets of the repair then come back.
 set ::SIGNOFF_MODE shift
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-pad_scan_enable_hold $hold_margin
+pad_scan_enable_hold $port_hold_margin
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
 set_port_budgets 25
