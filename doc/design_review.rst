@@ -8,7 +8,8 @@ second pass over the fixed plan found six more cases (SR-1 to SR-6). The rules
 that fix them now stand in the GJE engine specification and the GJE engine
 interface. Later changes to the architecture were reviewed the same way, each
 with a table of its own below: the crossbar revision (CR-1 to CR-6), the DDR5-5600
-grade (G-1 to G-5) and the spare cells of release 1.2 (S-1 to S-5). Each table
+grade (G-1 to G-5), the spare cells of release 1.2 (S-1 to S-5) and the victim
+store and scan enable timing of release 1.3 (V-1 to V-8). Each table
 keeps the failing case, its severity, the fix and the test or run that covers
 it.
 
@@ -452,3 +453,108 @@ check compares cells, places and fill, not mask shapes. Chip integration cannot
 use the engine's spares, which lie inside its abstract, so they are the block
 owner's. The sign-off command's cell figures count every instance, so only the
 project's own counts list spares apart.
+
+Victim store and scan enable timing
+===================================
+
+Release 1.3 mends three faults: bursts of victims for one bank stalled the input
+below the specified throughput, ``m_axis_tdata`` narrowed with COLUMNS, and
+``scan_en`` was timed in no mode. The first change, a fourth place in every victim
+queue with a fourth level bit for the matcher, was reviewed by a reviewer who had
+only the requirements, the plan and the change, and who checked its throughput
+claims with a cycle model of their own. V-1 replaced that change with the victim
+store, which a second reviewer, who had no part in either, reviewed in the same
+way (V-6 to V-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - V-1
+     - A fourth place per queue adds 3,584 flip-flops to u_combine. At 171 um
+       the partition started placement at 69.6%, and 62% needs 191.7 um, more
+       than the 188 um that the banks' 20 um grid leaves between u_bank1 and
+       u_bank2 in the locked strip. A taller partition does not help, because
+       both bands' widest cuts lie above and beside u_combine.
+     - high
+     - The four queues of a slice share one store of twelve places, the
+       flip-flops of three per bank, and each queue orders up to five of them.
+       The store's ordering logic still took the partition to 63.8% at 171 um,
+       so u_combine is 175 um wide (62.31% at 4800, 62.39% at 5600) and the
+       4800 grade's die-area goal is listed as pending.
+     - floorplan check of u_combine at both grades, sign-off goals (run
+       2026-12-25-release-1.3)
+   * - V-2
+     - With four places one slice-bank pair moves at most four victims in five
+       cycles, so an order that sends every victim of a lane to one bank ran at
+       3.2 tuples per cycle, and a random permutation of the banks per beat at
+       about 3.5, although both spread the misses evenly.
+     - medium
+     - Five places per queue cover the five-cycle turnover. The matcher's
+       three level bits (two, three, four victims) suffice, because it never
+       has more than three grants in flight.
+     - victim orders of the GJE engine test plan, each at 4.000 on the store
+       (run 2026-12-25-release-1.3)
+   * - V-3
+     - If the partitions' function mode left ``scan_en`` free, they would time
+       a signal that is constant there at full speed into every SE and test
+       enable pin, with 80 to 160 ps inside against a 270 ps tree.
+     - medium
+     - Every level holds ``scan_en`` at 0 in function mode. Only shift mode
+       leaves it free, and the timing views are written with it free so that
+       they carry its arcs.
+     - sign-off slack and constrained at every level
+   * - V-4
+     - The partitions' minimum outside of 20 ps assumes a register drives the
+       input. ``scan_en`` comes from the top's buffer tree, so with 20 ps the
+       partitions' own hold check on it would be too easy.
+     - low
+     - The partitions give ``scan_en`` 0 ps of minimum outside, and the flow
+       pads its hold ends in shift mode.
+     - sign-off hold in shift mode at SS and FF at every level
+   * - V-5
+     - At COLUMNS 2 or 3 the upper bits of ``m_axis_tdata`` are constant, so
+       tie cells drive those ports, which the rule that output ports come from
+       flip-flops does not allow for.
+     - low
+     - The interface says that those bits are tied low, not registered.
+     - ``make probes-columns`` (COLUMNS = 2)
+   * - V-6
+     - Every victim leaves at another cycle, so the workload's last record
+       moves and the locked case, which fixes it at cycle 4339, fails.
+     - high
+     - No fix in the design: the record is taken in cycle 4330, nine cycles
+       sooner, with every record the same. signoff/pending lists the run, and
+       ``workload_activity`` (the same stream with no fixed cycle) gives
+       sign-off the activity for power and IR drop and stands in for coverage
+       and mutants.
+     - ``+test=workload`` (listed), ``scripts/compare_streams --records`` on
+       the other eleven runs, ``make activity-LEVEL``
+   * - V-7
+     - "The same flip-flop count" holds for the 224-bit places only. The place
+       numbers, pointers, levels, free flags and S1's place add about 450
+       flip-flops and 900 cells, some 1% of u_combine's core, with 0.73% left
+       in the utilization window.
+     - medium
+     - Measured by synthesis (18,233 registers against 17,785, 11,272 um2
+       against 11,001) and met by the wider outline of V-1.
+     - floorplan check of u_combine
+   * - V-8
+     - A take rule that left out the near-overflow watch would let a repeated
+       key evict with no place, and the victim would be lost.
+     - medium
+     - The take rule is the issue rule's own "may evict" term, which includes
+       the watch, and an assertion counts the places taken against those in S1
+       and in the queues in every cycle.
+     - ``+test=overflow`` (65,536 tuples of one key), the store's assertions in
+       every run
+
+The second reviewer found no deadlock, no grant of an empty queue and no queue over
+five in 2,000 random stress runs of their model, and no stream of the workload
+below 4.000 in 3,000. Neither reviewer measured the matcher's or the store's
+timing at 714 ps, which the layouts of release 1.3 answer.

@@ -1317,15 +1317,15 @@ level's settings.
      - the strips north and south of the stacks (7.6 and 8.5 um), one row each,
        a cluster every 24 um
    * - gje_combine
-     - 9.8 and 11.4 um wide between the register files. In the wider one a
-       register at a wall is 5.7 um across, which leaves 10.3 um along, so a
+     - 9.8 and 12.4 um wide between the register files. In the wider one a
+       register at a wall is 6.2 um across, which leaves 9.8 um along, so a
        cluster every 20 um.
      - the open half north of the register files, 60 um tall: staggered rows
        every 24 um along, the outer rows 4 um in from its edges and the others
        20 um apart
    * - gje_top
-     - 8 and 9 um wide between the partitions. A register at a wall is 4.5 um
-       across, which leaves 21.5 um along, so a cluster every 40 um.
+     - 5 and 8 um wide between the partitions. A register at a wall is 4 um
+       across, which leaves 22 um along, so a cluster every 40 um.
      - the bands of 26.46 and 31.05 um, two staggered rows each, 8 um in from
        the band's edges. A register at an edge is 8 um across, which leaves 18 um
        along, so a cluster every 36 um.
