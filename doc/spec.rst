@@ -1486,10 +1486,12 @@ cells).
 Freeze
 ------
 
-At release 1.2 the final DEF and GDS of every level at each grade, of both
+At each release the final DEF and GDS of every level at each grade, of both
 revisions, are recorded by sha256 in the release record, and a second rebuild
-from a clean checkout of the release's commit must give the same files. These
-replace release 1.0's and 1.1's files as the reference for every byte-for-byte
-guard. Earlier releases stay buildable from their own commits. From then on, a
-commit that changes the cells or the places of a frozen level gives its reason,
-which must come from a report, a review or a failing test.
+from a clean checkout of the release's commit must give the same files. The
+latest release's files are the reference for every byte-for-byte guard, and
+earlier releases stay buildable from their own commits. A commit that changes the
+cells or the places of a frozen level gives its reason, which must come from a
+report, a review or a failing test. Release 1.3 changed every level for the
+failing throughput probes, the result port's width and the sign-off reports on
+``scan_en`` (run record "Release 1.3").
