@@ -39,9 +39,9 @@
 #   missed by 180 ps with those flops where the placer had left them. From release
 #   1.2 both grades do so, since the null-skipping revision is a metal-only change
 #   whose spares stand beside the same select cells.
-# - partition_dense_straps: each partition's M5 and M6 straps every 2.7 um instead of
-#   5.4 (flow/gje_bank/config.tcl, flow/gje_combine/config.tcl); at 714 ps the bank's
-#   drop reached 1.24% of VDD and the combining partition's 1.37% of VSS.
+# - partition_dense_straps: the bank's M5 and M6 straps every 2.7 um instead of 5.4
+#   (flow/gje_bank/config.tcl); at 714 ps its drop reached 1.24% of VDD. The
+#   combining partition has them at both grades (flow/gje_combine/config.tcl).
 # - hold_select_drivers: the combining partition's select decode cells, which the
 #   null-skipping ECO gates, are held through every repair; at 714 ps the repair
 #   after the clock tree remapped one of them. From release 1.2 at both grades, for

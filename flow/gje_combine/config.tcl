@@ -44,9 +44,9 @@ set utilization_target 62.0
 # Every register lies within 20 um of a whole cluster. A cluster takes about 1.9 um of
 # that reach and legalization up to 2 more, which leaves 16 um from its centre.
 set spare_reach 20.0
-# The channels between the register files are 9.8 and 11.4 um wide inside the halos,
-# so a register at the wider channel's wall lies 5.7 um across from its column of
-# clusters, and 10.3 um along it is left: a cluster every 20 um.
+# The channels between the register files are 9.8 and 12.4 um wide inside the halos,
+# so a register at the wider channel's wall lies 6.2 um across from its column of
+# clusters, and about 10 um along it is left: a cluster every 20 um.
 set spare_channel_pitch 20.0
 # The open half north of the register files is 60 um tall: rows of clusters every
 # 24 um along, staggered, put the outer rows 4 um in from its edges and the others

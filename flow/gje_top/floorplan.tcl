@@ -71,9 +71,9 @@ dict for {name x} $origins {
 }
 
 # tracks for the partitions' pins
-# u_bank2 and u_bank3 start at 520 and 700 um, which puts their pins 0.016 um off
-# the top's M3 and M5 tracks. Every other phase that an origin gives gets a track
-# set of its own, or the router can't reach the pins there.
+# An origin that is not a whole number of track pitches puts a partition's pins off
+# the top's M3 and M5 tracks, where the router can't reach them, so every other
+# phase that an origin gives gets a track set of its own.
 foreach {layer offset pitch} {M3 0.009 0.036 M5 0.012 0.048} {
   set phases {}
   dict for {name x} $origins {

@@ -34,8 +34,8 @@ set spare_reach 30.0
 # from the band's edges, so a cluster every 36 um along a row leaves a register at
 # the edge 8 um across and 18 um along from the nearest.
 set spare_pitch 36.0
-# The channels between the partitions are 8 and 9 um wide: a register at a wall lies
-# 4.5 um across from the channel's column, and 21.5 um along is left.
+# The channels between the partitions are 5 and 8 um wide: a register at a wall lies
+# at most 4 um across from the channel's column, and 22 um along is left.
 set spare_channel_pitch 40.0
 set spares [spares_insert $spare_reach $spare_pitch $spare_channel_pitch 0.0]
 spares_fix $spares
