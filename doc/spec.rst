@@ -1333,7 +1333,7 @@ level's settings.
 The spare report of each level gives the clusters by kind of place, the cells by
 function, their share of the level's cells and the reach achieved:
 
-.. list-table:: Spares at release 1.2
+.. list-table:: Spares at release 1.3 (own check spares, run 2026-12-25-release-1.3)
    :header-rows: 1
 
    * - level
@@ -1342,16 +1342,16 @@ function, their share of the level's cells and the reach achieved:
      - share of cells, 4800
    * - gje_bank (each of four)
      - 48 / 48 (864 cells)
-     - 17.1 / 18.4 um
+     - 17.3 / 17.9 um
      - 4.3%
    * - gje_combine
-     - 58 / 58 (1,044 cells), and 104 null-skipping cells
-     - 18.1 / 17.5 um
+     - 62 / 62 (1,116 cells), and 104 null-skipping cells
+     - 17.4 / 17.6 um
      - 1.8%
    * - gje_top
      - 118 / 118 (2,124 cells)
-     - 25.5 / 25.3 um
-     - 4.4%
+     - 25.5 / 25.6 um
+     - 3.2%
 
 Insertion
 ---------
@@ -1366,7 +1366,7 @@ the repairs, the tree and the router then work around the spares.
 
 The starting utilization (section Floorplan) is measured before the spares and
 stays 62%. The final utilization with the spares is
-64.8% and 71.0% at 4800, 64.9% and 70.0% at 5600 (cells, taps and macros over the core after the fix stage, counted as the floorplan stage counts them; the spares alone take 0.54% and 0.69% of the core).
+64.8% and 70.3% at 4800, 65.1% and 71.0% at 5600 (sign-off's utilisation of the bank and the combining partition, run 2026-12-25-release-1.3).
 
 Spare flip-flops and scan
 -------------------------
@@ -1378,7 +1378,7 @@ pin is a sink of the level's clock tree. The project's scan tracer counts it as 
 chain member and the scan-shift bench shifts through it. A change that uses it
 connects D and reads its output, and leaves the chain and the tree as they are.
 Each chain grows by the spare flops that it passes
-(at release 1.2, 5,429 to 5,435 flops a chain at the top, 43,460 scan flops in all, 368 of them spares; own check scan-shift-all, run 2026-12-24-release-1.2).
+(at release 1.3, 5,486 to 5,492 flops a chain at the top, 43,928 scan flops in all, 372 of them spares; own check scan-shift-all, run 2026-12-25-release-1.3).
 
 Spares for null skipping
 ------------------------
@@ -1453,7 +1453,7 @@ proves the netlist equal to the patched RTL. The router may move neighbouring
 signal wires on M1 to M6, which a metal change allows, and ``make
 eco-grid-check`` compares the supply wiring on those layers with the base's.
 
-.. list-table:: The metal-only ECO at release 1.2 (run 2026-12-24-release-1.2)
+.. list-table:: The metal-only ECO at release 1.3 (run 2026-12-25-release-1.3)
    :header-rows: 1
 
    * - grade
@@ -1464,16 +1464,15 @@ eco-grid-check`` compares the supply wiring on those layers with the base's.
    * - 4800
      - 48 OA21, 4 buffers
      - 0, 0, 0, 0
-     - 185
-     - +17.7 / +17.6 ps, +4.5 / +4.5 ps
+     - 178
+     - +15.9 / +18.4 ps, +4.6 / +4.6 ps
    * - 5600
      - 48 OA21, 4 buffers
      - 0, 0, 0, 0
      - 184
-     - +16.1 / +14.9 ps, +4.5 / +4.5 ps
+     - +35.6 / +33.8 ps, +4.5 / +4.4 ps
 
-Both grades closed in metal only at the first attempt, so neither keeps release
-1.1's cell-adding ECO.
+Both grades close in metal only, so neither keeps release 1.1's cell-adding ECO.
 
 If a grade cannot close in metal only after three well-founded attempts, that
 grade keeps release 1.1's cell-adding ECO, and the miss stands in
