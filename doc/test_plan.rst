@@ -386,7 +386,20 @@ run fails, sign-off cannot take the workload's activity for power and IR drop
 from it, nor run coverage, mutants or the netlist runs with it passing.
 ``workload_activity`` is the workload's stream beat for beat, with the same
 records and no fixed cycle, and gives sign-off the activity for power and IR
-drop.
+drop. The configurations activity_gje_bank, activity_gje_combine and
+activity_gje_top run coverage and mutants on the design's runs with
+``workload_activity`` in place of the workload (``make activity-LEVEL``, in CI).
+
+Their all_miss run also plays ``store_reuse`` (``+test=all_miss
++then=store_reuse``). Its lanes first alternate two built keys of two slice
+indices, so every tuple hits without repeating the key before it and takes a place
+of the victim store that it gives back. Then new keys whose entries hold keys of
+banks 0 to 2 alone send four victims a cycle to three banks, which fills the
+store. No record shows a store that loses or leaks a place, so the case fixes the
+cycle of its last record at 3381, a regression value of the RTL of commit 82f0a77:
+a store whose place 11 is never free takes it in cycle 3378, and one that leaks a
+place on every hit hangs. The cases' README, a locked file, still names the
+workload as the only case with a fixed cycle.
 
 What a short run cannot reach
 =============================

@@ -161,12 +161,16 @@ handoff: layout-all
 # workload's stream in workload_activity, whose run passes. The locked workload
 # case fails its fixed last-record cycle (signoff/pending), so these checks cannot
 # run on the design's own list of runs. They are grade-free and use the 4800 files.
+# The all_miss run also plays store_reuse, whose fixed cycle catches a store that
+# loses or leaks a place, which no record shows.
 ACTIVITY_DIR := $(BUILD_4800)/activity
 .PRECIOUS: $(ACTIVITY_DIR)/%.json
-$(ACTIVITY_DIR)/%.json: designs/%.json
+$(ACTIVITY_DIR)/%.json: designs/%.json mk/signoff.mk
 	@mkdir -p $(dir $@)
-	@sed 's/"+test=workload",/"+test=workload_activity",/' $< > $@.tmp
-	@test "$$(grep -c '"+test=workload_activity",' $@.tmp)" = 1 || { echo "activity: no workload run in $<"; false; }
+	@sed -e 's/"+test=workload",/"+test=workload_activity",/' \
+	  -e 's/"+test=all_miss",/"+test=all_miss +then=store_reuse",/' $< > $@.tmp
+	@test "$$(grep -c -e '"+test=workload_activity",' -e '"+test=all_miss +then=store_reuse",' $@.tmp)" = 2 \
+	  || { echo "activity: no workload or all_miss run in $<"; false; }
 	@mv $@.tmp $@
 
 .PHONY: activity-%

@@ -41,8 +41,11 @@ EXPECT_DEPTH = 8192
 # revision that grants a queue again while victims wait and matches in two passes,
 # whose flush victims leave sooner (4371 before it). The model has no cycles, so
 # the figure is a regression value of the RTL, not a prediction.
+# store_reuse's 3381 comes from the victim store of release 1.3 (twelve places per
+# slice, queues of up to five): a store with a place fewer takes it in cycle 3378.
 REFERENCE_LAST_RECORD = {
     "workload": 4339,
+    "store_reuse": 3381,
 }
 
 # The burst cases keep every rule of their probes, but their streams were picked
@@ -422,6 +425,41 @@ def all_miss_full(case, rng, beats):
     case.flush()
     case.drain()
 
+
+def store_reuse(case, rng):
+    """Places of the victim store taken and given back, then the store full.
+
+    First every lane alternates two built keys of two slice indices, so that every
+    tuple hits its entry without repeating the key before it: each takes a place of
+    the store as it may evict, and gives it back when it hits. Then every lane sends
+    new keys whose entries hold keys of banks 0 to 2 alone, so that four victims a
+    cycle meet three banks and the queues fill the store."""
+    case.column_ops([SUM, COUNT, MIN, MAX])
+    seen = set()
+
+    def fresh_key(index, bank):
+        while True:
+            key = make_key(index, bank, rng.randrange(256), rng.getrandbits(16))
+            if key not in seen:
+                seen.add(key)
+                return key
+
+    pairs = [(fresh_key(2 * lane, rng.randrange(4)), fresh_key(2 * lane + 1, rng.randrange(4)))
+             for lane in range(4)]
+    warm_up = [[fresh_key(index, rng.randrange(3)) for _ in range(4)] for index in range(64)]
+    probe = [[fresh_key(rng.randrange(64), rng.randrange(3)) for _ in range(4)] for _ in range(512)]
+    built = [key for pair in pairs for key in pair]
+    built += rng.sample([key for keys in warm_up + probe for key in keys], 256 - len(built))
+    case.build_all(rng.sample(built, len(built)))
+
+    for step in range(256):
+        case.tuples([(pairs[lane][step % 2], rng.getrandbits(32)) for lane in range(4)])
+    for keys in warm_up:
+        case.tuples([(key, rng.getrandbits(32)) for key in keys])
+    for keys in probe:
+        case.tuples([(key, rng.getrandbits(32)) for key in keys])
+    case.flush()
+    case.drain()
 
 def forwarding(case, rng):
     """Same index and same key at distances 1 to 3, in slice and in bank."""
@@ -989,6 +1027,7 @@ def main():
         ("all_miss_full_burst", lambda c, r: all_miss_full(c, r, args.miss_beats)),
         ("workload_burst", lambda c, r: workload(c, r, args.workload_beats)),
         ("workload_activity", lambda c, r: workload(c, r, args.workload_beats)),
+        ("store_reuse", store_reuse),
     ]
     numbers = {name: number for number, (name, _) in enumerate(cases)}
 
