@@ -8,9 +8,16 @@ them, one per DDR5-4800 channel, each between its channel's table-scan unit on
 the north long edge and its result writer on the south. The block is a strip
 892 x 178.47 um, 5.0:1. Its LEF gives the size, which is a goal of the
 sign-off. These notes say what the chip must provide at the engine's pins.
-Each figure below names the run that gave it. The figures marked "hand-off run"
-come from ``make handoff`` at commit 6199cac, on the layouts with the top's second
-strap pair and the null-skipping ECO (run 2026-12-23-top-grid-slew).
+
+Each figure below names the run that gave it. Run 2026-12-25-release-1.3 stands
+for the runs on the layouts of release 1.3, as they stand at commit a15fadf: the
+sign-off command, the project's own checks (flat timing, the clock report, the
+scan shift simulation and the spare report) and the layout stages' logs. The
+hand-off run at commit c47927a is ``make handoff THREADS=4`` and
+``make handoff GRADE=5600 THREADS=4`` on a clean clone of that commit, whose
+layouts are byte for byte those of release 1.3. The base top at 5600 (gje_top_5600) and the
+null-skipping top (gje_top_eco_5600) give the same sign-off figures, because the
+two revisions differ only in u_combine.
 
 Placement
 =========
@@ -32,45 +39,61 @@ RC, and at FF with minimum RC for hold.
 
 The engine's constraints count its port budgets from the mean clock arrival at
 its registers, not from its ``clk`` pin. More exactly, they count from the clock
-arrival at one reference register, the one nearest that mean. The chip's clock
-tree must therefore treat the engine's ``clk`` pin as a sink whose registers lie
-one insertion delay further on, and drive it that much earlier than its own
-flip-flops, so that the engine's port registers and the neighbouring blocks'
-registers see the same edge.
+arrival at one reference register, the one nearest that mean, which each
+stand-alone SDC names in its first lines. The chip's clock tree must therefore
+treat the engine's ``clk`` pin as a sink whose registers lie one insertion delay
+further on, and drive it that much earlier than its own flip-flops, so that the
+engine's port registers and the neighbouring blocks' registers see the same
+edge.
 
-.. list-table:: Clock arrival at the engine's registers after the edge at ``clk``
+.. list-table:: Clock arrival at the engine's registers after the edge at ``clk`` (ps, the same in both modes)
    :header-rows: 1
 
-   * - corner
-     - mean of all registers
-     - port registers
-     - reference register, early to late
-     - run
-   * - SS
-     - 547.8 ps
-     - 518.1 to 561.3 ps
-     - 509.1 to 586.4 ps
-     - clock report and hand-off run
-   * - TT
-     - 393.4 ps
-     - not measured
-     - 367.7 to 419.3 ps
-     - sign-off clocks check (run 2026-12-23-top-grid-slew) and hand-off run
-   * - FF
-     - 306.0 ps
-     - 282.3 to 330.9 ps
-     - 284.5 to 327.5 ps
-     - clock report and hand-off run
+   * - grade
+     - corner
+     - mean of all registers (sign-off)
+     - port registers (clock report)
+     - reference register, early to late (hand-off run at commit c47927a)
+   * - 4800
+     - SS
+     - 592.4
+     - 553.5 to 612.6
+     - 552.1 to 633.0
+   * - 4800
+     - TT
+     - 422.3
+     - not reported
+     - 393.8 to 451.0
+   * - 4800
+     - FF
+     - 326.1
+     - 302.3 to 330.9
+     - 305.5 to 346.6
+   * - 5600
+     - SS
+     - 532.8
+     - 503.1 to 537.3
+     - 497.6 to 567.9
+   * - 5600
+     - TT
+     - 378.0
+     - not reported
+     - 353.3 to 402.7
+   * - 5600
+     - FF
+     - 290.1
+     - 266.1 to 306.5
+     - 270.8 to 309.5
 
-The early and late arrivals differ by the 5% derates on the tree. The mean of a
-reference register's early and late arrival is 547.8 ps at SS and 306.0 ps at FF
-on the hand-off run, so the chip's clock tree is asked for the same insertion
-delay whichever of the two figures it takes. The table is release 1.0's. With the
-spares of release 1.2 the mean of all registers is 549.4 ps at SS, 390.5 ps at TT
-and 301.9 ps at FF (sign-off of gje_top, run 2026-12-24-release-1.2); the port and
-reference columns were not measured again. The top's own trunk and the
-partitions' trees are described in the GJE engine specification, section Clock
-tree.
+The means come from the sign-off of gje_top and gje_top_5600,
+and the port registers from the project's clock report of the base top, which
+gives the slow and fast corners only (both run 2026-12-25-release-1.3). The early
+and late arrivals differ by the 5% derates on the tree. The mean of the reference
+register's early and late arrival lies within 0.2 ps of the mean over all
+registers at every corner of both grades, so the chip's clock tree is asked for
+the same insertion delay whichever of the two figures it takes. The top's own
+trunk and the partitions' trees are described in the GJE engine specification,
+section Clock tree.
 
 Reset
 =====
@@ -94,10 +117,14 @@ Port budgets
      - mode
      - input delay, max and min
      - output delay, max and min
-   * - ``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_in``
      - func
      - 330 ps, 0 ps
      - (inputs)
+   * - ``scan_en``
+     - func
+     - held at 0
+     - (input)
    * - ``s_axis_tready``, ``m_axis_*``, ``scan_out``
      - func
      - (outputs)
@@ -113,19 +140,64 @@ Inputs are driven by a BUFx4 and outputs drive 3 fF. The engine keeps
 any input, and the stream rules it keeps and expects are in the GJE engine
 interface, section AXI rules.
 
+``scan_en`` is held at 0 in function mode, at-speed capture included. It is timed
+in shift mode with the budget of every port there, setup at SS and hold at SS and
+FF, into each scan flop's SE pin and each clock gate's test enable. The chip's
+test controller therefore changes it no earlier than the clock edge at the
+reference register and at most 2.0 ns after it, and the first capture edge follows
+the last shift edge by at least one shift period (10 ns). The top's hand-off
+Liberty views are written with ``scan_en`` free, so they carry its setup and hold
+arcs against the rising edge at ``clk``, at every corner and in both revisions. In
+the slow views the setup arc is longer than the function-mode period at both
+grades, so the chip's own function-mode timing must hold ``scan_en`` at 0, as the
+engine's constraints do, and time it in shift mode only.
+
+.. list-table:: Arcs of ``scan_en`` against ``clk`` in the top's Liberty views (ns, over the slew tables, hand-off run at commit c47927a, the same in both revisions)
+   :header-rows: 1
+
+   * - grade
+     - view
+     - setup
+     - hold
+   * - 4800
+     - slow
+     - 1.16 to 1.33
+     - 0.43 to 0.56
+   * - 4800
+     - typical
+     - 0.80 to 0.89
+     - 0.30 to 0.40
+   * - 4800
+     - fast
+     - 0.59 to 0.67
+     - 0.23 to 0.31
+   * - 5600
+     - slow
+     - 2.16 to 2.39
+     - 0.35 to 0.49
+   * - 5600
+     - typical
+     - 1.49 to 1.59
+     - 0.26 to 0.35
+   * - 5600
+     - fast
+     - 1.09 to 1.18
+     - 0.20 to 0.27
+
 The hand-off SDC gives the same budgets as plain numbers that count from the
 clock edge at the engine's ``clk`` pin, one file per mode and corner
 (``gje_top_func_ss.sdc`` and so on), because the reference register's arrival
 differs by corner. An input's number is its budget plus the reference register's
 late arrival for setup and its early arrival for hold. An output's number is its
-budget less the early arrival for setup and less the late arrival for hold. Each
-output number also takes the clock reconvergence credit that the timer gives the
-path from its launching register, because that register and the reference
-register share part of the tree. For example, ``m_axis_tdata`` at SS in function
-mode gets 420 - 509.1 - 40.6 = -129.6 ps. The credit differs by port, so each
-group below gives the range over its ports.
+budget less the early arrival for setup and less the late arrival for hold, and
+it also takes the clock reconvergence credit that the timer gives the port's
+worst path, because the port's register and the reference register share part
+of the tree. For example, ``m_axis_tdata`` at SS in function mode at 4800 gets
+420 - 552.1 - 42.3 = -174.4 ps. Where the credit differs between the ports of a
+group, the tables below give the range. Both revisions have the same files at the
+top.
 
-.. list-table:: Port delays of the hand-off SDC in function mode (ps, from the edge at ``clk``, hand-off run)
+.. list-table:: Port delays of the hand-off SDC in function mode at 4800 (ps, from the edge at ``clk``, hand-off run at commit c47927a)
    :header-rows: 1
 
    * - ports
@@ -133,80 +205,141 @@ group below gives the range over its ports.
      - SS
      - TT
      - FF
-   * - every input (``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_en``, ``scan_in``)
+   * - every input of function mode (``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_in``)
      - input max / min
-     - 916.4 / 509.1
-     - 749.3 / 367.7
-     - 657.5 / 284.5
+     - 963.0 / 552.1
+     - 781.0 / 393.8
+     - 676.6 / 305.5
    * - ``m_axis_*``
      - output max
-     - -129.6 to -95.8
-     - 23.1 to 48.0
-     - 112.7 to 132.4
+     - -174.4
+     - -4.1
+     - 111.0
    * - ``m_axis_*``
      - output min
-     - -579.7 to -545.9
-     - -415.0 to -390.1
-     - -324.4 to -304.6
+     - -590.7
+     - -420.7
+     - -343.1
    * - ``s_axis_tready``
      - output max / min
-     - -95.8 / -579.7
-     - 48.0 / -415.0
-     - 132.4 / -324.4
+     - -139.9 / -625.2
+     - 21.2 / -446.0
+     - 91.4 / -323.5
    * - ``scan_out``
      - output max
-     - -120.8 to -103.0
-     - 29.9 to 42.8
-     - 118.1 to 128.3
+     - -139.9
+     - 21.2
+     - 105.5
    * - ``scan_out``
      - output min
-     - -572.5 to -554.7
-     - -409.8 to -396.9
-     - -320.3 to -310.1
+     - -625.2
+     - -446.0
+     - -337.6
 
-In shift mode the minimum delays are the same as in function mode, and each
-maximum moves by the larger budget: inputs 2586.4, 2419.3 and 2327.5 ps at SS,
-TT and FF, and ``m_axis_*`` outputs 1450.4 to 1484.2, 1603.1 to 1628.0 and
-1692.7 to 1712.4 ps.
+.. list-table:: Port delays of the hand-off SDC in function mode at 5600 (ps, from the edge at ``clk``, hand-off run at commit c47927a)
+   :header-rows: 1
+
+   * - ports
+     - delay
+     - SS
+     - TT
+     - FF
+   * - every input of function mode (``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_in``)
+     - input max / min
+     - 897.9 / 497.6
+     - 732.7 / 353.3
+     - 639.5 / 270.8
+   * - ``m_axis_*``
+     - output max
+     - -99.3
+     - 39.0 to 44.4
+     - 128.1 to 132.1
+   * - ``m_axis_*``
+     - output min
+     - -546.2
+     - -380.4 to -375.1
+     - -292.5 to -288.5
+   * - ``s_axis_tready``
+     - output max / min
+     - -123.6 / -521.9
+     - 51.4 / -387.5
+     - 137.5 / -297.9
+   * - ``scan_out``
+     - output max
+     - -99.3 to -82.9
+     - 44.4 to 63.2
+     - 132.1 to 146.8
+   * - ``scan_out``
+     - output min
+     - -562.6 to -546.2
+     - -399.3 to -380.4
+     - -307.1 to -292.5
+
+In shift mode every input, ``scan_en`` included, gets the larger budget on the
+same arrivals. At 4800 that is 2633.0 ps max and 552.1 ps min at SS, 2451.0 and
+393.8 ps at TT, and 2346.6 and 305.5 ps at FF. At 5600 it is 2567.9 and 497.6 ps,
+2402.7 and 353.3 ps, and 2309.5 and 270.8 ps. The outputs keep their
+function-mode minimum, and each maximum moves by the larger budget, so
+``m_axis_*`` gets 1405.6, 1575.9 and 1691.0 ps at 4800, and 1480.7, 1619.0 to
+1624.4 and 1708.1 to 1712.1 ps at 5600.
 
 ``make handoff`` reads each stand-alone SDC back with the final netlist and SPEF
 and compares the worst slack of every port path with the one that the project's
-own constraints give. Every level, mode and corner of both revisions agreed
-within 0.001 ps on the hand-off run (the limit is 0.5 ps, and the comparison is
-in ``sdc_check.txt``). A stand-alone SDC with one input delay raised by 114 ps
-failed that comparison, as did one that sources the project's helper procedures.
+own constraints give, within 0.5 ps (``sdc_check.txt``). On the hand-off run at
+commit c47927a all 30 levels, modes and corners of each grade passed, both
+revisions included, with every port path within 0.001 ps. The comparison fails on
+a stand-alone SDC with one input delay raised by 114 ps, and on one that still
+sources the procedures that the project's constraints use.
 
 Scan
 ====
 
 The engine has eight chains, from ``scan_in[i]`` on the north edge to
-``scan_out[i]`` on the south. Chain i runs through the top's own flip-flops,
+``scan_out[i]`` on the south. Chain i runs through the top's own scan flops,
 then u_combine, then u_bank0, u_bank1, u_bank2 and u_bank3, with a lock-up
-latch wherever it leaves a level. The scan flop has only an inverted output, so
-each chain inverts once per flop, and the chip's pattern tools must allow for
-each chain's parity. ``scan_en`` is 0 in function mode and 1 in shift, and also
-enables the clock gates in test, so every register shifts.
+latch wherever it leaves a level (48 latches in all). It ends in one more
+flip-flop of the top, a plain flop (not a scan flop) placed at the ``scan_out``
+port, so a chain shifts one bit more than it has scan flops. The scan flop
+(SDFH) and the port flop have only an inverted output, so every flip-flop on a
+chain inverts, and a chain whose length is odd returns the complement of what was
+shifted in. The chip's pattern
+tools must allow for each chain's length and parity. ``scan_en`` is 0 in
+function mode and 1 in shift, and also enables the clock gates in test, so every
+register shifts.
 
-.. list-table:: Scan chains at the top (own checks of release 1.0, run 2026-12-23-release-1.0)
+.. list-table:: Scan chains at the top, the same at both grades (flip-flops, scan shift simulation, run 2026-12-25-release-1.3)
    :header-rows: 1
 
    * - chain
-     - length (flip-flops)
+     - the top's own scan flops
+     - u_combine
+     - each bank
+     - length, with the port flop
      - inverts
    * - 0
-     - 5,383
+     - 1,544
+     - 2,286
+     - 414
+     - 5,487
      - yes
-   * - 1 to 6
-     - 5,388 each
+   * - 1, 3, 4, 6 and 7
+     - 1,545
+     - 2,287
+     - 415
+     - 5,493
+     - yes
+   * - 2 and 5
+     - 1,544
+     - 2,287
+     - 415
+     - 5,492
      - no
-   * - 7
-     - 5,389
-     - yes
 
-Chain 0, for example, runs through 1,527 of the top's flip-flops, 2,223 of
-u_combine's and 408 in each bank, then one more of the top's before
-``scan_out[0]``. The chains hold 43,092 scan flip-flops in all, 12,223 of them
-the top's own. Each chain has one lock-up latch per level that it enters.
+The chains hold 43,928 scan flip-flops in all, 12,357 of them the top's own and
+372 of them spares (section Spare cells). The table is the scan shift
+simulation's trace of the chains. The simulation passed through every chain of
+every level at both grades, with 89,328 bits checked over 22,148 shifts at the
+top.
 
 Power
 =====
@@ -217,28 +350,33 @@ coordinates is VDD when i + j is even and VSS otherwise, and each bump lands on
 the engine's M9 straps under a 16 um pad, VDD at x = 40i + 5 um and VSS at
 x = 40i - 5 um. The engine's IR budget, 2.5% of the supply from the bumps down,
 is split as 1.5% for the top and 1.0% for each partition. Drop in the package
-and above the bumps is the chip's. The IR analysis takes 3.5 mW per
+and above the bumps is the chip's. At 4800 the IR analysis takes 3.5 mW per
 fakeram_256x128, 1.5 mW per fakeregfile_128x64 and 1.0 mW per
 fakeregfile_64x64, which are the specification's values and not measurements.
 
-.. list-table:: Static IR drop (gje_top: run 2026-12-23-top-grid-slew; partitions: run 2026-12-23-signoff-strip)
+.. list-table:: Static IR drop, worst rail (sign-off, run 2026-12-25-release-1.3)
    :header-rows: 1
 
    * - level
-     - worst drop
      - share
+     - 4800
+     - 5600
    * - gje_top
-     - 1.09% (7.61 mV) on VDD, 1.13% (7.91 mV) on VSS
      - 1.5%
-   * - gje_combine
-     - 0.82% (5.7 mV)
+     - 1.17% (8.19 mV)
+     - 1.21% (8.50 mV)
+   * - gje_combine, both revisions
      - 1.0%
+     - 0.63% (4.38 mV)
+     - 0.73% (5.08 mV)
    * - gje_bank
-     - 0.73% (5.1 mV)
      - 1.0%
+     - 0.81% (5.66 mV)
+     - 0.55% (3.82 mV)
 
-At release 1.2, with the spares, sign-off gives 1.04% at the top, 0.84% in the
-combining partition and 0.68% in the bank at 4800 (run 2026-12-24-release-1.2).
+At 4800 the null-skipping top reads the same as the base, 1.17% (8.19 mV). The
+combining partition has M5 and M6 straps every 2.7 um at both grades, and the
+bank every 5.4 um at 4800 and 2.7 um at 5600.
 
 The top has two pairs of M7 straps, VDD at x = 20k + 5 and 20k + 10 um and VSS at
 20k + 15 and 20k + 20 um. The first pair lands on the partitions' supply pins.
@@ -247,9 +385,9 @@ Hand-off views
 ==============
 
 Each level is handed off as these views, built by ``make`` from a clean
-checkout. gje_top is
-the block the chip instantiates. The partitions' views come with it for flat
-timing and for reference, since their layout is already inside the top's GDS.
+checkout. gje_top is the block the chip instantiates. The partitions' views come
+with it for flat timing and for reference, since their layout is already inside
+the top's GDS.
 
 .. list-table::
    :header-rows: 1
@@ -298,53 +436,116 @@ extraction with the platform's rules, made by OpenROAD's extractor with the
 sign-off's settings (``flow/common/extraction.tcl``), and each corner reads it
 with that corner's Liberty.
 
+Each layout stage's stamp includes the thread count, so ``make handoff`` on
+layouts that are already built must be given the ``THREADS`` with which they were
+built, or it lays out every level again. The layouts of release 1.3 were built
+with four threads at both grades.
+
 The timing reports are made by the flow's timer on the final files, one per mode
 and corner (SS, TT, FF), with the project's constraints. The top is timed with
 the partitions' Liberty views, as the sign-off times it, and flat timing across
 the levels (``make flat-timing``) reads all three netlists and SPEF. The
 sign-off corners are SS for setup and FF for hold, and the TT reports are for
-reference. On the hand-off run the top's worst setup slack at SS is 0.0 ps, at
-its lock-up latches, which borrow time, and its worst hold slack at FF is
-+6.1 ps. The partitions meet setup at SS by +20.6 ps (gje_bank), +19.4 ps
-(gje_combine) and +5.2 ps (the null-skipping gje_combine), and hold at FF by
-+7.1 ps, +1.4 ps and +2.0 ps. The null-skipping top reads the same as the base
-top, 0.0 ps and +6.1 ps.
+reference.
+
+.. list-table:: Worst slack of release 1.3 (ps, setup at SS and hold at SS or FF over both modes, sign-off and flat timing from run 2026-12-25-release-1.3, hand-off reports from the hand-off run at commit c47927a)
+   :header-rows: 1
+
+   * - level or run
+     - 4800 setup / hold
+     - 5600 setup / hold
+   * - gje_bank, sign-off
+     - +12.6 / +3.4
+     - +3.8 / +12.4
+   * - gje_bank, hand-off reports
+     - +9.8 / +3.2
+     - +4.3 / +12.4
+   * - gje_combine, sign-off
+     - +15.9 / +4.6
+     - +35.6 / +4.5
+   * - gje_combine, hand-off reports
+     - +17.6 / +4.6
+     - +24.6 / +4.6
+   * - null-skipping gje_combine, sign-off
+     - +18.4 / +4.6
+     - +33.8 / +4.4
+   * - null-skipping gje_combine, hand-off reports
+     - +14.7 / +4.6
+     - +25.4 / +4.4
+   * - gje_top, both revisions, sign-off
+     - 0.0 / +10.3
+     - 0.0 / +3.1
+   * - gje_top, both revisions, hand-off reports
+     - 0.0 / +10.2
+     - -0.9 / +3.1
+   * - flat timing, base revision
+     - 0.0 / +4.6
+     - 0.0 / +3.1
+   * - flat timing, null-skipping revision
+     - 0.0 / +4.6
+     - -10.8 / +3.1
+
+The sign-off and the flow's timer read the same layouts up to 3.7 ps apart at
+4800, and up to 11.0 ps apart at 5600 (the combining partition's setup). The top's
+worst setup slack of 0.0 ps lies at its lock-up latches, which borrow time.
+
+At 5600 the top's hand-off reports miss setup at SS in function mode by 0.9 ps at
+one port, ``m_axis_tdata[17]``, in both revisions (data arrival 789.2 ps against
+788.3 ps required). The stand-alone SDC gives the same slack, since it agrees with
+the project's constraints within 0.001 ps, so a chip that times the engine with
+it will see this port 0.9 ps short at SS. The sign-off's own check of the output
+budgets reads the same path at +48.6 ps and passes it. Every other port path of
+the top meets its budget at both grades.
+
+In flat timing the base revision keeps +2.2 ps of setup at 4800 and +0.3 ps at
+5600 without the lock-up latches. The null-skipping revision misses setup at
+5600 at seven outputs, which ``signoff/pending`` lists as
+``flat_timing_eco_5600``. ``scan_en`` keeps at least +25.3 ps of hold at 4800 and
++35.9 ps at 5600 in flat timing, in both revisions.
+
+Every sign-off configuration that has completed ends SIGNOFF OPEN on rows of
+``signoff/pending`` only. The workload run misses its fixed last-record cycle,
+which also leaves coverage, mutants and the netlist runs open, and at the top it
+leaves the throughput goal without a figure. At 4800 the combining partition also
+misses its die-area goal (21,168 um2 against 20,685). The tops list their
+partitions' OPEN verdicts as well. The log of gje_top_5600, which has not
+completed, shows the same workload rows open and every other finished check
+passing.
 
 Figures that rest on the SRAMs are estimates, because the kit gives their
 Liberty at the typical corner only and every corner reads it with a 10% derate.
 These are every slack of a path that starts or ends at an SRAM (the reports name
-each path's ends), and the IR figures, which use the specification's SRAM power.
-The clock arrivals and the port delays above count only flip-flops and do not
-rest on the SRAMs.
+each path's ends), and the IR and power figures, which use the specification's
+SRAM power. The clock arrivals and the port delays above count only flip-flops
+and do not rest on the SRAMs.
 
 Null-skipping revision
 ======================
 
-The null-skipping revision is a second hand-off. It changes only u_combine and
-keeps the floorplan, macros, power grid and clock tree. Up to release 1.1 it
-added cells (at most 400 added or moved), and from release 1.2 it changes metal
-only (section Spare cells). The top's netlist, DEF and SPEF are the base
-revision's. Its GDS is the base top's layout with the null-skipping partition's
-GDS merged in, and its Liberty views are written again from the base top's
-database with the null-skipping partition's timing views. The partition keeps its outline, pins
+The null-skipping revision is a second hand-off. It changes only u_combine, in
+metal only (section Spare cells), and keeps the floorplan, macros, power grid and
+clock tree. The top's netlist, DEF and SPEF are the base revision's. Its GDS is
+the base top's layout with the null-skipping partition's GDS merged in, and its
+Liberty views are written again from the base top's database with the
+null-skipping partition's timing views. The partition keeps its outline, pins
 and pin order, which its sign-off holds to the base layout.
 
 The two revisions do not differ at the engine's ports. The top's netlist and
 layout are the same files, and ``make handoff`` compares the two revisions'
 LEF pins, Liberty files and stand-alone SDC files at the top and at the
 combining partition (``revisions.txt``). That comparison must show the top's
-views as the same. On the hand-off run the top's LEF pins (615) and its six
-stand-alone SDC files are the same in both revisions, and so are the combining
-partition's LEF pins (1,275). The Liberty files differ in their arc values at
-both levels. Up to release 1.1 that was because the ECO resized cells near some
-of the partition's ports; from release 1.2 the ECO changes metal only, and the arcs
-move with the nets that it routes again and their neighbours. The combining
-partition's stand-alone SDC files differ too, because the register nearest the
-mean clock arrival can be another one in the ECO's layout, so every port number
-moves by a few ps. At release 1.2 (``make handoff GRADE=5600``) the top's LEF pins,
-slow Liberty and six SDC files are the same in both revisions, and its fast and
-typical Liberty differ in arc values. The top's
-netlist, DEF and SPEF are the same files in both hand-offs.
+views as the same. On the hand-off run at commit c47927a, at 4800 the top's LEF
+(615 pins), its three Liberty files and its six stand-alone SDC files are the
+same in both revisions. At 5600 all of them are the same except the slow Liberty,
+whose minimum pulse width on ``clk`` differs by 0.01 ps over its slew table. That
+view is written with the null-skipping partition's timing views, and this is the
+only difference of the top's views between the revisions. The combining
+partition's LEF (1,291 pins) is the same in both revisions at both grades. Its
+Liberty files differ in their arc values, because the ECO routes some nets again
+and the arcs move with them and their neighbours. Its stand-alone SDC files differ
+in every port number, because the register nearest the mean clock arrival is
+another one in the ECO's layout. At 5600 in function mode at SS that register's
+late arrival is 304.6 ps against 305.3 ps in the base.
 
 The only change seen at the ports is that column codes 4 to 7 skip tuples whose
 null flag is set (GJE engine specification, section Null-skipping revision).
@@ -354,18 +555,18 @@ codes 0 to 3 sees no difference.
 Spare cells
 ===========
 
-From release 1.2 the engine carries spare cells for the block owner's metal-only
-changes. Every level holds clusters of 18 LVT cells (inverters, two buffers,
-NAND, NOR, AOI22, OAI22, AO21, OA21, XOR2 and a scan flop, with tie cells of their
-own), and u_combine also holds 52 SLVT spares beside the cells that the
-null-skipping change connects. That is
-6,728 spare cells in all at either grade (864 in each of the four banks, 1,148 in u_combine and 2,124 in the top), 368 of them scan flops. The
-spares lie inside the engine's abstract, so chip integration cannot reach them. A
+The engine carries spare cells for the block owner's metal-only changes. Every
+level holds clusters of 18 LVT cells (inverters, two buffers, NAND, NOR, AOI22,
+OAI22, AO21, OA21, XOR2 and a scan flop, with tie cells of their own), and
+u_combine also holds 52 SLVT spares, each with a tie cell, beside the cells that
+the null-skipping change connects. That is 6,800 spare cells in all at either
+grade (864 in each of the four banks, 1,220 in u_combine and 2,124 in the top),
+372 of them scan flops (spare report, run 2026-12-25-release-1.3). The spares
+lie inside the engine's abstract, so chip integration cannot reach them. A
 change that uses them is made by the block owner and handed over as a new
-revision of the engine. The spare flops sit on the scan chains, so each chain is
-longer than the release 1.0 figures in section Scan
-(at release 1.2, 5,429 to 5,435 flops a chain at the top, 43,460 scan flops in all, 368 of them spares; own check scan-shift-all, run 2026-12-24-release-1.2). The spares are in the
-hand-off netlist and in the sign-off command's cell figures.
+revision of the engine. The spare flops sit on the scan chains and are counted
+in section Scan. The spares are in the hand-off netlist and in the sign-off
+command's cell figures.
 
 Both revisions share one set of base masks per grade. The null-skipping revision
 differs from the base only in the wiring of u_combine on M1 and above, with the
@@ -380,27 +581,22 @@ The DDR5-5600 grade (``GRADE=5600``) drops into the same slot: the same 892 x
 at 714 ps in function mode and 10 ns in shift mode (GJE engine specification,
 section Speed grades). What changes for integration:
 
-- Port budgets stay 330 ps in and 420 ps out from the mean clock arrival at the
-  port registers, so the neighbours keep their time; inside the engine an input
-  has 359 ps and an output 269 ps.
-- Clock arrival: the sign-off of the grade's top (release 1.2, run
-  2026-12-24-release-1.2) gives a mean clock arrival at the registers of 555.4 ps
-  at SS, 401.6 ps at TT and 313.1 ps at FF, the same in both modes, which the
-  chip's tree delivers early, as at 4800 (549.4, 390.5 and 301.9 ps there at
-  release 1.2). The stand-alone SDC files and timing reports per mode and corner
-  come from ``make handoff GRADE=5600`` under ``build/5600/handoff``; each
-  stand-alone SDC agrees with the project's constraints within 0.001 ps on every
-  port path (run 2026-12-24-release-1.2).
+- Port budgets stay 330 ps in and 420 ps out, counted from the reference
+  register as at 4800, so the neighbours keep their time. Inside the engine an
+  input has 359 ps and an output 269 ps.
+- Clock arrival is about 60 ps earlier than at 4800 at SS. The chip's tree
+  delivers it early, as at 4800. The arrivals are in section Clock, and the
+  stand-alone SDC numbers in section Port budgets.
+- One output, ``m_axis_tdata[17]``, is 0.9 ps short of its budget at SS in the
+  hand-off reports (section Hand-off views).
 - Hold at the output ports: the top keeps 45 ps of hold on its paths to the
-  output ports at this grade (40 ps at 4800 from release 1.2), so that flat timing
-  across the levels, which counts the budgets from the register nearest the mean
-  over every register of the engine, also meets in the base (+3.0 ps at FF). In
-  the null-skipping revision that register is another one, and one output misses
-  setup by 4.6 ps at SS in flat timing (signoff/pending, flat_timing_eco_5600).
+  output ports at this grade (40 ps at 4800), so that flat timing across the
+  levels, which counts the budgets from the register nearest the mean over every
+  register of the engine, also meets in the base. In the null-skipping revision
+  that register is another one, and seven outputs miss setup in flat timing
+  (section Hand-off views).
 - IR shares stay 1.5% for the top and 1.0% for each partition, with the SRAM power
-  scaled to the clock (4.08, 1.75 and 1.17 mW); sign-off gave 1.19% at the top,
-  0.60% in the bank and 0.52% in the combining partition at release 1.2, whose M5
-  and M6 straps stand every 2.7 um at this grade.
-- Engine power at the sustained workload: 314.9 mW (sign-off of gje_top_5600,
-  release 1.2).
-
+  scaled to the clock (4.08, 1.75 and 1.17 mW). The drops are in section Power.
+- Engine power on the sustained workload's stream at TT is 316.7 mW (sign-off of
+  gje_top_5600), against 270.9 mW at 4800 (sign-off of gje_top), both run
+  2026-12-25-release-1.3. At 4800 the two revisions differ by 0.001 mW.

@@ -326,6 +326,15 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
      - 0
      - \-
+   * - 2026-12-25-release-1.3
+     - every level of both grades and revisions
+     - victim store (twelve places per slice, queues of five), m_axis_tdata at 288 bits, scan_en timed in shift mode; sign-off with --record, all ten OPEN on pending rows only (the locked workload case's fixed cycle and what it stops); CI 56 of 56 in 28 minutes beside sign-off runs, layouts rebuilt byte for byte from a clean clone
+     - sign-off 4800 +12.6, +15.9, 0.0 (latches), +18.4 (gje_combine_eco); 5600 +3.8, +35.6, 0.0 (latches), +33.8
+     - 0
+     - sign-off 4800 +3.4, +4.6, +10.3; 5600 +12.4, +4.5, +3.1; flat 5600 null-skipping -10.8 ps setup at seven outputs (pending)
+     - \-
+     - 0
+     - u_combine 175 x 120.96 um (21,168 um2, pending at 4800)
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions and, for the crossbar

@@ -19,19 +19,43 @@ spare cells, so both revisions share one set of base masks per grade.
 
 ## Status
 
-Release 1.2. The layouts come from commit ce4fe99 (the CI rehearsal rebuilt every
-level's DEF and GDS from a clean clone of it byte for byte); the figures are the
-sign-off runs with `--record` on those files, recorded in
-`runs/2026-12-24-release-1.2.rst`.
+Release 1.3. It mends three faults of release 1.2: the victim queues of a slice
+now share one store of twelve places, each queue up to five, so bursts of victims
+for one bank no longer stall the input below the specified throughput;
+`m_axis_tdata` is 288 bits at every column count; and `scan_en` is timed in shift
+mode. Every level of both grades and both revisions was laid out again. The
+layouts were built from the files of commit a15fadf, and a CI rehearsal on a clean
+clone of c47927a, whose later changes are comments and documents, rebuilt every
+level's final DEF and GDS byte for byte (56 of 56 steps in 28 minutes). The figures
+are the sign-off runs with `--record` on those files, recorded in
+`runs/2026-12-25-release-1.3.rst`.
 
-- DDR5-4800: all five configurations (gje_bank, gje_combine, gje_top, gje_combine_eco, gje_top_eco) SIGNOFF PASS with `--record`, and all 18 own checks PASS.
-- DDR5-5600: all five configurations SIGNOFF PASS with `--record`; 17 of 18 own checks PASS, and flat timing of the null-skipping revision misses setup by 4.6 ps at one output, listed in `signoff/pending` (flat_timing_eco_5600).
+No configuration is signed off. Every one ends SIGNOFF OPEN, because the locked
+workload case fixes the cycle of its last record at 4339 and the victim store takes
+it in cycle 4330, with every record right. That failing run also leaves sign-off's
+coverage, mutants and netlist runs open. `signoff/pending` lists each item, and
+every other check passes at every configuration:
 
-Open at both grades: the release runs with `--release` from a clean checkout were
-not made for release 1.2; drc judges only the windows that the sign-off command
-draws at each top; SRAM timing and power are estimates from typical-only views and
-the specification's figures; four mutants survive with their reasons (run
-2026-12-23-coverage-mutants).
+- DDR5-4800: gje_bank, gje_combine, gje_top, gje_combine_eco, gje_top_eco SIGNOFF OPEN (pending rows only); all 21 own checks PASS.
+- DDR5-5600: the same five SIGNOFF OPEN (pending rows only); 20 of 21 own checks PASS, and flat timing of the null-skipping revision misses setup by 10.8 ps at seven outputs (flat_timing_eco_5600).
+
+`workload_activity`, the workload's stream with no fixed cycle, gives sign-off the
+activity for power and IR drop, and the `activity_` configurations run coverage and
+mutants with it in place of the workload run (`make activity-LEVEL`): all pass. The
+combining partition's outline grew to 175 um for the store, so the 4800 grade's
+die-area goal of that partition is open too.
+
+`make handoff` at both grades gives every level's views of both revisions; every
+stand-alone SDC agrees with the constraints within 0.001 ps, and the 5600 top's
+timing report, the flow's own timer, reads one output 0.9 ps short at SS where
+sign-off passes it (handoff_timing_5600 in `signoff/pending`). A mutant that leaks
+one place of the victim store in one slice survives the bench; an RTL assertion
+catches it.
+
+Open as before: the release runs with `--release` from a clean checkout were not
+made; drc judges only the windows that the sign-off command draws at each top;
+SRAM timing and power are estimates from typical-only views and the specification's
+figures.
 
 The sign-off command's cell figures count every instance, spares included. The
 project's own counts (the SLVT check and the spare report) list the spares apart.
@@ -40,29 +64,28 @@ project's own counts (the SLVT check and the spare report) list the spares apart
 
 | target (specification) | DDR5-4800, 833 ps | DDR5-5600, 714 ps |
 |---|---|---|
-| every sign-off check, both modes, SS, TT and FF, five configurations | SIGNOFF PASS (28, 28, 29, 29, 29 checks) | SIGNOFF PASS (27, 27, 29, 29, 29 checks) |
-| setup at SS (5% OCV, 25 ps uncertainty), base | bank +18.7, combine +17.7, top 0.0 at the lock-up latches | bank +14.8, combine +16.1, top 0.0 at the lock-up latches |
-| setup at SS, null-skipping combining partition | +17.6 | +14.9 |
-| hold at FF (8 ps uncertainty) | bank +8.0, combine +4.5 (both revisions), top +4.6 | bank +7.9, combine +4.5 (both revisions), top +3.0 |
-| flat timing across the levels (own check) | both revisions: setup 0.0 at the latches, +14.3 at a flip-flop; hold +4.4 | base: setup 0.0 and +5.8, hold +3.0; null-skipping: one output 4.6 ps short at SS (open) |
-| null-skipping ECO at most 400 cells added or moved; from release 1.2 in metal only | 0 added, moved, resized or removed; 185 nets routed again | 0 added, moved, resized or removed; 184 nets routed again |
-| spares within 20 um of every partition register, 30 um at the top | 17.1 bank, 18.1 combine, 25.5 top | 18.4 bank, 17.5 combine, 25.3 top |
-| SLVT at most 25% of cells (both revisions alike) | 6.5% bank, 4.1% combine, 6.5% top, 5.7% engine | 11.2% bank, 14.7% combine, 10.9% top, 12.2% engine |
-| static IR drop (1.5% top, 1.0% per partition) | 0.68% bank, 0.84% combine, 1.04% top | 0.60% bank, 0.52% combine, 1.19% top |
-| 62% starting utilization per partition | final 64.8% bank, 71.0% combine | final 64.9% bank, 70.0% combine |
-| 5:1 strip, channels at most 12 um | 892 x 178.47 um, 4.998:1, channels 8 and 9 um | the same strip, pins and bumps |
-| about 270,000 placed cells | 195,191 (6,728 of them spares): bank 20,246, combine 65,381, top 48,826 | 194,755 (6,728 spares): bank 19,926, combine 63,289, top 51,762 |
-| power at the sustained workload | 270.7 mW | 314.9 mW |
-| throughput in tuples per cycle | 4.000 workload and miss spread, 3.439 all miss, 1.037 one bank (bench in Verilator, RTL of 82f0a77) | the same RTL and cycles |
+| every sign-off check, both modes, SS, TT and FF, five configurations | SIGNOFF OPEN on pending rows only | SIGNOFF OPEN on pending rows only |
+| setup at SS (5% OCV, 25 ps uncertainty), base | bank +12.6, combine +15.9, top 0.0 at the lock-up latches | bank +3.8, combine +35.6, top 0.0 at the lock-up latches |
+| setup at SS, null-skipping combining partition | +18.4 | +33.8 |
+| hold at FF (8 ps uncertainty), worst of both modes | bank +3.4, combine +4.6 (both revisions), top +10.3 (both revisions) | bank +12.4, combine +4.5 (+4.4 null-skipping), top +3.1 (both revisions) |
+| flat timing across the levels (own check) | both revisions: setup 0.0 at the latches, +2.2 at a flip-flop; hold +4.6 | base: setup 0.0 and +0.3, hold +3.1; null-skipping: seven outputs up to 10.8 ps short at SS (open) |
+| scan_en in shift mode, flat timing | setup +6047.3, hold +41.8 at SS and +25.3 at FF (44,181 ends) | setup +5034.4, hold +72.5 at SS and +35.9 at FF |
+| null-skipping ECO at most 400 cells added or moved, in metal only | 0 added, moved, resized or removed; 178 nets routed again | 0 added, moved, resized or removed; 184 nets routed again |
+| spares within 20 um of every partition register, 30 um at the top | 17.3 bank, 17.4 combine, 25.5 top | 17.9 bank, 17.6 combine, 25.6 top |
+| SLVT at most 25% of cells (both revisions alike) | 3.8% bank, 5.6% combine, 6.5% top, 5.2% engine | 18.4% bank, 19.1% combine, 11.4% top, 16.5% engine |
+| static IR drop (1.5% top, 1.0% per partition) | 0.81% bank, 0.63% combine, top 1.17% | 0.55% bank, 0.73% combine, top 1.21% |
+| 62% starting utilization per partition | 62.12% bank, 62.31% combine; final 64.8% and 70.3% | 62.06% bank, 62.39% combine; final 65.1% and 71.0% |
+| 5:1 strip, channels at most 12 um | 892 x 178.47 um, 4.998:1, channels 8, 8, 5 and 8 um | the same strip, pins and bumps |
+| about 270,000 placed cells | 213,186 (6,800 of them spares): bank 20,120, combine 66,763, top 65,943 | 217,529 (6,800 spares): bank 20,917, combine 67,810, top 66,051 |
+| power at the sustained workload | 270.9 mW | 316.7 mW |
+| throughput in tuples per cycle | 4.000 workload and miss spread in every spread order, 3.439 all miss, 1.037 one bank; burst probes 3.364, 3.287 and 4.000 | the same RTL and cycles |
 
-Slack is in ps. The engine's spares are 864 in each bank, 1,148 in the combining
-partition (52 of them for null skipping) and 2,124 in the top; pictures of each
+Slack is in ps. The engine's spares are 864 in each bank, 1,220 in the combining
+partition (104 of them, 52 gates and their tie cells, for null skipping) and 2,124 in the top; pictures of each
 level's spares are in `doc/images/*_spares.png`.
 
 Timing that touches an SRAM rests on the SRAMs' typical-only views and is an
-estimate. Release 1.0's full table of targets stands in its record,
-`runs/2026-12-23-release-1.0.rst`, and release 1.1's figures in
-`runs/2026-12-24-release-1.1.rst`.
+estimate. Earlier releases' figures stand in their run records in `runs/`.
 
 ## Where things are
 
