@@ -353,8 +353,8 @@ The sha256 of the final files of release 1.3, which replace release 1.2's as the
 reference. The CI rehearsal on a clean clone of c47927a (empty HOME, 56 of 56
 steps in 28 minutes beside two top sign-offs) rebuilt the sixteen files that CI
 makes byte for byte, and ``make handoff`` in that clone rebuilt the null-skipping
-tops' GDS, the same again (GDSEQUAL). The later commits change comments,
-documents and records only.
+tops' GDS, the same again, so all eighteen files match. The later commits change
+no input of the layouts.
 
 .. list-table:: sha256 at release 1.3
    :header-rows: 1

@@ -25,7 +25,7 @@ for one bank no longer stall the input below the specified throughput;
 `m_axis_tdata` is 288 bits at every column count; and `scan_en` is timed in shift
 mode. Every level of both grades and both revisions was laid out again. The
 layouts were built from the files of commit a15fadf, and a CI rehearsal on a clean
-clone of c47927a, whose later changes are comments and documents, rebuilt every
+clone of c47927a, whose later changes touch no input of the layouts, rebuilt every
 level's final DEF and GDS byte for byte (56 of 56 steps in 28 minutes). The figures
 are the sign-off runs with `--record` on those files, recorded in
 `runs/2026-12-25-release-1.3.rst`.
