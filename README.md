@@ -105,6 +105,9 @@ The test command, which CI runs from a clean clone, is
     make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF, stand-alone SDC and timing
                      reports of each level of both revisions, with a manifest
     make eco         the null-skipping revision on the routed combining partition
+    make probes      the victim-burst cases held to their throughput figures
+    make probes-columns   the testbench at COLUMNS = 2 with the top's port widths checked
+    make activity-gje_top  coverage and mutants with workload_activity (also gje_bank, gje_combine)
 
 Tools needed: the installed `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`,
