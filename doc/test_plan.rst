@@ -395,11 +395,14 @@ Their all_miss run also plays ``store_reuse`` (``+test=all_miss
 indices, so every tuple hits without repeating the key before it and takes a place
 of the victim store that it gives back. Then new keys whose entries hold keys of
 banks 0 to 2 alone send four victims a cycle to three banks, which fills the
-store. No record shows a store that loses or leaks a place, so the case fixes the
-cycle of its last record at 3381, a regression value of the RTL of commit 82f0a77:
-a store whose place 11 is never free takes it in cycle 3378, and one that leaks a
-place on every hit hangs. The cases' README, a locked file, still names the
-workload as the only case with a fixed cycle.
+store, then such keys mix with the two keys again, which now take whatever place
+is free, and then the new keys fill the store once more. No record shows a store
+that loses or leaks a place, so the case fixes the cycle of its last record at
+4734, a regression value of the RTL of commit 82f0a77: a store whose place 11 is
+never free takes it in cycle 4722, one that never gives back place 8 after a hit
+in cycle 4730, and one that leaks a place on every hit hangs. A store that never
+gives back place 11 after a hit still takes it in cycle 4734. The cases' README, a
+locked file, still names the workload as the only case with a fixed cycle.
 
 What a short run cannot reach
 =============================

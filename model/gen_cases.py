@@ -41,11 +41,12 @@ EXPECT_DEPTH = 8192
 # revision that grants a queue again while victims wait and matches in two passes,
 # whose flush victims leave sooner (4371 before it). The model has no cycles, so
 # the figure is a regression value of the RTL, not a prediction.
-# store_reuse's 3381 comes from the victim store of release 1.3 (twelve places per
-# slice, queues of up to five): a store with a place fewer takes it in cycle 3378.
+# store_reuse's 4734 comes from the victim store of release 1.3 (twelve places per
+# slice, queues of up to five): a store without place 11 takes it in cycle 4722, and
+# one that never gives back place 8 after a hit in cycle 4730.
 REFERENCE_LAST_RECORD = {
     "workload": 4339,
-    "store_reuse": 3381,
+    "store_reuse": 4734,
 }
 
 # The burst cases keep every rule of their probes, but their streams were picked
@@ -427,13 +428,15 @@ def all_miss_full(case, rng, beats):
 
 
 def store_reuse(case, rng):
-    """Places of the victim store taken and given back, then the store full.
+    """Places of the victim store taken and given back, alone and with the store full.
 
     First every lane alternates two built keys of two slice indices, so that every
     tuple hits its entry without repeating the key before it: each takes a place of
     the store as it may evict, and gives it back when it hits. Then every lane sends
     new keys whose entries hold keys of banks 0 to 2 alone, so that four victims a
-    cycle meet three banks and the queues fill the store."""
+    cycle meet three banks and the queues fill the store; then such keys and, in a
+    quarter of the tuples, the two keys again, which take whatever place is free
+    and give it back; then the new keys alone once more, which fill the store."""
     case.column_ops([SUM, COUNT, MIN, MAX])
     seen = set()
 
@@ -448,15 +451,18 @@ def store_reuse(case, rng):
              for lane in range(4)]
     warm_up = [[fresh_key(index, rng.randrange(3)) for _ in range(4)] for index in range(64)]
     probe = [[fresh_key(rng.randrange(64), rng.randrange(3)) for _ in range(4)] for _ in range(512)]
+    mixed = []
+    for step in range(512):
+        mixed.append([pairs[lane][step % 2] if rng.random() < 0.25
+                      else fresh_key(rng.randrange(2 * lane + 2, 64), rng.randrange(3)) for lane in range(4)])
+    refill = [[fresh_key(rng.randrange(2 * lane + 2, 64), rng.randrange(3)) for lane in range(4)] for _ in range(512)]
     built = [key for pair in pairs for key in pair]
     built += rng.sample([key for keys in warm_up + probe for key in keys], 256 - len(built))
     case.build_all(rng.sample(built, len(built)))
 
     for step in range(256):
         case.tuples([(pairs[lane][step % 2], rng.getrandbits(32)) for lane in range(4)])
-    for keys in warm_up:
-        case.tuples([(key, rng.getrandbits(32)) for key in keys])
-    for keys in probe:
+    for keys in warm_up + probe + mixed + refill:
         case.tuples([(key, rng.getrandbits(32)) for key in keys])
     case.flush()
     case.drain()

@@ -340,11 +340,14 @@ The activity_ configurations pass coverage and mutants at every level. Their
 first runs left two survivors in the victim store: a place never freed after a
 take, and a place not given back after a hit in S1. No record shows either. The
 case store_reuse, played after all_miss in those runs with its last record fixed
-at cycle 3381, catches the first (a store without place 11 takes it in cycle 3378)
-and a leak on every hit (the run hangs); a leak of one place in one slice still
-survives, and the store's assertion that counts the places taken (``a_places_counted``)
-catches it in every bench run, which mutant runs leave out. The bank's two known
-survivors stand as before.
+at cycle 4734, catches a store without place 11 (cycle 4722), one that never gives
+back place 8 after a hit (4730) and a leak on every hit (the run hangs), tried on
+copies of the RTL in Verilator. One that never gives back place 11 still takes it
+in cycle 4734, so the second survivor may stand, depending on its place; the
+store's assertion that counts the places taken (``a_places_counted``) catches
+every such leak in every bench run, which mutant runs leave out. In the final activity runs that
+survivor (a place of u_slice3's store after a hit) still stands, beside the bank's
+two and the top's two known survivors.
 
 Freeze
 ------
@@ -354,7 +357,10 @@ reference. The CI rehearsal on a clean clone of c47927a (empty HOME, 56 of 56
 steps in 28 minutes beside two top sign-offs) rebuilt the sixteen files that CI
 makes byte for byte, and ``make handoff`` in that clone rebuilt the null-skipping
 tops' GDS, the same again, so all eighteen files match. The later commits change
-no input of the layouts.
+no input of the layouts. A second rehearsal on fc6c928 passed 56 of 56 steps in 23
+minutes and rebuilt the sixteen files the same again; the last change of
+store_reuse after it was run through the three activity configurations, the CI
+steps that play it, which all pass.
 
 .. list-table:: sha256 at release 1.3
    :header-rows: 1

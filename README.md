@@ -48,9 +48,9 @@ die-area goal of that partition is open too.
 `make handoff` at both grades gives every level's views of both revisions; every
 stand-alone SDC agrees with the constraints within 0.001 ps, and the 5600 top's
 timing report, the flow's own timer, reads one output 0.9 ps short at SS where
-sign-off passes it (handoff_timing_5600 in `signoff/pending`). A mutant that leaks
-one place of the victim store in one slice survives the bench; an RTL assertion
-catches it.
+sign-off passes it (handoff_timing_5600 in `signoff/pending`). A mutant that keeps
+one place of the victim store after a hit, in one slice, survives the bench; an
+RTL assertion catches it.
 
 Open as before: the release runs with `--release` from a clean checkout were not
 made; drc judges only the windows that the sign-off command draws at each top;
