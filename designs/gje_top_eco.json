@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_bank +then=miss_spread",
-      "+test=all_miss",
+      "+test=all_miss +then=store_reuse",
       "+test=forwarding +ready=random +seed=4",
       "+test=overflow +then=nullskip_overflow +then_expect=eco",
       "+test=build +ready=random +seed=6",

@@ -4,8 +4,8 @@
 # build/5600), each as soon as the steps that write its inputs have ended:
 # - RTL: per level the lock, the design, the bench, coverage and mutants (sign-off
 #   command), the four-state reset simulation of the RTL, the null-skipping
-#   revision's bench runs, the victim-burst probes, the testbench at COLUMNS = 2, and
-#   coverage and mutants with workload_activity in place of the workload run;
+#   revision's bench runs, the victim-burst probes and the testbench at
+#   COLUMNS = 2;
 # - layout: each level at full size through detailed routing with its final
 #   netlist, parasitics and GDS, the top after both partitions because it reads
 #   their views; a level's early sign-off, and a partition's floorplan check, once
@@ -23,8 +23,7 @@ CI_OUT := $(BUILD)/ci
 CI_VIEWS_SOURCE ?= fix
 
 CI_STEPS_rtl := \
-	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip probes probes-columns \
-	activity-gje_bank activity-gje_combine activity-gje_top
+	bench-gje_bank bench-gje_combine bench-gje_top reset-xcheck-rtl nullskip probes probes-columns
 CI_STEPS_layout := \
 	flow-gje_bank flow-gje_combine flow-gje_top \
 	equiv-gje_bank equiv-gje_combine equiv-gje_top eco scan-inputs \
@@ -133,11 +132,6 @@ ci-reset-xcheck-netlist:
 .PHONY: ci-nullskip ci-eco
 ci-nullskip:
 	$(MAKE) --no-print-directory nullskip-base nullskip-eco nullskip-compare
-
-# coverage and mutants with workload_activity in place of the workload run
-.PHONY: ci-activity-%
-ci-activity-%:
-	$(MAKE) --no-print-directory activity-$* THREADS=$(THREADS)
 
 # the victim-burst probes held to their figures (with the check seen failing on
 # broken logs), and the testbench at COLUMNS = 2 with the top's port widths checked

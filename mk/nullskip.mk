@@ -47,10 +47,6 @@ nullskip-runs:
 	@printf '%s\n' "$$NULLSKIP_RUNS" > $(NULLSKIP_DIR)/base.runs
 	@scripts/nullskip_runs --new-runs $(NULLSKIP_DIR)/base.runs \
 		$(addprefix --pair ,$(NULLSKIP_PAIRS)) --out $(NULLSKIP_DIR)
-	@# The locked workload case fails its fixed last-record cycle in both revisions
-	@# (signoff/pending), so these runs take workload_activity, the same stream.
-	@sed -i 's/^+test=workload$$/+test=workload_activity/' $(NULLSKIP_DIR)/eco.runs $(NULLSKIP_DIR)/same.runs
-	@grep -q '^+test=workload_activity$$' $(NULLSKIP_DIR)/eco.runs
 
 nullskip-base: nullskip-runs
 	@$(MAKE) --no-print-directory $(NULLSKIP_SIM) BENCH_RUN_LIST=$(NULLSKIP_DIR)/base.runs \

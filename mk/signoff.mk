@@ -37,7 +37,7 @@ OWN_CHECKS := scan-shift-all reset-xcheck equiv-all flat-timing \
   clock-report-gje_bank clock-report-gje_combine clock-report-gje_top \
   floorplan-gje_bank floorplan-gje_combine floorplan-gje_top slvt \
   equiv-eco eco-grid-check eco-top-check flat-timing-eco nullskip scan-inputs spares \
-  probes probes-columns activity
+  probes probes-columns
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -55,7 +55,6 @@ own-scan-inputs: ; scripts/check_scan_inputs $(BUILD)/gje_bank/final/gje_bank.v 
   $(BUILD)/gje_combine/final/gje_combine.v $(BUILD)/gje_combine_eco/final/gje_combine.v
 own-scan-shift-all: ; $(MAKE) --no-print-directory scan-shift-all
 own-probes: ; $(MAKE) --no-print-directory probes probes-broken
-own-activity: ; $(MAKE) --no-print-directory activity-gje_bank activity-gje_combine activity-gje_top
 own-probes-columns: ; $(MAKE) --no-print-directory probes-columns
 own-reset-xcheck: ; $(MAKE) --no-print-directory reset-xcheck
 own-equiv-all: ; $(MAKE) --no-print-directory equiv-all NETLIST=final
@@ -156,24 +155,3 @@ handoff: layout-all
 	  echo "written by make handoff (mk/signoff.mk); sha256 of each file:"; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > $(HANDOFF)/MANIFEST
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
-
-# The RTL checks that need every bench run to pass (coverage and mutants), with the
-# workload's stream in workload_activity, whose run passes. The locked workload
-# case fails its fixed last-record cycle (signoff/pending), so these checks cannot
-# run on the design's own list of runs. They are grade-free and use the 4800 files.
-# The all_miss run also plays store_reuse, whose fixed cycle catches a store that
-# loses or leaks a place, which no record shows.
-ACTIVITY_DIR := $(BUILD_4800)/activity
-.PRECIOUS: $(ACTIVITY_DIR)/%.json
-$(ACTIVITY_DIR)/%.json: designs/%.json mk/signoff.mk
-	@mkdir -p $(dir $@)
-	@sed -e 's/"+test=workload",/"+test=workload_activity",/' \
-	  -e 's/"+test=all_miss",/"+test=all_miss +then=store_reuse",/' $< > $@.tmp
-	@test "$$(grep -c -e '"+test=workload_activity",' -e '"+test=all_miss +then=store_reuse",' $@.tmp)" = 2 \
-	  || { echo "activity: no workload or all_miss run in $<"; false; }
-	@mv $@.tmp $@
-
-.PHONY: activity-%
-activity-%: $(ACTIVITY_DIR)/%.json
-	signoff run signoff/activity_$*.toml --only coverage,mutants -j $(THREADS) \
-	  --out $(BUILD_4800)/signoff/activity_$*

@@ -37,16 +37,15 @@ EXPECT_DEPTH = 8192
 # Revisions must keep the output streams cycle for cycle, so these cases fix the
 # cycle in which their last record is taken. The figures are the bench's own line
 # "last record taken in cycle N" in Verilator, and change only with a revision
-# that changes the timing on purpose. The workload's 4339 comes from the crossbar
-# revision that grants a queue again while victims wait and matches in two passes,
-# whose flush victims leave sooner (4371 before it). The model has no cycles, so
-# the figure is a regression value of the RTL, not a prediction.
-# store_reuse's 4734 comes from the victim store of release 1.3 (twelve places per
-# slice, queues of up to five): a store without place 11 takes it in cycle 4722, and
-# one that never gives back place 8 after a hit in cycle 4730.
+# that changes the timing on purpose. The workload's 4330 comes from the victim
+# store of commit 82f0a77, whose flush walk waits less for queue places (4339
+# before it, and 4371 before the crossbar matched in two passes). The model has no
+# cycles, so the figure is a regression value of the RTL, not a prediction.
+# store_reuse's 4725 comes from the store of twelve places per slice, queues of up
+# to five.
 REFERENCE_LAST_RECORD = {
-    "workload": 4339,
-    "store_reuse": 4734,
+    "workload": 4330,
+    "store_reuse": 4725,
 }
 
 # The burst cases keep every rule of their probes, but their streams were picked
@@ -58,13 +57,6 @@ STREAM_SEEDS = {
     "all_miss_burst": 1275,
     "all_miss_full_burst": 161,
     "workload_burst": 854,
-}
-
-# workload_activity is the workload's stream, beat for beat, without the cycle of
-# its last record. Sign-off takes the activity for power and IR drop from it, because
-# the workload run fails while its fixed cycle differs from the RTL's.
-SAME_STREAM = {
-    "workload_activity": "workload",
 }
 
 
@@ -1032,7 +1024,6 @@ def main():
         ("all_miss_burst", lambda c, r: all_miss(c, r, args.miss_beats, False)),
         ("all_miss_full_burst", lambda c, r: all_miss_full(c, r, args.miss_beats)),
         ("workload_burst", lambda c, r: workload(c, r, args.workload_beats)),
-        ("workload_activity", lambda c, r: workload(c, r, args.workload_beats)),
         ("store_reuse", store_reuse),
     ]
     numbers = {name: number for number, (name, _) in enumerate(cases)}
@@ -1053,7 +1044,7 @@ def main():
         if name in seeds:
             rng = random.Random(seeds[name])
         else:
-            rng = random.Random(args.seed * 100 + numbers[SAME_STREAM.get(name, name)])
+            rng = random.Random(args.seed * 100 + numbers[name])
         case = Case(name, columns)
         write_case(case, rng)
         if name.startswith("nullskip") and not case.differs():

@@ -58,9 +58,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
-
-# Power and IR drop take the workload's activity from workload_activity, the same
-# stream beat for beat without a fixed cycle for its last record, because the
-# workload run itself fails that cycle (signoff/pending).
-[power]
-workload = "+test=workload_activity"

@@ -63,9 +63,3 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Every lane's null flag and bit 2 of each column code reach each slice's merge unit
 # unread, for the null-skipping revision. They pass through kept flops on the way,
 # so the netlist reads every one of these ports and no unread input is listed.
-
-# Power and IR drop take the workload's activity from workload_activity, the same
-# stream beat for beat without a fixed cycle for its last record, because the
-# workload run itself fails that cycle (signoff/pending).
-[power]
-workload = "+test=workload_activity"

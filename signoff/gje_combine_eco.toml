@@ -65,9 +65,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, spare flops included, are swapped in or placed in the base layout and stitched by location after its placement; the ECO adds no flop"
-
-# Power and IR drop take the workload's activity from workload_activity, the same
-# stream beat for beat without a fixed cycle for its last record, because the
-# workload run itself fails that cycle (signoff/pending).
-[power]
-workload = "+test=workload_activity"

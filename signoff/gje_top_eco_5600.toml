@@ -69,9 +69,3 @@ reason = "the engine ignores s_axis_tlast: every beat's type travels in s_axis_t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lock-up latch stands where each scan chain enters a partition, whose clock tree is not the top's"
-
-# Power and IR drop take the workload's activity from workload_activity, the same
-# stream beat for beat without a fixed cycle for its last record, because the
-# workload run itself fails that cycle (signoff/pending).
-[power]
-workload = "+test=workload_activity"
