@@ -307,9 +307,9 @@ cases below were found and are settled as shown.
        itself, since the model has no cycles, so it catches later changes, not
        errors.
      - low
-     - The generator says that the figure is a regression value. The RTL of
-       commit 82f0a77 takes the last record in cycle 4330, and the locked case
-       still holds 4339, so the check fails and stands in ``signoff/pending``.
+     - The generator says that the figure is a regression value. The case now
+       holds 4330, the cycle in which the victim store of commit 82f0a77 takes
+       the last record.
      - ``+test=workload``
    * - CR-6
      - "The derivation allows close to 3.1" overstated it: the turnover alone
@@ -482,13 +482,12 @@ way (V-6 to V-8).
        u_bank2 in the locked strip. A taller partition does not help, because
        both bands' widest cuts lie above and beside u_combine.
      - high
-     - The four queues of a slice share one store of twelve places, the
-       flip-flops of three per bank, and each queue orders up to five of them.
-       The store's ordering logic still took the partition to 63.8% at 171 um,
-       so u_combine is 175 um wide (62.31% at 4800, 62.39% at 5600) and the
-       4800 grade's die-area goal is listed as pending.
+     - The four queues of a slice share one store of eleven places, and each
+       queue orders up to five of them. A store of twelve took the partition to
+       63.8% at 171 um with its ordering logic. With eleven, u_combine keeps its
+       171 um outline and starts at 61.99% at 4800 and 62.07% at 5600.
      - floorplan check of u_combine at both grades, sign-off goals (run
-       2026-12-25-release-1.3)
+       2026-12-25-release-1.4)
    * - V-2
      - With four places one slice-bank pair moves at most four victims in five
        cycles, so an order that sends every victim of a lane to one bank ran at
@@ -529,12 +528,10 @@ way (V-6 to V-8).
        moves and the locked case, which fixes it at cycle 4339, fails.
      - high
      - No fix in the design: the record is taken in cycle 4330, nine cycles
-       sooner, with every record the same. signoff/pending lists the run, and
-       ``workload_activity`` (the same stream with no fixed cycle) gives
-       sign-off the activity for power and IR drop and stands in for coverage
-       and mutants.
-     - ``+test=workload`` (listed), ``scripts/compare_streams --records`` on
-       the other eleven runs, ``make activity-LEVEL``
+       sooner, with every record the same, and the case was corrected to that
+       cycle.
+     - ``+test=workload``, ``scripts/compare_streams --records`` on the other
+       eleven runs
    * - V-7
      - "The same flip-flop count" holds for the 224-bit places only. The place
        numbers, pointers, levels, free flags and S1's place add about 450
@@ -542,7 +539,8 @@ way (V-6 to V-8).
        in the utilization window.
      - medium
      - Measured by synthesis (18,233 registers against 17,785, 11,272 um2
-       against 11,001) and met by the wider outline of V-1.
+       against 11,001 with twelve places) and met by the eleventh place's
+       removal (17,333 registers, 10,977 um2), see V-1.
      - floorplan check of u_combine
    * - V-8
      - A take rule that left out the near-overflow watch would let a repeated

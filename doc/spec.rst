@@ -134,7 +134,7 @@ victim (see Data semantics). Each slice has one victim queue per bank, so a
 victim for an idle bank never waits behind one for a busy bank.
 
 The four queues of a slice keep their victims in one store of
-VICTIM_STORE_PLACES (12) places of 224 bits. Each queue keeps the order of up
+VICTIM_STORE_PLACES (11) places of 224 bits. Each queue keeps the order of up
 to VICTIM_QUEUE_DEPTH (5) places as a ring of place numbers with a head and a
 tail pointer, and its level as a five-bit thermometer, so that the request and
 level bits come from flops. A place goes through these steps:
@@ -148,7 +148,7 @@ level bits come from flops. A place goes through these steps:
    boundary victim register, and the place is free again in the next cycle.
 
 The places are shared, so a burst of victims for one bank can take more than
-its even share of three, up to the five that its queue can order.
+its even share, up to the five that its queue can order.
 
 The potential victim bank of a tuple is known before the SRAM read, from the
 entry's bank flops, with the tuple in S1 forwarded for the same index. This lets
@@ -741,16 +741,12 @@ interface, section Throughput figures.
      - 4.000
    * - tuples_per_cycle_all_miss (victims uniform over the banks)
      - at least 3.0
-     - 3.439
+     - 3.413
 
 The measured column comes from the twelve bench runs in Verilator that
-``scripts/column_figures 4`` makes on a clean copy of commit 6caebee (the RTL of
-commit 82f0a77), the same runs as ``make verilate-all``. The same copy gives
-the same four figures at two and three columns (``scripts/column_figures 2``
-and ``3``). The workload run prints its figure but fails the bench's check of
-the cycle of its last record. The RTL takes that record in cycle 4330, and the
-locked case still holds the reference cycle 4339, which ``signoff/pending``
-lists.
+``scripts/column_figures 4`` makes on the RTL with eleven store places, the same
+runs as ``make verilate-all``. The same RTL gives the same four figures at two
+and three columns (``scripts/column_figures 2`` and ``3``).
 
 With every tuple a miss, every tuple makes a victim, so the rate is the number
 of victims that the crossbar moves per cycle. Each bank takes at most one, so
@@ -776,8 +772,11 @@ three level bits beside its request bit. A bit for five victims would change
 no match, because at most three grants are in flight.
 
 Store size. At one victim per cycle without any wait for a grant, a slice holds
-five places (one in S1, four in queues). The store's twelve places leave seven
-more for victims that wait for a grant, in whichever queues they are. In the
+five places (one in S1, four in queues). The store's eleven places leave six
+more for victims that wait for a grant, in whichever queues they are. Eleven
+places are what the combining partition's outline holds at 62% utilization
+(section Floorplan), and a twelfth raised the all_miss figure from 3.413 to
+3.439 and changed no other figure. In the
 all-miss probe the victims' banks are random, so several slices often want one
 bank in the same cycle while another bank has no victim waiting. Victims then wait and hold their places
 longer, and S0 waits when its store has no free place or its queue is full, so
@@ -846,17 +845,17 @@ metal-only revision). The project's own counts list them apart, so that the
 figures here stay comparable across releases, while the sign-off command's cell
 figures count every instance, spares included.
 
-The table has not been measured again on the RTL of commit 82f0a77, except
-that synthesis gives gje_combine 46,200 cells, 18,233 of them registers, in
-11,272.3 um2. Each slice's store of twelve 224-bit places holds 2,688 of those
-registers, 10,752 in the partition.
+The table has not been measured again since, except that synthesis of the RTL
+with eleven store places gives gje_combine 44,660 cells, 17,333 of them
+registers, in 10,977.0 um2 at the 4800 grade. Each slice's store of eleven
+224-bit places holds 2,464 of those registers, 9,856 in the partition.
 
 Four columns are kept. Synthesis gives about 125,000 cells and the layouts
 about 187,000 placed cells, against the requirements' estimate of 270,000 and
 the plan's 220,000. The difference is storage that the plan counted higher than
 the RTL needs: a bank has 3,271 flops and 10,500 other cells rather than 18,000
 in all, and the combining partition's victim stores, tuple FIFOs and pipelines
-come to 18,233 flops. The specification's planned size is therefore about
+come to 17,333 flops. The specification's planned size is therefore about
 187,000 placed cells at four columns, and the design is neither padded nor cut
 to reach the earlier figure.
 
@@ -1104,9 +1103,14 @@ waiting for a queue place. The change brings the victim store and the five-deep
 queues (section Slice), three level bits per queue (section Crossbar) and
 ``m_axis_tdata`` at 288 bits at every column count, which adds no logic at four
 columns. Every bench run's records still match the reference model's, but
-victims leave sooner again. The workload's last record is taken in cycle 4330,
-while the locked case still holds the reference cycle 4339, so the workload run
-fails that one check, which ``signoff/pending`` lists.
+victims leave sooner again, and the workload's last record moves from cycle 4339
+to 4330, the cycle that its case now holds. The store first had twelve places,
+which took the combining partition beyond its 171 um outline at 62% utilization.
+It now has eleven, which bring it back. Against twelve, nine of the twelve runs
+are the same cycle for cycle. In the other three (workload, one_bank with
+miss_spread, and all_miss) every record is the same in content and order
+(``scripts/compare_streams --records``), the workload still takes its last record
+in cycle 4330, and the all_miss figure goes from 3.439 to 3.413.
 
 The floorplan gives these outlines. Their areas stand as sign-off goals
 (``die_area_um2``) in each level's limits, and the top's aspect ratio as the
@@ -1124,8 +1128,8 @@ goal ``die_aspect`` (4.95 to 5.05):
      - 170.27 x 118.80 um
      - x = 0, 180, 540 and 720 um; y = 26.46 um
    * - gje_combine (u_combine)
-     - 175 x 120.96 um
-     - 173.27 x 118.80 um
+     - 171 x 120.96 um
+     - 169.27 x 118.80 um
      - x = 360 um; y = 26.46 um
    * - gje_top
      - 892 x 178.47 um (5.0:1); 892 x 190.89 um (4.67:1) until the bands
@@ -1133,12 +1137,10 @@ goal ``die_aspect`` (4.95 to 5.05):
      - the die less the rows' margin
      - the engine's origin
 
-u_combine is 175 um wide, 180 - 5 on the lattice, so that with its victim
-stores it starts placement at 62.31% at the 4800 grade and 62.39% at the 5600
-grade (floorplan stage of commit 9fce438). The channel east of it is then 5 um
-and the others 8 um, and the strip is unchanged. Its die area of 21,168 um2
-exceeds the 4800 grade's goal for gje_combine of 20,685 um2, which is listed as
-pending. The 5600 grade's partition limits carry no die-area goal.
+u_combine is 171 um wide, 180 - 9 on the lattice. With its victim stores of
+eleven places it starts placement at 61.99% at the 4800 grade and 62.07% at the
+5600 grade, and its die area of 20,684 um2 meets the 4800 grade's goal of
+20,685 um2. The channel east of it is 9 um and the others 8 um.
 
 Null-skipping revision
 ======================

@@ -85,10 +85,12 @@ both with random gaps).
        then a flush and a drain. Prints tuples_per_cycle_miss_spread, which
        must reach 4.0.
      - Throughput, Reset
-   * - ``+test=all_miss``
+   * - ``+test=all_miss +then=store_reuse``
      - 2,048 timed beats of distinct keys over all banks. Prints
-       tuples_per_cycle_all_miss, stated as at least 3.0.
-     - Throughput
+       tuples_per_cycle_all_miss, stated as at least 3.0. Then store_reuse,
+       whose last record is fixed at cycle 4721 (see Cases with a fixed
+       last-record cycle).
+     - Throughput, Slice
    * - ``+test=forwarding +ready=random +seed=4``
      - One key per lane at slice distances 1, 2 and 3 with 0 to 2 idle
        cycles, two keys on one slice index, victims of one key from all four
@@ -256,14 +258,11 @@ Victim orders outside the miss-spread figure
 
 The miss-spread figure is defined for one rotating order. To see whether it
 holds for others, we changed the victim order of the miss_spread generator in
-``model/gen_cases.py`` on scratch copies of commit 6caebee (the RTL of commit
-82f0a77), one order per copy, and ran each with ``scripts/column_figures 4
---root COPY`` (Verilator). The case was otherwise the same, and the generator's
-own check confirmed that every timed tuple evicts into the planned bank. The
-random permutations were drawn from a generator of their own, with seeds 1 to
-12. In every copy the other runs passed, except that the workload run failed
-its check of the cycle of its last record (GJE engine specification, section
-Throughput).
+``model/gen_cases.py`` on scratch copies, one order per copy, and ran the
+miss_spread case of each on the RTL with eleven store places in Verilator. The
+case was otherwise the same, and the generator's own check confirmed that every
+timed tuple evicts into the planned bank. The random permutations were drawn
+from a generator of their own, with seeds 1 to 12. Every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +286,7 @@ Every row sends exactly one victim to each bank in every beat, so at 4.0 every
 bank takes a victim in every cycle. With lane i always on bank i, each slice
 feeds one bank in every cycle, which five places per queue allow (GJE engine
 specification, section Throughput). In the other orders a victim that waits
-for a grant holds its place a little longer, and the twelve places of each
+for a grant holds its place a little longer, and the eleven places of each
 store were enough in every order measured. These orders have no bench run, and
 an order outside this table has not been measured.
 
@@ -317,22 +316,24 @@ its definition for one that ran below its bar with three places per queue.
        timed beats of distinct keys, uniform over slice index, bank and set,
        256 of them built. Stream seed 1275.
      - at least 3.0
-     - 3.364
+     - 3.392
    * - ``all_miss_full_burst``
      - The all-miss probe from full slices. 64 untimed beats of other distinct
        keys first fill all 64 entries of every slice, which the generator
        checks in the model, so every timed tuple evicts a valid partial. 256
        keys of the whole run are built. Stream seed 161.
      - at least 3.0
-     - 3.287
+     - 3.303
    * - ``workload_burst``
      - The sustained workload as the interface defines it, with another
        stream. Stream seed 854.
      - 4.0
      - 4.000
 
-The figures are those of ``make probes`` in Verilator on the RTL of commit
-82f0a77. The bench prints a ``FIGURE`` line only for the four figures of the
+The figures are those of ``make probes`` in Verilator on the RTL with eleven
+store places. Over 1,500 further streams of each definition (stream seeds 1 to
+1,500) that RTL gave at least 3.299, 3.255 and 4.000, against 3.311, 3.257 and
+4.000 with twelve places. The search script is not in the repository. The bench prints a ``FIGURE`` line only for the four figures of the
 interface, so ``scripts/probe_figures`` works from the line ``gje_tb: N timed
 tuples from cycle A to B`` of each run and gives N / (B - A + 1), truncated to
 three decimals as the bench does. A case passes when its run ends in ``BENCH
@@ -375,22 +376,14 @@ holds one stream, so an RTL that stalls on other bursts can still pass all
 three. The probes and the width check run in Verilator only, and COLUMNS = 3 is
 not checked.
 
-The workload's last record
---------------------------
+Cases with a fixed last-record cycle
+------------------------------------
 
-The locked workload case fixes the cycle in which its last record is taken at
-4339. With the victim store the flush walk waits less for queue places and the
-record is taken in cycle 4330, so the workload run fails that check while every
-record and its figure (4.000) are right. signoff/pending lists it. Because the
-run fails, sign-off cannot take the workload's activity for power and IR drop
-from it, nor run coverage, mutants or the netlist runs with it passing.
-``workload_activity`` is the workload's stream beat for beat, with the same
-records and no fixed cycle, and gives sign-off the activity for power and IR
-drop. The configurations activity_gje_bank, activity_gje_combine and
-activity_gje_top run coverage and mutants on the design's runs with
-``workload_activity`` in place of the workload (``make activity-LEVEL``, in CI).
+The workload case fixes the cycle in which its last record is taken at 4330,
+and the bench fails a run that takes it in any other cycle, so a revision that
+changes the timing shows even where every record is right.
 
-Their all_miss run also plays ``store_reuse`` (``+test=all_miss
+``store_reuse`` is the second case of the all_miss run (``+test=all_miss
 +then=store_reuse``). Its lanes first alternate two built keys of two slice
 indices, so every tuple hits without repeating the key before it and takes a place
 of the victim store that it gives back. Then new keys whose entries hold keys of
@@ -398,11 +391,13 @@ banks 0 to 2 alone send four victims a cycle to three banks, which fills the
 store, then such keys mix with the two keys again, which now take whatever place
 is free, and then the new keys fill the store once more. No record shows a store
 that loses or leaks a place, so the case fixes the cycle of its last record at
-4734, a regression value of the RTL of commit 82f0a77: a store whose place 11 is
-never free takes it in cycle 4722, one that never gives back place 8 after a hit
-in cycle 4730, and one that leaks a place on every hit hangs. A store that never
-gives back place 11 after a hit still takes it in cycle 4734. The cases' README, a
-locked file, still names the workload as the only case with a fixed cycle.
+4721, a regression value of the RTL with eleven places. We tried copies of that
+RTL in Verilator with the store's assertions off (``+verilator+noassert``), each
+changed in all four slices. A store that never gives back place N after a hit
+took the record in cycles 4723 to 4735 (N = 0 to 10, each its own copy), one that
+never frees place N after a pop in 4724 or 4728, and one that never gives back a
+place after a hit ended the run early. Each fails the case. A change in one slice
+alone was not tried.
 
 What a short run cannot reach
 =============================

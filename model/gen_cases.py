@@ -41,11 +41,12 @@ EXPECT_DEPTH = 8192
 # store of commit 82f0a77, whose flush walk waits less for queue places (4339
 # before it, and 4371 before the crossbar matched in two passes). The model has no
 # cycles, so the figure is a regression value of the RTL, not a prediction.
-# store_reuse's 4725 comes from the store of twelve places per slice, queues of up
-# to five.
+# store_reuse's 4721 comes from the store of eleven places per slice, queues of up
+# to five. A store that never gives back one place after a hit, or after a pop,
+# takes it between cycles 4723 and 4735, whichever the place.
 REFERENCE_LAST_RECORD = {
     "workload": 4330,
-    "store_reuse": 4725,
+    "store_reuse": 4721,
 }
 
 # The burst cases keep every rule of their probes, but their streams were picked
