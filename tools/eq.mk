@@ -25,8 +25,8 @@ EQ_BOXES_gje_top = gje_bank gje_combine
 EQ_BOX_PINS_gje_top = gje_bank.scan_in gje_combine.scan_in
 
 # A victim queue keeps up to five place indices and reads its head by a three-bit
-# pointer, and a slice's store has twelve places under a four-bit index, so the
-# reference gives x for pointers of 5 to 7 and indices of 12 to 15, which no reset
+# pointer, and a slice's store has eleven places under a four-bit index, so the
+# reference gives x for pointers of 5 to 7 and indices of 11 to 15, which no reset
 # state reaches. That x shows at the victim data after a free power-up, so the slices
 # are proved with it as don't care.
 EQ_GOLDEN_X_gje_combine = dont_care
