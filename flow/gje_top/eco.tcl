@@ -112,10 +112,11 @@ proc size_up {instance} {
   return 0
 }
 
-# Port paths are repaired for setup with 25 ps more outside, because flat timing
-# across the levels counts their budgets from the mean clock arrival over every
-# register of the engine, which lay up to 24 ps from the top's own mean on the
-# strip. The SDC's own budgets are set back before the figures after repair.
+# Port paths are repaired and padded for hold with 25 ps more outside, because
+# flat timing across the levels counts their budgets from the mean clock arrival
+# over every register of the engine, which lay up to 24 ps from the top's own mean
+# on the strip. The SDC's own budgets are set back before the figures after repair.
+set port_setup_keep 25
 proc set_port_budgets {extra} {
   set inputs {}
   foreach port [all_inputs] {
@@ -134,19 +135,26 @@ remove_fillers
 set cells [eco_cells]
 set nets [eco_nets]
 global_route -start_incremental
-set shift_sized 0
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers [shift_slew_drivers 300]
-  if {![llength $drivers]} break
-  set sized 0
-  foreach driver $drivers {
-    incr sized [size_up $driver]
+# Hold pads are sized the same way once they are in, because a pad on a port's
+# net stands at the driver and drives the port's wire: at 833 ps one on
+# scan_out[4] stood in the 9 um channel east of u_combine and gave the port 347 ps.
+proc size_shift_slew_drivers {} {
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers [shift_slew_drivers 300]
+    if {![llength $drivers]} break
+    set sized 0
+    foreach driver $drivers {
+      incr sized [size_up $driver]
+    }
+    puts "eco shift slew, round $round: [llength $drivers] drivers, $sized sized up"
+    incr total $sized
+    if {!$sized} break
   }
-  puts "eco shift slew, round $round: [llength $drivers] drivers, $sized sized up"
-  incr shift_sized $sized
-  if {!$sized} break
+  return $total
 }
-set_port_budgets 25
+size_shift_slew_drivers
+set_port_budgets $port_setup_keep
 # The repair sizes logic, but leaves registers and clock gates as they are. Where
 # setup at SS is negative, the flop that starts the path and a clock gate whose
 # enable ends it take the SLVT flavour of the same cell, in place: a flop of the
@@ -220,7 +228,12 @@ set port_hold_margin 25
 # flow/common/grade.tcl, which every stage of every level hashes, so that a change of
 # the top's ECO alone does not make the partitions again.
 set output_hold_allowance [dict get {4800 15 5600 0} $grade]
+# A pad goes onto a port path only where setup keeps the ports' 25 ps after it. At
+# 714 ps the rounds after the first padded the output paths with the SDC's own
+# budgets, and m_axis_tdata[17] ended 0.9 ps short in the hand-off timing and
+# 10.8 ps short in flat timing of the null-skipping revision.
 proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
+  set_port_budgets $::port_setup_keep
   set output_hold_margin [expr {[grade_setting top_output_hold_margin] + $::output_hold_allowance}]
   set padded 0
   set cells [dict create]
@@ -291,6 +304,7 @@ proc pad_hold_ends {hold_margin port_hold_margin pad_cell} {
     puts "eco hold pads, round $round: [llength $ends] ends"
   }
   puts "eco hold pads: $padded"
+  set_port_budgets 0
   return $padded
 }
 pad_hold_ends $hold_margin $port_hold_margin $pad_cell
@@ -305,7 +319,8 @@ unset_case_analysis [get_ports scan_en]
 pad_scan_enable_hold $port_hold_margin
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
-set_port_budgets 25
+size_shift_slew_drivers
+set_port_budgets $port_setup_keep
 lassign [eco_cell_changes $cells] added resized removed
 puts "eco cells: $added added, $resized resized, $removed removed"
 
@@ -357,6 +372,7 @@ proc hold_round {label} {
   set nets [eco_nets]
   global_route -start_incremental
   pad_hold_ends $hold_margin $port_hold_margin $pad_cell
+  size_shift_slew_drivers
   set locked [eco_lock_unchanged $cells]
   detailed_placement
   foreach inst $locked {
@@ -456,7 +472,7 @@ for {set round 1} {$round <= 3 && [dict get $after slow max] < 0} {incr round} {
   set cells [eco_cells]
   set nets [eco_nets]
   global_route -start_incremental
-  set_port_budgets 25
+  set_port_budgets $port_setup_keep
   set upsized 0
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
                   -endpoint_path_count 1 -slack_max 0] {
@@ -474,6 +490,7 @@ for {set round 1} {$round <= 3 && [dict get $after slow max] < 0} {incr round} {
   repair_timing -setup -skip_pin_swap -skip_cell_moves
   set_port_budgets 0
   pad_hold_ends $hold_margin $port_hold_margin $pad_cell
+  size_shift_slew_drivers
   lassign [eco_cell_changes $cells] added resized removed
   puts "eco setup round $round: $swapped registers to SLVT, $upsized sized up, $lagged clock gates lagged, $added cells added, $resized resized"
   set locked [eco_lock_unchanged $cells]
