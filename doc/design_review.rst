@@ -556,3 +556,79 @@ The second reviewer found no deadlock, no grant of an empty queue and no queue o
 five in 2,000 random stress runs of their model, and no stream of the workload
 below 4.000 in 3,000. Neither reviewer measured the matcher's or the store's
 timing at 714 ps, which the layouts of release 1.3 answer.
+
+Victim store of eleven places
+=============================
+
+Release 1.4 takes the store from twelve places per slice to eleven, so that the
+combining partition starts at 62% in its 171 um outline again. One reviewer who
+had no part in the change got the requirements and the specification and
+interface as changed, and simulated streams of their own on the RTL with eleven
+and with twelve places in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 40 30
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P-1
+     - Bank rounds: every lane's victim goes to bank (t div 4) mod 4 in timed
+       beat t, so every bank takes 16 victims in every 16 beats. The places
+       held come to 11 per slice on average, and the issuing operation needs
+       one more, so 4.0 takes twelve places. Measured 4.000 with twelve and
+       3.575 with eleven. Staggered rounds of six (lane i on bank ((t + i) div
+       6) mod 4) give 3.266 and 2.823.
+     - high
+     - Eleven places stay. The specification defines an even spread per beat
+       (four victims of a beat to four banks), as the miss-spread probe does,
+       and gives the derivation and these figures under Throughput, Store
+       size. Twelve places would miss the 4800 grade's die-area goal.
+     - the review's streams (not in the repository); every per-beat order of
+       the test plan at 4.000 (run 2026-12-25-release-1.4)
+   * - P-2
+     - The all-miss bar of 3.0 rests on random keys only. Distinct keys
+       chosen so that all four lanes aim at one bank for 8 or 16 beats are a
+       legal all-miss stream as the interface defined it, and give 2.290 and
+       1.397 with eleven or twelve places.
+     - medium
+     - The interface's all-miss probe draws its keys at random, and the
+       specification gives the spread over 40 and 15 random streams (3.342 to
+       3.469 from empty slices, 3.311 to 3.386 from full ones) and says that
+       aimed streams are bounded only by the one-bank floor.
+     - ``+test=all_miss``, the burst probes (``make probes``)
+   * - P-3
+     - "Eleven places leave six more for victims that wait" counts one too
+       many, because the operation that issues needs a free place of its own.
+     - low
+     - The specification says five, and why.
+     - this document set
+   * - P-4
+     - "A victim for an idle bank never waits behind one for a busy bank"
+       fails with a shared store. A slice holding 2, 4 and 4 victims for banks
+       0 to 2, with S1 reserving bank 3, has all eleven places taken, and a
+       tuple for bank 3 waits in S0 although that queue is empty.
+     - low
+     - The specification's Slice section says that this holds while the
+       slice's store has a free place, and that the store limits the slice as
+       a whole.
+     - this document set
+   * - P-5
+     - A draft said that ten of the twelve bench runs match the twelve-place
+       RTL cycle for cycle, the workload among them. Traced runs give nine,
+       and the workload's flush reply moves by one cycle.
+     - low
+     - The specification names the nine and the three whose records match in
+       content and order.
+     - ``scripts/compare_streams`` and ``--records`` against the twelve-place
+       RTL
+
+The reviewer found no deadlock or lost victim: at most two queues can be full
+with eleven places, grants never depend on S0, and every flush and drain of more
+than 100 runs ended with every record checked and no assertion firing. The
+14-cycle drain bound, the reset state and the four-bit place index (don't-care
+for indices 11 to 15 in the equivalence setup) were read and found consistent.
+The reviewer ran no synthesis, placement, equivalence proof or sign-off.

@@ -418,8 +418,9 @@ decimals, truncated, never rounded up.
        bank 0
      - at least 1.0
    * - tuples_per_cycle_all_miss
-     - every key distinct, banks as the hash gives them. The slices may hold
-       valid partials when the probe starts, as after earlier traffic.
+     - every key distinct and drawn at random, so that banks fall as the hash
+       gives them. The slices may hold valid partials when the probe starts,
+       as after earlier traffic.
      - at least 3.0
    * - tuples_per_cycle_miss_spread
      - every tuple evicts a valid partial, and the four victims of each beat

@@ -131,7 +131,10 @@ A miss on a valid entry displaces the stored partial as a victim, and the tuple
 takes the entry with its fresh partial. A miss on an invalid entry makes no
 victim. A hit that would bring a SUM or COUNT partial near overflow also makes a
 victim (see Data semantics). Each slice has one victim queue per bank, so a
-victim for an idle bank never waits behind one for a busy bank.
+victim for an idle bank never waits behind one for a busy bank while its
+slice's store has a free place. The store is shared, so it limits the slice as
+a whole: a slice whose store holds victims for busy banks stalls a tuple for an
+idle bank until one of them leaves.
 
 The four queues of a slice keep their victims in one store of
 VICTIM_STORE_PLACES (11) places of 224 bits. Each queue keeps the order of up
@@ -718,7 +721,8 @@ Throughput
 ==========
 
 The engine takes four tuples per cycle, one full beat, at any column count, on
-the sustained workload and while misses spread evenly over the banks. It never
+the sustained workload and while misses spread evenly over the banks, that is,
+while the four victims of every beat go to four different banks. It never
 falls below one tuple per cycle, even with every victim aimed at one bank. The
 bench figures and the sustained workload are defined in the GJE engine
 interface, section Throughput figures.
@@ -772,15 +776,31 @@ three level bits beside its request bit. A bit for five victims would change
 no match, because at most three grants are in flight.
 
 Store size. At one victim per cycle without any wait for a grant, a slice holds
-five places (one in S1, four in queues). The store's eleven places leave six
-more for victims that wait for a grant, in whichever queues they are. Eleven
-places are what the combining partition's outline holds at 62% utilization
-(section Floorplan), and a twelfth raised the all_miss figure from 3.413 to
-3.439 and changed no other figure. In the
-all-miss probe the victims' banks are random, so several slices often want one
-bank in the same cycle while another bank has no victim waiting. Victims then wait and hold their places
-longer, and S0 waits when its store has no free place or its queue is full, so
-the all_miss figure stays below 4.0.
+five places (one in S1, four in queues), and the operation that issues needs a
+sixth that is free. The store's eleven places therefore leave five more for
+victims that wait for a grant, in whichever queues they are. Eleven places are
+what the combining partition's outline holds at 62% utilization (section
+Floorplan). In the all-miss probe the victims' banks are random, so several
+slices often want one bank in the same cycle while another bank has no victim
+waiting. Victims then wait and hold their places longer, and S0 waits when its
+store has no free place or its queue is full, so the all_miss figure stays below
+4.0. A twelfth place raises it from 3.413 to 3.439.
+
+Misses that are even only over several beats need more places. In bank rounds,
+every lane's victim goes to bank (t div 4) mod 4 in beat t, so a bank takes 16
+victims in four cycles and one per cycle after. The places held then come to 11
+per slice on average, and with the one that the issuing operation needs, 4.0
+takes twelve. Measured for the GJE engine design review (row P-1), bank rounds give 3.575
+with eleven places and 4.000 with twelve, and staggered rounds of six beats
+(lane i on bank ((t + i) div 6) mod 4) give 2.823 and 3.266. Neither is a
+figure of this specification, whose even spread is per beat.
+
+The all_miss figure of at least 3.0 holds for keys drawn at random, as the
+probe draws them. Over 40 streams from empty slices the review measured 3.342
+to 3.469, and over 15 from full slices 3.311 to 3.386. Distinct keys chosen so
+that all four lanes aim at one bank for eight or sixteen beats in a row give
+2.290 and 1.397 with eleven or twelve places alike; only the one-bank floor
+bounds such streams.
 
 The miss-spread probe sends each slice's victims to the four banks in turn, so
 each queue takes one victim in four cycles and every bank one victim per beat
