@@ -46,11 +46,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-file mkdir $level_dir/final
+# The routed DEF stays beside its parasitics: final/ holds the final stage's files
+# alone, which are not rewritten when the fix stage's database comes out the same.
+file mkdir $level_dir/extraction
 write_db $level_dir/route.odb
-write_def $level_dir/final/$level.def
+write_def $level_dir/extraction/route.def
 
-extract_def $level_dir/final/$level.def $level_dir/extraction/route.spef
+extract_def $level_dir/extraction/route.def $level_dir/extraction/route.spef
 read_spef $level_dir/extraction/route.spef
 report_stage route
 
