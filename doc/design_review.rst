@@ -498,7 +498,7 @@ way (V-6 to V-8).
        three level bits (two, three, four victims) suffice, because it never
        has more than three grants in flight.
      - victim orders of the GJE engine test plan, each at 4.000 on the store
-       (run 2026-12-25-release-1.3)
+       (run 2026-12-25-release-1.4)
    * - V-3
      - If the partitions' function mode left ``scan_en`` free, they would time
        a signal that is constant there at full speed into every SE and test

@@ -9,15 +9,16 @@ the north long edge and its result writer on the south. The block is a strip
 892 x 178.47 um, 5.0:1. Its LEF gives the size, which is a goal of the
 sign-off. These notes say what the chip must provide at the engine's pins.
 
-Each figure below names the run that gave it. Run 2026-12-25-release-1.3 stands
-for the runs on the layouts of release 1.3, as they stand at commit a15fadf: the
-sign-off command, the project's own checks (flat timing, the clock report, the
-scan shift simulation and the spare report) and the layout stages' logs. The
-hand-off run at commit c47927a is ``make handoff THREADS=4`` and
-``make handoff GRADE=5600 THREADS=4`` on a clean clone of that commit, whose
-layouts are byte for byte those of release 1.3. The base top at 5600 (gje_top_5600) and the
-null-skipping top (gje_top_eco_5600) give the same sign-off figures, because the
-two revisions differ only in u_combine.
+Each figure below names the run that gave it. Run 2026-12-25-release-1.4 stands
+for the runs on the layouts of release 1.4, built at four threads and rebuilt
+byte for byte from a clean clone of commit 75030b2: the sign-off command, the
+project's own checks (flat timing, the clock report, the scan shift simulation
+and the spare report) and the layout stages' logs. The hand-off run of release
+1.4 is ``make handoff THREADS=4`` and ``make handoff GRADE=5600 THREADS=4`` at
+that commit, on those layouts.
+At each grade the base top and the null-skipping top give the same sign-off
+figures for timing, clocks and IR drop, because the two revisions differ only in
+u_combine.
 
 Placement
 =========
@@ -53,41 +54,41 @@ edge.
      - corner
      - mean of all registers (sign-off)
      - port registers (clock report)
-     - reference register, early to late (hand-off run at commit c47927a)
+     - reference register, early to late (hand-off run of release 1.4)
    * - 4800
      - SS
-     - 592.4
-     - 553.5 to 612.6
-     - 552.1 to 633.0
+     - 563.0
+     - 526.0 to 576.8
+     - 526.1 to 600.0
    * - 4800
      - TT
-     - 422.3
+     - 404.9
      - not reported
-     - 393.8 to 451.0
+     - 377.9 to 432.0
    * - 4800
      - FF
-     - 326.1
-     - 302.3 to 330.9
-     - 305.5 to 346.6
+     - 314.1
+     - 284.4 to 327.2
+     - 292.8 to 335.6
    * - 5600
      - SS
-     - 532.8
-     - 503.1 to 537.3
-     - 497.6 to 567.9
+     - 565.1
+     - 535.7 to 569.7
+     - 527.2 to 603.0
    * - 5600
      - TT
-     - 378.0
+     - 401.9
      - not reported
-     - 353.3 to 402.7
+     - 375.2 to 428.9
    * - 5600
      - FF
-     - 290.1
-     - 266.1 to 306.5
-     - 270.8 to 309.5
+     - 310.4
+     - 290.2 to 317.8
+     - 290.8 to 330.2
 
 The means come from the sign-off of gje_top and gje_top_5600,
 and the port registers from the project's clock report of the base top, which
-gives the slow and fast corners only (both run 2026-12-25-release-1.3). The early
+gives the slow and fast corners only (both run 2026-12-25-release-1.4). The early
 and late arrivals differ by the 5% derates on the tree. The mean of the reference
 register's early and late arrival lies within 0.2 ps of the mean over all
 registers at every corner of both grades, so the chip's clock tree is asked for
@@ -152,7 +153,7 @@ the slow views the setup arc is longer than the function-mode period at both
 grades, so the chip's own function-mode timing must hold ``scan_en`` at 0, as the
 engine's constraints do, and time it in shift mode only.
 
-.. list-table:: Arcs of ``scan_en`` against ``clk`` in the top's Liberty views (ns, over the slew tables, hand-off run at commit c47927a, the same in both revisions)
+.. list-table:: Arcs of ``scan_en`` against ``clk`` in the top's Liberty views (ns, over the slew tables, hand-off run of release 1.4, the same in both revisions)
    :header-rows: 1
 
    * - grade
@@ -161,28 +162,28 @@ engine's constraints do, and time it in shift mode only.
      - hold
    * - 4800
      - slow
-     - 1.16 to 1.33
-     - 0.43 to 0.56
+     - 1.54 to 1.76
+     - 0.39 to 0.52
    * - 4800
      - typical
-     - 0.80 to 0.89
-     - 0.30 to 0.40
+     - 1.08 to 1.18
+     - 0.28 to 0.38
    * - 4800
      - fast
-     - 0.59 to 0.67
-     - 0.23 to 0.31
+     - 0.80 to 0.90
+     - 0.22 to 0.30
    * - 5600
      - slow
-     - 2.16 to 2.39
-     - 0.35 to 0.49
+     - 1.70 to 1.91
+     - 0.39 to 0.54
    * - 5600
      - typical
-     - 1.49 to 1.59
-     - 0.26 to 0.35
+     - 1.19 to 1.29
+     - 0.27 to 0.38
    * - 5600
      - fast
-     - 1.09 to 1.18
-     - 0.20 to 0.27
+     - 0.87 to 0.98
+     - 0.21 to 0.29
 
 The hand-off SDC gives the same budgets as plain numbers that count from the
 clock edge at the engine's ``clk`` pin, one file per mode and corner
@@ -193,11 +194,11 @@ budget less the early arrival for setup and less the late arrival for hold, and
 it also takes the clock reconvergence credit that the timer gives the port's
 worst path, because the port's register and the reference register share part
 of the tree. For example, ``m_axis_tdata`` at SS in function mode at 4800 gets
-420 - 552.1 - 42.3 = -174.4 ps. Where the credit differs between the ports of a
+420 - 526.1 - 25.9 = -132.0 ps. Where the credit differs between the ports of a
 group, the tables below give the range. Both revisions have the same files at the
 top.
 
-.. list-table:: Port delays of the hand-off SDC in function mode at 4800 (ps, from the edge at ``clk``, hand-off run at commit c47927a)
+.. list-table:: Port delays of the hand-off SDC in function mode at 4800 (ps, from the edge at ``clk``, hand-off run of release 1.4)
    :header-rows: 1
 
    * - ports
@@ -207,36 +208,36 @@ top.
      - FF
    * - every input of function mode (``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_in``)
      - input max / min
-     - 963.0 / 552.1
-     - 781.0 / 393.8
-     - 676.6 / 305.5
+     - 930.0 / 526.1
+     - 762.0 / 377.9
+     - 665.6 / 292.8
    * - ``m_axis_*``
      - output max
-     - -174.4
-     - -4.1
-     - 111.0
+     - -132.0 to -114.0
+     - 18.7 to 37.1
+     - 102.2 to 123.7
    * - ``m_axis_*``
      - output min
-     - -590.7
-     - -420.7
-     - -343.1
+     - -592.2 to -574.1
+     - -427.0 to -408.6
+     - -332.1 to -310.6
    * - ``s_axis_tready``
      - output max / min
-     - -139.9 / -625.2
-     - 21.2 / -446.0
-     - 91.4 / -323.5
+     - -114.0 / -592.2
+     - 37.1 / -427.0
+     - 123.7 / -332.1
    * - ``scan_out``
      - output max
-     - -139.9
-     - 21.2
-     - 105.5
+     - -139.3 to -124.9
+     - 23.6 to 28.7
+     - 113.0 to 116.8
    * - ``scan_out``
      - output min
-     - -625.2
-     - -446.0
-     - -337.6
+     - -581.3 to -566.8
+     - -418.6 to -413.5
+     - -325.2 to -321.4
 
-.. list-table:: Port delays of the hand-off SDC in function mode at 5600 (ps, from the edge at ``clk``, hand-off run at commit c47927a)
+.. list-table:: Port delays of the hand-off SDC in function mode at 5600 (ps, from the edge at ``clk``, hand-off run of release 1.4)
    :header-rows: 1
 
    * - ports
@@ -246,47 +247,47 @@ top.
      - FF
    * - every input of function mode (``s_axis_*``, ``m_axis_tready``, ``rst_n``, ``scan_in``)
      - input max / min
-     - 897.9 / 497.6
-     - 732.7 / 353.3
-     - 639.5 / 270.8
+     - 933.0 / 527.2
+     - 758.9 / 375.2
+     - 660.2 / 290.8
    * - ``m_axis_*``
      - output max
-     - -99.3
-     - 39.0 to 44.4
-     - 128.1 to 132.1
+     - -139.9 to -114.6
+     - 21.5 to 40.1
+     - 106.8 to 125.9
    * - ``m_axis_*``
      - output min
-     - -546.2
-     - -380.4 to -375.1
-     - -292.5 to -288.5
+     - -595.6 to -570.4
+     - -424.2 to -405.6
+     - -326.8 to -307.8
    * - ``s_axis_tready``
      - output max / min
-     - -123.6 / -521.9
-     - 51.4 / -387.5
-     - 137.5 / -297.9
+     - -114.6 / -595.6
+     - 40.1 / -424.2
+     - 115.3 / -316.2
    * - ``scan_out``
      - output max
-     - -99.3 to -82.9
-     - 44.4 to 63.2
-     - 132.1 to 146.8
+     - -114.6
+     - 40.1
+     - 115.3 to 120.2
    * - ``scan_out``
      - output min
-     - -562.6 to -546.2
-     - -399.3 to -380.4
-     - -307.1 to -292.5
+     - -595.6
+     - -424.2
+     - -321.2 to -316.2
 
 In shift mode every input, ``scan_en`` included, gets the larger budget on the
-same arrivals. At 4800 that is 2633.0 ps max and 552.1 ps min at SS, 2451.0 and
-393.8 ps at TT, and 2346.6 and 305.5 ps at FF. At 5600 it is 2567.9 and 497.6 ps,
-2402.7 and 353.3 ps, and 2309.5 and 270.8 ps. The outputs keep their
+same arrivals. At 4800 that is 2600.0 ps max and 526.1 ps min at SS, 2432.0 and
+377.9 ps at TT, and 2335.6 and 292.8 ps at FF. At 5600 it is 2603.0 and 527.2 ps,
+2428.9 and 375.2 ps, and 2330.2 and 290.8 ps. The outputs keep their
 function-mode minimum, and each maximum moves by the larger budget, so
-``m_axis_*`` gets 1405.6, 1575.9 and 1691.0 ps at 4800, and 1480.7, 1619.0 to
-1624.4 and 1708.1 to 1712.1 ps at 5600.
+``m_axis_*`` gets 1448.0 to 1466.0, 1598.7 to 1617.1 and 1682.2 to 1703.7 ps at
+4800, and 1440.1 to 1465.4, 1601.5 to 1620.1 and 1686.8 to 1705.9 ps at 5600.
 
 ``make handoff`` reads each stand-alone SDC back with the final netlist and SPEF
 and compares the worst slack of every port path with the one that the project's
-own constraints give, within 0.5 ps (``sdc_check.txt``). On the hand-off run at
-commit c47927a all 30 levels, modes and corners of each grade passed, both
+own constraints give, within 0.5 ps (``sdc_check.txt``). On the hand-off run of
+release 1.4 all 30 levels, modes and corners of each grade passed, both
 revisions included, with every port path within 0.001 ps. The comparison fails on
 a stand-alone SDC with one input delay raised by 114 ps, and on one that still
 sources the procedures that the project's constraints use.
@@ -307,7 +308,7 @@ tools must allow for each chain's length and parity. ``scan_en`` is 0 in
 function mode and 1 in shift, and also enables the clock gates in test, so every
 register shifts.
 
-.. list-table:: Scan chains at the top, the same at both grades (flip-flops, scan shift simulation, run 2026-12-25-release-1.3)
+.. list-table:: Scan chains at the top, the same at both grades (flip-flops, scan shift simulation, run 2026-12-25-release-1.4)
    :header-rows: 1
 
    * - chain
@@ -318,27 +319,27 @@ register shifts.
      - inverts
    * - 0
      - 1,544
-     - 2,286
+     - 2,173
      - 414
-     - 5,487
-     - yes
+     - 5,374
+     - no
    * - 1, 3, 4, 6 and 7
      - 1,545
-     - 2,287
+     - 2,174
      - 415
-     - 5,493
-     - yes
+     - 5,380
+     - no
    * - 2 and 5
      - 1,544
-     - 2,287
+     - 2,174
      - 415
-     - 5,492
-     - no
+     - 5,379
+     - yes
 
-The chains hold 43,928 scan flip-flops in all, 12,357 of them the top's own and
-372 of them spares (section Spare cells). The table is the scan shift
+The chains hold 43,024 scan flip-flops in all, 12,357 of them the top's own and
+368 of them spares (section Spare cells). The table is the scan shift
 simulation's trace of the chains. The simulation passed through every chain of
-every level at both grades, with 89,328 bits checked over 22,148 shifts at the
+every level at both grades, with 87,520 bits checked over 21,696 shifts at the
 top.
 
 Power
@@ -354,28 +355,27 @@ and above the bumps is the chip's. At 4800 the IR analysis takes 3.5 mW per
 fakeram_256x128, 1.5 mW per fakeregfile_128x64 and 1.0 mW per
 fakeregfile_64x64, which are the specification's values and not measurements.
 
-.. list-table:: Static IR drop, worst rail (sign-off, run 2026-12-25-release-1.3)
+.. list-table:: Static IR drop, worst rail (sign-off, run 2026-12-25-release-1.4)
    :header-rows: 1
 
    * - level
      - share
      - 4800
      - 5600
-   * - gje_top
+   * - gje_top, both revisions
      - 1.5%
-     - 1.17% (8.19 mV)
-     - 1.21% (8.50 mV)
+     - 1.03% (7.22 mV)
+     - 1.10% (7.68 mV)
    * - gje_combine, both revisions
      - 1.0%
-     - 0.63% (4.38 mV)
-     - 0.73% (5.08 mV)
+     - 0.44% (3.08 mV)
+     - 0.65% (4.53 mV)
    * - gje_bank
      - 1.0%
      - 0.81% (5.66 mV)
      - 0.55% (3.82 mV)
 
-At 4800 the null-skipping top reads the same as the base, 1.17% (8.19 mV). The
-combining partition has M5 and M6 straps every 2.7 um at both grades, and the
+The combining partition has M5 and M6 straps every 2.7 um at both grades, and the
 bank every 5.4 um at 4800 and 2.7 um at 5600.
 
 The top has two pairs of M7 straps, VDD at x = 20k + 5 and 20k + 10 um and VSS at
@@ -438,7 +438,7 @@ with that corner's Liberty.
 
 Each layout stage's stamp includes the thread count, so ``make handoff`` on
 layouts that are already built must be given the ``THREADS`` with which they were
-built, or it lays out every level again. The layouts of release 1.3 were built
+built, or it lays out every level again. The layouts of release 1.4 were built
 with four threads at both grades.
 
 The timing reports are made by the flow's timer on the final files, one per mode
@@ -448,7 +448,7 @@ the levels (``make flat-timing``) reads all three netlists and SPEF. The
 sign-off corners are SS for setup and FF for hold, and the TT reports are for
 reference.
 
-.. list-table:: Worst slack of release 1.3 (ps, setup at SS and hold at SS or FF over both modes, sign-off and flat timing from run 2026-12-25-release-1.3, hand-off reports from the hand-off run at commit c47927a)
+.. list-table:: Worst slack of release 1.4 (ps, setup at SS and hold at SS or FF over both modes, sign-off and flat timing from run 2026-12-25-release-1.4, hand-off reports from the hand-off run of release 1.4)
    :header-rows: 1
 
    * - level or run
@@ -461,56 +461,45 @@ reference.
      - +9.8 / +3.2
      - +4.3 / +12.4
    * - gje_combine, sign-off
-     - +15.9 / +4.6
-     - +35.6 / +4.5
+     - +23.0 / +4.4
+     - +33.1 / +3.4
    * - gje_combine, hand-off reports
-     - +17.6 / +4.6
-     - +24.6 / +4.6
+     - +21.1 / +4.4
+     - +23.3 / +3.7
    * - null-skipping gje_combine, sign-off
-     - +18.4 / +4.6
-     - +33.8 / +4.4
+     - +21.9 / +4.4
+     - +34.6 / +3.4
    * - null-skipping gje_combine, hand-off reports
-     - +14.7 / +4.6
-     - +25.4 / +4.4
+     - +21.1 / +4.4
+     - +24.2 / +3.7
    * - gje_top, both revisions, sign-off
-     - 0.0 / +10.3
-     - 0.0 / +3.1
+     - 0.0 / +7.5
+     - 0.0 / +2.9
    * - gje_top, both revisions, hand-off reports
-     - 0.0 / +10.2
-     - -0.9 / +3.1
-   * - flat timing, base revision
-     - 0.0 / +4.6
-     - 0.0 / +3.1
-   * - flat timing, null-skipping revision
-     - 0.0 / +4.6
-     - -10.8 / +3.1
+     - 0.0 / +7.5
+     - 0.0 / +3.0
+   * - flat timing, both revisions
+     - 0.0 / +4.4
+     - 0.0 / +3.0
 
-The sign-off and the flow's timer read the same layouts up to 3.7 ps apart at
-4800, and up to 11.0 ps apart at 5600 (the combining partition's setup). The top's
-worst setup slack of 0.0 ps lies at its lock-up latches, which borrow time.
+The sign-off and the flow's timer read the same layouts up to 2.8 ps apart at
+4800 (the bank's setup), and up to 10.4 ps apart at 5600 (the combining
+partition's setup). The top's worst setup slack of 0.0 ps lies at its lock-up
+latches, which borrow time.
 
-At 5600 the top's hand-off reports miss setup at SS in function mode by 0.9 ps at
-one port, ``m_axis_tdata[17]``, in both revisions (data arrival 789.2 ps against
-788.3 ps required). The stand-alone SDC gives the same slack, since it agrees with
-the project's constraints within 0.001 ps, so a chip that times the engine with
-it will see this port 0.9 ps short at SS. The sign-off's own check of the output
-budgets reads the same path at +48.6 ps and passes it. Every other port path of
-the top meets its budget at both grades.
+Every port path of the top meets its budget in the hand-off reports at both
+grades, in both revisions. The least setup slack of a port path at SS is +41.5 ps
+at 4800 (``m_axis_tready``) and +24.6 ps at 5600 (``scan_out[6]``). The least hold
+slack is +17.3 ps at 4800 (``scan_en`` in shift mode) and +9.7 ps at 5600
+(``m_axis_tdata[216]``), both at FF.
 
-In flat timing the base revision keeps +2.2 ps of setup at 4800 and +0.3 ps at
-5600 without the lock-up latches. The null-skipping revision misses setup at
-5600 at seven outputs, which ``signoff/pending`` lists as
-``flat_timing_eco_5600``. ``scan_en`` keeps at least +25.3 ps of hold at 4800 and
-+35.9 ps at 5600 in flat timing, in both revisions.
+Without the lock-up latches, flat timing keeps +5.9 ps of setup at 4800 and
++12.8 ps at 5600, in both revisions. ``scan_en`` keeps at least +20.6 ps of hold at
+4800 and +25.5 ps at 5600 in flat timing, in both revisions.
 
-Every sign-off configuration that has completed ends SIGNOFF OPEN on rows of
-``signoff/pending`` only. The workload run misses its fixed last-record cycle,
-which also leaves coverage, mutants and the netlist runs open, and at the top it
-leaves the throughput goal without a figure. At 4800 the combining partition also
-misses its die-area goal (21,168 um2 against 20,685). The tops list their
-partitions' OPEN verdicts as well. The log of gje_top_5600, which has not
-completed, shows the same workload rows open and every other finished check
-passing.
+Every sign-off configuration (gje_bank, gje_combine, gje_top, gje_combine_eco and
+gje_top_eco, and the same with ``_5600``) ends SIGNOFF PASS, and
+``signoff/pending`` is empty.
 
 Figures that rest on the SRAMs are estimates, because the kit gives their
 Liberty at the typical corner only and every corner reads it with a 10% derate.
@@ -534,18 +523,14 @@ The two revisions do not differ at the engine's ports. The top's netlist and
 layout are the same files, and ``make handoff`` compares the two revisions'
 LEF pins, Liberty files and stand-alone SDC files at the top and at the
 combining partition (``revisions.txt``). That comparison must show the top's
-views as the same. On the hand-off run at commit c47927a, at 4800 the top's LEF
-(615 pins), its three Liberty files and its six stand-alone SDC files are the
-same in both revisions. At 5600 all of them are the same except the slow Liberty,
-whose minimum pulse width on ``clk`` differs by 0.01 ps over its slew table. That
-view is written with the null-skipping partition's timing views, and this is the
-only difference of the top's views between the revisions. The combining
-partition's LEF (1,291 pins) is the same in both revisions at both grades. Its
-Liberty files differ in their arc values, because the ECO routes some nets again
-and the arcs move with them and their neighbours. Its stand-alone SDC files differ
-in every port number, because the register nearest the mean clock arrival is
-another one in the ECO's layout. At 5600 in function mode at SS that register's
-late arrival is 304.6 ps against 305.3 ps in the base.
+views as the same. On the hand-off run of release 1.4, at both grades, the top's
+LEF (615 pins), its three Liberty files and its six stand-alone SDC files are the
+same in both revisions, and so is the combining partition's LEF (1,291 pins). The
+partition's Liberty files differ in their arc values, because the ECO routes some
+nets again and the arcs move with them and their neighbours. Its stand-alone SDC
+files differ in every port number, because the register nearest the mean clock
+arrival is another one in the ECO's layout. At 5600 in function mode at SS that
+register's late arrival is 320.9 ps against 321.7 ps in the base.
 
 The only change seen at the ports is that column codes 4 to 7 skip tuples whose
 null flag is set (GJE engine specification, section Null-skipping revision).
@@ -559,9 +544,9 @@ The engine carries spare cells for the block owner's metal-only changes. Every
 level holds clusters of 18 LVT cells (inverters, two buffers, NAND, NOR, AOI22,
 OAI22, AO21, OA21, XOR2 and a scan flop, with tie cells of their own), and
 u_combine also holds 52 SLVT spares, each with a tie cell, beside the cells that
-the null-skipping change connects. That is 6,800 spare cells in all at either
-grade (864 in each of the four banks, 1,220 in u_combine and 2,124 in the top),
-372 of them scan flops (spare report, run 2026-12-25-release-1.3). The spares
+the null-skipping change connects. That is 6,728 spare cells in all at either
+grade (864 in each of the four banks, 1,148 in u_combine and 2,124 in the top),
+368 of them scan flops (spare report, run 2026-12-25-release-1.4). The spares
 lie inside the engine's abstract, so chip integration cannot reach them. A
 change that uses them is made by the block owner and handed over as a new
 revision of the engine. The spare flops sit on the scan chains and are counted
@@ -584,19 +569,17 @@ section Speed grades). What changes for integration:
 - Port budgets stay 330 ps in and 420 ps out, counted from the reference
   register as at 4800, so the neighbours keep their time. Inside the engine an
   input has 359 ps and an output 269 ps.
-- Clock arrival is about 60 ps earlier than at 4800 at SS. The chip's tree
-  delivers it early, as at 4800. The arrivals are in section Clock, and the
-  stand-alone SDC numbers in section Port budgets.
-- One output, ``m_axis_tdata[17]``, is 0.9 ps short of its budget at SS in the
-  hand-off reports (section Hand-off views).
+- The mean clock arrival lies within 4 ps of the 4800 grade's at every corner
+  (565.1 against 563.0 ps at SS). The chip's tree delivers it early, as at 4800.
+  The arrivals are in section Clock, and the stand-alone SDC numbers in section
+  Port budgets.
 - Hold at the output ports: the top keeps 45 ps of hold on its paths to the
   output ports at this grade (40 ps at 4800), so that flat timing across the
   levels, which counts the budgets from the register nearest the mean over every
-  register of the engine, also meets in the base. In the null-skipping revision
-  that register is another one, and seven outputs miss setup in flat timing
-  (section Hand-off views).
+  register of the engine, also meets in both revisions.
 - IR shares stay 1.5% for the top and 1.0% for each partition, with the SRAM power
   scaled to the clock (4.08, 1.75 and 1.17 mW). The drops are in section Power.
-- Engine power on the sustained workload's stream at TT is 316.7 mW (sign-off of
-  gje_top_5600), against 270.9 mW at 4800 (sign-off of gje_top), both run
-  2026-12-25-release-1.3. At 4800 the two revisions differ by 0.001 mW.
+- Engine power on the sustained workload's stream at TT is 315.9 mW (sign-off of
+  gje_top_5600), against 270.4 mW at 4800 (sign-off of gje_top), both run
+  2026-12-25-release-1.4. The two revisions differ by 0.001 mW at 4800 and by
+  0.002 mW at 5600.

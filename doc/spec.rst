@@ -1355,7 +1355,7 @@ level's settings.
 The spare report of each level gives the clusters by kind of place, the cells by
 function, their share of the level's cells and the reach achieved:
 
-.. list-table:: Spares at release 1.3 (own check spares, run 2026-12-25-release-1.3)
+.. list-table:: Spares at release 1.4 (own check spares, run 2026-12-25-release-1.4)
    :header-rows: 1
 
    * - level
@@ -1367,13 +1367,13 @@ function, their share of the level's cells and the reach achieved:
      - 17.3 / 17.9 um
      - 4.3%
    * - gje_combine
-     - 62 / 62 (1,116 cells), and 104 null-skipping cells
-     - 17.4 / 17.6 um
-     - 1.8%
+     - 58 / 58 (1,044 cells), and 104 null-skipping cells
+     - 17.8 / 17.4 um
+     - 1.9%
    * - gje_top
      - 118 / 118 (2,124 cells)
-     - 25.5 / 25.6 um
-     - 3.2%
+     - 25.4 / 25.6 um
+     - 4.1%
 
 Insertion
 ---------
@@ -1388,7 +1388,7 @@ the repairs, the tree and the router then work around the spares.
 
 The starting utilization (section Floorplan) is measured before the spares and
 stays 62%. The final utilization with the spares is
-64.8% and 70.3% at 4800, 65.1% and 71.0% at 5600 (sign-off's utilisation of the bank and the combining partition, run 2026-12-25-release-1.3).
+64.8% and 68.9% at 4800, 65.1% and 69.7% at 5600 (sign-off's utilisation of the bank and the combining partition, run 2026-12-25-release-1.4).
 
 Spare flip-flops and scan
 -------------------------
@@ -1400,7 +1400,7 @@ pin is a sink of the level's clock tree. The project's scan tracer counts it as 
 chain member and the scan-shift bench shifts through it. A change that uses it
 connects D and reads its output, and leaves the chain and the tree as they are.
 Each chain grows by the spare flops that it passes
-(at release 1.3, 5,486 to 5,492 flops a chain at the top, 43,928 scan flops in all, 372 of them spares; own check scan-shift-all, run 2026-12-25-release-1.3).
+(at release 1.4, 5,374 to 5,380 flops a chain at the top, 43,024 scan flops in all, 368 of them spares; own check scan-shift-all, run 2026-12-25-release-1.4).
 
 Spares for null skipping
 ------------------------
@@ -1475,7 +1475,7 @@ proves the netlist equal to the patched RTL. The router may move neighbouring
 signal wires on M1 to M6, which a metal change allows, and ``make
 eco-grid-check`` compares the supply wiring on those layers with the base's.
 
-.. list-table:: The metal-only ECO at release 1.3 (run 2026-12-25-release-1.3)
+.. list-table:: The metal-only ECO at release 1.4 (run 2026-12-25-release-1.4)
    :header-rows: 1
 
    * - grade
@@ -1486,13 +1486,13 @@ eco-grid-check`` compares the supply wiring on those layers with the base's.
    * - 4800
      - 48 OA21, 4 buffers
      - 0, 0, 0, 0
-     - 178
-     - +15.9 / +18.4 ps, +4.6 / +4.6 ps
+     - 179
+     - +23.0 / +21.9 ps, +4.4 / +4.4 ps
    * - 5600
      - 48 OA21, 4 buffers
      - 0, 0, 0, 0
-     - 184
-     - +35.6 / +33.8 ps, +4.5 / +4.4 ps
+     - 182
+     - +33.1 / +34.6 ps, +3.4 / +3.4 ps
 
 Both grades close in metal only, so neither keeps release 1.1's cell-adding ECO.
 
@@ -1515,4 +1515,7 @@ earlier releases stay buildable from their own commits. A commit that changes th
 cells or the places of a frozen level gives its reason, which must come from a
 report, a review or a failing test. Release 1.3 changed every level for the
 failing throughput probes, the result port's width and the sign-off reports on
-``scan_en`` (run record "Release 1.3").
+``scan_en`` (run record "Release 1.3"). Release 1.4 changed the combining
+partition and the top at both grades, for the partition's die-area goal and the
+top's port paths, and kept the banks' files of release 1.3 (run record
+"Release 1.4").

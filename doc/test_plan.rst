@@ -333,7 +333,9 @@ its definition for one that ran below its bar with three places per queue.
 The figures are those of ``make probes`` in Verilator on the RTL with eleven
 store places. Over 1,500 further streams of each definition (stream seeds 1 to
 1,500) that RTL gave at least 3.299, 3.255 and 4.000, against 3.311, 3.257 and
-4.000 with twelve places. The search script is not in the repository. The bench prints a ``FIGURE`` line only for the four figures of the
+4.000 with twelve places. The search script is not in the repository.
+
+The bench prints a ``FIGURE`` line only for the four figures of the
 interface, so ``scripts/probe_figures`` works from the line ``gje_tb: N timed
 tuples from cycle A to B`` of each run and gives N / (B - A + 1), truncated to
 three decimals as the bench does. A case passes when its run ends in ``BENCH

@@ -335,6 +335,15 @@ means it was not measured. Each record holds the paths, the cause and the fix.
      - \-
      - 0
      - u_combine 175 x 120.96 um (21,168 um2, pending at 4800)
+   * - 2026-12-25-release-1.4
+     - every level of both grades and revisions
+     - workload case at cycle 4330, victim store of eleven places, u_combine at 171 um, top ECO pads keeping the ports' 25 ps; sign-off with --record, all ten SIGNOFF PASS with signoff/pending empty; own checks 20 of 20 at each grade
+     - sign-off 4800 +12.6, +23.0, 0.0 (latches), +21.9 (gje_combine_eco); 5600 +3.8, +33.1, 0.0 (latches), +34.6
+     - 0
+     - sign-off 4800 +3.4, +4.4, +7.5; 5600 +12.4, +3.4, +2.9; flat timing 5600 null-skipping +12.8 setup, +3.0 hold
+     - \-
+     - 0
+     - u_combine 171 x 120.96 um (20,684 um2)
 
 The throughput figures of the bench and the cycle-for-cycle comparisons of the
 RTL restructurings are in 2026-12-22-rtl-revisions and, for the crossbar
