@@ -322,6 +322,30 @@ again on every partition, and every file that each sign-off run read (the
 ``inputs`` of its report) was then compared with the build folder: all equal, at
 every configuration.
 
+Release runs
+------------
+
+After the recorded runs, each configuration ran again with the release bars
+(``signoff run signoff/NAME.toml --release``, each with its own ``--out``), on the
+same files in the main build folder, which compare every figure with the record.
+Nine of the ten had ended when this record was written, all with the verdict
+that release bars give only when nothing is open::
+
+  SIGNOFF PASS gje_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_combine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS gje_combine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_bank_5600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS gje_combine_5600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS gje_combine_eco_5600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS gje_top_5600: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS gje_top_eco_5600: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release run of gje_top_eco was still in its drc windows (182 of 324 judged,
+every check before them passed). The first release runs of gje_top and
+gje_top_eco had been stopped by the kernel when memory ran out beside six other
+runs, and were started again.
+
 Freeze
 ------
 
@@ -401,6 +425,8 @@ Open and unchecked
   keys drawn at random only (design review P-1, P-2). The review's streams are
   not in the repository.
 - The top's ECO adds about 10,000 hold buffers at scan inputs (above).
-- The release runs with ``--release`` from a clean checkout were not made; drc
-  judges the windows that the sign-off command draws at each top; SRAM figures
-  rest on typical-only views and the specification's power.
+- ``make signoff`` from a clean checkout with ``--release`` was not run; the
+  release runs above read the main build folder's files, which the CI rehearsal
+  rebuilt byte for byte. The release run of gje_top_eco had not ended (above).
+- drc judges the windows that the sign-off command draws at each top; SRAM
+  figures rest on typical-only views and the specification's power.

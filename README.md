@@ -47,10 +47,11 @@ the top's one (bit 60 of a bank's sum, which no short run reaches). The top's EC
 inserts about 10,000 hold buffers at scan inputs, where chains stitched by
 location run from flops on early clock leaves into gated registers whose clock
 comes later, by up to 61 ps of hold at FF before the ECO (read from its reports,
-not traced further). The release runs with `--release` from a clean checkout were
-not made, drc judges only the windows that the sign-off command draws at each
-top, and SRAM timing and power are estimates from typical-only views and the
-specification's figures.
+not traced further). Runs with `--release` on the same files passed at nine
+configurations; that of gje_top_eco had not ended, and `make signoff` from a clean
+checkout was not run. drc judges only the windows that the sign-off command draws
+at each top, and SRAM timing and power are estimates from typical-only views and
+the specification's figures.
 
 Both ECO stages, the null-skipping change of the combining partition and the
 top's timing ECO, still run on the new layouts, so no ECO script or patch went
